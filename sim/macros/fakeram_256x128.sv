@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 // The kit's own model ORs write data into the array, which breaks every
-// read-modify-write of the design, so simulation uses this one.
+// read-modify-write of the design, so simulation uses this one. Read data
+// goes unknown after an edge without ce, as in the kit's model.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -21,6 +22,9 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
     end
   end
 

@@ -1,0 +1,169 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : plan review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+===============
+Design review
+===============
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete
+failing case, and the plan was changed for each. The last column names the
+testbench run (``+test=NAME``), flow run or script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A bucket read-modify-write fought the key path for the bucket
+       register. With the read slot at E12 on edge n and the write two
+       cycles later, the key between them had to load its bucket on the
+       same edge that the shifted bucket needed, so either the update or
+       that key's match was lost.
+     - high
+     - The shift sits between the bucket register and the SRAM write data,
+       and the register is never changed in place. The two slots are exactly
+       two cycles apart and paced as one unit.
+     - ``+test=rmw``
+   * - 2
+     - Latency was counted as 18 while the stage table gave 19, so a key
+       accepted in cycle 100 returned in cycle 119.
+     - medium
+     - The action output goes through the lane merge straight into the
+       output flops at E17. Latency is counted from the transfer cycle.
+     - exact-latency check on every result in every run, and
+       ``FIGURE latency_cycles`` of ``+test=workload``
+   * - 3
+     - The node cut did not fit one cycle. SRAM output, field select,
+       shift, combine, add and bank mux came to about 520 ps of cells at SS
+       against about 445 ps available.
+     - high
+     - The cut is split over two edges. The cut edge registers the indices,
+       child base and flags, and the read cycle combines, adds and decodes
+       the bank. Latency is unchanged.
+     - placed timing at SS of the cut and read paths (runs/)
+   * - 4
+     - Clock gates blocked the synchronous reset. An idle pipeline kept its
+       old root through a reset, so the first key after it could hit, and a
+       root cleared to a miss had no encoding.
+     - high
+     - The synchronized reset is ORed into every gate enable of its domain.
+       The node word has an empty bit, and a core reset clears the root to
+       an empty leaf.
+     - ``+test=core_reset`` (first key after reset misses), four-state
+       reset simulation
+   * - 5
+     - A core reset during a command could run it twice. The core left
+       reset with its request synchronizer rising from 0 and took the old
+       request as new, while the fabric reported ABORTED.
+     - high
+     - After its reset the core waits until the fabric has seen
+       ``core_ready`` low and dropped its request. The fabric ends a pending
+       command as ABORTED by its own view of ``core_ready``.
+     - ``+test=core_reset`` (reset at each handshake phase)
+   * - 6
+     - The first AHB access after a fabric reset was lost. The synchronized
+       reset releases two edges after the port, so an address phase in that
+       window was taken by flops still in reset and answered OKAY.
+     - high
+     - The address phase is sampled without reset, and a transfer that
+       arrives while the synchronized reset is active is held with
+       ``ahb_hreadyout`` low, then completed.
+     - ``+test=fabric_reset``
+   * - 7
+     - A fabric reset could clear the operands while the core copied them,
+       and a stale completion could be taken as the result of a new READ.
+     - high
+     - Operand and command registers have no reset. After a fabric reset
+       the slave takes no command until the core's acknowledge and busy
+       are low.
+     - ``+test=fabric_reset`` (during NODE_WRITE and RULE_DELETE)
+   * - 8
+     - Update reads took key slots. A RULE_DELETE cost 257 slots in every
+       pipeline and a wildcard RULE_INSERT about 2,800.
+     - high
+     - Reads use bubbles and cost no key. Only writes are forced, and a read
+       is forced only after waiting BUBBLE_LIMIT cycles.
+     - ``+test=workload`` (refused keys against forced slots),
+       ``+test=bubbles``
+   * - 9
+     - DUPLICATE was promised for any index already present, but only the
+       overlapped buckets are read.
+     - medium
+     - DUPLICATE covers the overlapped buckets only, and software deletes an
+       index before inserting it again.
+     - ``+test=update``
+   * - 10
+     - The cut width was stated as ``count`` bits while the address formula
+       used ``log2 count`` bits, and the bit order was not given.
+     - low
+     - A cut's index is the ``log2 count`` bits whose least significant bit
+       is at the bit position.
+     - reference model self-test, ``+test=walk`` (random nodes)
+   * - 11
+     - Macro rows covered the middle of the south edge, and the west
+       macro column blocked M4 pins for the AHB slave.
+     - medium
+     - A macro-free window of about 40 um at the middle of the south edge,
+       and AHB and scan pins on M6 over the west column.
+     - floorplan check script in CI, first placed layout
+   * - 12
+     - SRAM clocks 30 to 50 ps early at SS are only 15 to 26 ps early at FF,
+       short of the SRAMs' 55 ps input hold.
+     - medium
+     - Logic in front of the address and write-data pins pays most of the
+       hold, and one hold cell is budgeted for each remaining flop-driven
+       input.
+     - clock table at SS and FF, hold-buffer share script
+
+2. Second review
+================
+
+A second reading of the plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - RULE_INSERT reported success while skipping empty leaves, so keys in
+       such a leaf missed a rule that matches them. After a core reset the
+       root is an empty leaf, so an insert changed nothing and said OK.
+     - high
+     - The walk stops at the first overlapping empty leaf, writes nothing
+       and returns EMPTY_LEAF with that node's level and address.
+     - ``+test=update`` (empty leaf), ``+test=core_reset`` (insert after
+       reset)
+   * - 14
+     - After a 4-cycle core reset the core's reset request synchronizer
+       read low, so the core took the old request as new while the fabric
+       reported ABORTED. The late acknowledge could then end the next
+       command.
+     - high
+     - The handshake synchronizers have no reset. The core keeps
+       ``core_ready`` low and takes no request until the fabric has
+       confirmed, through a synchronizer, that it saw ``core_ready`` low
+       and dropped its request.
+     - ``+test=core_reset`` (short reset at each handshake phase)
+   * - 15
+     - The default action had no source, crossing or reset value, so a miss
+       could return any of three readings.
+     - medium
+     - A core-domain register set by DEFAULT_WRITE through the handshake
+       and read back by READ. It is 0 after a core reset and unchanged by a
+       fabric reset.
+     - ``+test=default_action``

@@ -1,0 +1,211 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : cls_slice design specification
+.. ---------------------------------------------------------------------------
+
+=========================
+cls_slice specification
+=========================
+
+1. Design
+=========
+
+cls_slice is one of the four packet-classification slices of a 6.4 Tb/s
+firewall. It serves four 400G ports, up to 2.38 Gpps, with a decision-tree
+classifier over 5-tuple keys and up to 1,024 rules. The slice is one flat
+level, built on ASAP7 at 1.41 GHz with 44 SRAM macros in an L-shaped outline
+that wraps the header parser.
+
+Keys from the parser are dealt in strict alternation to two lookup
+pipelines. Each pipeline holds its own copy of the tree: a root node in
+flops, five node levels in SRAM, 256 buckets of eight rules and a table of
+1,024 actions. A pipeline takes one key in every cycle and returns the
+winning rule's index and action 18 cycles after the key was accepted. An
+update engine keeps both copies equal. Software writes the tables through a
+32-bit AHB-Lite slave on the 400 MHz fabric clock.
+
+The ports, the register map, the commands and the formats are given in the
+interface document (``doc/interface.rst``), which is the part of this
+specification that verification works from. This document gives the
+structure behind it.
+
+2. Parameters and size
+======================
+
+The top has the parameters below.
+
+=============== ======= ==================================================
+Parameter       Value   Use
+=============== ======= ==================================================
+``PIPES``       2       lookup pipelines, lanes and table copies
+``SCAN_CHAINS`` 24      22 chains on ``clk_core`` and 2 on ``clk_fabric``
+``LATENCY``     18      fixed key-to-result latency in core cycles
+=============== ======= ==================================================
+
+``PIPES`` = 2 is the planned size. With two pipelines the slice takes two
+keys per cycle, 2.82 Gkeys/s at 1.41 GHz against the 2.38 Gpps required.
+One pipeline gives 1.41 Gkeys/s, which does not meet the rate, so ``PIPES``
+= 1 would serve only a reduced port count.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+============== ========= ============ =================================
+Clock          Period    Source       Logic
+============== ========= ============ =================================
+``clk_core``   709 ps    south edge   dealer, pipelines, merge, engine
+``clk_fabric`` 2.5 ns    west edge    AHB slave, registers, handshake
+============== ========= ============ =================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5.0 ns
+with ``scan_en`` high.
+
+3.2 Resets
+----------
+
+Each domain has a two-flop reset synchronizer. Both of its edges are taken
+synchronously, so the synchronizer flops can be scan flops, and every other
+register of the domain is reset synchronously from its output. The
+synchronized reset is ORed into the enable of every clock gate of its
+domain, so that it reaches the flops of an idle pipeline. The behaviour of
+each reset alone is given in section 7 of the interface document.
+
+3.3 Crossings
+-------------
+
+A command crosses from the fabric to the core by a four-phase request and
+acknowledge, each through a two-flop synchronizer without reset. The
+operand word (320 bits) is held by the fabric from the request until the
+acknowledge, and the core copies it once its synchronized request is high.
+The result word (198 bits) is held by the core while its acknowledge is
+high, and the fabric copies it once its synchronized acknowledge is high.
+``core_ready`` and ``core_busy`` cross to the fabric, and the fabric's
+``seen_down`` crosses to the core, each through its own synchronizer. These
+levels close the reset handshake of section 7.1 of the interface document.
+
+The crossing registers are constrained with ``set_max_delay`` of one core
+period, ignoring clock latency, and ``set_false_path -hold``.
+
+4. Lookup pipeline
+==================
+
+4.1 Stages
+----------
+
+The stages of one pipeline are listed below. Edge E0 is the clock edge at the
+end of the cycle in which the key transfers.
+
+======================== ====================== ==========================================================
+Edge                     Stage                  Work
+======================== ====================== ==========================================================
+E0                       accept                 dealer steers the key or update slot into the key register
+E1                       root                   root cut indices registered (root in flops)
+E2, E4, E6, E8, E10      L1 to L5 read          combine, add and bank decode, node SRAMs sample the address
+E3, E5, E7, E9           L1 to L4 cut           field select and shift of the node word, indices registered
+E11                      L5 leaf                leaf pointer into the bucket address flops
+E12                      bucket read            ten 256x128 SRAMs sample one address
+E13                      bucket register        1,280 bits registered beside the SRAM pins
+E14                      match                  eight lanes compare, match vector registered
+E15                      select                 first hit picks the index, action address registered
+E16                      action read            one of four 256x32 SRAMs
+E17                      output                 lane merge into the output flops that drive ``res_*``
+======================== ====================== ==========================================================
+
+The output flops are loaded at E17, so the result is valid in cycle n + 18
+for a key that transferred in cycle n. Two cycles remain under the 20-cycle
+limit of the parser's header FIFO.
+
+4.2 Node cut
+------------
+
+A node read and its cut take two cycles. At the cut edge the SRAM output has
+been reduced to the two cut indices, the child base, the flags and the leaf
+pointer. In the read cycle the indices are combined, added to the base and
+decoded to a bank in front of the SRAM address pins. A single-cycle cut
+would put the SRAM's clock-to-output, the field select, the shift, the add
+and the bank decode into one 709 ps cycle, which does not fit at the slow
+corner.
+
+Once a walk has reached a leaf, the later levels read nothing and pass the
+leaf pointer and the empty flag on.
+
+4.3 Bucket read-modify-write
+----------------------------
+
+The SRAMs have no write mask, so a bucket write that keeps other slots is a
+read followed by a write two cycles later. The first slot's read data reaches
+the bucket register at E13 like a key's. In the next cycle the insert,
+delete or slot-write shift is formed between the bucket register and the
+SRAMs' write-data pins, and the second slot writes it at E12. The bucket
+register is never changed in place, so the key between the two slots is
+matched against the old bucket.
+
+5. Memories
+===========
+
+Each pipeline has 22 SRAMs and the slice 44. Every SRAM sits behind a
+wrapper (``sram_256x64``, ``sram_256x128``, ``sram_256x32``).
+
+============= ================= ============= ============== ==========
+Group         Macro             Per pipeline  Size (um)      Depth used
+============= ================= ============= ============== ==========
+L1, L2 nodes  fakeram_256x64    1 each        16.72 x 42.0   256
+L3 to L5      fakeram_256x64    2 each        16.72 x 42.0   512
+buckets       fakeram_256x128   10            16.72 x 84.0   256
+actions       fakeram7_256x32   4             8.36 x 42.0    1,024
+============= ================= ============= ============== ==========
+
+The macros have a typical timing view only, so their timing is derated by
+10% and every figure that rests on them is an estimate. Their read data is
+not defined after an edge at which the macro was not enabled, and no
+register takes it then.
+
+6. Update slots
+===============
+
+The update engine reaches a pipeline memory through a slot, which enters a
+pipeline at E0 in place of a key and acts at the memory's stage. The slot
+operations are listed below.
+
+================ ========================================================
+Operation        Effect
+================ ========================================================
+node read        reads a node of L1 to L5 and returns it to the engine
+node write       writes a node, or the root flops at E1
+bucket read      reads a bucket and returns full, found and one slot
+bucket insert    second slot of a pair, inserts the engine's rule
+bucket delete    second slot of a pair, removes the engine's index
+bucket slot      second slot of a pair, replaces one slot
+bucket clear     writes an empty bucket
+action read      reads an action and returns it
+action write     writes an action
+================ ========================================================
+
+Write data comes from engine registers that stay unchanged for the whole
+command, so only the slot's operation and address travel down the pipeline.
+Only one read is in flight at a time.
+
+The dealer places a read in an entry slot in which some pipeline takes no
+key (a bubble). A forced slot is announced one cycle ahead, since
+``key_ready`` comes from a flop. Pacing and the bubble time-out are counted
+by the engine.
+
+7. Clock gating and scan
+========================
+
+Each pipeline has one clock gate (the ASAP7 ICG behind the ``clock_gate``
+wrapper) above all of its flops and SRAMs. Its enable is high while a key or
+slot is in the pipeline or may enter in the current cycle, and during the
+synchronized core reset. The update engine has its own gate, enabled while a
+command is pending or running. The dealer, the crossing, the result merge
+and the AHB slave run ungated. In ``shift`` the test enable of every gate is
+``scan_en``.
+
+Scan is full. Muxed-D scan flops are swapped in after the floorplan, and the
+chains are stitched by location after global placement. No chain holds more
+than 500 flops or mixes the two clock domains, and no chain ends on a
+synchronizer's first stage.
