@@ -1,0 +1,391 @@
+// ---------------------------------------------------------------------------
+// cls_ahb.sv : AHB-Lite register slave and command handshake
+// ---------------------------------------------------------------------------
+
+module cls_ahb #(
+  parameter int PIPES   = 2,
+  parameter int LATENCY = 18
+) (
+  input  logic                           clk_fabric,
+  input  logic                           rst,
+
+  // AHB-Lite
+  input  logic                           ahb_hsel,
+  input  logic [11:0]                    ahb_haddr,
+  input  logic [1:0]                     ahb_htrans,
+  input  logic                           ahb_hwrite,
+  input  logic [2:0]                     ahb_hsize,
+  input  logic [31:0]                    ahb_hwdata,
+  input  logic                           ahb_hready,
+  output logic [31:0]                    ahb_hrdata,
+  output logic                           ahb_hreadyout,
+  output logic                           ahb_hresp,
+  output logic                           upd_irq,
+
+  // Command handshake
+  output logic                           cmd_req,
+  output logic [cls_pkg::OPERAND_W-1:0]  cmd_operands,
+  output logic                           seen_down,
+  input  logic                           cmd_ack_async,
+  input  logic                           core_ready_async,
+  input  logic                           core_busy_async,
+  input  logic [cls_pkg::RESULT_W-1:0]   cmd_result
+);
+
+  import cls_pkg::*;
+
+  // ===========================================================================
+  // Register offsets
+  // ===========================================================================
+
+  localparam logic [9:0] REG_ID           = 10'h000;
+  localparam logic [9:0] REG_CONFIG       = 10'h001;
+  localparam logic [9:0] REG_CMD          = 10'h002;
+  localparam logic [9:0] REG_STATUS       = 10'h003;
+  localparam logic [9:0] REG_DETAIL       = 10'h004;
+  localparam logic [9:0] REG_COUNT        = 10'h005;
+  localparam logic [9:0] REG_IRQ          = 10'h006;
+  localparam logic [9:0] REG_IRQ_ENABLE   = 10'h007;
+  localparam logic [9:0] REG_ADDR         = 10'h008;
+  localparam logic [9:0] REG_ACTION       = 10'h009;
+  localparam logic [9:0] REG_NODE_LO      = 10'h00A;
+  localparam logic [9:0] REG_NODE_HI      = 10'h00B;
+  localparam logic [9:0] REG_RULE0        = 10'h00C;
+  localparam logic [9:0] REG_RULE1        = 10'h00D;
+  localparam logic [9:0] REG_RULE2        = 10'h00E;
+  localparam logic [9:0] REG_RULE3        = 10'h00F;
+  localparam logic [9:0] REG_RULE4        = 10'h010;
+  localparam logic [9:0] REG_BUBBLE_LIMIT = 10'h011;
+  localparam logic [9:0] REG_PACING       = 10'h012;
+  localparam logic [9:0] REG_RDATA0       = 10'h018;
+  localparam logic [9:0] REG_RDATA1       = 10'h019;
+  localparam logic [9:0] REG_RDATA2       = 10'h01A;
+  localparam logic [9:0] REG_RDATA3       = 10'h01B;
+  localparam logic [9:0] REG_RDATA4       = 10'h01C;
+
+  localparam logic [31:0] ID_VALUE     = 32'h434C_5301;
+  localparam logic [31:0] CONFIG_VALUE = {19'd0, 5'(LATENCY), 6'd0, 2'(PIPES)};
+
+  // ===========================================================================
+  // Crossing synchronizers
+  // ===========================================================================
+
+  logic ack_seen;
+  logic ready_seen;
+  logic busy_seen;
+
+  sync_2ff u_sync_ack (
+    .clk      (clk_fabric),
+    .async_in (cmd_ack_async),
+    .sync_out (ack_seen)
+  );
+
+  sync_2ff u_sync_ready (
+    .clk      (clk_fabric),
+    .async_in (core_ready_async),
+    .sync_out (ready_seen)
+  );
+
+  sync_2ff u_sync_busy (
+    .clk      (clk_fabric),
+    .async_in (core_busy_async),
+    .sync_out (busy_seen)
+  );
+
+  // ===========================================================================
+  // Address phase
+  // ===========================================================================
+
+  // These registers have no reset, so that a transfer whose address phase
+  // falls while the synchronized reset is still active is held and then
+  // completed. The bus HREADY is high whenever no slave owns a data phase,
+  // which clears them during a reset.
+  logic        phase_valid_q;
+  logic        phase_write_q;
+  logic [11:0] phase_addr_q;
+  logic [2:0]  phase_size_q;
+
+  always_ff @(posedge clk_fabric) begin
+    if (ahb_hready) begin
+      phase_valid_q <= ahb_hsel & ahb_htrans[1];
+      phase_write_q <= ahb_hwrite;
+      phase_addr_q  <= ahb_haddr;
+      phase_size_q  <= ahb_hsize;
+    end
+  end
+
+  // ===========================================================================
+  // Data phase
+  // ===========================================================================
+
+  logic        error_second_q;
+  logic        request_q;
+  logic        drain_q;
+  logic        seen_down_q;
+  logic        busy;
+  logic        phase_active;
+  logic        bad_access;
+  logic        operand_target;
+  logic        refused;
+  logic        error_first;
+  logic        write_done;
+  logic        read_done;
+  logic [9:0]  word;
+
+  assign busy         = request_q | drain_q | ack_seen | busy_seen;
+  assign word         = phase_addr_q[11:2];
+  assign phase_active = phase_valid_q & ~rst & ~error_second_q;
+  assign bad_access   = (phase_size_q != 3'd2) | (phase_addr_q[1:0] != 2'd0);
+
+  always_comb begin
+    case (word)
+      REG_CMD,
+      REG_ADDR,
+      REG_ACTION,
+      REG_NODE_LO,
+      REG_NODE_HI,
+      REG_RULE0,
+      REG_RULE1,
+      REG_RULE2,
+      REG_RULE3,
+      REG_RULE4: operand_target = 1'b1;
+      default:   operand_target = 1'b0;
+    endcase
+  end
+
+  // ERROR cases
+  assign refused = phase_write_q & operand_target
+                 & (busy | (word == REG_CMD && (!ready_seen || seen_down_q)));
+
+  assign error_first = phase_active & (bad_access | refused);
+  assign write_done  = phase_active & ~bad_access & ~refused & phase_write_q;
+  assign read_done   = phase_active & ~bad_access & ~phase_write_q;
+
+  // An ERROR takes two cycles, the first with HREADYOUT low.
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      error_second_q <= 1'b0;
+    end else begin
+      error_second_q <= error_first;
+    end
+  end
+
+  assign ahb_hreadyout = ~rst & ~error_first;
+  assign ahb_hresp     = error_first | error_second_q;
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  logic [3:0]    cmd_opcode_q;
+  logic [4:0]    cmd_target_q;
+  logic [9:0]    addr_index_q;
+  logic [10:0]   addr_slot_q;
+  logic [31:0]   action_q;
+  logic [63:0]   node_q;
+  logic [159:0]  rule_q;
+  logic [15:0]   bubble_limit_q;
+  logic [7:0]    pacing_q;
+  logic [15:0]   bubble_limit_taken_q;
+  logic [7:0]    pacing_taken_q;
+  logic [3:0]    code_q;
+  logic [24:0]   detail_q;
+  logic [8:0]    count_q;
+  logic [159:0]  rdata_q;
+  logic          irq_done_q;
+  logic          irq_enable_q;
+  logic [12:0]   cmd_word;
+  logic [26:0]   addr_word;
+  logic          command_start;
+  logic          command_ack;
+  logic          command_abort;
+  logic          command_end;
+
+  assign command_start = write_done & (word == REG_CMD);
+  assign cmd_word      = {cmd_target_q, 4'd0, cmd_opcode_q};
+  assign addr_word     = {addr_slot_q, 6'd0, addr_index_q};
+
+  // Operands
+  // No reset, so a command taken by the core before a fabric reset keeps
+  // its operands until the core has finished it.
+  always_ff @(posedge clk_fabric) begin
+    if (write_done) begin
+      case (word)
+        REG_CMD: begin
+          cmd_opcode_q <= ahb_hwdata[3:0];
+          cmd_target_q <= ahb_hwdata[12:8];
+        end
+        REG_ADDR: begin
+          addr_index_q <= ahb_hwdata[9:0];
+          addr_slot_q  <= ahb_hwdata[26:16];
+        end
+        REG_ACTION:  action_q          <= ahb_hwdata;
+        REG_NODE_LO: node_q[31:0]      <= ahb_hwdata;
+        REG_NODE_HI: node_q[63:32]     <= ahb_hwdata;
+        REG_RULE0:   rule_q[31:0]      <= ahb_hwdata;
+        REG_RULE1:   rule_q[63:32]     <= ahb_hwdata;
+        REG_RULE2:   rule_q[95:64]     <= ahb_hwdata;
+        REG_RULE3:   rule_q[127:96]    <= ahb_hwdata;
+        REG_RULE4:   rule_q[159:128]   <= ahb_hwdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // Limits taken at the command write
+  // The copies keep the crossing word stable while BUBBLE_LIMIT and PACING
+  // stay writable during a command.
+  always_ff @(posedge clk_fabric) begin
+    if (command_start) begin
+      bubble_limit_taken_q <= bubble_limit_q;
+      pacing_taken_q       <= pacing_q;
+    end
+  end
+
+  // Settings
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      bubble_limit_q <= 16'd256;
+      pacing_q       <= 8'd16;
+      irq_enable_q   <= 1'b0;
+    end else if (write_done) begin
+      case (word)
+        REG_BUBBLE_LIMIT: bubble_limit_q <= ahb_hwdata[15:0];
+        REG_PACING:       pacing_q       <= ahb_hwdata[7:0];
+        REG_IRQ_ENABLE:   irq_enable_q   <= ahb_hwdata[0];
+        default: ;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Command handshake
+  // ===========================================================================
+
+  // request_q is cmd_req. drain_q waits for the acknowledge to fall.
+  assign command_ack   = request_q & ack_seen;
+  assign command_abort = request_q & ~ack_seen & ~ready_seen;
+  assign command_end   = (drain_q & ~ack_seen) | command_abort;
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      request_q <= 1'b0;
+      drain_q   <= 1'b0;
+    end else begin
+      request_q <= command_start | (request_q & ~command_ack & ~command_abort);
+      drain_q   <= command_ack | (drain_q & ack_seen);
+    end
+  end
+
+  // The core raises core_ready again only after it has seen this flag with
+  // the request low, so a request from before a core reset never runs.
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      seen_down_q <= 1'b0;
+    end else if (ready_seen) begin
+      seen_down_q <= 1'b0;
+    end else if (!request_q) begin
+      seen_down_q <= 1'b1;
+    end
+  end
+
+  // Results
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      code_q   <= ST_OK;
+      detail_q <= '0;
+      count_q  <= '0;
+    end else if (command_ack) begin
+      code_q   <= cmd_result[3:0];
+      detail_q <= cmd_result[4 +: DETAIL_W];
+      count_q  <= cmd_result[4 + DETAIL_W +: COUNT_W];
+    end else if (command_abort) begin
+      code_q   <= ST_ABORTED;
+      detail_q <= '0;
+      count_q  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      rdata_q <= '0;
+    end else if (command_ack && cmd_opcode_q == OP_READ) begin
+      rdata_q <= cmd_result[4 + DETAIL_W + COUNT_W +: RULE_W];
+    end
+  end
+
+  // Interrupt
+  logic irq_done_d;
+  logic irq_enable_d;
+
+  always_comb begin
+    irq_done_d   = irq_done_q;
+    irq_enable_d = irq_enable_q;
+    if (write_done && word == REG_IRQ && ahb_hwdata[0]) begin
+      irq_done_d = 1'b0;
+    end
+    if (write_done && word == REG_IRQ_ENABLE) begin
+      irq_enable_d = ahb_hwdata[0];
+    end
+    if (command_end) begin
+      irq_done_d = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      irq_done_q <= 1'b0;
+      upd_irq    <= 1'b0;
+    end else begin
+      irq_done_q <= irq_done_d;
+      upd_irq    <= irq_done_d & irq_enable_d;
+    end
+  end
+
+  // ===========================================================================
+  // Read data
+  // ===========================================================================
+
+  always_comb begin
+    ahb_hrdata = '0;
+    if (read_done) begin
+      case (word)
+        REG_ID:           ahb_hrdata = ID_VALUE;
+        REG_CONFIG:       ahb_hrdata = CONFIG_VALUE;
+        REG_CMD:          ahb_hrdata = {19'd0, cmd_word};
+        REG_STATUS:       ahb_hrdata = {24'd0, code_q, 2'd0, ready_seen, busy};
+        REG_DETAIL:       ahb_hrdata = {7'd0, detail_q};
+        REG_COUNT:        ahb_hrdata = {23'd0, count_q};
+        REG_IRQ:          ahb_hrdata = {31'd0, irq_done_q};
+        REG_IRQ_ENABLE:   ahb_hrdata = {31'd0, irq_enable_q};
+        REG_ADDR:         ahb_hrdata = {5'd0, addr_word};
+        REG_ACTION:       ahb_hrdata = action_q;
+        REG_NODE_LO:      ahb_hrdata = node_q[31:0];
+        REG_NODE_HI:      ahb_hrdata = node_q[63:32];
+        REG_RULE0:        ahb_hrdata = rule_q[31:0];
+        REG_RULE1:        ahb_hrdata = rule_q[63:32];
+        REG_RULE2:        ahb_hrdata = rule_q[95:64];
+        REG_RULE3:        ahb_hrdata = rule_q[127:96];
+        REG_RULE4:        ahb_hrdata = rule_q[159:128];
+        REG_BUBBLE_LIMIT: ahb_hrdata = {16'd0, bubble_limit_q};
+        REG_PACING:       ahb_hrdata = {24'd0, pacing_q};
+        REG_RDATA0:       ahb_hrdata = rdata_q[31:0];
+        REG_RDATA1:       ahb_hrdata = rdata_q[63:32];
+        REG_RDATA2:       ahb_hrdata = rdata_q[95:64];
+        REG_RDATA3:       ahb_hrdata = rdata_q[127:96];
+        REG_RDATA4:       ahb_hrdata = rdata_q[159:128];
+        default:          ahb_hrdata = '0;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Crossing outputs
+  // ===========================================================================
+
+  assign cmd_req      = request_q;
+  assign seen_down    = seen_down_q;
+  assign cmd_operands = {pacing_taken_q, bubble_limit_taken_q, rule_q, node_q,
+                         action_q, addr_word, cmd_word};
+
+endmodule
