@@ -1,0 +1,72 @@
+// ---------------------------------------------------------------------------
+// cls_root.sv : root node flops and root cut
+// ---------------------------------------------------------------------------
+
+module cls_root
+  import cls_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [KEY_W-1:0]  key,
+  input  logic              key_valid,
+  input  logic              root_write,
+  input  logic              slot_here,
+  input  logic              slot_write,
+  input  logic [7:0]        slot_addr,
+  input  logic [NODE_W-1:0] upd_node,
+  output logic [NODE_W-1:0] root_node,
+  output logic              read_enable,
+  output logic              write_enable,
+  output logic [6:0]        index0,
+  output logic [6:0]        index1,
+  output logic [2:0]        count1,
+  output logic [7:0]        base,
+  output logic              done,
+  output logic              empty,
+  output logic [7:0]        pointer
+);
+
+  localparam logic [NODE_W-1:0] EMPTY_LEAF = 64'hC000_0000_0000_0000;
+
+  // ---------------------------------------------------------------------------
+  // Root flops
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_node <= EMPTY_LEAF;
+    end else if (root_write) begin
+      root_node <= upd_node;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Root cut
+  // ---------------------------------------------------------------------------
+
+  cls_node_cut #(
+    .ADDRESS_W (8)
+  ) u_cut (
+    .clk          (clk),
+    .rst          (rst),
+    .node         (root_node[NODE_W-1:23]),
+    .key          (key),
+    .key_valid    (key_valid),
+    .done_in      (1'b0),
+    .empty_in     (1'b0),
+    .pointer_in   (8'd0),
+    .slot_here    (slot_here),
+    .slot_write   (slot_write),
+    .slot_addr    (slot_addr),
+    .read_enable  (read_enable),
+    .write_enable (write_enable),
+    .index0       (index0),
+    .index1       (index1),
+    .count1       (count1),
+    .base         (base),
+    .done         (done),
+    .empty        (empty),
+    .pointer      (pointer)
+  );
+
+endmodule
