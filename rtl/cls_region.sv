@@ -27,85 +27,136 @@ module cls_region (
   assign width    = cut[2:0];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: field select and shift
+  // Host bits of both prefixes
   // ---------------------------------------------------------------------------
 
-  logic [31:0] prefix_value;
-  logic [5:0]  prefix_length;
-  logic [15:0] port_low;
-  logic [15:0] port_high;
+  // These depend on the rule alone, which is loaded two cycles before the
+  // first node reaches stage 1.
+  logic [5:0] src_length;
+  logic [5:0] dst_length;
+  logic [5:0] src_open_q;
+  logic [5:0] dst_open_q;
+
+  assign src_length = rule[RULE_SRC_LEN_LSB +: 6];
+  assign dst_length = rule[RULE_DST_LEN_LSB +: 6];
+
+  always_ff @(posedge clk) begin
+    src_open_q <= (src_length >= 6'd32) ? 6'd0 : 6'd32 - src_length;
+    dst_open_q <= (dst_length >= 6'd32) ? 6'd0 : 6'd32 - dst_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: field select
+  // ---------------------------------------------------------------------------
+
   logic [31:0] value;
-  logic [1:0]  mode;
-  logic [6:0]  value_shifted;
-  logic [6:0]  high_shifted;
+  logic [15:0] port_high;
   logic [5:0]  open_bits;
-  logic signed [6:0] spare;
-  logic [2:0]  clear;
-  logic [5:0]  top;
-  logic [15:0] port_difference;
-  logic        wrap;
+  logic [1:0]  kind;
 
   always_comb begin
-    prefix_value  = field[0] ? rule[RULE_DST_IP_LSB +: 32] : rule[RULE_SRC_IP_LSB +: 32];
-    prefix_length = field[0] ? rule[RULE_DST_LEN_LSB +: 6] : rule[RULE_SRC_LEN_LSB +: 6];
-    port_low      = field[0] ? rule[RULE_SPORT_LO_LSB +: 16] : rule[RULE_DPORT_LO_LSB +: 16];
-    port_high     = field[0] ? rule[RULE_SPORT_HI_LSB +: 16] : rule[RULE_DPORT_HI_LSB +: 16];
+    value     = 32'd0;
+    port_high = 16'd0;
+    open_bits = 6'd0;
+    kind      = MODE_FULL;
+    case (field)
+      3'd0: begin
+        value     = rule[RULE_SRC_IP_LSB +: 32];
+        open_bits = src_open_q;
+        kind      = MODE_PREFIX;
+      end
+      3'd1: begin
+        value     = rule[RULE_DST_IP_LSB +: 32];
+        open_bits = dst_open_q;
+        kind      = MODE_PREFIX;
+      end
+      3'd2: begin
+        value = {24'd0, rule[RULE_PROTO_LSB +: 8]};
+        kind  = rule[RULE_PROTO_ANY] ? MODE_FULL : MODE_EXACT;
+      end
+      3'd3: begin
+        value     = {16'd0, rule[RULE_SPORT_LO_LSB +: 16]};
+        port_high = rule[RULE_SPORT_HI_LSB +: 16];
+        kind      = MODE_RANGE;
+      end
+      3'd4: begin
+        value     = {16'd0, rule[RULE_DPORT_LO_LSB +: 16]};
+        port_high = rule[RULE_DPORT_HI_LSB +: 16];
+        kind      = MODE_RANGE;
+      end
+      default: begin
+        kind = MODE_FULL;
+      end
+    endcase
+  end
+
+  logic [31:0] value_q;
+  logic [15:0] port_high_q;
+  logic [5:0]  open_bits_q;
+  logic [1:0]  kind_q;
+  logic [4:0]  position_q;
+  logic [2:0]  width_q;
+
+  always_ff @(posedge clk) begin
+    value_q     <= value;
+    port_high_q <= port_high;
+    open_bits_q <= open_bits;
+    kind_q      <= kind;
+    position_q  <= position;
+    width_q     <= width;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: shift, host bits and range wrap
+  // ---------------------------------------------------------------------------
+
+  logic [6:0]        value_shifted;
+  logic [6:0]        high_shifted;
+  logic signed [6:0] spare;
+  logic [2:0]        clear;
+  logic [5:0]        top;
+  logic [15:0]       port_difference;
+  logic [1:0]        mode;
+
+  always_comb begin
+    value_shifted = 7'(value_q >> position_q);
+    high_shifted  = 7'(port_high_q >> position_q);
 
     // Host bits of the prefix clear the low end of the window
-    open_bits = (prefix_length >= 6'd32) ? 6'd0 : 6'd32 - prefix_length;
-    spare     = $signed({1'b0, open_bits}) - $signed({2'b00, position});
+    spare = $signed({1'b0, open_bits_q}) - $signed({2'b00, position_q});
     if (spare <= 7'sd0) begin
       clear = 3'd0;
-    end else if (spare > $signed({4'b0000, width})) begin
-      clear = width;
+    end else if (spare > $signed({4'b0000, width_q})) begin
+      clear = width_q;
     end else begin
       clear = spare[2:0];
     end
 
     // A port range wraps when the bits above the window differ
-    top             = {1'b0, position} + {3'b000, width};
-    port_difference = (port_low ^ port_high) >> top;
-    wrap            = |port_difference;
-
-    case (field)
-      3'd0, 3'd1: begin
-        value = prefix_value;
-        mode  = MODE_PREFIX;
-      end
-      3'd2: begin
-        value = {24'd0, rule[RULE_PROTO_LSB +: 8]};
-        mode  = rule[RULE_PROTO_ANY] ? MODE_FULL : MODE_EXACT;
-      end
-      3'd3, 3'd4: begin
-        value = {16'd0, port_low};
-        mode  = wrap ? MODE_FULL : MODE_RANGE;
-      end
-      default: begin
-        value = 32'd0;
-        mode  = MODE_FULL;
-      end
-    endcase
-
-    value_shifted = 7'(value >> position);
-    high_shifted  = 7'(port_high >> position);
+    top             = {1'b0, position_q} + {3'b000, width_q};
+    port_difference = (value_q[15:0] ^ port_high_q) >> top;
+    mode            = kind_q;
+    if (kind_q == MODE_RANGE && port_difference != 16'd0) begin
+      mode = MODE_FULL;
+    end
   end
 
   logic [6:0] low_shifted_q;
   logic [6:0] high_shifted_q;
   logic [2:0] clear_q;
-  logic [2:0] width_q;
+  logic [2:0] width_shifted_q;
   logic [1:0] mode_q;
 
   always_ff @(posedge clk) begin
-    low_shifted_q  <= value_shifted;
-    high_shifted_q <= high_shifted;
-    clear_q        <= clear;
-    width_q        <= width;
-    mode_q         <= mode;
+    low_shifted_q   <= value_shifted;
+    high_shifted_q  <= high_shifted;
+    clear_q         <= clear;
+    width_shifted_q <= width_q;
+    mode_q          <= mode;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: mask and bounds
+  // Stage 3: mask and bounds
   // ---------------------------------------------------------------------------
 
   logic [6:0] mask;
@@ -115,7 +166,7 @@ module cls_region (
   logic       none_d;
 
   always_comb begin
-    mask       = ~(7'h7f << width_q);
+    mask       = ~(7'h7f << width_shifted_q);
     clear_mask = ~(7'h7f << clear_q);
     low_d      = 7'd0;
     high_d     = mask;

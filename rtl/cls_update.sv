@@ -157,6 +157,28 @@ module cls_update #(
   // Pipeline returns
   // ---------------------------------------------------------------------------
 
+  // Returns are registered as they arrive, because they come from the far
+  // end of each pipeline and ret_valid would otherwise fan out to every
+  // data enable in the same cycle.
+  logic [PIPES-1:0]     ret_valid_q;
+  logic [160*PIPES-1:0] ret_data_q;
+  logic [PIPES-1:0]     ret_full_q;
+  logic [PIPES-1:0]     ret_found_q;
+
+  always_ff @(posedge clk_engine) begin
+    if (rst) begin
+      ret_valid_q <= '0;
+    end else begin
+      ret_valid_q <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk_engine) begin
+    ret_data_q  <= ret_data;
+    ret_full_q  <= ret_full;
+    ret_found_q <= ret_found;
+  end
+
   logic [159:0] returned;
   logic         returned_valid;
   logic         returned_full;
@@ -167,15 +189,15 @@ module cls_update #(
   always_comb begin
     returned = 160'd0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      if (ret_valid[pipe]) begin
-        returned = returned | ret_data[160*pipe +: 160];
+      if (ret_valid_q[pipe]) begin
+        returned = returned | ret_data_q[160*pipe +: 160];
       end
     end
   end
 
-  assign returned_valid = |ret_valid;
-  assign returned_full  = |(ret_valid & ret_full);
-  assign returned_found = |(ret_valid & ret_found);
+  assign returned_valid = |ret_valid_q;
+  assign returned_full  = |(ret_valid_q & ret_full_q);
+  assign returned_found = |(ret_valid_q & ret_found_q);
   assign root_walk      = root_node[63:0];
   assign root_copy      = read_copy_q ? root_node[64*PIPES-1 -: 64] : root_node[63:0];
 
@@ -192,6 +214,7 @@ module cls_update #(
     S_WALK_NODE,
     S_WALK_CUT1,
     S_WALK_CUT2,
+    S_WALK_PUSH,
     S_WALK_CHILD,
     S_WALK_UP,
     S_WALK_NEXT,
@@ -238,10 +261,10 @@ module cls_update #(
   logic [2:0]    slot_field_d;
 
   // Pacing and bubble wait
-  logic [7:0]    pace_count_q;
-  logic [7:0]    pace_count_d;
-  logic [15:0]   wait_q;
-  logic [15:0]   wait_d;
+  logic [7:0]    pace_left_q;
+  logic [7:0]    pace_left_d;
+  logic [15:0]   wait_left_q;
+  logic [15:0]   wait_left_d;
   logic          pace_ok;
   logic          wait_over;
 
@@ -289,8 +312,9 @@ module cls_update #(
 
   assign done = (state_q == S_DONE);
 
-  assign pace_ok   = (pace_count_q >= pace_gap_q);
-  assign wait_over = ({1'b0, wait_q} + 17'd1) >= {1'b0, bubble_limit_q};
+  // Both count down, so that the tests are against constants
+  assign pace_ok   = (pace_left_q == 8'd0);
+  assign wait_over = (wait_left_q[15:1] == 15'd0);
 
   // ---------------------------------------------------------------------------
   // Cut ranges of the node under walk
@@ -325,14 +349,48 @@ module cls_update #(
   // Child address
   // ---------------------------------------------------------------------------
 
+  // Inner nodes sit at levels 0 to 4 only, so levels above 4 read entry 4
+  // and the stack has no entries that are never written.
+  logic [2:0] stack_level;
+  logic [8:0] top_base;
+  logic [2:0] top_width1;
+  logic [6:0] top_low1;
+  logic [6:0] top_high0;
+  logic [6:0] top_high1;
+  logic [6:0] top_index0;
+  logic [6:0] top_index1;
+
+  assign stack_level = level_q[2] ? 3'd4 : level_q;
+
+  always_comb begin
+    top_base   = base_q[LEVELS-1];
+    top_width1 = width1_q[LEVELS-1];
+    top_low1   = low1_q[LEVELS-1];
+    top_high0  = high0_q[LEVELS-1];
+    top_high1  = high1_q[LEVELS-1];
+    top_index0 = index0_q[LEVELS-1];
+    top_index1 = index1_q[LEVELS-1];
+    for (int level = 0; level < LEVELS - 1; level++) begin
+      if (level_q == 3'(level)) begin
+        top_base   = base_q[level];
+        top_width1 = width1_q[level];
+        top_low1   = low1_q[level];
+        top_high0  = high0_q[level];
+        top_high1  = high1_q[level];
+        top_index0 = index0_q[level];
+        top_index1 = index1_q[level];
+      end
+    end
+  end
+
   logic [2:0] child_level;
   logic [8:0] child_offset;
   logic [8:0] child_address;
 
   always_comb begin
     child_level   = level_q + 3'd1;
-    child_offset  = ({2'b00, index0_q[level_q]} << width1_q[level_q]) | {2'b00, index1_q[level_q]};
-    child_address = base_q[level_q] + child_offset;
+    child_offset  = ({2'b00, top_index0} << top_width1) | {2'b00, top_index1};
+    child_address = top_base + child_offset;
     if (child_level <= 3'd2) begin
       child_address[8] = 1'b0;
     end
@@ -356,8 +414,8 @@ module cls_update #(
     addr_field_d   = addr_field_q;
     bucket_field_d = bucket_field_q;
     slot_field_d   = slot_field_q;
-    pace_count_d   = (pace_count_q == 8'hff) ? pace_count_q : pace_count_q + 8'd1;
-    wait_d         = wait_q;
+    pace_left_d    = pace_ok ? 8'd0 : pace_left_q - 8'd1;
+    wait_left_d    = wait_left_q;
     walk_node_d    = walk_node_q;
     level_d        = level_q;
     node_address_d = node_address_q;
@@ -483,16 +541,16 @@ module cls_update #(
       S_ISSUE: begin
         if (write_q) begin
           if (pace_ok) begin
-            req_d        = 1'b1;
-            force_d      = 1'b1;
-            pace_count_d = 8'd0;
-            state_d      = S_GRANT;
+            req_d       = 1'b1;
+            force_d     = 1'b1;
+            pace_left_d = pace_gap_q;
+            state_d     = S_GRANT;
           end
         end else begin
-          req_d   = 1'b1;
-          force_d = 1'b0;
-          wait_d  = 16'd0;
-          state_d = S_GRANT;
+          req_d       = 1'b1;
+          force_d     = 1'b0;
+          wait_left_d = bubble_limit_q;
+          state_d     = S_GRANT;
         end
       end
 
@@ -504,12 +562,12 @@ module cls_update #(
           force_d = 1'b0;
           state_d = write_q ? resume_q : S_RETURN;
         end else if (!force_q) begin
-          if (wait_q != 16'hffff) begin
-            wait_d = wait_q + 16'd1;
+          if (wait_left_q != 16'd0) begin
+            wait_left_d = wait_left_q - 16'd1;
           end
           if (wait_over && pace_ok) begin
-            force_d      = 1'b1;
-            pace_count_d = 8'd0;
+            force_d     = 1'b1;
+            pace_left_d = pace_gap_q;
           end
         end
       end
@@ -546,22 +604,27 @@ module cls_update #(
         end
       end
 
+      // Three cycles through the range stages
       S_WALK_CUT1: begin
         state_d = S_WALK_CUT2;
       end
 
       S_WALK_CUT2: begin
+        state_d = S_WALK_PUSH;
+      end
+
+      S_WALK_PUSH: begin
         if (none0 || none1) begin
           state_d = S_WALK_UP;
         end else begin
-          base_d[level_q]   = walk_node_q[NODE_BASE_LSB +: 9];
-          width1_d[level_q] = walk_node_q[NODE_CUT1_LSB +: 3];
-          low1_d[level_q]   = low1;
-          high0_d[level_q]  = high0;
-          high1_d[level_q]  = high1;
-          index0_d[level_q] = low0;
-          index1_d[level_q] = low1;
-          state_d           = S_WALK_CHILD;
+          base_d[stack_level]   = walk_node_q[NODE_BASE_LSB +: 9];
+          width1_d[stack_level] = walk_node_q[NODE_CUT1_LSB +: 3];
+          low1_d[stack_level]   = low1;
+          high0_d[stack_level]  = high0;
+          high1_d[stack_level]  = high1;
+          index0_d[stack_level] = low0;
+          index1_d[stack_level] = low1;
+          state_d               = S_WALK_CHILD;
         end
       end
 
@@ -589,12 +652,12 @@ module cls_update #(
       end
 
       S_WALK_NEXT: begin
-        if (index1_q[level_q] != high1_q[level_q]) begin
-          index1_d[level_q] = index1_q[level_q] + 7'd1;
-          state_d           = S_WALK_CHILD;
-        end else if (index0_q[level_q] != high0_q[level_q]) begin
-          index0_d[level_q] = index0_q[level_q] + 7'd1;
-          index1_d[level_q] = low1_q[level_q];
+        if (top_index1 != top_high1) begin
+          index1_d[stack_level] = top_index1 + 7'd1;
+          state_d               = S_WALK_CHILD;
+        end else if (top_index0 != top_high0) begin
+          index0_d[stack_level] = top_index0 + 7'd1;
+          index1_d[stack_level] = top_low1;
           state_d           = S_WALK_CHILD;
         end else begin
           state_d = S_WALK_UP;
@@ -603,7 +666,7 @@ module cls_update #(
 
       // Insert check, every marked bucket read first
       S_CHECK_SCAN: begin
-        if (map_q[bucket_q]) begin
+        if (map_q[0]) begin
           op_d           = SLOT_BKT_RD;
           pair_d         = 1'b0;
           write_d        = 1'b0;
@@ -630,14 +693,17 @@ module cls_update #(
         end
       end
 
+      // The map turns with the bucket count, so bit 0 is always the current
+      // bucket, and after 256 steps it is back in place for the writes.
       S_CHECK_NEXT: begin
         bucket_d = bucket_q + 8'd1;
+        map_d    = {map_q[0], map_q[255:1]};
         state_d  = (bucket_q == 8'hff) ? S_WRITE_SCAN : S_CHECK_SCAN;
       end
 
       // Insert writes
       S_WRITE_SCAN: begin
-        if (map_q[bucket_q]) begin
+        if (map_q[0]) begin
           op_d           = SLOT_BKT_WR_INS;
           pair_d         = 1'b1;
           write_d        = 1'b1;
@@ -652,6 +718,7 @@ module cls_update #(
 
       S_WRITE_NEXT: begin
         bucket_d = bucket_q + 8'd1;
+        map_d    = {map_q[0], map_q[255:1]};
         state_d  = (bucket_q == 8'hff) ? S_DONE : S_WRITE_SCAN;
       end
 
@@ -728,13 +795,13 @@ module cls_update #(
       state_q      <= S_IDLE;
       req_q        <= 1'b0;
       force_q      <= 1'b0;
-      pace_count_q <= 8'hff;
+      pace_left_q  <= 8'd0;
       default_q    <= 32'd0;
     end else begin
       state_q      <= state_d;
       req_q        <= req_d;
       force_q      <= force_d;
-      pace_count_q <= pace_count_d;
+      pace_left_q  <= pace_left_d;
       default_q    <= default_d;
     end
   end
@@ -755,7 +822,7 @@ module cls_update #(
     addr_field_q   <= addr_field_d;
     bucket_field_q <= bucket_field_d;
     slot_field_q   <= slot_field_d;
-    wait_q         <= wait_d;
+    wait_left_q    <= wait_left_d;
     walk_node_q    <= walk_node_d;
     level_q        <= level_d;
     node_address_q <= node_address_d;
