@@ -8,7 +8,7 @@ module cls_action
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     key_valid,
-  input  logic [SLOTS-1:0]         match,
+  input  logic [SLOTS*5-1:0]       match_terms,
   input  logic [SLOTS*INDEX_W-1:0] match_index,
   input  logic [3:0]               slot_op,
   input  logic [INDEX_W-1:0]       slot_addr,
@@ -24,8 +24,13 @@ module cls_action
   // First hit
   // ---------------------------------------------------------------------------
 
+  logic [SLOTS-1:0]   match;
   logic               first_hit;
   logic [INDEX_W-1:0] first_index;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_match
+    assign match[slot] = &match_terms[slot*5 +: 5];
+  end
 
   always_comb begin
     first_index = '0;

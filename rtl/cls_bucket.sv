@@ -32,11 +32,11 @@ module cls_bucket
   // Leaf and slot decode
   // ---------------------------------------------------------------------------
 
-  logic leaf_empty;
+  logic       leaf_empty;
   logic [7:0] leaf_pointer;
-  logic slot_read;
-  logic slot_modify;
-  logic slot_clear;
+  logic       slot_read;
+  logic       slot_modify;
+  logic       slot_clear;
 
   // A node at L5 ends the walk whatever its leaf bit.
   assign leaf_empty = done_in ? empty_in : node[NODE_EMPTY];

@@ -7,7 +7,7 @@ module cls_match_lane
 (
   input  logic [RULE_W-1:0] rule,
   input  logic [KEY_W-1:0]  key,
-  output logic              hit
+  output logic [4:0]        terms
 );
 
   // ---------------------------------------------------------------------------
@@ -15,9 +15,9 @@ module cls_match_lane
   // ---------------------------------------------------------------------------
 
   function automatic logic prefix_match(
-    input logic [31:0] rule_address,
-    input logic [5:0]  length,
-    input logic [31:0] key_address
+    input  logic [31:0] rule_address,
+    input  logic [5:0]  length,
+    input  logic [31:0] key_address
   );
     logic [31:0] mask;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -46,6 +46,8 @@ module cls_match_lane
   assign destination_port_hit = (rule[RULE_DPORT_LO_LSB +: 16] <= key[KEY_DST_PORT_LSB +: 16])
                               & (key[KEY_DST_PORT_LSB +: 16] <= rule[RULE_DPORT_HI_LSB +: 16]);
 
-  assign hit = rule[RULE_VALID] & source_hit & destination_hit & protocol_hit & source_port_hit & destination_port_hit;
+  // The terms are ANDed after the match register, to keep the wide AND
+  // out of the compare cycle.
+  assign terms = {rule[RULE_VALID] & protocol_hit, source_hit, destination_hit, source_port_hit, destination_port_hit};
 
 endmodule

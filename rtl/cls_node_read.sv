@@ -8,21 +8,23 @@ module cls_node_read
   parameter  int BANKS  = 1,
   localparam int ADDRESS_W = (BANKS == 2) ? 9 : 8
 ) (
-  input  logic              clk,
-  input  logic              read_enable,
-  input  logic              write_enable,
-  input  logic [6:0]        index0,
-  input  logic [6:0]        index1,
-  input  logic [2:0]        count1,
+  input  logic                 clk,
+  input  logic                 read_enable,
+  input  logic                 write_enable,
+  input  logic [6:0]           index0,
+  input  logic [6:0]           index1,
+  input  logic [6:0]           mask0,
+  input  logic [6:0]           mask1,
+  input  logic [7:0]           shift1,
   input  logic [ADDRESS_W-1:0] base,
-  input  logic              done_in,
-  input  logic              empty_in,
-  input  logic [7:0]        pointer_in,
-  input  logic [NODE_W-1:0] upd_node,
-  output logic [NODE_W-1:0] node,
-  output logic              done,
-  output logic              empty,
-  output logic [7:0]        pointer
+  input  logic                 done_in,
+  input  logic                 empty_in,
+  input  logic [7:0]           pointer_in,
+  input  logic [NODE_W-1:0]    upd_node,
+  output logic [NODE_W-1:0]    node,
+  output logic                 done,
+  output logic                 empty,
+  output logic [7:0]           pointer
 );
 
   // ---------------------------------------------------------------------------
@@ -32,7 +34,19 @@ module cls_node_read
   logic [ADDRESS_W-1:0] offset;
   logic [ADDRESS_W-1:0] address;
 
-  assign offset = (ADDRESS_W'(index0) << count1) | ADDRESS_W'(index1);
+  // The cut flops hold the count masks and log2count1 one-hot, so the
+  // shift and mask are one AND-OR in front of the adder.
+  always_comb begin
+    for (int bit_index = 0; bit_index < ADDRESS_W; bit_index++) begin
+      offset[bit_index] = (bit_index < 7) ? (index1[bit_index % 7] & mask1[bit_index % 7]) : 1'b0;
+      for (int amount = 0; amount < 8; amount++) begin
+        if (bit_index >= amount && bit_index - amount < 7) begin
+          offset[bit_index] = offset[bit_index] | (shift1[amount] & index0[(bit_index - amount) % 7] & mask0[(bit_index - amount) % 7]);
+        end
+      end
+    end
+  end
+
   assign address = base + offset;
 
   // ---------------------------------------------------------------------------

@@ -120,7 +120,9 @@ module cls_pipe
   logic              cut_write   [0:LEVELS-1];
   logic [6:0]        cut_index0  [0:LEVELS-1];
   logic [6:0]        cut_index1  [0:LEVELS-1];
-  logic [2:0]        cut_count1  [0:LEVELS-1];
+  logic [6:0]        cut_mask0   [0:LEVELS-1];
+  logic [6:0]        cut_mask1   [0:LEVELS-1];
+  logic [7:0]        cut_shift1  [0:LEVELS-1];
   logic [8:0]        cut_base    [0:LEVELS-1];
   logic              cut_done    [0:LEVELS-1];
   logic              cut_empty   [0:LEVELS-1];
@@ -153,7 +155,9 @@ module cls_pipe
     .write_enable (cut_write[0]),
     .index0       (cut_index0[0]),
     .index1       (cut_index1[0]),
-    .count1       (cut_count1[0]),
+    .mask0        (cut_mask0[0]),
+    .mask1        (cut_mask1[0]),
+    .shift1       (cut_shift1[0]),
     .base         (cut_base[0][7:0]),
     .done         (cut_done[0]),
     .empty        (cut_empty[0]),
@@ -175,7 +179,9 @@ module cls_pipe
       .write_enable (cut_write[level-1]),
       .index0       (cut_index0[level-1]),
       .index1       (cut_index1[level-1]),
-      .count1       (cut_count1[level-1]),
+      .mask0        (cut_mask0[level-1]),
+      .mask1        (cut_mask1[level-1]),
+      .shift1       (cut_shift1[level-1]),
       .base         (cut_base[level-1][ADDRESS_W-1:0]),
       .done_in      (cut_done[level-1]),
       .empty_in     (cut_empty[level-1]),
@@ -208,7 +214,9 @@ module cls_pipe
         .write_enable (cut_write[level]),
         .index0       (cut_index0[level]),
         .index1       (cut_index1[level]),
-        .count1       (cut_count1[level]),
+        .mask0        (cut_mask0[level]),
+        .mask1        (cut_mask1[level]),
+        .shift1       (cut_shift1[level]),
         .base         (cut_base[level][NEXT_W-1:0]),
         .done         (cut_done[level]),
         .empty        (cut_empty[level]),
@@ -230,7 +238,7 @@ module cls_pipe
   logic [RULE_W-1:0]        bucket_rule;
   logic                     bucket_full;
   logic                     bucket_found;
-  logic [SLOTS-1:0]         match;
+  logic [SLOTS*5-1:0]       match_terms;
   logic [SLOTS*INDEX_W-1:0] match_index;
 
   cls_bucket u_bucket (
@@ -259,7 +267,7 @@ module cls_pipe
     .bucket (bucket),
     .key    (key_q[KEY_STAGE]),
     .probe  (probe),
-    .match  (match),
+    .terms  (match_terms),
     .index  (match_index)
   );
 
@@ -267,7 +275,7 @@ module cls_pipe
     .clk         (clk),
     .rst         (rst),
     .key_valid   (valid_q[14]),
-    .match       (match),
+    .match_terms (match_terms),
     .match_index (match_index),
     .slot_op     (op_q[14]),
     .slot_addr   (addr_q[14]),
@@ -285,13 +293,25 @@ module cls_pipe
   // Read return
   // ===========================================================================
 
+  // The return flags are registered one stage early, so that only the data
+  // mux sits between each memory output and the return register.
   logic [LEVELS:1]   node_return;
   logic              bucket_return;
   logic              action_return;
   logic [NODE_W-1:0] return_node;
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : gen_return
-    assign node_return[level] = (op_q[2*level] == SLOT_NODE_RD) & (level_q[2*level] == 3'(level));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_return <= '0;
+      bucket_return <= 1'b0;
+      action_return <= 1'b0;
+    end else begin
+      for (int level = 1; level <= LEVELS; level++) begin
+        node_return[level] <= (op_q[2*level-1] == SLOT_NODE_RD) & (level_q[2*level-1] == 3'(level));
+      end
+      bucket_return <= (op_q[12] == SLOT_BKT_RD);
+      action_return <= (op_q[LAST_STAGE-1] == SLOT_ACT_RD);
+    end
   end
 
   always_comb begin
@@ -300,9 +320,6 @@ module cls_pipe
       return_node = return_node | ({NODE_W{node_return[level]}} & read_node[level]);
     end
   end
-
-  assign bucket_return = (op_q[13] == SLOT_BKT_RD);
-  assign action_return = (op_q[LAST_STAGE] == SLOT_ACT_RD);
 
   always_ff @(posedge clk) begin
     if (rst) begin
