@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# tools.mk : synthesis and layout tool commands
+# ---------------------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := /usr/local/bin/laypnr
+THREADS      := 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+ASAP7_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS       := $(foreach vt,$(VT_FLAVOURS),$(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+SYNTH_MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(ASAP7_LIB_DIR)/$(m).lib)
+SDC_HELPERS      := /opt/signoff
+
+.PHONY: tool-synth
+tool-synth:
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(SYNTH_TOOL) on $(words $(RTL_FILES)) files, log $(SYNTH_DIR)/synth.log"
+	@DESIGN_NAME='$(DESIGN)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_SDC='$(SDC)' SYNTH_SDC_HELPERS='$(SDC_HELPERS)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_PARAMETERS='PIPES=$(PIPES) SCAN_CHAINS=$(SCAN_CHAINS)' \
+	SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_FILES='$(RTL_FILES)' \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(Note|Warning): \[FLOW-04[0-2]\]" $(SYNTH_DIR)/synth.log || { echo "synthesis: no result note in log"; exit 1; }
+
+# ===========================================================================
+# Layout (ORFS on the layout tool)
+# ===========================================================================
+
+ORFS_WORK    := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+
+# The netlist and SDC are copied in by hand, so make never reruns synthesis.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: tool-floorplan tool-place tool-run
+tool-floorplan:
+	@mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+tool-place:
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) place
+
+# Runs one of the flow's own scripts on the results; the script must print
+# its last line for the run to count.
+tool-run:
+	@rm -f $(ORFS_LOGS)/$(RUN_NAME).log
+	@$(ORFS) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(RUN_NAME) > /dev/null
+	@grep -q "^$(RUN_NAME): done" $(ORFS_LOGS)/$(RUN_NAME).log \
+	|| { tail -20 $(ORFS_LOGS)/$(RUN_NAME).log; echo "$(RUN_NAME): did not finish"; exit 1; }
