@@ -85,11 +85,14 @@ def split(rules, cut0, cut1):
                   sum(size * size for size in sizes), sum(len(key) for key in distinct))
 
 
+MAX_CUT_BITS = 7
+
+
 def single_cuts(rules, max_bits):
     """Best-first single cuts of every width up to max_bits that split the rules."""
     by_bits = {}
     none = Cut()
-    for count in range(1, max_bits + 1):
+    for count in range(1, min(max_bits, MAX_CUT_BITS) + 1):
         choices = []
         for code, width in enumerate(FIELD_WIDTHS):
             for position in range(width - count + 1):
@@ -112,10 +115,10 @@ def best_choices(rules, max_bits, shortlist=3):
     singles = single_cuts(rules, max_bits)
     best = {}
     for count in range(1, max_bits + 1):
-        options = list(singles[count][:1])
-        for count0 in range(1, count):
+        options = list(singles.get(count, [])[:1])
+        for count0 in range(max(1, count - MAX_CUT_BITS), min(count, MAX_CUT_BITS + 1)):
             for first in singles[count0][:shortlist]:
-                for second in singles[count - count0]:
+                for second in singles[count - count0][:4 * shortlist]:
                     if overlaps(first.cut0, second.cut0):
                         continue
                     options.append(split(rules, first.cut0, second.cut0))
@@ -142,25 +145,30 @@ class Builder:
             raise BuildError(f"{len(rules)} rules, at most {RULES}")
         if len({rule.index for rule in rules}) != len(rules):
             raise BuildError("rule indices repeat")
-        self.tree = Tree()
-        self.bucket_of = {}
+        self.nodes = {}
+        self.lists = []            # rule list of each distinct leaf
+        self.list_of = {}
+        self.sites = []            # (level, address, list) of every bucket leaf
         self.next_free = [0] * len(LEVEL_NODES)
         ordered = sorted(rules, key=lambda rule: rule.index)
-        self.tree.nodes[(0, 0)] = self.make(0, ordered)
-        return self.tree
+        self.make(0, 0, ordered)
+        return self.finish()
 
-    def make(self, level, rules):
+    def make(self, level, address, rules):
         if not rules:
-            return EMPTY_LEAF_WORD
+            self.nodes[(level, address)] = EMPTY_LEAF_WORD
+            return
         if len(rules) <= self.leaf_size or level == LAST_LEVEL:
-            return self.leaf(level, rules)
+            self.leaf(level, address, rules)
+            return
 
         if level == 0 and self.root_cuts is not None:
             choice = split(rules, *self.root_cuts)
         else:
             choice = self.choose(level, rules)
         if choice is None:
-            return self.leaf(level, rules)
+            self.leaf(level, address, rules)
+            return
 
         size = len(choice.groups)
         base = self.next_free[level + 1]
@@ -168,23 +176,56 @@ class Builder:
             raise BuildError(f"level {level + 1} needs more than {LEVEL_NODES[level + 1]} nodes")
         self.next_free[level + 1] += size
 
+        self.nodes[(level, address)] = inner_node(choice.cut0, choice.cut1, base).encode()
         for offset, group in enumerate(choice.groups):
-            self.tree.nodes[(level + 1, base + offset)] = self.make(level + 1, group)
-        return inner_node(choice.cut0, choice.cut1, base).encode()
+            self.make(level + 1, base + offset, group)
 
-    def leaf(self, level, rules):
+    def leaf(self, level, address, rules):
         if len(rules) > SLOTS:
             raise BuildError(f"{len(rules)} rules left in a leaf at level {level}")
         key = tuple(rule.index for rule in rules)
-        if key not in self.bucket_of:
-            if len(self.tree.buckets) == BUCKETS:
-                raise BuildError(f"more than {BUCKETS} buckets")
-            self.bucket_of[key] = len(self.tree.buckets)
-            self.tree.buckets.append([rule.encode() for rule in rules])
-            self.tree.leaves.append(0)
-        bucket = self.bucket_of[key]
-        self.tree.leaves[bucket] += 1
-        return leaf_node(bucket).encode()
+        if key not in self.list_of:
+            self.list_of[key] = len(self.lists)
+            self.lists.append(rules)
+        self.sites.append((level, address, self.list_of[key]))
+
+    def finish(self):
+        """Give every leaf list a bucket and write the leaf pointers."""
+        bins = [[number] for number in range(len(self.lists))]
+        if len(bins) > BUCKETS:
+            bins = self.pack()
+        bucket_of = {}
+        tree = Tree(nodes=self.nodes)
+        for bucket, numbers in enumerate(bins):
+            merged = {rule.index: rule for number in numbers for rule in self.lists[number]}
+            tree.buckets.append([merged[index].encode() for index in sorted(merged)])
+            tree.leaves.append(0)
+            for number in numbers:
+                bucket_of[number] = bucket
+        for level, address, number in self.sites:
+            tree.nodes[(level, address)] = leaf_node(bucket_of[number]).encode()
+            tree.leaves[bucket_of[number]] += 1
+        return tree
+
+    # Leaves with different lists may share a bucket that holds their union,
+    # because RULE_INSERT gives such a bucket every rule of every leaf naming
+    # it, and a rule in the bucket only ever matches its own keys.
+    def pack(self):
+        order = sorted(range(len(self.lists)), key=lambda number: -len(self.lists[number]))
+        bins, contents = [], []
+        for number in order:
+            indices = {rule.index for rule in self.lists[number]}
+            for position, held in enumerate(contents):
+                if len(held | indices) <= SLOTS:
+                    held |= indices
+                    bins[position].append(number)
+                    break
+            else:
+                if len(bins) == BUCKETS:
+                    raise BuildError(f"more than {BUCKETS} buckets after packing")
+                bins.append([number])
+                contents.append(indices)
+        return bins
 
     def choose(self, level, rules):
         best = best_choices(rules, self.max_bits)

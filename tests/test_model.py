@@ -222,6 +222,22 @@ def walk_matches_linear_search():
         check(hits >= 0.7 * len(keys), f"seed {seed}: only {hits} hits")
 
 
+@test
+def packed_buckets():
+    rng = random.Random(9)
+    rules = [Rule(dst_ip=rng.getrandbits(32), dst_len=32, index=index) for index in range(300)]
+    tree = build(rules, leaf_size=1, max_bits=4)
+    check(len(tree.buckets) <= 256 and min(tree.leaves) > 1, "leaves must share buckets")
+    actions = [rng.randrange(1 << 32) for _ in range(1024)]
+    tables = tree.tables(actions)
+    for key in gen_cases.random_keys(rng, rules, count=1000):
+        check(classify(tables, key) == linear_search(rules, key, actions), f"key {key}")
+    device = load_nodes(tree)
+    for rule in reversed(rules):
+        check(device.rule_insert(rule.encode()).code == OK, f"insert {rule.index}")
+    check(device.tables.buckets[:len(tree.buckets)] == buckets_of(tree), "packed buckets differ")
+
+
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
