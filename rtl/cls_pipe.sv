@@ -345,10 +345,22 @@ module cls_pipe
   // Gate enable
   // ===========================================================================
 
+  // The enable is registered as the OR of the next stage contents, so the
+  // gate sees one flop and the hint rather than an OR over every stage.
+  logic occupied;
+
   always_comb begin
-    busy = ret_valid;
-    for (int stage = 0; stage <= LAST_STAGE; stage++) begin
-      busy = busy | valid_q[stage] | (op_q[stage] != SLOT_NONE);
+    occupied = in_key_valid | in_slot_valid | (|node_return) | bucket_return | action_return;
+    for (int stage = 0; stage < LAST_STAGE; stage++) begin
+      occupied = occupied | valid_q[stage] | (op_q[stage] != SLOT_NONE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= occupied;
     end
   end
 
