@@ -9,9 +9,12 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
+from dataclasses import replace
+
 from builder import BuildError, build
 from classify import classify, linear_search, walk
 from formats import LAST_LEVEL, Cut, Key, Rule
+from update import BAD_COMMAND, DUPLICATE, OK, RULE_DELETE, RULE_INSERT, Slice
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 KEYS_PER_CASE = 200
@@ -177,6 +180,77 @@ def make_cases():
 
 
 # ---------------------------------------------------------------------------
+# Update sequence
+# ---------------------------------------------------------------------------
+
+@dataclass
+class Step:
+    opcode: int
+    addr:   int
+    rule:   int
+    status: object
+
+    def encode(self):
+        return ((self.opcode << 252) | (self.status.code << 248)
+                | (self.status.detail << 208) | (self.status.count << 192)
+                | (self.addr << 160) | self.rule)
+
+
+def update_steps(case):
+    """Fixed sequence of updates that ends with the tables as loaded."""
+    device = Slice(case.tree.tables(case.actions))
+    start = device.tables.copy()
+    used = {rule.index for rule in case.rules}
+    unused = [index for index in range(1, 1024) if index not in used]
+    sizes = [len(words) for words in case.tree.buckets]
+    fullest = case.tree.buckets[sizes.index(max(sizes))]
+    second = sizes.index(7) if 7 in sizes else sizes.index(max(sizes))
+
+    # Rule present whose DUPLICATE names the second bucket, if one has that
+    present = case.tree.buckets[second][-1]
+    for word in case.tree.buckets[second]:
+        status = Slice(device.tables.copy()).rule_insert(word)
+        if status.code == DUPLICATE and status.detail == second:
+            present = word
+            break
+
+    # New index into the fullest bucket, an existing rule, a wildcard
+    candidates = [
+        (RULE_INSERT, 0, replace(Rule.decode(fullest[0]), index=unused[0]).encode()),
+        (RULE_INSERT, 0, present),
+        (RULE_INSERT, 0, Rule(index=unused[1]).encode()),
+    ]
+
+    # New index that fits, removed again and then not found
+    fitting = None
+    for rule in case.rules:
+        trial = Slice(device.tables.copy())
+        word = replace(rule, index=unused[2]).encode()
+        if trial.rule_insert(word).code == OK:
+            fitting = word
+            break
+    if fitting is None:
+        raise BuildError(f"{case.name}: no rule fits a new index")
+    candidates += [(RULE_INSERT, 0, fitting), (RULE_DELETE, unused[2], 0),
+                   (RULE_DELETE, unused[2], 0)]
+
+    # Existing rule deleted and put back, the first inserts undone where
+    # they were taken, then an undefined opcode
+    last = case.rules[-1]
+    candidates += [(RULE_DELETE, last.index, 0), (RULE_INSERT, 0, last.encode()),
+                   (RULE_DELETE, unused[0], 0), (RULE_DELETE, unused[1], 0), (0, 0, 0)]
+
+    steps = []
+    for opcode, addr, rule in candidates:
+        steps.append(Step(opcode, addr, rule, device.execute(opcode, addr=addr, rule=rule)))
+    if device.tables != start:
+        raise BuildError(f"{case.name}: update sequence changed the tables")
+    if steps[-1].status.code != BAD_COMMAND:
+        raise BuildError(f"{case.name}: opcode 0 was accepted")
+    return steps
+
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
@@ -197,6 +271,7 @@ def render(case):
                               for bucket, slot, word in slots], 44),
         "keys.hex":    lines([key.encode() for key in case.keys], 26),
         "expect.hex":  lines([result.encode() for result in case.expect], 12),
+        "updates.hex": lines([step.encode() for step in update_steps(case)], 64),
     }
 
 
@@ -274,6 +349,8 @@ File            Digits Line
 ``buckets.hex`` 44     {{bucket[7:0], slot[7:0], rule[159:0]}}
 ``keys.hex``    26     104-bit key
 ``expect.hex``  12     {{hit[3:0], index[11:0], action[31:0]}}
+``updates.hex`` 64     {{opcode[3:0], code[3:0], 8'h00, DETAIL[31:0],
+                       COUNT[15:0], ADDR[31:0], RULE[159:0]}}
 =============== ====== ==================================================
 
 The root is level 0, address 0. ``nodes.hex`` holds every node that the tree
@@ -283,6 +360,26 @@ order, and every other slot of the 256 buckets must be empty. Each bucket is
 exactly what RULE_INSERT of its rules, in any order, into cleared buckets
 under the same nodes would give. Line n of ``expect.hex`` is the result for
 line n of ``keys.hex``.
+
+3. Updates
+==========
+
+``updates.hex`` holds eleven commands to be run in order on the loaded
+tables, each with the STATUS code, DETAIL and COUNT that the model gives.
+ADDR and RULE are the operands. The sequence is the same in every case:
+
+#. RULE_INSERT of a new index with the region of a rule in the fullest bucket
+#. RULE_INSERT of a rule already present (from the bucket of 7 where there is one)
+#. RULE_INSERT of a new index that matches every key
+#. RULE_INSERT of a new index that fits
+#. RULE_DELETE of that index, twice (the second gives NOT_FOUND)
+#. RULE_DELETE and RULE_INSERT of the rule with the highest index
+#. RULE_DELETE of the indices of steps 1 and 3
+#. opcode 0, which gives BAD_COMMAND
+
+The tables after the sequence equal the loaded tables, so ``expect.hex``
+holds before and after it. A step that was refused leaves nothing to undo,
+and its RULE_DELETE then gives NOT_FOUND.
 """
 
 

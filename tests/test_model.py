@@ -453,7 +453,7 @@ def cases_current():
 @test
 def cases_replay():
     widths = {"counts.hex": 8, "rules.hex": 40, "actions.hex": 8, "nodes.hex": 20,
-              "buckets.hex": 44, "keys.hex": 26, "expect.hex": 12}
+              "buckets.hex": 44, "keys.hex": 26, "expect.hex": 12, "updates.hex": 64}
     names = ("basic", "deep", "wild", "full")
     for name in names:
         folder = gen_cases.CASES_DIR / name
@@ -487,6 +487,18 @@ def cases_replay():
             check(linear_search(rules, key, table_actions) == result, f"{name}: expect.hex")
             check(classify(device.tables, key) == result, f"{name}: walk of the files")
 
+        # Update sequence gives its statuses and leaves the tables as loaded
+        start = device.tables.copy()
+        steps = read_hex(folder / "updates.hex")
+        check(len(steps) == 11, f"{name}: {len(steps)} update steps")
+        for word in steps:
+            status = device.execute(word >> 252, addr=(word >> 160) & 0xFFFFFFFF,
+                                    rule=word & ((1 << 160) - 1))
+            got = (status.code, status.detail, status.count)
+            wanted = ((word >> 248) & 0xF, (word >> 208) & 0xFFFFFFFF, (word >> 192) & 0xFFFF)
+            check(got == wanted and (word >> 240) & 0xFF == 0, f"{name}: update {word:064x} gave {got}")
+        check(device.tables == start, f"{name}: updates changed the tables")
+
         # The same buckets come from inserting every rule
         loaded = [list(bucket) for bucket in device.tables.buckets]
         device.table_clear()
@@ -498,6 +510,7 @@ def cases_replay():
 @test
 def case_properties():
     sizes = {}
+    codes = set()
     for name in ("basic", "deep", "wild", "full"):
         folder = gen_cases.CASES_DIR / name
         counts = {}
@@ -505,11 +518,13 @@ def case_properties():
             counts[word >> 168] = counts.get(word >> 168, 0) + 1
         sizes[name] = sorted(counts.values())
         levels = {word >> 76 for word in read_hex(folder / "nodes.hex")}
+        codes |= {(word >> 248) & 0xF for word in read_hex(folder / "updates.hex")}
         hits = sum(Result.decode(word).hit for word in read_hex(folder / "expect.hex"))
         check(hits >= 150, f"{name}: {hits} hits")
         if name == "deep":
             check(levels == set(range(6)), f"deep levels {levels}")
     check(8 in sizes["full"] and 7 in sizes["full"], f"full sizes {sizes['full']}")
+    check(codes == {OK, FULL, DUPLICATE, EMPTY_LEAF, NOT_FOUND, BAD_COMMAND}, f"update codes {codes}")
 
 
 # ---------------------------------------------------------------------------
