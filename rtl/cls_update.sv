@@ -261,8 +261,8 @@ module cls_update #(
   logic [2:0]    slot_field_d;
 
   // Pacing and bubble wait
-  logic [7:0]    pace_left_q;
-  logic [7:0]    pace_left_d;
+  logic [7:0]    pace_count_q;
+  logic [7:0]    pace_count_d;
   logic [15:0]   wait_left_q;
   logic [15:0]   wait_left_d;
   logic          pace_ok;
@@ -312,8 +312,10 @@ module cls_update #(
 
   assign done = (state_q == S_DONE);
 
-  // Both count down, so that the tests are against constants
-  assign pace_ok   = (pace_left_q == 8'd0);
+  // The pacing count goes up and saturates, so that a new command's PACING
+  // is also kept from the last forced unit of the command before. The
+  // bubble wait counts down to keep its test against a constant.
+  assign pace_ok   = (pace_count_q >= pace_gap_q);
   assign wait_over = (wait_left_q[15:1] == 15'd0);
 
   // ---------------------------------------------------------------------------
@@ -414,7 +416,7 @@ module cls_update #(
     addr_field_d   = addr_field_q;
     bucket_field_d = bucket_field_q;
     slot_field_d   = slot_field_q;
-    pace_left_d    = pace_ok ? 8'd0 : pace_left_q - 8'd1;
+    pace_count_d   = (pace_count_q == 8'hff) ? pace_count_q : pace_count_q + 8'd1;
     wait_left_d    = wait_left_q;
     walk_node_d    = walk_node_q;
     level_d        = level_q;
@@ -541,10 +543,10 @@ module cls_update #(
       S_ISSUE: begin
         if (write_q) begin
           if (pace_ok) begin
-            req_d       = 1'b1;
-            force_d     = 1'b1;
-            pace_left_d = pace_gap_q;
-            state_d     = S_GRANT;
+            req_d        = 1'b1;
+            force_d      = 1'b1;
+            pace_count_d = 8'd0;
+            state_d      = S_GRANT;
           end
         end else begin
           req_d       = 1'b1;
@@ -566,8 +568,8 @@ module cls_update #(
             wait_left_d = wait_left_q - 16'd1;
           end
           if (wait_over && pace_ok) begin
-            force_d     = 1'b1;
-            pace_left_d = pace_gap_q;
+            force_d      = 1'b1;
+            pace_count_d = 8'd0;
           end
         end
       end
@@ -795,13 +797,13 @@ module cls_update #(
       state_q      <= S_IDLE;
       req_q        <= 1'b0;
       force_q      <= 1'b0;
-      pace_left_q  <= 8'd0;
+      pace_count_q <= 8'hff;
       default_q    <= 32'd0;
     end else begin
       state_q      <= state_d;
       req_q        <= req_d;
       force_q      <= force_d;
-      pace_left_q  <= pace_left_d;
+      pace_count_q <= pace_count_d;
       default_q    <= default_d;
     end
   end
