@@ -1,0 +1,171 @@
+# ---------------------------------------------------------------------------
+# macros.tcl : SRAM columns of both pipelines, found by query
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The core is the L. Its inner corner is the one vertex on no side of the box.
+set core   [$block getCoreArea]
+set left   [expr {[$core xMin] / double($dbu)}]
+set bottom [expr {[$core yMin] / double($dbu)}]
+set right  [expr {[$core xMax] / double($dbu)}]
+set top    [expr {[$core yMax] / double($dbu)}]
+foreach {x y} $::env(CORE_AREA) {
+    if {$x != $left && $x != $right && $y != $bottom && $y != $top} {
+        set notch_x $x
+        set notch_y $y
+    }
+}
+set die_middle [expr {[[$block getDieArea] xMax] / double($dbu) / 2.0}]
+
+# ---------------------------------------------------------------------------
+# Macro sizes and spacing
+# ---------------------------------------------------------------------------
+
+set column_width 16.72
+set action_width 8.36
+set bucket_height 84.0
+set node_height 42.0
+set west_channel 15.0
+set window_half 20.0
+
+# ---------------------------------------------------------------------------
+# Find the SRAMs
+# ---------------------------------------------------------------------------
+
+# Every SRAM is sorted by pipeline and kind. Within a kind, names sort in
+# dictionary order, which puts node levels, banks and bucket slices in order.
+proc macro_groups {block} {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        switch -- $master {
+            fakeram_256x64  { set kind node }
+            fakeram_256x128 { set kind bucket }
+            fakeram7_256x32 { set kind action }
+            default         { continue }
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {pipe[^0-9]*([0-9]+)} $name -> pipe]} {
+            error "macros.tcl: no pipeline index in $name"
+        }
+        dict lappend groups $pipe,$kind [list $name $inst]
+    }
+    return $groups
+}
+
+set groups [macro_groups $block]
+set expected {node 8 bucket 10 action 4}
+foreach pipe {0 1} {
+    foreach {kind count} $expected {
+        if {![dict exists $groups $pipe,$kind]} {
+            error "macros.tcl: no $kind SRAMs found for pipeline $pipe"
+        }
+        set members [lsort -dictionary -index 0 [dict get $groups $pipe,$kind]]
+        if {[llength $members] != $count} {
+            error "macros.tcl: pipeline $pipe has [llength $members] $kind SRAMs, expected $count"
+        }
+        set sram($pipe,$kind) [lmap member $members {lindex $member 1}]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Placement helpers
+# ---------------------------------------------------------------------------
+
+# A stack fills a column from its anchor edge, one macro on the next.
+proc place_stack {insts x y orientation direction} {
+    foreach inst $insts {
+        set height [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {$direction eq "down"} {
+            set y [expr {$y - $height}]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        if {$direction eq "up"} {
+            set y [expr {$y + $height}]
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# West leg columns
+# ---------------------------------------------------------------------------
+
+# Six full-height columns, MY | R0 MY | R0 MY | MY, so that every pin edge
+# faces a channel or the key logic. Pipeline 0 hangs from the north edge and
+# the three buckets of pipeline 1 stand on the south edge.
+set x1 $left
+set x2 [expr {$x1 + $column_width + $west_channel}]
+set x3 [expr {$x2 + $column_width}]
+set x4 [expr {$x3 + $column_width + $west_channel}]
+set x5 [expr {$x4 + $column_width}]
+set x6 [expr {$x5 + $column_width + $west_channel}]
+
+place_stack [lrange $sram(0,bucket) 0 2] $x1 $top    MY down
+place_stack [lrange $sram(0,bucket) 3 5] $x2 $top    R0 down
+place_stack [lrange $sram(0,bucket) 6 8] $x3 $top    MY down
+place_stack [lrange $sram(0,bucket) 9 9] $x4 $top    R0 down
+place_stack [lrange $sram(0,node) 4 7]   $x5 $top    MY down
+place_stack [lrange $sram(0,node) 0 3]   $x6 $top    MY down
+
+place_stack [lrange $sram(1,bucket) 0 0] $x4 $bottom R0 up
+place_stack [lrange $sram(1,bucket) 1 1] $x5 $bottom MY up
+place_stack [lrange $sram(1,bucket) 2 2] $x6 $bottom MY up
+
+# ---------------------------------------------------------------------------
+# Action SRAMs beside the south window
+# ---------------------------------------------------------------------------
+
+set window_west [expr {$die_middle - $window_half}]
+set window_east [expr {$die_middle + $window_half}]
+
+place_stack $sram(0,action) [expr {$window_west - $action_width}] $bottom MY up
+
+# Pipeline 1 has only the south leg's height, so its actions stand two high
+# and back to back, pins out.
+place_stack [lrange $sram(1,action) 0 1] $window_east $bottom R0 up
+place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $bottom MY up
+place_stack [lrange $sram(1,node) 0 0] $window_east $notch_y R0 down
+
+# ---------------------------------------------------------------------------
+# South leg columns
+# ---------------------------------------------------------------------------
+
+# Seven columns east of the actions, R0 MY | R0 MY | R0 MY | R0, with the
+# channels spread evenly up to the east edge. Buckets stand on the south
+# edge, node levels hang from the notch.
+set first_x [expr {$window_east + $column_width}]
+set south_channel [expr {($right - $first_x - 7 * $column_width) / 4.0}]
+if {$south_channel < 10.0} {
+    error "macros.tcl: south leg channels of $south_channel um are under 10 um"
+}
+set orientations {R0 MY R0 MY R0 MY R0}
+set x [expr {$first_x + $south_channel}]
+for {set column 0} {$column < 7} {incr column} {
+    set orientation [lindex $orientations $column]
+    place_stack [lindex $sram(1,bucket) [expr {$column + 3}]] $x $bottom $orientation up
+    place_stack [lindex $sram(1,node) [expr {$column + 1}]] $x $notch_y $orientation down
+    set x [expr {$x + $column_width}]
+    if {$orientation eq "MY"} {
+        set x [expr {$x + $south_channel}]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Fix and report
+# ---------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        puts [format "macro %-60s %-4s %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+}
+puts [format "south leg channel %.2f um" $south_channel]

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : M1/M2 rails, M8/M9 mesh and SRAM M5 straps
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+# Rails follow the rows, and a via stack drops from each M9 strap to every
+# rail of its net that it crosses. Stacks are two cuts wide at a 114 nm
+# pitch, so that M3 to M8 lose only a few tracks under each strap and no cut
+# layer breaks its spacing rule.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# SRAM grid
+# ---------------------------------------------------------------------------
+
+# M5 straps cross each SRAM's M4 supply pins, and M8 straps over the macro
+# join them to M9. M8 stays within the macros, because M8 straps across the
+# rows run parallel to the rails and join nothing there.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -spacing 1.784 -offset 1.0
+add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.0
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
