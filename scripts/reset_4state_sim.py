@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# reset_4state_sim.py : four-state reset simulation of the control outputs
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from scan_shift_sim import write_cell_models  # noqa: E402
+
+HARNESS = os.path.join(HERE, "reset_4state_tb.sv")
+KIT_MODELS = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_design_settings(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*([A-Z_]+)\s*:?=\s*(\S+)", line.split("#", 1)[0])
+        if match:
+            settings[match.group(1)] = match.group(2)
+    for name in ("DESIGN", "PIPES", "SCAN_CHAINS"):
+        if name not in settings:
+            raise CheckError(f"{path} sets no {name}")
+    return settings
+
+
+# The package comes first, because the other units import it.
+def rtl_files(folder):
+    if not os.path.isdir(folder):
+        raise CheckError(f"no RTL folder {folder}")
+    files = sorted(name for name in os.listdir(folder) if name.endswith(".sv"))
+    packages = [name for name in files if name.endswith("_pkg.sv")]
+    if not files:
+        raise CheckError(f"no RTL in {folder}")
+    return [os.path.join(folder, name) for name in packages + [name for name in files if name not in packages]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold both resets with both clocks running and check that no "
+                                                 "control output is unknown.")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder (default rtl)")
+    parser.add_argument("--netlist", help="gate-level netlist to run instead of the RTL")
+    parser.add_argument("--design", default="flow/design.mk", help="design settings (default flow/design.mk)")
+    parser.add_argument("--macros", default="sim/macros", help="folder of the SRAM models")
+    parser.add_argument("--cells", default=None, help="folder of the kit's cell models")
+    parser.add_argument("--build", default="build/scan/reset", help="work folder")
+    parser.add_argument("--seed", type=int, action="append", help="seed, may be repeated (default 1)")
+    arguments = parser.parse_args()
+
+    try:
+        variable = "SIM_NETLIST" if arguments.netlist else "SIM_RTL"
+        command = os.environ.get(variable)
+        if not command:
+            raise CheckError(f"{variable} is not set (the simulator command, from tools/sim.mk)")
+        cells = arguments.cells
+        if cells is None:
+            if "FLOW_HOME" not in os.environ:
+                raise CheckError("FLOW_HOME is not set and no --cells was given")
+            cells = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
+        settings = read_design_settings(arguments.design)
+        if settings["DESIGN"] != "cls_slice":
+            raise CheckError(f"the harness instantiates cls_slice, the design is {settings['DESIGN']}")
+
+        build = os.path.abspath(arguments.build)
+        os.makedirs(build, exist_ok=True)
+        macros = sorted(os.path.join(arguments.macros, name) for name in os.listdir(arguments.macros)
+                        if name.endswith((".v", ".sv"))) if os.path.isdir(arguments.macros) else []
+        if not macros:
+            raise CheckError(f"no SRAM models in {arguments.macros}")
+
+        lines = []
+        if arguments.netlist:
+            if not os.path.isfile(arguments.netlist):
+                raise CheckError(f"no netlist {arguments.netlist}")
+            lines += [f"-v {path}" for path in write_cell_models(cells, build)]
+            sources = [arguments.netlist]
+        else:
+            for name in KIT_MODELS:
+                path = os.path.join(cells, name)
+                if not os.path.isfile(path):
+                    raise CheckError(f"no cell model {path}")
+                lines.append(f"-v {path}")
+            lines.append(f"+incdir+{os.path.abspath(arguments.rtl)}")
+            sources = rtl_files(arguments.rtl)
+        lines += [f"-G PIPES={settings['PIPES']}", f"-G SCAN_CHAINS={settings['SCAN_CHAINS']}"]
+        lines += [os.path.abspath(path) for path in macros + sources + [HARNESS]]
+        file_list = os.path.join(build, "files.f")
+        with open(file_list, "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+        runs = []
+        for seed in arguments.seed or [1]:
+            words = shlex.split(command.format(files=file_list, top="reset_4state_tb", seed=seed))
+            log_path = os.path.join(build, f"reset_seed{seed}.log")
+            with open(log_path, "w") as log:
+                result = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT)
+            runs.append((seed, result.returncode, log_path, open(log_path).read()))
+    except (CheckError, OSError) as error:
+        print(f"reset_4state: ERROR {error}")
+        return 2
+
+    what = "netlist" if arguments.netlist else "RTL"
+    failed = 0
+    for seed, returncode, log_path, log in runs:
+        for line in log.splitlines():
+            if "reset_4state: UNKNOWN" in line:
+                print(line[line.index("reset_4state:"):] + f" (seed {seed})")
+        passed = re.search(r"reset_4state: PASS.*", log)
+        if returncode != 0 or not passed:
+            failed += 1
+            summary = re.search(r"reset_4state: FAIL, (.*)", log)
+            reason = summary.group(1) if summary else f"the simulator ended with {returncode}, see {log_path}"
+            print(f"reset_4state: FAIL on the {what}, seed {seed} ({reason})")
+            if not summary:
+                print("\n".join(log.splitlines()[-15:]))
+        else:
+            print(f"reset_4state: {what}, seed {seed}: {passed.group(0)[len('reset_4state: '):]}")
+    if failed:
+        return 1
+    print(f"reset_4state: PASS, {len(runs)} run(s) on the {what}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
