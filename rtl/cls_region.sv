@@ -49,10 +49,12 @@ module cls_region (
   // Stage 1: field select
   // ---------------------------------------------------------------------------
 
-  logic [31:0] value;
-  logic [15:0] port_high;
-  logic [5:0]  open_bits;
-  logic [1:0]  kind;
+  logic [31:0]       value;
+  logic [15:0]       port_high;
+  logic [5:0]        open_bits;
+  logic [1:0]        kind;
+  logic signed [6:0] spare;
+  logic [5:0]        top;
 
   always_comb begin
     value     = 32'd0;
@@ -88,53 +90,55 @@ module cls_region (
         kind = MODE_FULL;
       end
     endcase
+
+    // Host bits of a prefix below the window, and the top of a port window
+    spare = $signed({1'b0, open_bits}) - $signed({2'b00, position});
+    top   = {1'b0, position} + {3'b000, width};
   end
 
-  logic [31:0] value_q;
-  logic [15:0] port_high_q;
-  logic [5:0]  open_bits_q;
-  logic [1:0]  kind_q;
-  logic [4:0]  position_q;
-  logic [2:0]  width_q;
+  logic [31:0]       value_q;
+  logic [15:0]       port_high_q;
+  logic [1:0]        kind_q;
+  logic [4:0]        position_q;
+  logic [2:0]        width_q;
+  logic signed [6:0] spare_q;
+  logic [5:0]        top_q;
 
   always_ff @(posedge clk) begin
     value_q     <= value;
     port_high_q <= port_high;
-    open_bits_q <= open_bits;
     kind_q      <= kind;
     position_q  <= position;
     width_q     <= width;
+    spare_q     <= spare;
+    top_q       <= top;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: shift, host bits and range wrap
+  // Stage 2: shift, clear count and range wrap
   // ---------------------------------------------------------------------------
 
-  logic [6:0]        value_shifted;
-  logic [6:0]        high_shifted;
-  logic signed [6:0] spare;
-  logic [2:0]        clear;
-  logic [5:0]        top;
-  logic [15:0]       port_difference;
-  logic [1:0]        mode;
+  logic [6:0]  value_shifted;
+  logic [6:0]  high_shifted;
+  logic [2:0]  clear;
+  logic [15:0] port_difference;
+  logic [1:0]  mode;
 
   always_comb begin
     value_shifted = 7'(value_q >> position_q);
     high_shifted  = 7'(port_high_q >> position_q);
 
     // Host bits of the prefix clear the low end of the window
-    spare = $signed({1'b0, open_bits_q}) - $signed({2'b00, position_q});
-    if (spare <= 7'sd0) begin
+    if (spare_q <= 7'sd0) begin
       clear = 3'd0;
-    end else if (spare > $signed({4'b0000, width_q})) begin
+    end else if (spare_q > $signed({4'b0000, width_q})) begin
       clear = width_q;
     end else begin
-      clear = spare[2:0];
+      clear = spare_q[2:0];
     end
 
     // A port range wraps when the bits above the window differ
-    top             = {1'b0, position_q} + {3'b000, width_q};
-    port_difference = (value_q[15:0] ^ port_high_q) >> top;
+    port_difference = (value_q[15:0] ^ port_high_q) >> top_q;
     mode            = kind_q;
     if (kind_q == MODE_RANGE && port_difference != 16'd0) begin
       mode = MODE_FULL;

@@ -216,6 +216,7 @@ module cls_update #(
     S_WALK_CUT2,
     S_WALK_PUSH,
     S_WALK_CHILD,
+    S_WALK_ADDRESS,
     S_WALK_UP,
     S_WALK_NEXT,
     S_CHECK_SCAN,
@@ -385,14 +386,24 @@ module cls_update #(
     end
   end
 
+  // The offset is registered ahead of the add, which takes a cycle more
+  // for each child and keeps the stack select out of the adder's path.
   logic [2:0] child_level;
   logic [8:0] child_offset;
+  logic [8:0] child_offset_q;
+  logic [8:0] child_base_q;
   logic [8:0] child_address;
+
+  assign child_offset = ({2'b00, top_index0} << top_width1) | {2'b00, top_index1};
+
+  always_ff @(posedge clk_engine) begin
+    child_offset_q <= child_offset;
+    child_base_q   <= top_base;
+  end
 
   always_comb begin
     child_level   = level_q + 3'd1;
-    child_offset  = ({2'b00, top_index0} << top_width1) | {2'b00, top_index1};
-    child_address = top_base + child_offset;
+    child_address = child_base_q + child_offset_q;
     if (child_level <= 3'd2) begin
       child_address[8] = 1'b0;
     end
@@ -631,6 +642,10 @@ module cls_update #(
       end
 
       S_WALK_CHILD: begin
+        state_d = S_WALK_ADDRESS;
+      end
+
+      S_WALK_ADDRESS: begin
         level_d        = child_level;
         node_address_d = child_address;
         op_d           = SLOT_NODE_RD;
