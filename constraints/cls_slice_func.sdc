@@ -153,11 +153,3 @@ set result_registers [get_cells {
 }]
 set_max_delay $core_period -ignore_clock_latency -from $result_registers -to [get_clocks clk_fabric]
 set_false_path -hold -from $result_registers -to [get_clocks clk_fabric]
-
-# ===========================================================================
-# Scan ports
-# ===========================================================================
-
-# scan_out carries the last flop of a chain and is read only in shift mode,
-# whose constraints give it the tester's budget.
-set_false_path -to [get_ports scan_out*]
