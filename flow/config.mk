@@ -27,14 +27,22 @@ export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)rc.tcl
 
+# DONT_USE_CELLS is DONT_USE of design.mk. It goes on make's command line,
+# because the platform's settings overwrite this file's.
+
+# The flow drops SDC_FILE after synthesis, and hooks that read the
+# constraints again need its path.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================
 
-# Outline frozen from the synthesized area (doc/floorplan.rst, section 2).
-# Box 408.24 x 272.16 um, notch 204.12 x 136.08 um at the north-east corner.
-export DIE_AREA        = 0 0  408.24 0  408.24 136.08  204.12 136.08  204.12 272.16  0 272.16
-export CORE_AREA       = 1.08 1.08  407.16 1.08  407.16 135.0  203.04 135.0  203.04 271.08  1.08 271.08
+# Outline from the synthesized area and the SRAM columns (doc/floorplan.rst,
+# section 2). Box 398.52 x 265.68 um, notch 199.26 x 132.84 um at the
+# north-east corner, core 1.08 um inside the die.
+export DIE_AREA        = 0 0  398.52 0  398.52 132.84  199.26 132.84  199.26 265.68  0 265.68
+export CORE_AREA       = 1.08 1.08  397.44 1.08  397.44 131.76  198.18 131.76  198.18 264.6  1.08 264.6
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
@@ -51,12 +59,12 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ===========================================================================
 
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)place_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)place_repair.tcl
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
-
-export PLACE_DENSITY       = 0.55
-export GPL_TIMING_DRIVEN   = 1
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT     = 100
-export SETUP_SLACK_MARGIN  = 0
-export TIE_SEPARATION      = 5
+export TNS_END_PERCENT        = 100
+export SETUP_SLACK_MARGIN     = 0
+export TIE_SEPARATION         = 5

@@ -48,4 +48,9 @@ puts [format "outline: L of %.1f um2, cells %.1f um2, macros %.1f um2, utilizati
 set scan_swap [file join [file dirname [info script]] scan_swap.tcl]
 if {[file exists $scan_swap]} {
     source $scan_swap
+
+    # The swap puts a new instance of the same name in place of each flop,
+    # and the exceptions that named the old one go with it. Reading the
+    # constraints again binds them to the scan flops.
+    read_sdc $::env(CONSTRAINTS_SDC)
 }

@@ -31,7 +31,7 @@ set column_width 16.72
 set action_width 8.36
 set bucket_height 84.0
 set node_height 42.0
-set west_channel 15.0
+set west_channel 13.0
 set window_half 20.0
 
 # ---------------------------------------------------------------------------
@@ -78,8 +78,13 @@ foreach pipe {0 1} {
 # Placement helpers
 # ---------------------------------------------------------------------------
 
-# A stack fills a column from its anchor edge, one macro on the next.
+# A stack fills a column from its anchor edge, one macro on the next. The
+# placer snaps each macro up to an M4 track, so a stack that hangs from an
+# edge starts one track pitch below it to stay inside the core.
 proc place_stack {insts x y orientation direction} {
+    if {$direction eq "down"} {
+        set y [expr {$y - 0.048}]
+    }
     foreach inst $insts {
         set height [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
         if {$direction eq "down"} {
@@ -96,26 +101,31 @@ proc place_stack {insts x y orientation direction} {
 # West leg columns
 # ---------------------------------------------------------------------------
 
-# Six full-height columns, MY | R0 MY | R0 MY | MY, so that every pin edge
-# faces a channel or the key logic. Pipeline 0 hangs from the north edge and
-# the three buckets of pipeline 1 stand on the south edge.
+# Seven full-height columns, MY | R0 MY | R0 MY | R0 MY, so that every pin
+# edge faces a channel or, for the last column, the key logic. Pipeline 0
+# hangs from the north edge in two rows of slots. The bottom row holds the
+# first five buckets of pipeline 1, which serve match lanes 0 to 3.
 set x1 $left
 set x2 [expr {$x1 + $column_width + $west_channel}]
 set x3 [expr {$x2 + $column_width}]
 set x4 [expr {$x3 + $column_width + $west_channel}]
 set x5 [expr {$x4 + $column_width}]
 set x6 [expr {$x5 + $column_width + $west_channel}]
+set x7 [expr {$x6 + $column_width}]
 
-place_stack [lrange $sram(0,bucket) 0 2] $x1 $top    MY down
-place_stack [lrange $sram(0,bucket) 3 5] $x2 $top    R0 down
-place_stack [lrange $sram(0,bucket) 6 8] $x3 $top    MY down
-place_stack [lrange $sram(0,bucket) 9 9] $x4 $top    R0 down
-place_stack [lrange $sram(0,node) 4 7]   $x5 $top    MY down
-place_stack [lrange $sram(0,node) 0 3]   $x6 $top    MY down
+place_stack [lrange $sram(0,bucket) 0 1] $x1 $top    MY down
+place_stack [lrange $sram(0,bucket) 2 3] $x2 $top    R0 down
+place_stack [lrange $sram(0,bucket) 4 5] $x3 $top    MY down
+place_stack [lrange $sram(0,bucket) 6 7] $x4 $top    R0 down
+place_stack [lrange $sram(0,bucket) 8 9] $x5 $top    MY down
+place_stack [lrange $sram(0,node) 4 7]   $x6 $top    R0 down
+place_stack [lrange $sram(0,node) 0 3]   $x7 $top    MY down
 
-place_stack [lrange $sram(1,bucket) 0 0] $x4 $bottom R0 up
-place_stack [lrange $sram(1,bucket) 1 1] $x5 $bottom MY up
-place_stack [lrange $sram(1,bucket) 2 2] $x6 $bottom MY up
+place_stack [lindex $sram(1,bucket) 0] $x3 $bottom MY up
+place_stack [lindex $sram(1,bucket) 1] $x4 $bottom R0 up
+place_stack [lindex $sram(1,bucket) 2] $x5 $bottom MY up
+place_stack [lindex $sram(1,bucket) 3] $x6 $bottom R0 up
+place_stack [lindex $sram(1,bucket) 4] $x7 $bottom MY up
 
 # ---------------------------------------------------------------------------
 # Action SRAMs beside the south window
@@ -127,29 +137,34 @@ set window_east [expr {$die_middle + $window_half}]
 place_stack $sram(0,action) [expr {$window_west - $action_width}] $bottom MY up
 
 # Pipeline 1 has only the south leg's height, so its actions stand two high
-# and back to back, pins out.
+# and back to back, pins out, under its first node level.
 place_stack [lrange $sram(1,action) 0 1] $window_east $bottom R0 up
 place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $bottom MY up
-place_stack [lrange $sram(1,node) 0 0] $window_east $notch_y R0 down
+place_stack [lindex $sram(1,node) 0] $window_east $notch_y R0 down
 
 # ---------------------------------------------------------------------------
 # South leg columns
 # ---------------------------------------------------------------------------
 
-# Seven columns east of the actions, R0 MY | R0 MY | R0 MY | R0, with the
-# channels spread evenly up to the east edge. Buckets stand on the south
-# edge, node levels hang from the notch.
+# Six columns east of the actions, R0 MY | R0 MY | R0 MY, with the four
+# channels spread evenly up to the east edge. Buckets 5 to 9 stand on the
+# south edge and node levels 2 to 5 hang from the notch, in data-flow order
+# from the window eastwards. The last column holds level 5 alone.
 set first_x [expr {$window_east + $column_width}]
-set south_channel [expr {($right - $first_x - 7 * $column_width) / 4.0}]
+set south_channel [expr {($right - $first_x - 6 * $column_width) / 4.0}]
 if {$south_channel < 10.0} {
     error "macros.tcl: south leg channels of $south_channel um are under 10 um"
 }
-set orientations {R0 MY R0 MY R0 MY R0}
+set orientations {R0 MY R0 MY R0 MY}
 set x [expr {$first_x + $south_channel}]
-for {set column 0} {$column < 7} {incr column} {
+for {set column 0} {$column < 6} {incr column} {
     set orientation [lindex $orientations $column]
-    place_stack [lindex $sram(1,bucket) [expr {$column + 3}]] $x $bottom $orientation up
-    place_stack [lindex $sram(1,node) [expr {$column + 1}]] $x $notch_y $orientation down
+    if {$column < 5} {
+        place_stack [lindex $sram(1,bucket) [expr {$column + 5}]] $x $bottom $orientation up
+        place_stack [lindex $sram(1,node) [expr {$column + 1}]] $x $notch_y $orientation down
+    } else {
+        place_stack [lrange $sram(1,node) 6 7] $x $notch_y $orientation down
+    }
     set x [expr {$x + $column_width}]
     if {$orientation eq "MY"} {
         set x [expr {$x + $south_channel}]

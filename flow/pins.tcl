@@ -74,7 +74,7 @@ proc pins_on_south {names x_start step layers} {
 # Pipeline 1 takes the lower part, nearer the south leg, and pipeline 0 the
 # upper part. Lanes are 104-bit tuples and 16-bit tags, so the bits of lane i
 # are picked out of each bus by index.
-set key_pitch 0.27
+set key_pitch 0.26
 set key_top   [expr {$notch_y + ($height - $notch_y) / 2.0}]
 
 proc lane_bits {bus lane width} {

@@ -14,17 +14,35 @@ set report $::env(REPORTS_DIR)/3_place_checks.rpt
 # Timing at the slow corner
 # ---------------------------------------------------------------------------
 
-report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $report
+report_checks -corner WC -path_delay max -from [get_clocks clk_core] -to [get_clocks clk_core] \
+    -group_path_count 40 -endpoint_path_count 1 -format end > $report
+report_checks -corner WC -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
 report_checks -corner BC -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
-foreach clock {clk_core clk_fabric} {
-    set path [lindex [find_timing_paths -corner WC -path_delay max -group_path_count 1 -to [get_clocks $clock]] 0]
-    if {$path ne ""} {
-        puts [format "report_place: %-10s worst setup slack %8.1f ps" $clock [get_property $path slack]]
+# Worst setup slack by launching and capturing clock, and at the ports
+proc worst_setup {label args} {
+    set slack ""
+    foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 1 {*}$args] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "" || $path_slack < $slack} {
+            set slack $path_slack
+        }
+    }
+    if {$slack eq ""} {
+        puts [format "report_place: %-22s no path" $label]
+    } else {
+        puts [format "report_place: %-22s worst setup slack %8.1f ps" $label $slack]
     }
 }
+
+worst_setup "clk_core"            -from [get_clocks clk_core]   -to [get_clocks clk_core]
+worst_setup "clk_fabric"          -from [get_clocks clk_fabric] -to [get_clocks clk_fabric]
+worst_setup "clk_fabric>clk_core" -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+worst_setup "clk_core>clk_fabric" -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+worst_setup "inputs"              -from [all_inputs]
+worst_setup "outputs"             -to [all_outputs]
 puts [format "report_place: setup TNS %.1f ps, hold WNS %.1f ps" \
     [total_negative_slack -corner WC -max] [worst_slack -corner BC -min]]
 
