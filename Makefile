@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# Makefile : build, layout and check targets of cls_slice
+# ---------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+include flow/design.mk
+
+FLOW_BUILD    := build/flow
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+# ===========================================================================
+# Sources
+# ===========================================================================
+
+# The file list and its order come from design.json, which sign-off reads.
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+SDC          ?= constraints/$(DESIGN)_func.sdc
+
+# ===========================================================================
+# Physical flow: synthesis, floorplan, placement
+# ===========================================================================
+
+PLACED_DEF    := $(ORFS_RESULTS)/3_place.def
+PLACED_IMAGE  := $(FLOW_BUILD)/placement.png
+
+SYNTH_INPUTS     = $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/design.mk
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/config.mk flow/rc.tcl flow/floorplan.tcl \
+                   flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+                   $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place_post.tcl flow/place_repair.tcl flow/report_place.tcl \
+                   $(wildcard flow/scan_stitch.tcl)
+
+# A stage reruns when the hash of its inputs' content (and of its settings)
+# differs from its stamp, or when its result is missing. Each stamp is an
+# input of the next stage, so a change ripples down.
+#   $(1) input files   $(2) targets to make   $(3) settings   $(4) result
+define stage
+	@mkdir -p $(@D)
+	@for file in $(1); do [ -f $$file ] || { echo "$@: missing input $$file"; exit 1; }; done
+	@hash=$$( { echo '$(3)'; cat $(1); } | sha256sum | cut -c1-32 ); \
+	if [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] && [ -f $(4) ]; then \
+	  echo "$(notdir $(basename $@)): up to date"; \
+	else \
+	  rm -f $@; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(2) || exit 1; \
+	  echo "$(notdir $(basename $@)): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $@; \
+	fi
+endef
+
+.PHONY: synth floorplan place outline image doc-image FORCE
+FORCE:
+
+synth: $(FLOW_BUILD)/synth.stamp
+floorplan: $(FLOW_BUILD)/floorplan.stamp
+place: $(FLOW_BUILD)/place.stamp
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call stage,$(SYNTH_INPUTS),tool-synth synth-summary,$(PIPES) $(SCAN_CHAINS) $(VT_FLAVOURS) $(DONT_USE),$(SYNTH_NETLIST))
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
+	$(call stage,$(FLOORPLAN_INPUTS),tool-floorplan,,$(ORFS_RESULTS)/2_floorplan.odb)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
+	$(call stage,$(PLACE_INPUTS),tool-place place-report image,,$(PLACED_DEF))
+
+# Cells by threshold voltage, from the netlist's cell names.
+.PHONY: synth-summary
+synth-summary:
+	@total=$$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_(L|R|SL) ' $(SYNTH_NETLIST)); \
+	for vt in L R SL; do \
+	  count=$$(grep -cE "^ *[A-Za-z0-9]+_ASAP7_75t_$$vt " $(SYNTH_NETLIST)); \
+	  printf "synthesis: %-3s %6d cells %5.1f%%\n" $$vt $$count $$(echo "100 * $$count / $$total" | bc -l); \
+	done; \
+	echo "synthesis: $$total standard cells, $$(grep -cE '^ *fakeram' $(SYNTH_NETLIST)) SRAMs"
+
+# Derived outline from the synthesized area; prints the box for config.mk.
+outline: $(FLOW_BUILD)/floorplan.stamp
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/outline.tcl RUN_NAME=outline
+	@grep -E "^outline:" $(ORFS_LOGS)/outline.log
+
+.PHONY: place-report
+place-report:
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/report_place.tcl RUN_NAME=report_place
+	@grep -E "^report_place:" $(ORFS_LOGS)/report_place.log
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF. doc-image
+# copies it into the documents.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+image:
+	@rm -f $(PLACED_IMAGE)
+	@IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(MACRO_MASTERS),$(ASAP7_DIR)/lef/$(m).lef)' \
+	IMAGE_DEF=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PLACED_IMAGE)) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
+	@test -s $(PLACED_IMAGE) || { echo "image: no picture written"; exit 1; }
+	@echo "image: $(PLACED_IMAGE)"
+
+doc-image: $(FLOW_BUILD)/place.stamp
+	cp $(PLACED_IMAGE) doc/images/placement.png
