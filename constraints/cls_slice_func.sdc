@@ -27,8 +27,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ===========================================================================
 
-# scan_en is low in functional operation. It keeps every clock gate open
-# when high, so leaving it free would time the gated registers as ungated.
+# scan_en is low in functional operation, so every clock gate follows its
+# own enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # The scan flops check their scan input whatever scan_en is. Hold scan_in

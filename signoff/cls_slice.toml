@@ -73,17 +73,13 @@ scheme = "qualified"
 from   = ["u_update.code_q", "u_update.detail_q", "u_update.count_q", "u_update.rdata_q"]
 reason = "the core result is held from the acknowledge to the next command, and the slave copies it on its synchronized acknowledge"
 
+# One entry serves both modes. Once the chains are stitched the shift mode
+# is not searched, and the reset synchronizers keep their scan flops' data
+# input for the raw reset alone, so no bypass needs an entry of its own.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["func"]
 reason = "asynchronous resets, each into its own domain's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizer flops are scan flops, whose functional input still takes only the raw reset"
 
 # ===========================================================================
 # Power
