@@ -202,6 +202,8 @@ Taps stand every 25 um in every row, which keeps every cell within 12.5 um
 of one against the 30 um rule. Flops are swapped for scan flops after the
 floorplan and chains are stitched by location after global placement. Global
 placement is timing and routability driven at a target density of 0.55.
+Setup is repaired once after detailed placement, with ideal clocks, and
+hold is left to the clock tree stage.
 The stages rebuild from ``make synth``, ``make floorplan`` and ``make place``
 when the content of their inputs changes, and ``make place`` writes the
 placed DEF, the reports and the picture above.
