@@ -37,9 +37,11 @@ fakeram7_256x32     4      8.36 x 42.00      1,404.5
 pipeline total      22                       21,067.2
 ==================  =====  ================  ==========
 
-Both pipelines hold 42,134.4 um2 of SRAM. The current synthesis gives about
-5,100 um2 of standard cells (39,000 cells); ``make outline`` prints the
-figure of the last netlist.
+Both pipelines hold 42,134.4 um2 of SRAM. The current synthesis gives
+5,950 um2 of standard cells (38,700 cells) by their LEF footprints, and
+``make outline`` prints the figures of the last netlist. The SRAMs' Liberty
+views give a smaller area than their LEF, so the LEF sizes are used
+throughout.
 
 2.2 Box
 -------
@@ -51,7 +53,7 @@ macro area *A_m*, the box height is
     H = sqrt( (A_c + A_m) / (u x 0.75 x 1.5) ),  W = 1.5 H
 
 rounded up to 8 rows (2.16 um). At 63% the current netlist gives a box of
-388.80 x 259.20 um. That box cannot hold the SRAM columns of section 3,
+392.04 x 261.36 um. That box cannot hold the SRAM columns of section 3,
 because the south leg must stack a bucket SRAM (84 um) over a node SRAM
 (42 um) with rows between them and a row pair to each core edge, which needs
 130.6 um of core height. The notch is therefore raised to 492 rows
@@ -66,7 +68,7 @@ Box (W x H)               398.52 x 265.68 um
 Notch (W x H)             199.26 x 132.84 um
 Area of the L             79,409.1 um2
 Core inset                1.08 um (4 rows)
-Utilization, synthesis    59.5%
+Utilization, synthesis    60.6%
 Utilization, placed       62.5%
 ========================  ====================
 
