@@ -106,3 +106,9 @@ image:
 
 doc-image: $(FLOW_BUILD)/place.stamp
 	cp $(PLACED_IMAGE) doc/images/placement.png
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+include checks.mk

@@ -1,0 +1,28 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : layout runs and their figures
+.. ---------------------------------------------------------------------------
+
+======
+Runs
+======
+
+1. Table
+========
+
+Each run of the layout flow that decided something is listed below, with
+the stage it reached and its figures at that stage. Slacks are the worst of
+``clk_core`` at the slow corner (WC) with 5% derates, in ps. Hold is at the
+fast corner (BC). Area is standard-cell area in um2, without the SRAMs.
+
+=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
+Run        Commit    Stage       WNS      TNS         Hold     Overflow  DRC    Area      Record
+=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
+place-1    6f7c6cf*  placement   -371.5   -168,742    .        .         .      .         ``place-1.rst``
+place-2    afc6020   placement   +23.0    0           -4.1     .         .      7,516     ``place-1.rst``
+=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
+
+Hold at placement is taken with ideal clocks. Overflow and DRC count are
+given from global and detailed routing on.
+
+A commit marked with ``*`` means that the run used the working tree just
+before that commit, which then landed the change it tested.
