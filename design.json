@@ -44,7 +44,9 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bucket_rmw", "+test=tree_updates", "+test=random_nodes",
+                 "+test=cases", "+test=core_reset", "+test=core_reset_handshake", "+test=fabric_reset",
+                 "+test=bubbles", "+test=ahb_errors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/classify.py",
