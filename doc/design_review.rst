@@ -33,7 +33,7 @@ testbench run (``+test=NAME``), flow run or script that covers it.
      - The shift sits between the bucket register and the SRAM write data,
        and the register is never changed in place. The two slots are exactly
        two cycles apart and paced as one unit.
-     - ``+test=rmw``
+     - ``+test=bucket_rmw``
    * - 2
      - Latency was counted as 18 while the stage table gave 19, so a key
        accepted in cycle 100 returned in cycle 119.
@@ -69,7 +69,7 @@ testbench run (``+test=NAME``), flow run or script that covers it.
      - After its reset the core waits until the fabric has seen
        ``core_ready`` low and dropped its request. The fabric ends a pending
        command as ABORTED by its own view of ``core_ready``.
-     - ``+test=core_reset`` (reset at each handshake phase)
+     - ``+test=core_reset_handshake`` (reset at each handshake phase)
    * - 6
      - The first AHB access after a fabric reset was lost. The synchronized
        reset releases two edges after the port, so an address phase in that
@@ -101,14 +101,14 @@ testbench run (``+test=NAME``), flow run or script that covers it.
      - medium
      - DUPLICATE covers the overlapped buckets only, and software deletes an
        index before inserting it again.
-     - ``+test=update``
+     - ``+test=tree_updates``
    * - 10
      - The cut width was stated as ``count`` bits while the address formula
        used ``log2 count`` bits, and the bit order was not given.
      - low
      - A cut's index is the ``log2 count`` bits whose least significant bit
        is at the bit position.
-     - reference model self-test, ``+test=walk`` (random nodes)
+     - reference model self-test, ``+test=random_nodes``, ``+test=cases``
    * - 11
      - Macro rows covered the middle of the south edge, and the west
        macro column blocked M4 pins for the AHB slave.
@@ -146,8 +146,8 @@ A second reading of the plan found the cases below.
      - high
      - The walk stops at the first overlapping empty leaf, writes nothing
        and returns EMPTY_LEAF with that node's level and address.
-     - ``+test=update`` (empty leaf), ``+test=core_reset`` (insert after
-       reset)
+     - ``+test=tree_updates`` (empty leaf), ``+test=core_reset``
+       (insert after reset)
    * - 14
      - After a 4-cycle core reset the core's reset request synchronizer
        read low, so the core took the old request as new while the fabric
@@ -158,7 +158,7 @@ A second reading of the plan found the cases below.
        ``core_ready`` low and takes no request until the fabric has
        confirmed, through a synchronizer, that it saw ``core_ready`` low
        and dropped its request.
-     - ``+test=core_reset`` (short reset at each handshake phase)
+     - ``+test=core_reset_handshake`` (short reset at each handshake phase)
    * - 15
      - The default action had no source, crossing or reset value, so a miss
        could return any of three readings.
@@ -166,4 +166,5 @@ A second reading of the plan found the cases below.
      - A core-domain register set by DEFAULT_WRITE through the handshake
        and read back by READ. It is 0 after a core reset and unchanged by a
        fabric reset.
-     - ``+test=default_action``
+     - ``+test=core_reset`` (0 after a core reset), ``+test=fabric_reset`` (kept),
+       ``+test=ahb_errors`` (written, read back, returned on a miss)
