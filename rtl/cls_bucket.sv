@@ -42,7 +42,7 @@ module cls_bucket
   assign leaf_empty = done_in ? empty_in : node[NODE_EMPTY];
   assign leaf_pointer = done_in ? pointer_in : node[NODE_LEAFPTR_LSB +: 8];
 
-  assign slot_read = (slot_op == SLOT_BKT_RD);
+  assign slot_read = (slot_op == SLOT_BKT_RD) | (slot_op == SLOT_BKT_RD_PAIR);
   assign slot_modify = (slot_op == SLOT_BKT_WR_INS) | (slot_op == SLOT_BKT_WR_DEL) | (slot_op == SLOT_BKT_WR_SLOT);
   assign slot_clear = (slot_op == SLOT_BKT_CLR);
 

@@ -215,7 +215,7 @@ module cls_dealer #(
   // The first slot of a pair reads the bucket that the second one writes.
   always_comb begin
     if (forced_slot) begin
-      slot_op     = (forced_first_q && pair_q) ? SLOT_BKT_RD : op_q;
+      slot_op     = (forced_first_q && pair_q) ? SLOT_BKT_RD_PAIR : op_q;
       slot_level  = level_q;
       slot_addr   = addr_q;
       slot_bucket = bucket_q;

@@ -46,17 +46,21 @@ package cls_pkg;
   localparam int NODE_LEAFPTR_LSB = 23;  // leaf pointer 30:23
 
   // Update slot operations
+  // SLOT_BKT_RD_PAIR, the read half of a bucket write, reads like
+  // SLOT_BKT_RD but returns nothing. The engine would otherwise take it as
+  // the answer to its next bucket read.
   typedef enum logic [3:0] {
-    SLOT_NONE      = 4'd0,
-    SLOT_NODE_RD   = 4'd1,
-    SLOT_NODE_WR   = 4'd2,
-    SLOT_BKT_RD    = 4'd3,
+    SLOT_NONE        = 4'd0,
+    SLOT_NODE_RD     = 4'd1,
+    SLOT_NODE_WR     = 4'd2,
+    SLOT_BKT_RD      = 4'd3,
     SLOT_BKT_WR_INS  = 4'd4,
     SLOT_BKT_WR_DEL  = 4'd5,
     SLOT_BKT_WR_SLOT = 4'd6,
-    SLOT_BKT_CLR   = 4'd7,
-    SLOT_ACT_RD    = 4'd8,
-    SLOT_ACT_WR    = 4'd9
+    SLOT_BKT_CLR     = 4'd7,
+    SLOT_ACT_RD      = 4'd8,
+    SLOT_ACT_WR      = 4'd9,
+    SLOT_BKT_RD_PAIR = 4'd10
   } slot_op_t;
 
   // Command opcodes
