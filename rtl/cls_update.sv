@@ -858,6 +858,35 @@ module cls_update #(
   end
 
   // ---------------------------------------------------------------------------
+  // Default action at the merge
+  // ---------------------------------------------------------------------------
+
+  // The merge picks the default action for a miss at the output flops,
+  // LATENCY - 1 cycles after the key was taken. A new default reaches the
+  // merge that many cycles after it is written, so that keys taken before
+  // DEFAULT_WRITE still return the old one. The delay runs on the ungated
+  // clock, because the engine clock stops at the acknowledge.
+  logic        default_load;
+  logic [4:0]  default_delay_q;
+  logic [31:0] default_merge_q;
+
+  assign default_load = (state_q == S_DECODE) && (opcode_q == OP_DEFAULT_WRITE);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      default_delay_q <= 5'd0;
+      default_merge_q <= 32'd0;
+    end else if (default_load) begin
+      default_delay_q <= 5'(LATENCY - 1);
+    end else if (default_delay_q != 5'd0) begin
+      default_delay_q <= default_delay_q - 5'd1;
+      if (default_delay_q == 5'd1) begin
+        default_merge_q <= default_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
 
@@ -874,6 +903,6 @@ module cls_update #(
   assign upd_slot     = slot_field_q;
 
   assign cmd_result     = {rdata_q, count_q, detail_q, code_q};
-  assign default_action = default_q;
+  assign default_action = default_merge_q;
 
 endmodule
