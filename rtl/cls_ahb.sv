@@ -309,7 +309,7 @@ module cls_ahb #(
   always_ff @(posedge clk_fabric) begin
     if (rst) begin
       rdata_q <= '0;
-    end else if (command_ack && cmd_opcode_q == OP_READ && cmd_result[3:0] != ST_BAD_COMMAND) begin
+    end else if (command_ack && cmd_opcode_q == OP_READ && cmd_target_q[3:0] <= 4'd8) begin
       rdata_q <= cmd_result[4 + DETAIL_W + COUNT_W +: RULE_W];
     end
   end
