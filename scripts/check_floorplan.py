@@ -45,6 +45,7 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 REPEATER         = re.compile(r"^(BUF|HB|INV)")
 INVERTER         = re.compile(r"^INV")
 SCAN_FLOP        = re.compile(r"^SDFH")
+SCAN_OUT_GATE    = re.compile(r"^AND2")
 PLAIN_FLOP       = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 
 
@@ -717,11 +718,7 @@ def check_chains(design, masters, chains, config, report):
         if port not in design["pins"] or design["pins"][port]["net"] is None:
             failures.append(f"{port} is not connected")
         else:
-            source, _, inversions = netlist.source_through_repeaters(("PIN", port))
-            if source != expected_source:
-                failures.append(f"{port} is driven by {describe(source)}, the chain file says {describe(expected_source)}")
-            elif inversions % 2:
-                failures.append(f"an odd number of inverters drives {port}")
+            failures.extend(check_scan_out(netlist, port, expected_source))
 
     core_chains = scan_count - FABRIC_CHAINS
     if domains and (domains.get("clk_core", 0), domains.get("clk_fabric", 0)) != (core_chains, FABRIC_CHAINS):
@@ -750,6 +747,24 @@ def check_chains(design, masters, chains, config, report):
                f"{len(chains)} chains ({domains.get('clk_core', 0)} clk_core, {domains.get('clk_fabric', 0)} clk_fabric),"
                f" {len(scan_flops)} flops, longest {longest}, scan_en tree of {len(tree_nets)} nets,"
                f" largest fanout {fanout}")
+
+
+# scan_out is the last flop's QN ANDed with scan_en, in either pin order.
+def check_scan_out(netlist, port, last_output):
+    gate, _, inversions = netlist.source_through_repeaters(("PIN", port))
+    if gate is None or gate[0] == "PIN" or not SCAN_OUT_GATE.match(netlist.design["components"][gate[0]]["master"]):
+        return [f"{port} is driven by {describe(gate)}, not by an AND2 of {describe(last_output)} and scan_en"]
+    if inversions % 2:
+        return [f"an odd number of inverters lies between {describe(gate)} and {port}"]
+    sources = []
+    for pin in netlist.signal_inputs(gate[0]):
+        source, _, inversions = netlist.source_through_repeaters((gate[0], pin))
+        sources.append((source, inversions % 2))
+    wanted = sorted([(last_output, 0), (("PIN", "scan_en"), 0)], key=str)
+    if sorted(sources, key=str) != wanted:
+        seen = ", ".join(describe(source) + (" inverted" if odd else "") for source, odd in sources)
+        return [f"{port} gate {gate[0]} takes {seen}, wanted {describe(last_output)} and port scan_en"]
+    return []
 
 
 def describe(term):

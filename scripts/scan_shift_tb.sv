@@ -81,11 +81,21 @@ module scan_shift_tb;
       @(negedge shift_clock);
     end
 
+    // scan_out gated by scan_en
+    scan_en = 1'b0;
+    #1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (scan_out[chain] !== 1'b0) begin
+        report("gate", chain, LENGTH[chain] - 1, scan_out[chain], 1'b0);
+      end
+    end
+
     if (errors > 0) begin
       $error("scan_shift: FAIL, %0d mismatches", errors);
     end
     else begin
-      $display("scan_shift: PASS, %0d chains shifted %0d cycles in and out", CHAINS, MAX_LENGTH);
+      $display("scan_shift: PASS, %0d chains shifted %0d cycles in and out, scan_out low without scan_en",
+               CHAINS, MAX_LENGTH);
     end
     $finish;
   end
