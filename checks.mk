@@ -2,6 +2,9 @@
 # checks.mk : testbench, sign-off and own checks for CI
 # ---------------------------------------------------------------------------
 
+include tools/eqcheck.mk
+include tools/sim.mk
+
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECK_LOG      := build/checks/ci.log
 
@@ -18,7 +21,7 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # ===========================================================================
 # Layout checks
@@ -39,17 +42,13 @@ place-slack: $(FLOW_BUILD)/place.stamp
 	|| { echo "place-slack: negative setup slack after placement"; exit 1; }
 
 reset-sim:
-	$(MAKE) --no-print-directory -f tools/sim.mk -f checks.mk reset-sim-run
-
-.PHONY: reset-sim-run
-reset-sim-run:
 	python3 scripts/reset_4state_sim.py
 
 # ===========================================================================
 # Continuous integration
 # ===========================================================================
 
-CI_STEPS ?= model-test bench place place-slack check-floorplan early reset-sim
+CI_STEPS ?= model-test bench place place-slack check-floorplan early equiv reset-sim
 
 .PHONY: ci
 ci:
