@@ -1,0 +1,136 @@
+.. ---------------------------------------------------------------------------
+.. checks.rst : the project's own layout and equivalence checks
+.. ---------------------------------------------------------------------------
+
+==================
+cls_slice checks
+==================
+
+1. Design checks
+================
+
+The sign-off command judges timing, layout and function of cls_slice, but a
+few of the specification's targets lie outside it: the clock arrivals at the
+SRAMs against their own flops, the share of hold buffers and of SLVT cells,
+and the proof that the last layout netlist still equals the RTL. Each of
+these is measured by a short script of the project on the layout that the
+flow wrote. Every script exits with 0 when all its limits hold, 1 when a
+limit is missed (and names it), and 2 when it cannot run. A missing file,
+tool or report line, an unparsed line or a time-out ends in 2, which counts
+as a failure.
+
+The checks and their limits are listed below.
+
+============  ===============================================================  ====================
+Check         Measures                                                         Limit
+============  ===============================================================  ====================
+Clock table   insertion of ``clk_core``, skew among core flops, and the        380 ps, 60 ps, 60 ps
+              distance of each SRAM clock pin from every flop that launches
+              its inputs or captures its read data, at WC and at BC
+Hold buffers  area of the cells of hold repair over the standard-cell area     under 7%
+SLVT cells    SLVT cells over all standard cells                               at most 25%
+Equivalence   the last layout netlist against the RTL, in functional mode      exit 0
+============  ===============================================================  ====================
+
+The checks run from the root of the checkout with the commands below, where
+``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/base``.
+
+============  ========================================================
+Check         Command
+============  ========================================================
+Clock table   ``python3 scripts/clock_table.py RESULTS/6_final.def``
+Hold buffers  ``python3 scripts/hold_share.py RESULTS/6_final.def``
+SLVT cells    ``python3 scripts/slvt_share.py RESULTS/6_final.def``
+Equivalence   ``make equiv``
+============  ========================================================
+
+2. Clock table
+==============
+
+``scripts/clock_table.py`` runs ``scripts/clock_table.tcl`` in OpenROAD
+(``--timer sta`` also serves) once for each corner, each in its own session
+with that corner's Liberty alone: WC with the SS views and BC with the FF
+views of every threshold voltage, and the SRAMs' typical view in both. The
+layout is read from a DEF with the functional SDC, and the clocks are
+propagated. Parasitics come from ``--spef CORNER=FILE``, or else from the
+SPEF beside the DEF (ORFS writes ``6_final.spef`` with its extraction rules
+in the final report). ASAP7 has a single set of extraction rules, so one
+SPEF serves both corners. Sign-off extracts its own SPEF for each corner in
+the same way, and that file can be given with ``--spef``. Without any SPEF
+the wires are estimated from the placement, and the output says so.
+
+Every arrival is the late arrival of the rising edge at the clock pin, with
+the SDC's derates. The quantities are defined as follows.
+
+====================  ===================================================================
+Quantity              Definition
+====================  ===================================================================
+Core flops            every flop clocked by ``clk_core``, clock gates and SRAMs excluded
+Insertion             the latest arrival at a core flop or an SRAM clock pin
+Core skew             the latest minus the earliest arrival among core flops
+Launch flops          flops in the fan-in of ``addr_in``, ``we_in``, ``ce_in`` and ``wd_in``
+Capture flops         flops in the fan-out of ``rd_out``
+SRAM window           the largest distance, either way, between the SRAM's clock arrival
+                      and the arrival at any of its launch or capture flops
+====================  ===================================================================
+
+Each of the 44 SRAMs must have a clock arrival, at least one launch and one
+capture flop, and no path to or from a port or another macro. A design whose
+core flops hang on fewer than ten clock nets has no clock tree, and the
+check stops with 2. The script writes ``build/checks/clock_table/clock_table.csv``
+and the generated ``doc/clock_table.rst``, whose header names the DEF, its
+date and the checkout it was made from. The options ``--insertion``,
+``--skew`` and ``--window`` change the limits, for a trial only.
+
+3. Hold buffers and SLVT cells
+==============================
+
+Both scripts read the COMPONENTS of a DEF and the cells' LEF sizes and
+classes. Fill, decap, tap and end-cap cells (LEF classes ``CORE SPACER``,
+``CORE WELLTAP`` and ``ENDCAP``) are left out of every count and area,
+because they carry no logic and the kit gives them in every threshold
+voltage. Counting them would lower both shares. Tie cells are counted.
+
+``scripts/hold_share.py`` counts the cells that the hold repair inserted,
+which it names ``hold`` followed by a number (``hold21947``). Every such cell
+must be a buffer or delay cell. Clock buffers, port buffers and the SRAM
+clock buffers of the clock tree are not hold cells and are not counted.
+
+``scripts/slvt_share.py`` counts cells by the suffix of their master
+(``_L``, ``_R``, ``_SL``) and judges the share of SLVT cells by number, as
+the specification states it. The share by area is printed beside it.
+
+4. Equivalence
+==============
+
+``make equiv`` (``tools/eqcheck.mk``) proves the last netlist of the layout
+equal to the RTL. The netlist is ``6_final.v`` once the layout is routed,
+and before that a netlist that ``scripts/write_netlist.tcl`` writes from
+``3_place.def`` without fill, tap and decap cells. ``EQ_NETLIST=FILE``
+checks another netlist. The reference is written from the RTL files of
+``design.json`` with ``PIPES`` and ``SCAN_CHAINS``, and the synthesis stages
+serve as hints. Both clocks are listed, with no check of glitches on clocks
+and resets, because the two clocks are asynchronous. Scan is compared in
+functional mode with ``scan_en`` held at 0, and ``scan_out`` is taken off
+the reference and off a copy of the netlist (``scripts/drop_outputs.py``).
+The SRAMs are compared at their pins. Only exit 0 passes, and 2 means that
+no answer was found in the time budget of one hour.
+
+5. Checks seen to fail
+======================
+
+Each check was run on a bad input once, with the result below.
+
+==============  ========================================================  ======================================
+Check           Bad input                                                 Result
+==============  ========================================================  ======================================
+Clock table     a DEF with one SRAM clock pin taken off its net           exit 1, the SRAM named as unclocked
+Clock table     the placed DEF, before the clock tree                     exit 2, no clock tree
+Hold buffers    a DEF with every buffer and inverter named as a hold      exit 1, 16.64% of cell area
+                cell
+Hold buffers    a DEF with NAND gates named as hold cells                 exit 2
+Hold buffers    a DEF cut short                                           exit 2, components missing
+SLVT cells      a DEF with every RVT cell made SLVT                       exit 1, 84.92% of cells
+Equivalence     the placed netlist with one NOR2 changed to an OR2        exit 1, not equivalent
+Equivalence     a placed netlist older than the RTL                       exit 1, not equivalent
+==============  ========================================================  ======================================
