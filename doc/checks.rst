@@ -47,12 +47,11 @@ Equivalence   ``make equiv``
 2. Clock table
 ==============
 
-``scripts/clock_table.py`` runs ``scripts/clock_table.tcl`` in OpenROAD
-(``--timer sta`` also serves) once for each corner, each in its own session
-with that corner's Liberty alone: WC with the SS views and BC with the FF
-views of every threshold voltage, and the SRAMs' typical view in both. The
-layout is read from a DEF with the functional SDC, and the clocks are
-propagated. Parasitics come from ``--spef CORNER=FILE``, or else from the
+``scripts/clock_table.py`` runs ``scripts/clock_table.tcl`` in OpenROAD once
+for each corner, each in its own session with that corner's Liberty alone:
+WC with the SS views and BC with the FF views of every threshold voltage,
+and the SRAMs' typical view in both. The layout is read from a DEF with the
+functional SDC, and the clocks are propagated. Parasitics come from ``--spef CORNER=FILE``, or else from the
 SPEF beside the DEF (ORFS writes ``6_final.spef`` with its extraction rules
 in the final report). ASAP7 has a single set of extraction rules, so one
 SPEF serves both corners. Sign-off extracts its own SPEF for each corner in

@@ -324,7 +324,7 @@ def main():
                         help="CORNER=FILE, extracted parasitics of a corner (default the DEF's own .spef for both)")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "cls_slice_func.sdc"))
     parser.add_argument("--rc", default=os.path.join(ROOT, "flow", "rc.tcl"), help="layer RC for a placement estimate")
-    parser.add_argument("--timer", default="openroad", help="timer command (openroad or sta)")
+    parser.add_argument("--timer", default="openroad", help="OpenROAD command, which reads the DEF")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "clock_table"))
     parser.add_argument("--csv", default=None, help="default clock_table.csv in the work folder")
     parser.add_argument("--rst", default=os.path.join(ROOT, "doc", "clock_table.rst"))
