@@ -45,7 +45,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=bucket_rmw", "+test=tree_updates", "+test=random_nodes",
-                 "+test=cases", "+test=core_reset", "+test=core_reset_handshake", "+test=fabric_reset",
+                 "+test=cases", "+test=tree_shapes", "+test=core_reset", "+test=core_reset_handshake", "+test=fabric_reset",
                  "+test=bubbles", "+test=ahb_errors"]
   },
   "spec": "doc/specification.rst",
