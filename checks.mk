@@ -61,3 +61,51 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+FINAL_DEF     := $(ORFS_RESULTS)/6_final.def
+FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+
+OWN_CHECKS ?= clock-table hold-share slvt-share check-final scan-shift reset-sim-netlist equiv
+
+.PHONY: clock-table hold-share slvt-share check-final scan-shift reset-sim-netlist own-checks signoff
+clock-table:
+	python3 scripts/clock_table.py $(FINAL_DEF)
+
+hold-share:
+	python3 scripts/hold_share.py $(FINAL_DEF)
+
+slvt-share:
+	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+check-final:
+	python3 scripts/check_floorplan.py $(FINAL_DEF)
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST)
+
+reset-sim-netlist:
+	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST)
+
+# Every own check runs, and the target fails if any of them failed.
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The whole layout from a clean checkout, the full sign-off run and the own
+# checks. The sign-off verdict is its last line; a failing run still lets
+# the own checks run, so that every miss is known.
+signoff:
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
