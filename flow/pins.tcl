@@ -39,6 +39,23 @@ proc port_bits {patterns} {
     return [lsort -dictionary $names]
 }
 
+# Centre of the routing track of a layer nearest to a coordinate, and the
+# layer's width. Pins of another width or off their track leave the router
+# width-table and on-grid violations that no wire can mend.
+proc track_of {layer_name coordinate} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set track [expr {round(($coordinate * $dbu - $origin) / double($step))}]
+    return [list [expr {($origin + $track * $step) / double($dbu)}] [expr {[$layer getWidth] / double($dbu)}]]
+}
+
 # Pins along a vertical edge at x, from y_start by step, alternating layers.
 # Side says where the die lies: west or east of the edge.
 proc pins_on_vertical {names x side y_start step layers} {
@@ -47,9 +64,9 @@ proc pins_on_vertical {names x side y_start step layers} {
     set index 0
     foreach name $names {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        set y [expr {$y_start + $index * $step}]
+        lassign [track_of $layer [expr {$y_start + $index * $step}]] y width
         place_pin -pin_name $name -layer $layer -location [list [expr {$x + $offset}] $y] \
-            -pin_size [list $length 0.08]
+            -pin_size [list $length $width]
         incr index
     }
 }
@@ -60,9 +77,9 @@ proc pins_on_south {names x_start step layers} {
     set index 0
     foreach name $names {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        set x [expr {$x_start + $index * $step}]
+        lassign [track_of $layer [expr {$x_start + $index * $step}]] x width
         place_pin -pin_name $name -layer $layer -location [list $x [expr {$length / 2.0}]] \
-            -pin_size [list 0.08 $length]
+            -pin_size [list $width $length]
         incr index
     }
 }
@@ -98,8 +115,10 @@ pins_on_vertical $keys $notch_x west $key_start $key_pitch {M4 M6}
 # Clock, reset and results: south edge, middle
 # ---------------------------------------------------------------------------
 
-place_pin -pin_name clk_core   -layer M7 -location [list $middle 0.3] -pin_size {0.08 0.6}
-place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$middle + 1.2}] 0.3] -pin_size {0.08 0.6}
+lassign [track_of M7 $middle] x width
+place_pin -pin_name clk_core   -layer M7 -location [list $x 0.3] -pin_size [list $width 0.6]
+lassign [track_of M5 [expr {$middle + 1.2}]] x width
+place_pin -pin_name rst_core_n -layer M5 -location [list $x 0.3] -pin_size [list $width 0.6]
 
 set result_pitch 0.24
 set results0 [concat [lane_bits res_valid 0 1] [lane_bits res_hit 0 1] [lane_bits res_tag 0 16] \
