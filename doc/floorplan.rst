@@ -121,7 +121,7 @@ W4         77.24     bucket 6, 7                                 bucket 1      R
 W5         93.96     bucket 8, 9                                 bucket 2      MY
 W6         123.68    level 4 bank 0, 1, level 5 bank 0, 1        bucket 3      R0
 W7         140.40    level 1, level 2, level 3 bank 0, 1         bucket 4      MY
-A0         170.90    action 0 to 3 (from the south edge up)      .             MY
+A0         170.90    action 0, 1 (south edge), 2, 3 (north)      .             MY
 A1         219.26    .                                           action 0, 1   R0
 A2         227.62    .                                           action 2, 3   MY
 A1 top     219.26    .                                           level 1       R0
@@ -143,9 +143,14 @@ the two pipelines' slots in the west leg are 11.5 um deep.
 The south edge keeps a window from 179.26 to 219.26 um (the middle
 ± 20 um) free of macros up to the notch. It holds the clock root, the core
 reset synchronizer, the result merge and output flops, and the result pins.
-Each pipeline's action SRAMs stand at one side of it. Rows stop 2 um from
-every macro, and the south leg's channels are spread evenly from the action
-SRAMs to the east edge.
+Each pipeline's action SRAMs stand at one side of it. Pipeline 0's four
+stand in two pairs, one on the south edge and one hanging from the north
+edge, because a single stack made a wall 168 um high beside the window.
+Every wire between the south-west quarter and the window then had to cross
+it on M6, and global routing took long detours around it. The rows between
+the two pairs are open on every layer. Rows stop 2 um from every macro, and
+the south leg's channels are spread evenly from the action SRAMs to the east
+edge.
 
 4. Pins
 =======
@@ -166,8 +171,9 @@ Ports                  Edge and range                       Layers    Pitch
 AHB, fabric, scan      west edge, y 106.3 to 159.0          M6        0.384 um
 =====================  ===================================  ========  =========
 
-The notch edge is the die edge at x 199.26 um. Lane 1 takes the lower part
-of it, nearer the south leg. The west pins (AHB, ``upd_irq``, the fabric
+Every pin lies on a routing track of its layer and has the layer's width,
+so that the router's wire covers it exactly. The notch edge is the die edge
+at x 199.26 um. Lane 1 takes the lower part of it, nearer the south leg. The west pins (AHB, ``upd_irq``, the fabric
 clock and reset, and the scan ports) sit on M6 over column W1, whose
 obstructions end at M4, with the fabric logic in the channel east of W1.
 
@@ -181,7 +187,7 @@ Layer    Direction   Width (um)   Pitch (um)  Use
 =======  ==========  ===========  ==========  =================================
 M1, M2   horizontal  0.018        0.54        rails along the rows
 M5       vertical    0.216        4.0         over each SRAM, on its M4 pins
-M8       horizontal  1.6          10.8        over each SRAM
+M8       horizontal  0.8          21.6        over each SRAM
 M9       vertical    1.6          10.8        whole core, block supply pins
 =======  ==========  ===========  ==========  =================================
 
@@ -191,7 +197,10 @@ cut pitch of 0.114 um, which keeps every cut layer inside its spacing rule
 and takes only about three tracks from M3 to M7 under each strap. M8 stays
 over the SRAMs, because M8 straps over the rows run parallel to the rails
 and join nothing there. M5 to M8 and M8 to M9 connections use the same cut
-pitch. The platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets
+pitch. Over an SRAM, M6 is the only horizontal layer left to signals, and
+each M5 to M8 via stack takes M6 tracks, so the M8 straps there are narrow
+and far apart. At 1.6 um every 10.8 um they took 30% of the M6 tracks over
+the columns. The platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets
 the extraction figures for them. Signal routing stays on M2 to M7.
 
 The static drop at SS has not been measured yet. Sign-off measures it with

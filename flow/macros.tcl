@@ -134,7 +134,12 @@ place_stack [lindex $sram(1,bucket) 4] $x7 $bottom MY up
 set window_west [expr {$die_middle - $window_half}]
 set window_east [expr {$die_middle + $window_half}]
 
-place_stack $sram(0,action) [expr {$window_west - $action_width}] $bottom MY up
+# Pipeline 0's four actions would make a wall 168 um high beside the window,
+# which every wire between the south-west quarter and the window then has
+# to cross on M6. Two stand on the south edge and two hang from the north
+# edge, so the rows between them stay open on every layer.
+place_stack [lrange $sram(0,action) 0 1] [expr {$window_west - $action_width}] $bottom MY up
+place_stack [lrange $sram(0,action) 2 3] [expr {$window_west - $action_width}] $top    MY down
 
 # Pipeline 1 has only the south leg's height, so its actions stand two high
 # and back to back, pins out, under its first node level.

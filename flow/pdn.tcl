@@ -35,12 +35,16 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # M5 straps cross each SRAM's M4 supply pins, and M8 straps over the macro
 # join them to M9. M8 stays within the macros, because M8 straps across the
-# rows run parallel to the rails and join nothing there.
+# rows run parallel to the rails and join nothing there. Every M5 to M8 via
+# stack takes M6 tracks, and M6 is the only horizontal layer that signals
+# have over an SRAM, so the M8 straps are narrow and far apart. At 1.6 um
+# every 10.8 um they took 30% of the M6 tracks over the columns, and global
+# routing overflowed there.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -spacing 1.784 -offset 1.0
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.0
+add_pdn_stripe -grid sram -layer M8 -width 0.8 -pitch 21.6 -spacing 4.6 -offset 2.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
