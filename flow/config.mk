@@ -68,3 +68,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
 export TIE_SEPARATION         = 5
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT tree buffers keep the insertion near 340 ps at SS, where LVT ones
+# gave about 380. They are a few hundred cells against the SLVT limit.
+export CTS_ARGS = -max_skew 30 \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+export HOLD_SLACK_MARGIN = 5

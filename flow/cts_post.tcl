@@ -1,0 +1,160 @@
+# ---------------------------------------------------------------------------
+# cts_post.tcl : SRAM clocks, propagated constraints and repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_table.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ===========================================================================
+# SRAM clocks
+# ===========================================================================
+
+# The placeholders that cts.tcl put in front of each SRAM buffer go, and the
+# buffer takes the tree net that fed them.
+set buffers [list]
+foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]]} {
+        lappend buffers $inst
+    }
+}
+if {[llength $buffers] == 0} {
+    error "cts_post.tcl: no SRAM clock buffers, so cts.tcl has not run"
+}
+foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    set net   [$input getNet]
+    set leads [list]
+    while {[string match sram_clock_lead_* [[[$net getFirstOutput] getInst] getName]]} {
+        set lead [[$net getFirstOutput] getInst]
+        lappend leads $lead $net
+        set net [[$lead findITerm A] getNet]
+    }
+    if {[llength $leads] == 0} {
+        error "cts_post.tcl: [$buffer getName] has no placeholder in front"
+    }
+    unset_dont_touch [get_cells [$buffer getName]]
+    foreach {lead lead_net} $leads {
+        unset_dont_touch [get_cells [$lead getName]]
+        unset_dont_touch [get_nets [$lead_net getName]]
+    }
+    $input disconnect
+    foreach {lead lead_net} $leads {
+        odb::dbInst_destroy $lead
+        odb::dbNet_destroy $lead_net
+    }
+    $input connect $net
+}
+estimate_parasitics -placement
+
+# Each buffer then takes the size and threshold voltage that bring its SRAM
+# closest to 36 ps ahead of the mean of its launch flops at SS. The lead
+# pays part of the SRAM's input hold and gives its read path that time. It
+# sits below the middle of the planned 30 to 50 ps, because the latest of
+# those flops come about 12 ps after their mean and must stay within 60 ps.
+set sram_lead 36.0
+set choices [lmap name {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {$db findMaster $name}]
+foreach buffer $buffers {
+    set sram ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram [[$iterm getInst] getName]
+        }
+    }
+    lassign [sram_flops $sram] launch capture
+    set launch_mean [mean_arrival $launch WC]
+    set best ""
+    foreach master $choices {
+        $buffer swapMaster $master
+        set lead [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
+        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+            set best [list $master $lead]
+        }
+    }
+    $buffer swapMaster [lindex $best 0]
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "sram_clock: %-22s %-22s lead %5.1f ps  %s" [$buffer getName] \
+        [[lindex $best 0] getName] [lindex $best 1] [string map {\\ {}} $sram]]
+}
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+
+# Repair leaves scan_en unbuffered where case analysis holds it, so cells
+# hung on the port net after placement (the scan_out gates) would see the
+# whole die's wire. Each moves to the nearest net of the existing tree that
+# carries scan_en at its own polarity.
+proc iterm_place {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set tree    [list]
+set pending [list [list $scan_port_net 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set polarity [expr {$kind eq "INV" ? !$inverted : $inverted}]
+        lappend pending [list $output $polarity]
+        if {!$polarity} {
+            lappend tree [list $output [iterm_place [$inst findITerm Y]]]
+        }
+    }
+}
+set moved 0
+foreach iterm [$scan_port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [iterm_place $iterm] x y
+    set best ""
+    foreach entry $tree {
+        lassign $entry net place
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        incr moved
+    }
+}
+puts "cts_post.tcl: $moved loads of scan_en moved from the port net onto its tree"
+
+# ===========================================================================
+# Constraints with the tree in place
+# ===========================================================================
+
+# Port delays count from the mean arrival at the registers, which is known
+# only now.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_sram_clocks {WC BC} $::env(REPORTS_DIR)/4_sram_clocks_pre_repair.rpt
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+set worst [report_sram_clocks {WC BC} $::env(REPORTS_DIR)/4_sram_clocks.rpt]
+puts [format "cts_post.tcl: SRAM clocks within %.1f ps of their flops" $worst]
