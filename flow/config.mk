@@ -83,3 +83,11 @@ export CTS_ARGS = -max_skew 30 \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 export HOLD_SLACK_MARGIN = 5
+
+# ===========================================================================
+# Global routing
+# ===========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)route_global.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)route_global_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
