@@ -158,7 +158,9 @@ foreach y $trunk_stops {
     $buffer setLocation [expr {round(($middle - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_core_trunk_$index]
+    # The net takes a name of its own: a netlist with a cell and a net of one
+    # name can't be read back by the sign-off tools.
+    set net [odb::dbNet_create $block clk_core_trunk_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     incr index
@@ -175,12 +177,12 @@ puts "cts.tcl: trunk of $index buffers, [llength $loads] loads on clk_core_split
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 assign_ndr -ndr clock_trunk -net clk_core
 for {set i 0} {$i < $index - 1} {incr i} {
-    assign_ndr -ndr clock_trunk -net clk_core_trunk_$i
+    assign_ndr -ndr clock_trunk -net clk_core_trunk_net_$i
 }
 
 # Neither the tree builder nor repair may buffer or size the trunk again.
 set_dont_touch [get_cells clk_core_trunk_*]
-set_dont_touch [get_nets {clk_core clk_core_trunk_*}]
+set_dont_touch [get_nets {clk_core clk_core_trunk_net_*}]
 
 # ===========================================================================
 # Legalize and hold
