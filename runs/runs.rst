@@ -19,9 +19,12 @@ Run        Commit    Stage       WNS      TNS         Hold     Overflow  DRC    
 =========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
 place-1    6f7c6cf*  placement   -371.5   -168,742    .        .         .      .         ``place-1.rst``
 place-2    afc6020   placement   +23.0    0           -4.1     .         .      7,516     ``place-1.rst``
+signoff-1  ab38d53*  routed      -0.8     -0.8        -47.1    .         107    8,102     ``signoff-1.rst``
 =========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
 
-Hold at placement is taken with ideal clocks. Overflow and DRC count are
+Hold at placement is taken with ideal clocks. The figures of signoff-1 are
+the sign-off command's, with its own extraction, and its hold figure is from
+the shift mode. Its DRC count is the router's 68 rule markers and 39 shorts. Overflow and DRC count are
 given from global and detailed routing on.
 
 A commit marked with ``*`` means that the run used the working tree just
