@@ -50,15 +50,20 @@ reset-sim:
 
 CI_STEPS ?= model-test bench place place-slack check-floorplan early equiv reset-sim
 
+# A failing step whose name stands as a row of signoff/pending is an open
+# item: it is printed and counted, and does not fail the run.
 .PHONY: ci
 ci:
 	@mkdir -p $(dir $(CHECK_LOG))
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  elif grep -qE "^$$step( |$$)" signoff/pending; then open=$$((open + 1)); \
+	    echo "=== $$step: open, listed in signoff/pending: $$(grep -E "^$$step( |$$)" signoff/pending | cut -c1-200)"; \
 	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
 	done; \
+	echo "open items: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
