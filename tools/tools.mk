@@ -43,10 +43,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) \
-	DONT_USE_CELLS='$(DONT_USE)' \
+	DONT_USE_CELLS='$(DONT_USE)' CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tool-floorplan tool-place tool-run
+.PHONY: tool-floorplan tool-place tool-cts tool-grt tool-route tool-eco tool-final tool-run
 tool-floorplan:
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
@@ -57,6 +57,32 @@ tool-floorplan:
 tool-place:
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) place
+
+tool-cts:
+	rm -f $(ORFS_RESULTS)/4_*
+	$(ORFS) cts
+
+tool-grt:
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	$(ORFS) grt
+
+tool-route:
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS) route
+
+# The ECO round works on the routed and filled layout and writes the
+# flow's routed result in its place, which the final stage reads.
+tool-eco:
+	cp $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco.tcl RUN_NAME=5_4_eco
+
+# The final report stops where extraction finds shorts. The GDS is then
+# still merged from the DEF that it wrote, for inspection, and the stage
+# fails.
+tool-final:
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) finish || { $(ORFS) do-gds; echo "final: report failed, GDS merged from 6_final.def"; exit 1; }
 
 # Runs one of the flow's own scripts on the results; the script must print
 # its last line for the run to count.
