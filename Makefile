@@ -108,6 +108,71 @@ doc-image: $(FLOW_BUILD)/place.stamp
 	cp $(PLACED_IMAGE) doc/images/placement.png
 
 # ===========================================================================
+# Physical flow: clock tree, routing, ECO, final
+# ===========================================================================
+
+ROUTED_DEF   := $(ORFS_RESULTS)/6_final.def
+ROUTED_IMAGE := $(FLOW_BUILD)/routed.png
+
+CTS_INPUTS   = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/cts_post.tcl flow/clock_table.tcl
+GRT_INPUTS   = $(FLOW_BUILD)/cts.stamp flow/route_global.tcl flow/route_global_post.tcl tools/trunk_layers.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp
+ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/route_global.tcl flow/clock_table.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/final_post.tcl flow/clock_table.tcl
+
+.PHONY: cts grt route eco final routed-image doc-routed-image
+cts: $(FLOW_BUILD)/cts.stamp
+grt: $(FLOW_BUILD)/grt.stamp
+route: $(FLOW_BUILD)/route.stamp
+eco: $(FLOW_BUILD)/eco.stamp
+final: $(FLOW_BUILD)/final.stamp
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	$(call stage,$(CTS_INPUTS),tool-cts stage-summary STAGE_LOG=4_1_cts STAGE_KEY=cts_post.tcl,,$(ORFS_RESULTS)/4_cts.odb)
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
+	$(call stage,$(GRT_INPUTS),tool-grt grt-summary,,$(ORFS_RESULTS)/5_1_grt.odb)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.stamp FORCE
+	$(call stage,$(ROUTE_INPUTS),tool-route route-summary,,$(ORFS_RESULTS)/5_3_fillcell.odb)
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
+	$(call stage,$(ECO_INPUTS),tool-eco stage-summary STAGE_LOG=5_4_eco STAGE_KEY=5_4_eco,,$(ORFS_LOGS)/5_4_eco.log)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	$(call stage,$(FINAL_INPUTS),tool-final stage-summary STAGE_LOG=6_report STAGE_KEY=final routed-image,,$(ORFS_RESULTS)/6_final.gds)
+
+# Summary lines that a stage's own scripts print into its log.
+.PHONY: stage-summary grt-summary route-summary
+stage-summary:
+	@grep -E "^$(STAGE_KEY):" $(ORFS_LOGS)/$(STAGE_LOG).log \
+	|| { echo "$(STAGE_LOG): no summary in the log"; exit 1; }
+
+grt-summary:
+	@grep -E "^route_global_post.tcl:" $(ORFS_LOGS)/5_1_grt.log \
+	|| { echo "5_1_grt: no repair figures in the log"; exit 1; }
+	@grep -A12 "Final congestion report" $(ORFS_LOGS)/5_1_grt.log | grep -E "^Total" | tail -1 \
+	|| { echo "5_1_grt: no congestion report in the log"; exit 1; }
+
+route-summary:
+	@test -f $(ORFS_REPORTS)/5_route_drc.rpt || { echo "5_2_route: no DRC report"; exit 1; }
+	@echo "5_2_route: $$(grep -c "violation" $(ORFS_REPORTS)/5_route_drc.rpt) router DRC violations"
+
+# Picture of the routed layout, as for the placed one. doc-routed-image
+# copies it into the documents.
+routed-image:
+	@rm -f $(ROUTED_IMAGE)
+	@IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(MACRO_MASTERS),$(ASAP7_DIR)/lef/$(m).lef)' \
+	IMAGE_DEF=$(abspath $(ROUTED_DEF)) IMAGE_FILE=$(abspath $(ROUTED_IMAGE)) IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/routed_image.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/routed_image.log; exit 1; }
+	@test -s $(ROUTED_IMAGE) || { echo "routed-image: no picture written"; exit 1; }
+	@echo "routed-image: $(ROUTED_IMAGE)"
+
+doc-routed-image: $(FLOW_BUILD)/final.stamp
+	cp $(ROUTED_IMAGE) doc/images/routed.png
+
+# ===========================================================================
 # Checks
 # ===========================================================================
 

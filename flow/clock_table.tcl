@@ -89,6 +89,33 @@ proc sram_flops {name} {
     return [list $launch $capture]
 }
 
+# Gives an SRAM clock buffer the master, of those offered, that brings its
+# SRAM's clock nearest to a lead over the mean of the SRAM's launch flops at
+# SS, and returns the master's name and the lead.
+proc tune_sram_buffer {buffer masters lead} {
+    set sram ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram [[$iterm getInst] getName]
+        }
+    }
+    if {$sram eq ""} {
+        error "clock_table: [$buffer getName] drives no SRAM"
+    }
+    lassign [sram_flops $sram] launch capture
+    set launch_mean [mean_arrival $launch WC]
+    set best ""
+    foreach master $masters {
+        $buffer swapMaster $master
+        set this_lead [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
+        if {$best eq "" || abs($this_lead - $lead) < abs([lindex $best 1] - $lead)} {
+            set best [list $master $this_lead]
+        }
+    }
+    $buffer swapMaster [lindex $best 0]
+    return [list [[lindex $best 0] getName] [lindex $best 1] [string map {\\ {}} $sram]]
+}
+
 # One line per SRAM and corner: arrival at its clock pin, the mean, earliest
 # and latest arrival of its launch and capture flops, and the worst distance
 # from its clock to any of them.

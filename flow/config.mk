@@ -91,3 +91,9 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)route_global.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)route_global_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ===========================================================================
+# Final
+# ===========================================================================
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_post.tcl

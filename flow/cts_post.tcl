@@ -49,34 +49,18 @@ foreach buffer $buffers {
 estimate_parasitics -placement
 
 # Each buffer then takes the size and threshold voltage that bring its SRAM
-# closest to 36 ps ahead of the mean of its launch flops at SS. The lead
+# closest to 30 ps ahead of the mean of its launch flops at SS. The lead
 # pays part of the SRAM's input hold and gives its read path that time. It
-# sits below the middle of the planned 30 to 50 ps, because the latest of
-# those flops come about 12 ps after their mean and must stay within 60 ps.
-set sram_lead 36.0
+# sits at the low end of the planned 30 to 50 ps, because routing adds
+# about 10 ps to it, and the latest flops of an SRAM come up to 20 ps after
+# the mean of its launch flops and must stay within 60 ps.
+set sram_lead 30.0
 set choices [lmap name {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {$db findMaster $name}]
 foreach buffer $buffers {
-    set sram ""
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set sram [[$iterm getInst] getName]
-        }
-    }
-    lassign [sram_flops $sram] launch capture
-    set launch_mean [mean_arrival $launch WC]
-    set best ""
-    foreach master $choices {
-        $buffer swapMaster $master
-        set lead [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
-        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
-            set best [list $master $lead]
-        }
-    }
-    $buffer swapMaster [lindex $best 0]
+    lassign [tune_sram_buffer $buffer $choices $sram_lead] master lead sram
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "sram_clock: %-22s %-22s lead %5.1f ps  %s" [$buffer getName] \
-        [[lindex $best 0] getName] [lindex $best 1] [string map {\\ {}} $sram]]
+    puts [format "sram_clock: %-22s %-22s lead %5.1f ps  %s" [$buffer getName] $master $lead $sram]
 }
 
 # ===========================================================================

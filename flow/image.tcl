@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# image.tcl : picture of the placed layout
+# image.tcl : picture of a layout from its DEF
 # ---------------------------------------------------------------------------
 
 foreach lef $::env(IMAGE_LEFS) {
@@ -8,7 +8,8 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Cells, macros and pins, without the supply wires
-save_image -width 1200 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Misc/Detailed view} true} \

@@ -1,0 +1,140 @@
+.. ---------------------------------------------------------------------------
+.. clocking.rst : clock trees of clk_core and clk_fabric
+.. ---------------------------------------------------------------------------
+
+=====================
+cls_slice clocking
+=====================
+
+1. Design
+=========
+
+``clk_core`` enters at the middle of the south edge and is carried by a
+buffered trunk on M6 and M7 straight north through the south window to the
+inner corner of the L. The top of the trunk feeds the three clock gates,
+which stand at the corner where the branches for the two legs and the update
+engine leave, and the ungated registers. Below each gate the tree builder
+makes a balanced register tree. Every SRAM clock pin has a buffer of its own
+that hangs on its pipeline's register tree, so that the SRAM clock arrives
+about 36 ps ahead of the flops that launch its inputs. ``clk_fabric`` has a
+small tree of its own from its pin on the west edge.
+
+The scripts are ``flow/cts.tcl``, which runs before the tree is built,
+``flow/cts_post.tcl``, which runs after it, and ``flow/clock_table.tcl``,
+which holds the arrival and SRAM window procedures that the clock tree and
+final stages share. The settings are in the clock tree section of
+``flow/config.mk``.
+
+2. Trunk
+========
+
+The trunk is built by script before the tree builder runs, and it is marked
+so that neither the tree builder nor repair changes it. Its elements are
+listed below.
+
+======================  ===================  =======================  ==========
+Element                 Cell                 Place (um)               Layers
+======================  ===================  =======================  ==========
+``clk_core`` pin        .                    199.26, 0 (south edge)   M7
+``clk_core_trunk_0``    BUFx16f SLVT         199.26, 2.0              .
+trunk wire              .                    x 199.26, y 2 to 129     M6, M7
+``clk_core_trunk_1``    BUFx16f SLVT         199.26, 128.8            .
+``clk_core_split``      net of the top       inner corner             M4 to M7
+======================  ===================  =======================  ==========
+
+The trunk wire and the short net from the pin carry the non-default rule
+``clock_trunk`` (twice the width and twice the spacing on M4 to M7), and the
+router keeps them on M6 and M7. At twice the width M6 has about 6 ohm/um
+and 0.18 fF/um, so the 127 um run has 0.75 kohm and 23 fF, and its own
+delay is about 9 ps. Each buffer adds about 25 ps at SS, and the trunk takes
+about 65 ps from the pin to the split net.
+
+3. Clock gates
+==============
+
+Each gate is moved by ``flow/cts.tcl`` to the corner where its branch leaves
+the trunk top, swapped to the SLVT ICGx2 and held there (FIRM) while the tree
+is built. Synthesis gives ICGx1 RVT, whose enable setup at SS is about 60 ps
+against 38 ps for the SLVT cell. The gates see the clock some 250 ps before
+their flops, and the enable of a pipeline's gate also depends on
+``key_valid``, so that setup is paid from a short part of the cycle. The
+places are listed below, relative to the inner corner of the core at
+(198.18, 131.76) um.
+
+=====================================  =====================  ============  ===================
+Gate                                   Net                    Offset (um)   Branch
+=====================================  =====================  ============  ===================
+``gen_pipe[0].u_pipe.u_clock_gate``    ``clk_core_pipe0``     -6, +4        west leg
+``gen_pipe[1].u_pipe.u_clock_gate``    ``clk_core_pipe1``     +6, -4        south leg
+``u_update.u_clock_gate``              ``clk_core_update``    -6, -4        update engine
+=====================================  =====================  ============  ===================
+
+4. Register trees
+=================
+
+The tree builder runs on both clocks with SLVT buffers (BUFx4, BUFx8,
+BUFx12f and BUFx16f) and a skew limit of 30 ps. It keeps the trunk and the
+gates, builds a tree below the split net for the ungated registers and one
+below each gate, and balances the branches behind the gates against the
+others. LVT buffers gave about 40 ps more insertion, and their trees reached
+380 ps at SS once the wires were routed. The clock wires are estimated on
+M5 (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``), which the router
+uses for them, and not at the platform's average.
+
+5. SRAM clocks
+==============
+
+An SRAM clock pin takes 25 fF, forty times a flop's, and the tree builder
+would otherwise give the SRAMs a tree of their own that is balanced
+separately. Before the tree is built, ``flow/cts.tcl`` takes every SRAM
+clock pin off its gate's net and gives it a buffer (BUFx12f) four microns
+from the pin, fed through two placeholder buffers (BUFx2 RVT) from the gate's
+net. The tree builder balances the SRAM pin with the flops through all
+three cells. ``flow/cts_post.tcl`` then removes the placeholders and joins
+the buffer to the tree net that fed them, so that the SRAM clock arrives
+earlier by the placeholders' delay, about 40 ps at SS. Each buffer finally
+takes the size and threshold voltage (BUFx8 or BUFx12f, SLVT, LVT or RVT)
+that brings its SRAM closest to 30 ps ahead of the mean arrival at the
+flops that launch the SRAM's address, control and write data.
+
+Routing adds about 10 ps to the lead, because the register tree's wires
+grow more than the short nets of the SRAM buffers. The ECO stage
+(``flow/eco.tcl``) therefore gives each SRAM buffer, on the routed layout,
+the threshold voltage of its size that brings the lead nearest to 36 ps. A
+change of flavour keeps the cell's layout, so no wire is touched.
+
+The lead is derived as follows. The SRAM inputs need 50 ps of hold in
+Liberty, 55 ps with the 10% derate of a typical-only view, and the hold
+uncertainty adds 8 ps. A lead of 36 ps pays more than half of that, and the
+flop's clock-to-output and the logic in front of the pins pay the rest. The
+same lead is given to the SRAM read paths. The latest launch or capture flop
+of an SRAM comes up to 20 ps after the mean of its launch flops, so a lead
+of 36 ps keeps the SRAM clock within about 56 ps of its flops, against the
+limit of 60 ps. At FF the placeholders are faster, and the lead is about
+25 ps.
+
+6. Fabric clock
+===============
+
+``clk_fabric`` enters on the west edge beside the AHB pins and clocks the
+AHB slave, its operand and status registers and the fabric halves of the
+synchronizers, about 560 flops in the channel east of column W1. The tree
+builder gives it a tree of its own with the same buffers and skew limit.
+
+7. Budget
+=========
+
+The insertion budget at SS (late, with the 5% derate) is built up below.
+
+=====================================  ===========  ==================================
+Stage                                  Delay (ps)   Note
+=====================================  ===========  ==================================
+pin and trunk to the split net         65           two BUFx16f SLVT, 127 um of trunk
+clock gate                             20           ICGx2 SLVT
+register tree                          255          five to six levels of SLVT buffers
+total to a core flop                   340          limit 380
+=====================================  ===========  ==================================
+
+The skew among core flops is held by the tree builder's limit of 30 ps,
+which leaves half of the 60 ps target to routing and to the difference
+between the corners.
