@@ -48,7 +48,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # Constraints and build
 # ---------------------------------------------------------------------------
 
-# The SDC sources the sign-off helper for its port budgets.
+# The SDC sources the sign-off procedures for its port budgets.
 read_sdc -read_dir $::env(SYNTH_SDC_HELPERS) $::env(SYNTH_SDC)
 synthesize -effort high -stages $out_dir/stages
 
