@@ -97,20 +97,20 @@ takes the size and threshold voltage (BUFx8 or BUFx12f, SLVT, LVT or RVT)
 that brings its SRAM closest to 30 ps ahead of the mean arrival at the
 flops that launch the SRAM's address, control and write data.
 
-Routing adds about 10 ps to the lead, because the register tree's wires
+Routing adds about 10 ps to the advance, because the register tree's wires
 grow more than the short nets of the SRAM buffers. The ECO stage
 (``flow/eco.tcl``) therefore gives each SRAM buffer, on the routed layout,
-the threshold voltage of its size that brings the lead nearest to 36 ps. A
+the threshold voltage of its size that brings the advance nearest to 36 ps. A
 change of flavour keeps the cell's layout, so no wire is touched.
 
-The lead is derived as follows. The SRAM inputs need 50 ps of hold in
+The advance is derived as follows. The SRAM inputs need 50 ps of hold in
 Liberty, 55 ps with the 10% derate of a typical-only view, and the hold
-uncertainty adds 8 ps. A lead of 36 ps pays more than half of that, and the
+uncertainty adds 8 ps. An advance of 36 ps pays more than half of that, and the
 flop's clock-to-output and the logic in front of the pins pay the rest. The
-same lead is given to the SRAM read paths. The latest launch or capture flop
-of an SRAM comes up to 20 ps after the mean of its launch flops, so a lead
+same advance is given to the SRAM read paths. The latest launch or capture flop
+of an SRAM comes up to 20 ps after the mean of its launch flops, so an advance
 of 36 ps keeps the SRAM clock within about 56 ps of its flops, against the
-limit of 60 ps. At FF the placeholders are faster, and the lead is about
+limit of 60 ps. At FF the placeholders are faster, and the advance is about
 25 ps.
 
 6. Fabric clock

@@ -90,9 +90,9 @@ proc sram_flops {name} {
 }
 
 # Gives an SRAM clock buffer the master, of those offered, that brings its
-# SRAM's clock nearest to a lead over the mean of the SRAM's launch flops at
-# SS, and returns the master's name and the lead.
-proc tune_sram_buffer {buffer masters lead} {
+# SRAM's clock nearest to a advance over the mean of the SRAM's launch flops at
+# SS, and returns the master's name and the advance.
+proc tune_sram_buffer {buffer masters advance} {
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -107,9 +107,9 @@ proc tune_sram_buffer {buffer masters lead} {
     set best ""
     foreach master $masters {
         $buffer swapMaster $master
-        set this_lead [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
-        if {$best eq "" || abs($this_lead - $lead) < abs([lindex $best 1] - $lead)} {
-            set best [list $master $this_lead]
+        set this_advance [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
+        if {$best eq "" || abs($this_advance - $advance) < abs([lindex $best 1] - $advance)} {
+            set best [list $master $this_advance]
         }
     }
     $buffer swapMaster [lindex $best 0]

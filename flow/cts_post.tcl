@@ -25,42 +25,42 @@ if {[llength $buffers] == 0} {
 foreach buffer $buffers {
     set input [$buffer findITerm A]
     set net   [$input getNet]
-    set leads [list]
+    set heads [list]
     while {[string match sram_clock_lead_* [[[$net getFirstOutput] getInst] getName]]} {
-        set lead [[$net getFirstOutput] getInst]
-        lappend leads $lead $net
-        set net [[$lead findITerm A] getNet]
+        set head [[$net getFirstOutput] getInst]
+        lappend heads $head $net
+        set net [[$head findITerm A] getNet]
     }
-    if {[llength $leads] == 0} {
+    if {[llength $heads] == 0} {
         error "cts_post.tcl: [$buffer getName] has no placeholder in front"
     }
     unset_dont_touch [get_cells [$buffer getName]]
-    foreach {lead lead_net} $leads {
-        unset_dont_touch [get_cells [$lead getName]]
-        unset_dont_touch [get_nets [$lead_net getName]]
+    foreach {head head_net} $heads {
+        unset_dont_touch [get_cells [$head getName]]
+        unset_dont_touch [get_nets [$head_net getName]]
     }
     $input disconnect
-    foreach {lead lead_net} $leads {
-        odb::dbInst_destroy $lead
-        odb::dbNet_destroy $lead_net
+    foreach {head head_net} $heads {
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $head_net
     }
     $input connect $net
 }
 estimate_parasitics -placement
 
 # Each buffer then takes the size and threshold voltage that bring its SRAM
-# closest to 30 ps ahead of the mean of its launch flops at SS. The lead
+# closest to 30 ps ahead of the mean of its launch flops at SS. The advance
 # pays part of the SRAM's input hold and gives its read path that time. It
 # sits at the low end of the planned 30 to 50 ps, because routing adds
 # about 10 ps to it, and the latest flops of an SRAM come up to 20 ps after
 # the mean of its launch flops and must stay within 60 ps.
-set sram_lead 30.0
+set sram_advance 30.0
 set choices [lmap name {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {$db findMaster $name}]
 foreach buffer $buffers {
-    lassign [tune_sram_buffer $buffer $choices $sram_lead] master lead sram
+    lassign [tune_sram_buffer $buffer $choices $sram_advance] master advance sram
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "sram_clock: %-22s %-22s lead %5.1f ps  %s" [$buffer getName] $master $lead $sram]
+    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
 }
 
 # ===========================================================================

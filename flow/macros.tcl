@@ -75,7 +75,7 @@ foreach pipe {0 1} {
 }
 
 # ---------------------------------------------------------------------------
-# Placement helpers
+# Placement procedures
 # ---------------------------------------------------------------------------
 
 # A stack fills a column from its anchor edge, one macro on the next. The

@@ -19,7 +19,7 @@ foreach {x y} $::env(DIE_AREA) {
 }
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 
 # Port bits of a pattern, in dictionary order (bus bits ascending).
