@@ -58,17 +58,20 @@ tool-place:
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) place
 
+# The stage stamps of the top makefile decide what is up to date, so each
+# call marks the result of the stage before as old, and ORFS, which goes by
+# dates, never builds an earlier stage again.
 tool-cts:
 	rm -f $(ORFS_RESULTS)/4_*
-	$(ORFS) cts
+	$(ORFS) -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc cts
 
 tool-grt:
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
-	$(ORFS) grt
+	$(ORFS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc grt
 
 tool-route:
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
-	$(ORFS) route
+	$(ORFS) -o $(ORFS_RESULTS)/5_1_grt.odb -o $(ORFS_RESULTS)/5_1_grt.sdc route
 
 # The ECO round works on the routed and filled layout and writes the
 # flow's routed result in its place, which the final stage reads.
@@ -82,7 +85,8 @@ tool-eco:
 # fails.
 tool-final:
 	rm -f $(ORFS_RESULTS)/6_*
-	$(ORFS) finish || { $(ORFS) do-gds; echo "final: report failed, GDS merged from 6_final.def"; exit 1; }
+	$(ORFS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish \
+	|| { $(ORFS) do-gds; echo "final: report failed, GDS merged from 6_final.def"; exit 1; }
 
 # Runs one of the flow's own scripts on the results; the script must print
 # its last line for the run to count.
