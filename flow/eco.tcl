@@ -117,31 +117,22 @@ if {!$timing_clean} {
 # ===========================================================================
 
 # The nets of the router's violations lose their wires, so that they are
-# routed again from new guides rather than mended in place. A round that
-# leaves violations starts again from the nets that it names, with another
-# seed, up to three rounds.
+# routed again from new guides rather than mended in place. Repeated rounds
+# with other seeds were tried and drifted away (143, 122, 410 and 1,022
+# violations), so there is one.
 set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-for {set round 0} {$round < 3} {incr round} {
-    if {$round > 0} {
-        global_route -start_incremental
-    }
-    set ripped 0
-    foreach name $violating {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $report -or_seed $round -verbose 1
-    lassign [violation_nets $report] markers violating
-    puts "5_4_eco: round $round, wires of $ripped nets removed, $markers router violations left\
-        apart from the notch's"
-    if {$markers == 0} {
-        break
+set ripped 0
+foreach name $violating {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
     }
 }
+global_route -end_incremental
+detailed_route -output_drc $report -verbose 1
+lassign [violation_nets $report] markers violating
+puts "5_4_eco: wires of $ripped nets removed, $markers router violations left apart from the notch's"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
