@@ -138,3 +138,29 @@ total to a core flop                   340          limit 380
 The skew among core flops is held by the tree builder's limit of 30 ps,
 which leaves half of the 60 ps target to routing and to the difference
 between the corners.
+
+8. Measured
+===========
+
+The figures below were measured on the first routed layout with SLVT tree
+buffers, read with parasitics extracted from its wires, one corner at a
+time. That layout still had 105 router violations away from the notch, so
+its extraction kept the layout's faults, and its figures are estimates near
+those nets. The sign-off figures are those of its clock and slack checks.
+
+=====================================  ==========  ==========  ===========
+Figure                                 SS          FF          Limit
+=====================================  ==========  ==========  ===========
+latest arrival at a core flop          323.4 ps    221.0 ps    380 ps
+spread of core flop arrivals           34.9 ps     25.7 ps     60 ps
+mean arrival (sign-off)                260.0 ps    174.6 ps    .
+skew (sign-off)                        31.5 ps     .           60 ps
+port register skew (sign-off)          18.4 ps     .           5% or 30 ps
+clock pin slew at TT (sign-off)        40.7 ps     .           60 ps
+SRAM clock to its flops, worst         66.4 ps     .           60 ps
+=====================================  ==========  ==========  ===========
+
+Eight SRAMs ended between 61 and 66 ps from their farthest flop at SS,
+each with its advance grown by routing to 40 to 48 ps. The clock tree stage
+therefore aims at 30 ps now, and the ECO stage brings each advance back to
+36 ps on the routed layout.
