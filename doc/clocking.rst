@@ -142,25 +142,25 @@ between the corners.
 8. Measured
 ===========
 
-The figures below were measured on the first routed layout with SLVT tree
-buffers, read with parasitics extracted from its wires, one corner at a
-time. That layout still had 105 router violations away from the notch, so
-its extraction kept the layout's faults, and its figures are estimates near
-those nets. The sign-off figures are those of its clock and slack checks.
+The figures below were measured on the routed layout that the current
+scripts give, with parasitics extracted from its wires and read one corner
+at a time. The layout still has 122 router violations away from the notch,
+so the extraction kept the layout's faults, and the figures are estimates
+near those nets.
 
 =====================================  ==========  ==========  ===========
 Figure                                 SS          FF          Limit
 =====================================  ==========  ==========  ===========
-latest arrival at a core flop          323.4 ps    221.0 ps    380 ps
-spread of core flop arrivals           34.9 ps     25.7 ps     60 ps
-mean arrival (sign-off)                260.0 ps    174.6 ps    .
-skew (sign-off)                        31.5 ps     .           60 ps
-port register skew (sign-off)          18.4 ps     .           5% or 30 ps
-clock pin slew at TT (sign-off)        40.7 ps     .           60 ps
-SRAM clock to its flops, worst         66.4 ps     .           60 ps
+latest arrival at a core flop          325.2 ps    221.3 ps    380 ps
+spread of core flop arrivals           37.0 ps     25.9 ps     60 ps
+SRAM advance over its launch flops     29 to 43    22 to 38    30 to 50 at SS
+SRAM clock to its flops, worst         60.2 ps     .           60 ps
 =====================================  ==========  ==========  ===========
 
-Eight SRAMs ended between 61 and 66 ps from their farthest flop at SS,
-each with its advance grown by routing to 40 to 48 ps. The clock tree stage
-therefore aims at 30 ps now, and the ECO stage brings each advance back to
-36 ps on the routed layout.
+The sign-off clock check passed on the first routed layout, whose tree was
+built by the same scripts with an advance target of 36 ps: mean arrival
+260.0 ps at SS and 174.6 ps at FF, skew 31.5 ps, port register skew
+18.4 ps and clock pin slew 40.7 ps at TT. On that layout eight SRAMs ended
+61 to 66 ps from their farthest flop, each with its advance grown by
+routing to 40 to 48 ps, which led to the present target of 30 ps and the
+ECO stage's retuning to 36 ps.
