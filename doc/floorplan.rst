@@ -101,9 +101,13 @@ level hanging from the notch, in data-flow order. The last column holds
 node level 5 alone.
 
 The ten buckets of a pipeline split between two groups of five. Match lanes
-0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9, so only
-the first-hit select and the update engine's write data cross between the
-groups.
+0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9. More
+than the first-hit select crosses between the groups, though. The bucket
+write shift moves rules between neighbouring SRAMs, and the returned rule
+and the match terms are gathered from both groups. In pipeline 1, whose
+groups stand on either side of the window, these paths carry the worst
+setup slack of the routed layout (about -12 ps at SS on the write data of
+bucket SRAMs 7 and 9).
 
 3.2 Positions
 -------------
