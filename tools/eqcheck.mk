@@ -11,11 +11,14 @@ EQ_THREADS  := 4
 EQ_DIR      := $(shell realpath -m build)/eqcheck/last
 EQ_INPUTS   := $(EQ_DIR)/in
 
-# The flow's last netlist, 6_final.v once the layout is routed. Before that
-# the placed netlist is written from 3_place.def. EQ_NETLIST overrides both.
+# The flow's last netlist: 6_final.v once the final stage has run, else a
+# netlist written from the ECO stage's routed DEF, else from 3_place.def.
+# EQ_NETLIST overrides them.
 EQ_FINAL    := $(ORFS_RESULTS)/6_final.v
+EQ_ROUTED   := $(ORFS_RESULTS)/5_route.def
 EQ_PLACED   := $(ORFS_RESULTS)/3_place.def
-EQ_NETLIST  ?= $(if $(wildcard $(EQ_FINAL)),$(EQ_FINAL),$(EQ_DIR)/3_place.v)
+EQ_LAYOUT   := $(if $(wildcard $(EQ_ROUTED)),$(EQ_ROUTED),$(EQ_PLACED))
+EQ_NETLIST  ?= $(if $(wildcard $(EQ_FINAL)),$(EQ_FINAL),$(EQ_DIR)/$(basename $(notdir $(EQ_LAYOUT))).v)
 
 # Scan is compared in functional mode only, with scan_en held low, and the
 # scan outputs are taken off both sides.
@@ -40,9 +43,9 @@ equiv:
 	@test -d $(SYNTH_DIR)/stages || { echo "equiv: no synthesis stages in $(SYNTH_DIR)/stages"; exit 2; }
 
 # Netlist
-	@if [ "$(EQ_NETLIST)" = "$(EQ_DIR)/3_place.v" ]; then \
-	  test -f $(EQ_PLACED) || { echo "equiv: neither $(EQ_FINAL) nor $(EQ_PLACED) exists"; exit 2; }; \
-	  NETLIST_LEFS='$(EQ_LEFS)' NETLIST_DEF=$(EQ_PLACED) NETLIST_FILE=$(EQ_NETLIST) \
+	@if [ "$(EQ_NETLIST)" = "$(EQ_DIR)/$(basename $(notdir $(EQ_LAYOUT))).v" ]; then \
+	  test -f $(EQ_LAYOUT) || { echo "equiv: none of $(EQ_FINAL), $(EQ_ROUTED) and $(EQ_PLACED) exists"; exit 2; }; \
+	  NETLIST_LEFS='$(EQ_LEFS)' NETLIST_DEF=$(EQ_LAYOUT) NETLIST_FILE=$(EQ_NETLIST) \
 	  openroad -no_splash -exit scripts/write_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1 \
 	  || { tail -5 $(EQ_DIR)/write_netlist.log; exit 2; }; \
 	fi

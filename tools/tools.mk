@@ -49,33 +49,35 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: tool-floorplan tool-place tool-cts tool-grt tool-route tool-eco tool-final tool-run
 tool-floorplan:
 	@mkdir -p $(ORFS_RESULTS)
-	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/[2-6]_* $(ORFS_RESULTS)/route.guide
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
 tool-place:
-	rm -f $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/[3-6]_* $(ORFS_RESULTS)/route.guide
 	$(ORFS) place
 
 # The stage stamps of the top makefile decide what is up to date, so each
 # call marks the result of the stage before as old, and ORFS, which goes by
-# dates, never builds an earlier stage again.
+# dates, never builds an earlier stage again. Each call also removes the
+# results of its own and every later stage, which it makes stale.
 tool-cts:
-	rm -f $(ORFS_RESULTS)/4_*
+	rm -f $(ORFS_RESULTS)/[4-6]_* $(ORFS_RESULTS)/route.guide
 	$(ORFS) -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc cts
 
 tool-grt:
-	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	rm -f $(ORFS_RESULTS)/[5-6]_* $(ORFS_RESULTS)/route.guide
 	$(ORFS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc grt
 
 tool-route:
-	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS) -o $(ORFS_RESULTS)/5_1_grt.odb -o $(ORFS_RESULTS)/5_1_grt.sdc route
 
 # The ECO round works on the routed and filled layout and writes the
 # flow's routed result in its place, which the final stage reads.
 tool-eco:
+	rm -f $(ORFS_RESULTS)/6_*
 	cp $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco.tcl RUN_NAME=5_4_eco
