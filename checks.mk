@@ -44,11 +44,19 @@ place-slack: $(FLOW_BUILD)/place.stamp
 reset-sim:
 	python3 scripts/reset_4state_sim.py
 
+# Router markers and slack of the routed layout, after the ECO stage.
+.PHONY: route-drc route-slack
+route-drc: $(FLOW_BUILD)/eco.stamp
+	python3 scripts/route_check.py --drc $(ORFS_REPORTS)/5_4_eco_drc.rpt
+
+route-slack: $(FLOW_BUILD)/eco.stamp
+	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_4_eco.log
+
 # ===========================================================================
 # Continuous integration
 # ===========================================================================
 
-CI_STEPS ?= model-test bench place place-slack check-floorplan early equiv reset-sim
+CI_STEPS ?= model-test bench place place-slack check-floorplan early route-drc route-slack equiv reset-sim
 
 # A failing step whose name stands as a row of signoff/pending is an open
 # item: it is printed and counted, and does not fail the run.

@@ -28,13 +28,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ===========================================================================
 
 # scan_en is low in functional operation, so every clock gate follows its
-# own enable.
-set_case_analysis 0 [get_ports scan_en]
-
-# The scan flops check their scan input whatever scan_en is. Hold scan_in
-# low, as it is outside test, so that the first flop of each chain sees no
-# unclocked path from the port.
-set_case_analysis 0 [get_ports scan_in*]
+# own enable. The scan flops check their scan input whatever scan_en is, so
+# scan_in is held low as well, as it is outside test.
+#
+# The layout flow sets LAYOUT_SCAN_FREE and leaves both free, so that repair
+# also buffers the scan ports and mends hold on the shift paths from them.
+# Their delays there are the shift mode's minimum, with a maximum that fits
+# the core period, since shift setup has 5 ns.
+if {![info exists ::env(LAYOUT_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_in*]
+}
 
 # ===========================================================================
 # Port drivers and loads
@@ -104,6 +108,24 @@ set_output_delay {*}$fabric_edge -min 0    $ahb_outputs
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
+
+# ===========================================================================
+# Scan ports in the layout flow
+# ===========================================================================
+
+# The last two chains shift on clk_fabric and the rest on clk_core. A fanout
+# limit gives scan_en a buffered tree.
+if {[info exists ::env(LAYOUT_SCAN_FREE)]} {
+    set chain_count [llength [get_ports scan_in*]]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set edge [expr {$chain < $chain_count - 2 ? $core_edge : $fabric_edge}]
+        set_input_delay  {*}$edge -max 100 [get_ports scan_in\[$chain\]]
+        set_input_delay  {*}$edge -min 0   [get_ports scan_in\[$chain\]]
+        set_output_delay {*}$edge -max 100 [get_ports scan_out\[$chain\]]
+        set_output_delay {*}$edge -min 0   [get_ports scan_out\[$chain\]]
+    }
+    set_max_fanout 100 [current_design]
+}
 
 # ===========================================================================
 # Command crossing

@@ -30,6 +30,8 @@ Clock table   insertion of ``clk_core``, skew among core flops, and the        3
 Hold buffers  area of the cells of hold repair over the standard-cell area     under 7%
 SLVT cells    SLVT cells over all standard cells                               at most 25%
 Equivalence   the last layout netlist against the RTL, in functional mode      exit 0
+Router DRC    markers in the router's last report on the routed layout         none
+Routed slack  setup at WC and hold at BC after the ECO stage                    0 ps
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
@@ -42,6 +44,8 @@ Clock table   ``python3 scripts/clock_table.py RESULTS/6_final.def``
 Hold buffers  ``python3 scripts/hold_share.py RESULTS/6_final.def``
 SLVT cells    ``python3 scripts/slvt_share.py RESULTS/6_final.def``
 Equivalence   ``make equiv``
+Router DRC    ``make route-drc``
+Routed slack  ``make route-slack``
 ============  ========================================================
 
 2. Clock table
@@ -115,7 +119,21 @@ the reference and off a copy of the netlist (``scripts/drop_outputs.py``).
 The SRAMs are compared at their pins. Only exit 0 passes, and 2 means that
 no answer was found in the time budget of one hour.
 
-5. Checks seen to fail
+5. Routed layout
+================
+
+``scripts/route_check.py`` judges the layout that the ECO stage leaves for
+the final stage, and CI runs it. With ``--drc`` it reads the router's last
+report (``5_4_eco_drc.rpt``) and fails on any marker. Markers whose only
+sources are one port net and the router's blockage outside the die, lying
+on the notch edge itself, are counted and printed but not judged. The notch
+is the die's own edge, so no wire can mend them, and the sign-off router
+check, which reads the layout afresh, does not report them. With
+``--slack`` it reads the last slack line of the ECO stage's log, taken with
+the stage's extraction where the layout has no shorts and with the global
+routes' estimate where it has, and fails on negative setup or hold slack.
+
+6. Checks seen to fail
 ======================
 
 Each check was run on a bad input once, with the result below.
@@ -132,4 +150,8 @@ Hold buffers    a DEF cut short                                           exit 2
 SLVT cells      a DEF with every RVT cell made SLVT                       exit 1, 84.92% of cells
 Equivalence     the placed netlist with one NOR2 changed to an OR2        exit 1, not equivalent
 Equivalence     a placed netlist older than the RTL                       exit 1, not equivalent
+Router DRC      the router report of run final-1                          exit 1, 122 markers judged, 486 on
+                                                                          the notch edge left out
+Router DRC      that report cut short inside a marker                     exit 2, a marker not parsed
+Routed slack    the ECO log of run final-1                                exit 1, setup -46.6 ps
 ==============  ========================================================  ======================================

@@ -98,7 +98,13 @@ The south leg holds pipeline 1. Its action SRAMs stand two high and back to
 back at the east side of the window, under its first node level. Six
 columns follow to the east, each with a bucket on the south edge and a node
 level hanging from the notch, in data-flow order. The last column holds
-node level 5 alone.
+node level 5 alone, standing on the south edge. Between the bucket and node
+SRAMs of every column lies a band of rows about 2.5 um deep, which runs
+through the whole south leg to the east channel. Its supply rails are the
+only ones that join the channels of the south leg, whose other rows the SRAM
+columns cut short. With level 5 hanging from the notch, that band stopped
+at the last column, and the east channel had no supply path to the rest of
+the grid but its own M9 straps.
 
 The ten buckets of a pipeline split between two groups of five. Match lanes
 0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9. More
@@ -137,9 +143,13 @@ S5         348.71    .                                           bucket 9, L4  R
 S6         365.44    .                                           level 5 x 2   MY
 =========  ========  ==========================================  ============  ======
 
-Pipeline 0 slots start 96.58 um and 180.58 um above the die's south edge,
-pipeline 1 buckets at 1.10 um and its node levels at 89.71 um. Rows between
-the two pipelines' slots in the west leg are 11.5 um deep.
+SRAMs in one column stand 1.08 um apart. The M4 supply stripes along their
+short edges broke the wide-metal spacing rule where two SRAMs abutted.
+Pipeline 0's bucket slots start 95.47 um and 180.58 um above the die's south
+edge, and its node SRAMs at 93.31, 136.42, 179.47 and 222.58 um. Pipeline
+1's buckets, actions and level 5 start at 1.10 um (the second of a pair at
+44.16 um), and its other node levels at 89.71 um. Rows between the two
+pipelines' slots in the west leg are 8.2 um deep.
 
 3.3 Window and keep-outs
 ------------------------
@@ -152,9 +162,17 @@ stand in two pairs, one on the south edge and one hanging from the north
 edge, because a single stack made a wall 168 um high beside the window.
 Every wire between the south-west quarter and the window then had to cross
 it on M6, and global routing took long detours around it. The rows between
-the two pairs are open on every layer. Rows stop 2 um from every macro, and
-the south leg's channels are spread evenly from the action SRAMs to the east
-edge.
+the two pairs are open on every layer. Rows stop 2 um from the long edges
+of every macro and 0.54 um from its short edges, which carry no signal pins,
+and the south leg's channels are spread evenly from the action SRAMs to the
+east edge.
+
+Three channels of the south leg face two bucket pin edges each (east of
+the actions, of S2 and of S4). Their lowest 37 um hold the read data pins
+of both SRAMs, and in the first routed layout that floor, filled with logic
+by global placement, held most of the router's shorts. Global placement
+now sees a partial blockage of 50% over the lowest 30 um of each of these
+channels, which ``flow/place_post.tcl`` removes before detailed placement.
 
 4. Pins
 =======
@@ -204,8 +222,12 @@ and join nothing there. M5 to M8 and M8 to M9 connections use the same cut
 pitch. Over an SRAM, M6 is the only horizontal layer left to signals, and
 each M5 to M8 via stack takes M6 tracks, so the M8 straps there are narrow
 and far apart. At 1.6 um every 10.8 um they took 30% of the M6 tracks over
-the columns. The platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets
-the extraction figures for them. Signal routing stays on M2 to M7.
+the columns. The first M5 strap over an SRAM stands 2.5 um inside its pin
+edge. At 1 um, its via stacks stood among the wires that dive to the signal
+pins, and the router left shorts there. The SRAM grid keeps 2 um from the
+long edges of a macro and 0.54 um from its short edges, as the rows do. The
+platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets the
+extraction figures for them. Signal routing stays on M2 to M7.
 
 The static drop at SS has not been measured yet. Sign-off measures it with
 the SRAMs at 1.5, 0.8 and 0.5 mW each against the limit of 18.9 mV.

@@ -34,6 +34,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)rc.tcl
 # constraints again need its path.
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
+# The constraints leave scan_en and scan_in free in the flow, so that repair
+# sees the shift paths from the scan ports too.
+export LAYOUT_SCAN_FREE = 1
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================
@@ -47,7 +51,7 @@ export CORE_AREA       = 1.08 1.08  397.44 1.08  397.44 131.76  198.18 131.76  1
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
-export MACRO_PLACE_HALO    = 2 2
+export MACRO_PLACE_HALO    = 2 0.54
 export TAPCELL_TCL         = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 

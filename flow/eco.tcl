@@ -74,6 +74,8 @@ puts "5_4_eco: $markers router violations before, apart from the notch's, [lleng
 set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0}]
 if {$timing_clean && $markers == 0} {
     puts "5_4_eco: no violation, the routed layout stays as it is"
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    write_def $::env(RESULTS_DIR)/5_route.def
     puts "5_4_eco: done"
     return
 }
@@ -162,5 +164,6 @@ foreach buffer [$block getInsts] {
 report_slack after
 
 write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 puts "5_4_eco: done"

@@ -78,9 +78,13 @@ foreach pipe {0 1} {
 # Placement procedures
 # ---------------------------------------------------------------------------
 
-# A stack fills a column from its anchor edge, one macro on the next. The
-# placer snaps each macro up to an M4 track, so a stack that hangs from an
-# edge starts one track pitch below it to stay inside the core.
+# A stack fills a column from its anchor edge. The placer snaps each macro
+# up to an M4 track, so a stack that hangs from an edge starts one track
+# pitch below it to stay inside the core. Macros in a stack stand 1.08 um
+# apart, because the M4 supply stripes along their short edges break the
+# wide-metal spacing where two macros abut.
+set ::stack_gap 1.08
+
 proc place_stack {insts x y orientation direction} {
     if {$direction eq "down"} {
         set y [expr {$y - 0.048}]
@@ -92,7 +96,9 @@ proc place_stack {insts x y orientation direction} {
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         if {$direction eq "up"} {
-            set y [expr {$y + $height}]
+            set y [expr {$y + $height + $::stack_gap}]
+        } else {
+            set y [expr {$y - $::stack_gap}]
         }
     }
 }
@@ -154,13 +160,16 @@ place_stack [lindex $sram(1,node) 0] $window_east $notch_y R0 down
 # Six columns east of the actions, R0 MY | R0 MY | R0 MY, with the four
 # channels spread evenly up to the east edge. Buckets 5 to 9 stand on the
 # south edge and node levels 2 to 5 hang from the notch, in data-flow order
-# from the window eastwards. The last column holds level 5 alone.
+# from the window eastwards. The last column holds level 5 alone, on the
+# south edge, so that the rows between the bucket and node SRAMs run through
+# to the east channel and carry its supply rails.
 set first_x [expr {$window_east + $column_width}]
 set south_channel [expr {($right - $first_x - 6 * $column_width) / 4.0}]
 if {$south_channel < 10.0} {
     error "macros.tcl: south leg channels of $south_channel um are under 10 um"
 }
 set orientations {R0 MY R0 MY R0 MY}
+set bucket_channels [list]
 set x [expr {$first_x + $south_channel}]
 for {set column 0} {$column < 6} {incr column} {
     set orientation [lindex $orientations $column]
@@ -168,12 +177,29 @@ for {set column 0} {$column < 6} {incr column} {
         place_stack [lindex $sram(1,bucket) [expr {$column + 5}]] $x $bottom $orientation up
         place_stack [lindex $sram(1,node) [expr {$column + 1}]] $x $notch_y $orientation down
     } else {
-        place_stack [lrange $sram(1,node) 6 7] $x $notch_y $orientation down
+        place_stack [lrange $sram(1,node) 6 7] $x $bottom $orientation up
     }
     set x [expr {$x + $column_width}]
     if {$orientation eq "MY"} {
+        lappend bucket_channels $x
         set x [expr {$x + $south_channel}]
     }
+}
+
+# ---------------------------------------------------------------------------
+# Channel floors of the south leg
+# ---------------------------------------------------------------------------
+
+# Two bucket pin edges face each of these channels, and their read data
+# pins crowd its lowest 37 um. Global placement filled that floor with
+# logic, and the router left shorts there, so the floor takes cells at
+# half density only.
+set floor_height 30.0
+set bucket_channels [linsert [lrange $bucket_channels 0 end-1] 0 $first_x]
+foreach channel_x $bucket_channels {
+    create_blockage -region [list $channel_x $bottom [expr {$channel_x + $south_channel}] [expr {$bottom + $floor_height}]] \
+        -max_density 50
+    puts [format "channel floor %.2f to %.2f um, 50%% density" $channel_x [expr {$channel_x + $south_channel}]]
 }
 
 # ---------------------------------------------------------------------------

@@ -39,11 +39,18 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # stack takes M6 tracks, and M6 is the only horizontal layer that signals
 # have over an SRAM, so the M8 straps are narrow and far apart. At 1.6 um
 # every 10.8 um they took 30% of the M6 tracks over the columns, and global
-# routing overflowed there.
+# routing overflowed there. The M5 straps start 2.5 um inside the macro. At
+# 1 um, the via stacks of the first strap stood in the way of the wires to
+# the signal pins along the long edge, and the router left shorts there.
+#
+# The halo is 0.54 um above and below the macros, so that the rows between
+# the bucket and node SRAMs of the south leg keep their rails. Those rails
+# join the channels of the south leg, whose other rows the SRAM columns cut
+# into islands that hung from their own M9 straps alone.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -halo {2.0 0.54 2.0 0.54} -grid_over_boundary
 
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -spacing 1.784 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -spacing 1.784 -offset 2.5
 add_pdn_stripe -grid sram -layer M8 -width 0.8 -pitch 21.6 -spacing 4.6 -offset 2.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
