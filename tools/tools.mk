@@ -43,7 +43,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) \
-	DONT_USE_CELLS='$(DONT_USE)' CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
+	REPAIR_SETTINGS_TCL=$(abspath tools/repair_settings.tcl) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: tool-floorplan tool-place tool-cts tool-grt tool-route tool-eco tool-final tool-run
