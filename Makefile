@@ -34,7 +34,7 @@ PLACED_IMAGE  := $(FLOW_BUILD)/placement.png
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/design.mk
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/config.mk flow/rc.tcl flow/floorplan.tcl \
                    flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
-                   $(wildcard flow/scan_swap.tcl)
+                   tools/repair_settings.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place_post.tcl flow/place_repair.tcl flow/report_place.tcl \
                    $(wildcard flow/scan_stitch.tcl)
 
@@ -67,7 +67,7 @@ $(FLOW_BUILD)/synth.stamp: FORCE
 	$(call stage,$(SYNTH_INPUTS),tool-synth synth-summary,$(PIPES) $(SCAN_CHAINS) $(VT_FLAVOURS) $(DONT_USE),$(SYNTH_NETLIST))
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
-	$(call stage,$(FLOORPLAN_INPUTS),tool-floorplan,,$(ORFS_RESULTS)/2_floorplan.odb)
+	$(call stage,$(FLOORPLAN_INPUTS),tool-floorplan,$(LAYOUT_DONT_USE),$(ORFS_RESULTS)/2_floorplan.odb)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 	$(call stage,$(PLACE_INPUTS),tool-place place-report image,,$(PLACED_DEF))

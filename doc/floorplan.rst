@@ -95,25 +95,26 @@ levels 1 to 3 in the seventh, whose pins face the key logic at the notch.
 The bottom row holds buckets 0 to 4 of pipeline 1.
 
 The south leg holds pipeline 1. Its action SRAMs stand two high and back to
-back at the east side of the window, under its first node level. Six
-columns follow to the east, each with a bucket on the south edge and a node
-level hanging from the notch, in data-flow order. The last column holds
-node level 5 alone, standing on the south edge. Between the bucket and node
-SRAMs of every column lies a band of rows about 2.5 um deep, which runs
-through the whole south leg to the east channel. Its supply rails are the
-only ones that join the channels of the south leg, whose other rows the SRAM
-columns cut short. With level 5 hanging from the notch, that band stopped
-at the last column, and the east channel had no supply path to the rest of
-the grid but its own M9 straps.
+back at the east side of the window, hanging from the notch, so that the
+rows under them join the window to the first channel of the south leg.
+Six columns follow to the east, each with a bucket on the south edge and a
+node level hanging from the notch, in data-flow order (levels 1 to 4). The
+last column holds the second bank of level 4 at the notch and level 5 on the
+south edge. Between the bucket and node SRAMs of every column lies a band of
+rows about 2.5 um deep, which runs through the whole south leg to the east
+channel. Its supply rails are the only ones that join the channels of the
+south leg, whose other rows the SRAM columns cut short. With level 5
+hanging from the notch, that band stopped at the last column, and the east
+channel had no supply path to the rest of the grid but its own M9 straps.
 
 The ten buckets of a pipeline split between two groups of five. Match lanes
 0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9. More
 than the first-hit select crosses between the groups, though. The bucket
 write shift moves rules between neighbouring SRAMs, and the returned rule
 and the match terms are gathered from both groups. In pipeline 1, whose
-groups stand on either side of the window, these paths carry the worst
-setup slack of the routed layout (about -12 ps at SS on the write data of
-bucket SRAMs 7 and 9).
+groups stand on either side of the window, these paths carried the worst
+setup slack of the first routed layout (run final-1, about -12 ps at SS on
+the write data of bucket SRAMs 7 and 9).
 
 3.2 Positions
 -------------
@@ -134,22 +135,22 @@ W7         140.40    level 1, level 2, level 3 bank 0, 1         bucket 4      M
 A0         170.90    action 0, 1 (south edge), 2, 3 (north)      .             MY
 A1         219.26    .                                           action 0, 1   R0
 A2         227.62    .                                           action 2, 3   MY
-A1 top     219.26    .                                           level 1       R0
-S1         251.26    .                                           bucket 5, L2  R0
-S2         267.99    .                                           bucket 6, L3  MY
+S1         251.26    .                                           bucket 5, L1  R0
+S2         267.99    .                                           bucket 6, L2  MY
 S3         299.99    .                                           bucket 7, L3  R0
-S4         316.71    .                                           bucket 8, L4  MY
+S4         316.71    .                                           bucket 8, L3  MY
 S5         348.71    .                                           bucket 9, L4  R0
-S6         365.44    .                                           level 5 x 2   MY
+S6         365.44    .                                           L5 x 2, L4    MY
 =========  ========  ==========================================  ============  ======
 
 SRAMs in one column stand 1.08 um apart. The M4 supply stripes along their
 short edges broke the wide-metal spacing rule where two SRAMs abutted.
 Pipeline 0's bucket slots start 95.47 um and 180.58 um above the die's south
 edge, and its node SRAMs at 93.31, 136.42, 179.47 and 222.58 um. Pipeline
-1's buckets, actions and level 5 start at 1.10 um (the second of a pair at
-44.16 um), and its other node levels at 89.71 um. Rows between the two
-pipelines' slots in the west leg are 8.2 um deep.
+1's buckets and level 5 start at 1.10 um (the second bank of level 5 at
+44.16 um), its actions at 46.66 and 89.71 um, and its node levels 1 to 4 at
+89.71 um. Rows between the two pipelines' slots in the west leg are 8.2 um
+deep.
 
 3.3 Window and keep-outs
 ------------------------
@@ -167,10 +168,11 @@ of every macro and 0.54 um from its short edges, which carry no signal pins,
 and the south leg's channels are spread evenly from the action SRAMs to the
 east edge.
 
-Three channels of the south leg face two bucket pin edges each (east of
-the actions, of S2 and of S4). Their lowest 37 um hold the read data pins
-of both SRAMs, and in the first routed layout that floor, filled with logic
-by global placement, held most of the router's shorts. Global placement
+Three channels of the south leg hold bucket pins on their floor (east of
+the actions, of S2 and of S4). The lowest 37 um of a bucket's pin edge hold
+its read data pins, and in the first routed layout (run final-1) the floors
+of the channels that two bucket pin edges face, filled with logic by global
+placement, held most of the router's shorts. Global placement
 now sees a partial blockage of 50% over the lowest 30 um of each of these
 channels, which ``flow/place_post.tcl`` removes before detailed placement.
 

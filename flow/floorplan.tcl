@@ -42,6 +42,18 @@ puts [format "outline: L of %.1f um2, cells %.1f um2, macros %.1f um2, utilizati
     $die_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
 
 # ---------------------------------------------------------------------------
+# Repair settings
+# ---------------------------------------------------------------------------
+
+# The settings are stored in the design, so every later stage repairs with
+# them. They name the layout tool's own options, so they stand with its
+# scripts.
+if {![info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    error "floorplan.tcl: REPAIR_SETTINGS_TCL is not set"
+}
+source $::env(REPAIR_SETTINGS_TCL)
+
+# ---------------------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------------------
 

@@ -147,11 +147,13 @@ set window_east [expr {$die_middle + $window_half}]
 place_stack [lrange $sram(0,action) 0 1] [expr {$window_west - $action_width}] $bottom MY up
 place_stack [lrange $sram(0,action) 2 3] [expr {$window_west - $action_width}] $top    MY down
 
-# Pipeline 1 has only the south leg's height, so its actions stand two high
-# and back to back, pins out, under its first node level.
-place_stack [lrange $sram(1,action) 0 1] $window_east $bottom R0 up
-place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $bottom MY up
-place_stack [lindex $sram(1,node) 0] $window_east $notch_y R0 down
+# Pipeline 1's actions stand two high and back to back, pins out, hanging
+# from the notch. Standing on the south edge, they walled off the window
+# from the first channel of the south leg in the rows where pipeline 1's
+# bucket logic crosses between its two groups, and the router left its
+# shorts on M6 over them.
+place_stack [lrange $sram(1,action) 0 1] $window_east $notch_y R0 down
+place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $notch_y MY down
 
 # ---------------------------------------------------------------------------
 # South leg columns
@@ -159,10 +161,10 @@ place_stack [lindex $sram(1,node) 0] $window_east $notch_y R0 down
 
 # Six columns east of the actions, R0 MY | R0 MY | R0 MY, with the four
 # channels spread evenly up to the east edge. Buckets 5 to 9 stand on the
-# south edge and node levels 2 to 5 hang from the notch, in data-flow order
-# from the window eastwards. The last column holds level 5 alone, on the
-# south edge, so that the rows between the bucket and node SRAMs run through
-# to the east channel and carry its supply rails.
+# south edge and node levels 1 to 4 hang from the notch, in data-flow order
+# from the window eastwards. Level 5 stands on the south edge of the last
+# column, so that the rows between the bucket and node SRAMs run through to
+# the east channel and carry its supply rails.
 set first_x [expr {$window_east + $column_width}]
 set south_channel [expr {($right - $first_x - 6 * $column_width) / 4.0}]
 if {$south_channel < 10.0} {
@@ -175,10 +177,10 @@ for {set column 0} {$column < 6} {incr column} {
     set orientation [lindex $orientations $column]
     if {$column < 5} {
         place_stack [lindex $sram(1,bucket) [expr {$column + 5}]] $x $bottom $orientation up
-        place_stack [lindex $sram(1,node) [expr {$column + 1}]] $x $notch_y $orientation down
     } else {
         place_stack [lrange $sram(1,node) 6 7] $x $bottom $orientation up
     }
+    place_stack [lindex $sram(1,node) $column] $x $notch_y $orientation down
     set x [expr {$x + $column_width}]
     if {$orientation eq "MY"} {
         lappend bucket_channels $x

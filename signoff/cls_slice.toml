@@ -42,6 +42,15 @@ name  = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so the slave decodes ahb_htrans[1] alone (interface specification, section 5.1)"
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 
