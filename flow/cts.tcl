@@ -70,13 +70,14 @@ dict for {name place} $gate_places {
 # ===========================================================================
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, and the tree
-# is built to that buffer through two placeholder buffers of about 40 ps.
-# The tree builder balances the SRAM with the flops through them, and
-# cts_post.tcl removes them, so the SRAM clock arrives that much ahead of
-# its flops. The 25 fF clock pins never join the register tree's leaves.
+# is built to that buffer through a placeholder buffer of about 20 ps.
+# The tree builder balances the SRAM with the flops through it, and
+# cts_post.tcl removes it, so the SRAM clock arrives that much ahead of its
+# flops. Two placeholders made the routed advance up to 53 ps, and with the
+# latest flops 22 ps after the mean, SRAM windows up to 74 ps. The 25 fF clock pins never join the register tree's leaves.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set lead_cell   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set lead_stages 2
+set lead_stages 1
 
 set srams [list]
 foreach inst [$block getInsts] {

@@ -147,7 +147,7 @@ read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
 # ===========================================================================
 
 # Routing moves the SRAM advances by some ps. Each SRAM buffer keeps its size
-# and takes the threshold voltage that brings its advance nearest to 36 ps,
+# and takes the threshold voltage that brings its advance nearest to 30 ps,
 # which needs no new wire, since the flavours share their layout.
 foreach buffer [$block getInsts] {
     if {![string match sram_clock_buffer_* [$buffer getName]]} {
@@ -156,7 +156,7 @@ foreach buffer [$block getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] {} size
     set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
     unset_dont_touch [get_cells [$buffer getName]]
-    lassign [tune_sram_buffer $buffer $flavours 36.0] master advance sram
+    lassign [tune_sram_buffer $buffer $flavours 30.0] master advance sram
     set_dont_touch [get_cells [$buffer getName]]
     puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
 }
