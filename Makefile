@@ -163,7 +163,7 @@ route-summary:
 routed-image:
 	@rm -f $(ROUTED_IMAGE)
 	@IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(MACRO_MASTERS),$(ASAP7_DIR)/lef/$(m).lef)' \
-	IMAGE_DEF=$(abspath $(ROUTED_DEF)) IMAGE_FILE=$(abspath $(ROUTED_IMAGE)) IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(abspath $(ROUTED_DEF)) IMAGE_FILE=$(abspath $(ROUTED_IMAGE)) IMAGE_WIDTH=1000 IMAGE_SIGNALS=false QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/routed_image.log 2>&1 \
 	|| { tail -20 $(FLOW_BUILD)/routed_image.log; exit 1; }
 	@test -s $(ROUTED_IMAGE) || { echo "routed-image: no picture written"; exit 1; }

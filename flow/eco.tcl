@@ -8,6 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] clock_table.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 set block [ord::get_db_block]
 
@@ -37,6 +38,27 @@ proc report_slack {label} {
 
 read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
 report_slack before
+
+# ===========================================================================
+# SRAM clocks
+# ===========================================================================
+
+# Routing moves the SRAM advances by some ps. Each SRAM buffer keeps its size
+# and takes the threshold voltage that brings its advance nearest to 30 ps,
+# which needs no new wire, since the flavours share their layout. This comes
+# first, so that repair sees the SRAM clocks as they stay.
+foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+        continue
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] {} size
+    set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
+    unset_dont_touch [get_cells [$buffer getName]]
+    lassign [tune_sram_buffer $buffer $flavours 30.0] master advance sram
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
+}
+
 
 # ===========================================================================
 # Router violations
@@ -71,99 +93,165 @@ proc violation_nets {report} {
 lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] markers violating
 puts "5_4_eco: $markers router violations before, apart from the notch's, [llength $violating] signal nets in them"
 
-set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0}]
-if {$timing_clean && $markers == 0} {
-    puts "5_4_eco: no violation, the routed layout stays as it is"
+# Slew limits count as timing here, and bare ports as a repair.
+set slews [sta::max_slew_violation_count]
+set bare  [llength [bare_ports]]
+puts "5_4_eco: $slews pins over their slew limit, $bare ports without a buffer"
+set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+if {$timing_clean && $markers == 0 && $bare == 0} {
+    puts "5_4_eco: no violation, the routed layout keeps its wires"
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    report_slack after
+    write_db $::env(RESULTS_DIR)/5_route.odb
     write_def $::env(RESULTS_DIR)/5_route.def
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
     puts "5_4_eco: done"
     return
 }
 
 # ===========================================================================
-# Repair
+# Rounds of repair and routing
 # ===========================================================================
 
-remove_fillers
-global_route -start_incremental
+# A round repairs on the extracted layout, legalizes the new and resized
+# cells and routes what changed. Up to two more rounds follow while timing
+# or slew misses are left, because the new buffers' own wires are only
+# estimated while they are placed.
+proc eco_round {timing_clean bare violating} {
+    set block [ord::get_db_block]
+    remove_fillers
+    global_route -start_incremental
 
-if {!$timing_clean} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {!$timing_clean || $bare > 0} {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+
+        # Port nets whose pins move lose their wires and are routed again.
+        foreach bterm [bare_ports] {
+            set net [$bterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "5_4_eco: [buffer_bare_ports BUFx4_ASAP7_75t_R] ports given a buffer"
+
+        repair_design_helper
+        repair_timing_helper -setup
+        repair_timing_helper -hold
+
+        # Cells that were there before and kept their size are locked while
+        # the new and resized ones are legalized, so the routes around them
+        # hold.
+        set locked [list]
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
     }
 
-    repair_timing_helper -setup
-    repair_timing_helper -hold
-
-    # Cells that were there before and kept their size are locked while the
-    # new and resized ones are legalized, so the routes around them hold.
-    set locked [list]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    # The nets of the router's violations lose their wires, so that they are
+    # routed again from new guides rather than mended in place. On final-1,
+    # with 122 markers in crowded channels, further rounds of this drifted
+    # away (143, 122, 410 and 1,022 violations). On the later layouts the
+    # router's passes after repair swung between 4 and 60 markers, so each
+    # routing stops after 16 passes, and up to two more follow while a few
+    # markers are left.
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set ripped 0
+    foreach name $violating {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+    lassign [violation_nets $report] markers violating
+    puts "5_4_eco: wires of $ripped nets removed, $markers router violations left apart from the notch's"
+
+    for {set pass 2} {$pass <= 3 && $markers > 0 && $markers <= 50} {incr pass} {
+        global_route -start_incremental
+        set ripped 0
+        foreach name $violating {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+        lassign [violation_nets $report] markers violating
+        puts "5_4_eco: routing $pass, wires of $ripped nets removed, $markers router violations left apart from the notch's"
     }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     check_placement
+    read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+    return $markers
 }
 
-# ===========================================================================
-# Routing
-# ===========================================================================
+# Repair here keeps 15% of the slew and load limits in hand, since the
+# wires of its new buffers are only estimated until they are routed. Their
+# routing moved the worst slack by up to 50 ps either way from one round to
+# the next. A setup margin of 20 ps did not stop that (run final-10), so
+# the rounds are ranked instead.
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN)  15
 
-# The nets of the router's violations lose their wires, so that they are
-# routed again from new guides rather than mended in place. Repeated rounds
-# with other seeds were tried and drifted away (143, 122, 410 and 1,022
-# violations), so there is one.
-set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set ripped 0
-foreach name $violating {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
+# Each round that routes clean and beats the best so far is written out,
+# and the best one is the stage's result. Its worst setup slack, less 1 ps
+# for each pin over its slew limit, ranks it.
+set best_score ""
+set result $::env(RESULTS_DIR)/5_route
+for {set round 1} {$round <= 3} {incr round} {
+    set markers [eco_round $timing_clean $bare $violating]
+    set slews [sta::max_slew_violation_count]
+    set bare  [llength [bare_ports]]
+    set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+    report_slack "round $round"
+    puts "5_4_eco: round $round, $slews pins over their slew limit, $bare ports without a buffer"
+
+    set score [expr {min([worst_slack -corner WC -max], [worst_slack -corner BC -min]) - $slews}]
+    if {$markers == 0 && ($best_score eq "" || $score > $best_score)} {
+        set best_score $score
+        set best_round $round
+        set best_line [format "5_4_eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+            [worst_slack -corner WC -max] [total_negative_slack -corner WC -max] [worst_slack -corner BC -min]]
+        write_db  $result.odb
+        write_def $result.def
+        write_sdc -no_timestamp $result.sdc
+        file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_best_drc.rpt
     }
-}
-global_route -end_incremental
-detailed_route -output_drc $report -verbose 1
-lassign [violation_nets $report] markers violating
-puts "5_4_eco: wires of $ripped nets removed, $markers router violations left apart from the notch's"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
-
-# ===========================================================================
-# SRAM clocks
-# ===========================================================================
-
-# Routing moves the SRAM advances by some ps. Each SRAM buffer keeps its size
-# and takes the threshold voltage that brings its advance nearest to 30 ps,
-# which needs no new wire, since the flavours share their layout.
-foreach buffer [$block getInsts] {
-    if {![string match sram_clock_buffer_* [$buffer getName]]} {
-        continue
+    if {($timing_clean && $bare == 0) || $markers > 0} {
+        break
     }
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] {} size
-    set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
-    unset_dont_touch [get_cells [$buffer getName]]
-    lassign [tune_sram_buffer $buffer $flavours 30.0] master advance sram
-    set_dont_touch [get_cells [$buffer getName]]
-    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
+    set violating [list]
 }
 
-report_slack after
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_def $::env(RESULTS_DIR)/5_route.def
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# A layout that still has router markers is written as it stands, for the
+# final stage to show them.
+if {$best_score eq ""} {
+    report_slack after
+    write_db  $result.odb
+    write_def $result.def
+    write_sdc -no_timestamp $result.sdc
+} else {
+    file copy -force $::env(REPORTS_DIR)/5_4_eco_best_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    puts "5_4_eco: round $best_round is the result"
+    puts $best_line
+}
 puts "5_4_eco: done"

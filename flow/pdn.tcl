@@ -39,7 +39,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # stack takes M6 tracks, and M6 is the only horizontal layer that signals
 # have over an SRAM, so the M8 straps are narrow and far apart. At 1.6 um
 # every 10.8 um they took 30% of the M6 tracks over the columns, and global
-# routing overflowed there. The M5 straps start 2.5 um inside the macro. At
+# routing overflowed there. The M8 straps are 0.544 um wide, because the M6
+# pads of the M5 to M8 stacks under 0.8 um straps broke the M6 rule of at
+# most 640 nm across. The M5 straps start 2.5 um inside the macro. At
 # 1 um, the via stacks of the first strap stood in the way of the wires to
 # the signal pins along the long edge, and the router left shorts there.
 #
@@ -51,7 +53,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
     -halo {2.0 0.54 2.0 0.54} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -spacing 1.784 -offset 2.5
-add_pdn_stripe -grid sram -layer M8 -width 0.8 -pitch 21.6 -spacing 4.6 -offset 2.0
+add_pdn_stripe -grid sram -layer M8 -width 0.544 -pitch 21.6 -spacing 4.856 -offset 2.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114

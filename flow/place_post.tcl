@@ -6,8 +6,12 @@
 set scan_stitch [file join [file dirname [info script]] scan_stitch.tcl]
 if {[file exists $scan_stitch]} {
     source $scan_stitch
-    estimate_parasitics -placement
 }
+
+# The scan_out gates of the chains drive their ports directly.
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "place_post.tcl: [buffer_bare_ports BUFx4_ASAP7_75t_R] ports given a buffer"
+estimate_parasitics -placement
 
 # The channel floors of the south leg were partial blockages for global
 # placement alone. The detailed placer would count the taps under them as
