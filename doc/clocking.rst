@@ -16,7 +16,7 @@ which stand at the corner where the branches for the two legs and the update
 engine leave, and the ungated registers. Below each gate the tree builder
 makes a balanced register tree. Every SRAM clock pin has a buffer of its own
 that hangs on its pipeline's register tree, so that the SRAM clock arrives
-about 36 ps ahead of the flops that launch its inputs. ``clk_fabric`` has a
+about 30 ps ahead of the flops that launch its inputs. ``clk_fabric`` has a
 small tree of its own from its pin on the west edge.
 
 The scripts are ``flow/cts.tcl``, which runs before the tree is built,
@@ -88,30 +88,32 @@ An SRAM clock pin takes 25 fF, forty times a flop's, and the tree builder
 would otherwise give the SRAMs a tree of their own that is balanced
 separately. Before the tree is built, ``flow/cts.tcl`` takes every SRAM
 clock pin off its gate's net and gives it a buffer (BUFx12f) four microns
-from the pin, fed through two placeholder buffers (BUFx2 RVT) from the gate's
-net. The tree builder balances the SRAM pin with the flops through all
-three cells. ``flow/cts_post.tcl`` then removes the placeholders and joins
-the buffer to the tree net that fed them, so that the SRAM clock arrives
-earlier by the placeholders' delay, about 40 ps at SS. Each buffer finally
-takes the size and threshold voltage (BUFx8 or BUFx12f, SLVT, LVT or RVT)
-that brings its SRAM closest to 30 ps ahead of the mean arrival at the
-flops that launch the SRAM's address, control and write data.
+from the pin, fed through a placeholder buffer (BUFx2 RVT) from the gate's
+net. The tree builder balances the SRAM pin with the flops through both
+cells. ``flow/cts_post.tcl`` then removes the placeholder and joins the
+buffer to the tree net that fed it, so that the SRAM clock arrives earlier
+by the placeholder's delay, about 20 ps at SS. Each buffer finally takes the
+size and threshold voltage (BUFx8 or BUFx12f, SLVT, LVT or RVT) that brings
+its SRAM closest to 30 ps ahead of the mean arrival at the flops that
+launch the SRAM's address, control and write data.
 
 Routing adds about 10 ps to the advance, because the register tree's wires
 grow more than the short nets of the SRAM buffers. The ECO stage
 (``flow/eco.tcl``) therefore gives each SRAM buffer, on the routed layout,
-the threshold voltage of its size that brings the advance nearest to 36 ps. A
-change of flavour keeps the cell's layout, so no wire is touched.
+the threshold voltage of its size that brings the advance nearest to 30 ps
+again. A change of flavour keeps the cell's layout, so no wire is touched.
 
 The advance is derived as follows. The SRAM inputs need 50 ps of hold in
 Liberty, 55 ps with the 10% derate of a typical-only view, and the hold
-uncertainty adds 8 ps. An advance of 36 ps pays more than half of that, and the
+uncertainty adds 8 ps. An advance of 30 ps pays about half of that, and the
 flop's clock-to-output and the logic in front of the pins pay the rest. The
-same advance is given to the SRAM read paths. The latest launch or capture flop
-of an SRAM comes up to 20 ps after the mean of its launch flops, so an advance
-of 36 ps keeps the SRAM clock within about 56 ps of its flops, against the
-limit of 60 ps. At FF the placeholders are faster, and the advance is about
-25 ps.
+same advance is taken from the SRAM read paths. The latest launch or
+capture flop of an SRAM comes up to 22 ps after the mean of its launch
+flops, most of them in the update engine, whose branch of the tree spans
+both legs. An advance of 30 ps therefore keeps the SRAM clock within about
+52 ps of its flops, against the limit of 60 ps. With two placeholders the
+routed advance reached 53 ps, and the windows 74 ps (run final-4). At FF
+the placeholder is faster, and the advance is smaller.
 
 6. Fabric clock
 ===============
@@ -135,9 +137,10 @@ register tree                          255          five to six levels of SLVT b
 total to a core flop                   340          limit 380
 =====================================  ===========  ==================================
 
-The skew among core flops is held by the tree builder's limit of 30 ps,
-which leaves half of the 60 ps target to routing and to the difference
-between the corners.
+The skew among core flops is held by the tree builder's limit of 20 ps,
+which leaves two thirds of the 60 ps target to routing and to the
+difference between the corners. With a limit of 30 ps the routed skew came
+to 47 ps at SS (run final-3).
 
 8. Measured
 ===========
