@@ -145,25 +145,22 @@ to 47 ps at SS (run final-3).
 8. Measured
 ===========
 
-The figures below were measured on the routed layout that the current
-scripts give, with parasitics extracted from its wires and read one corner
-at a time. The layout still has 122 router violations away from the notch,
-so the extraction kept the layout's faults, and the figures are estimates
-near those nets.
+The figures below were measured on the routed layout of run final-12 by
+``scripts/clock_table.py`` (``doc/clock_table.rst``), with parasitics
+extracted from its wires and read one corner at a time.
 
 =====================================  ==========  ==========  ===========
 Figure                                 SS          FF          Limit
 =====================================  ==========  ==========  ===========
-latest arrival at a core flop          325.2 ps    221.3 ps    380 ps
-spread of core flop arrivals           37.0 ps     25.9 ps     60 ps
-SRAM advance over its launch flops     29 to 43    22 to 38    30 to 50 at SS
-SRAM clock to its flops, worst         60.2 ps     .           60 ps
+latest arrival at a core flop          312.4 ps    221.5 ps    380 ps
+spread of core flop arrivals           41.4 ps     33.8 ps     60 ps
+SRAM clock to its flops, worst         58.8 ps     48.9 ps     60 ps
 =====================================  ==========  ==========  ===========
 
-The sign-off clock check passed on the first routed layout, whose tree was
-built by the same scripts with an advance target of 36 ps: mean arrival
-260.0 ps at SS and 174.6 ps at FF, skew 31.5 ps, port register skew
-18.4 ps and clock pin slew 40.7 ps at TT. On that layout eight SRAMs ended
-61 to 66 ps from their farthest flop, each with its advance grown by
-routing to 40 to 48 ps, which led to the present target of 30 ps and the
-ECO stage's retuning to 36 ps.
+The ECO stage's retuning on final-12 left the SRAM advances at SS between
+22.6 and 42.2 ps, before its rounds of repair. The sign-off clock check passed on the same layout (run
+signoff-4): mean arrival 272.8 ps at SS, skew 33.8 ps, port register skew
+11.1 ps and clock pin slew 47.2 ps. On the first routed layout eight SRAMs
+had ended 61 to 66 ps from their farthest flop, and on final-4 the worst
+was 74.3 ps, with advances grown by routing to up to 53 ps. That led to
+the single placeholder and the ECO stage's retuning to 30 ps.

@@ -50,7 +50,9 @@ testbench run (``+test=NAME``), flow run or script that covers it.
      - The cut is split over two edges. The cut edge registers the indices,
        child base and flags, and the read cycle combines, adds and decodes
        the bank. Latency is unchanged.
-     - placed timing at SS of the cut and read paths (runs/)
+     - placed timing at SS of the cut and read paths (runs/), and
+       sign-off setup at SS of the routed layout (runs signoff-3 and
+       signoff-4), where no path of the node cut or read cycle misses
    * - 4
      - Clock gates blocked the synchronous reset. An idle pipeline kept its
        old root through a reset, so the first key after it could hit, and a
@@ -123,7 +125,8 @@ testbench run (``+test=NAME``), flow run or script that covers it.
      - Logic in front of the address and write-data pins pays most of the
        hold, and one hold cell is budgeted for each remaining flop-driven
        input.
-     - clock table at SS and FF, hold-buffer share script
+     - clock table at SS and FF, hold-buffer share script, and sign-off
+       hold at FF of the routed layout (run signoff-4)
 
 2. Second review
 ================

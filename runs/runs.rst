@@ -34,6 +34,7 @@ final-9    wt        final       -48.2    -48.2       +7.6     .         0      
 final-10   wt        final       -69.1    -194.0      +7.6     .         0      .         ``final-12.rst``
 final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts .         ``final-12.rst``
 final-12   be5866a   final       -22.4    -22.9       +7.6     0         0      8,156     ``final-12.rst``
+signoff-4  be5866a   sign-off    -8.5     -16.5       +7.5     .         0      8,156     ``signoff-4.rst``
 =========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
