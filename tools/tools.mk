@@ -75,13 +75,16 @@ tool-route:
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS) -o $(ORFS_RESULTS)/5_1_grt.odb -o $(ORFS_RESULTS)/5_1_grt.sdc route
 
-# The ECO round works on the routed and filled layout and writes the
-# flow's routed result in its place, which the final stage reads.
+# The ECO rounds work on the routed and filled layout and write the flow's
+# routed result in its place, and the threshold-voltage step then works on
+# that result. The final stage reads it.
 tool-eco:
 	rm -f $(ORFS_RESULTS)/6_*
 	cp $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco.tcl RUN_NAME=5_4_eco
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco_vt.tcl RUN_NAME=5_5_vt
+	@grep -E "^5_5_vt:" $(ORFS_LOGS)/5_5_vt.log
 
 # The final report stops where extraction finds shorts. The GDS is then
 # still merged from the DEF that it wrote, for inspection, and the stage
