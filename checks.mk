@@ -50,7 +50,7 @@ route-drc: $(FLOW_BUILD)/eco.stamp
 	python3 scripts/route_check.py --drc $(ORFS_REPORTS)/5_4_eco_drc.rpt
 
 route-slack: $(FLOW_BUILD)/eco.stamp
-	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_4_eco.log
+	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_5_vt.log
 
 # ===========================================================================
 # Continuous integration

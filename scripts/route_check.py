@@ -6,7 +6,8 @@
 """Judge the routed layout that the flow's ECO stage wrote.
 
 --drc reads the router's last report and fails on any marker. --slack reads
-the ECO stage's log and fails on negative setup or hold slack. Exit 0 when
+the log of the ECO stage's last step and fails on negative setup or hold
+slack. Exit 0 when
 the limit holds, 1 when it is missed, 2 when the input can't be read.
 """
 
@@ -27,7 +28,7 @@ MARKER = re.compile(
     r"(?:\s*comment:[^\n]*\n)?"
     r"\s*bbox = \((?P<x0>[-\d.]+), (?P<y0>[-\d.]+)\) - \((?P<x1>[-\d.]+), (?P<y1>[-\d.]+)\) on Layer (?P<layer>\S+)")
 
-SLACK = re.compile(r"^5_4_eco: (before|after), setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps$")
+SLACK = re.compile(r"^5_[45]_(?:eco|vt): (before|after), setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps$")
 
 
 class Unreadable(Exception):
@@ -115,7 +116,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--drc", type=Path, metavar="REPORT", help="router report")
-    mode.add_argument("--slack", type=Path, metavar="LOG", help="log of the ECO stage")
+    mode.add_argument("--slack", type=Path, metavar="LOG", help="log of the ECO stage's last step")
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"), help="flow settings with DIE_AREA")
     args = parser.parse_args()
     try:

@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# eco_vt.tcl : threshold-voltage repair of the routed layout
+# ---------------------------------------------------------------------------
+
+# The ECO rounds leave a few setup and slew misses, and every round of
+# placement and routing moved the worst slack by tens of ps. This stage
+# changes threshold voltages alone. The flavours of a cell share its
+# layout, so no cell moves and no wire changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_5_vt.spef
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {WC BC} {
+    read_spef -corner $corner $spef
+}
+
+proc report_slack {label} {
+    puts [format "5_5_vt: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
+        [worst_slack -corner WC -max] [total_negative_slack -corner WC -max] [worst_slack -corner BC -min]]
+    puts "5_5_vt: $label, [sta::max_slew_violation_count] pins over their slew limit"
+}
+
+report_slack before
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+
+# ===========================================================================
+# Setup
+# ===========================================================================
+
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -verbose
+
+# ===========================================================================
+# Slew
+# ===========================================================================
+
+# The driver of each net over its slew limit takes the SLVT flavour of its
+# own size, where it has one.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+
+set swapped 0
+foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> size]} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+        if {$faster ne "NULL" && ![$inst isDoNotTouch]} {
+            $inst swapMaster $faster
+            incr swapped
+        }
+    }
+}
+puts "5_5_vt: $swapped drivers of nets over their slew limit made SLVT"
+
+# ===========================================================================
+# Hold guard
+# ===========================================================================
+
+# Faster cells can take hold margin. If hold fails at BC, every change of
+# this stage is undone.
+report_slack after
+if {[worst_slack -corner BC -min] < 0} {
+    foreach inst [$block getInsts] {
+        set before [dict get $masters [$inst getName]]
+        if {[$inst getMaster] ne $before} {
+            $inst swapMaster $before
+        }
+    }
+    puts "5_5_vt: hold failed at BC, every change undone"
+    report_slack after
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne [dict get $masters [$inst getName]]} {
+        incr changed
+    }
+}
+puts "5_5_vt: $changed cells changed their threshold voltage"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+puts "5_5_vt: done"
