@@ -37,7 +37,10 @@ foreach inst [$block getInsts] {
 # Setup
 # ===========================================================================
 
-repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -verbose
+# Sign-off, with its own extraction, read up to 6.6 ps less slack on the
+# paths that this step had brought to +0.1 ps (runs final-13, signoff-5),
+# so the step aims 15 ps above zero.
+repair_timing -setup -sequence vt_swap -setup_margin 15 -repair_tns 100 -verbose
 
 # ===========================================================================
 # Slew
