@@ -31,7 +31,7 @@ Hold buffers  area of the cells of hold repair over the standard-cell area     u
 SLVT cells    SLVT cells over all standard cells                               at most 25%
 Equivalence   the last layout netlist against the RTL, in functional mode      exit 0
 Router DRC    markers in the router's last report on the routed layout         none
-Routed slack  setup at WC and hold at BC after the ECO stage                    0 ps
+Routed slack  setup at WC and hold at BC after the ECO stage                   0 ps
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
@@ -129,9 +129,9 @@ sources are one port net and the router's blockage outside the die, lying
 on the notch edge itself, are counted and printed but not judged. The notch
 is the die's own edge, so no wire can mend them, and the sign-off router
 check, which reads the layout afresh, does not report them. With
-``--slack`` it reads the last slack line of the ECO stage's log, taken with
-the stage's extraction where the layout has no shorts and with the global
-routes' estimate where it has, and fails on negative setup or hold slack.
+``--slack`` it reads the last slack line of the log of the ECO stage's
+last step (``5_5_vt.log``, the threshold-voltage step), taken with that
+step's extraction, and fails on negative setup or hold slack.
 
 6. Checks seen to fail
 ======================

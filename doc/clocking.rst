@@ -145,7 +145,8 @@ to 47 ps at SS (run final-3).
 8. Measured
 ===========
 
-The figures below were measured on the routed layout of run final-12 by
+The figures below were measured on the routed layout of run final-14,
+whose clock tree and wires are those of final-12, by
 ``scripts/clock_table.py`` (``doc/clock_table.rst``), with parasitics
 extracted from its wires and read one corner at a time.
 
@@ -158,9 +159,10 @@ SRAM clock to its flops, worst         58.8 ps     48.9 ps     60 ps
 =====================================  ==========  ==========  ===========
 
 The ECO stage's retuning on final-12 left the SRAM advances at SS between
-22.6 and 42.2 ps, before its rounds of repair. The sign-off clock check passed on the same layout (run
-signoff-4): mean arrival 272.8 ps at SS, skew 33.8 ps, port register skew
-11.1 ps and clock pin slew 47.2 ps. On the first routed layout eight SRAMs
-had ended 61 to 66 ps from their farthest flop, and on final-4 the worst
-was 74.3 ps, with advances grown by routing to up to 53 ps. That led to
-the single placeholder and the ECO stage's retuning to 30 ps.
+22.6 and 42.2 ps, before its rounds of repair. The sign-off clock check
+passed on final-12 and on final-14 (runs signoff-4 and signoff-6): mean
+arrival 272.8 ps at SS, skew 33.8 ps, port register skew 11.1 ps and clock
+pin slew 47.2 ps. On the first routed layout eight SRAMs had ended 61 to 66
+ps from their farthest flop, and on final-4 the worst was 74.3 ps, with
+advances grown by routing to up to 53 ps. That led to the single placeholder
+and the ECO stage's retuning to 30 ps.

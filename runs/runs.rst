@@ -27,14 +27,18 @@ final-3    87708d0*  final       -105.8   -361.4      +10.6    .         0      
 final-4    87708d0   final       +1.5     0           +7.1     .         0      8,293     ``final-5.rst``
 final-5    5619230   final       +1.2     0           +7.3     0         0      8,355     ``final-5.rst``
 signoff-3  5619230   sign-off    +11.3    0           +7.2     .         0      8,355     ``signoff-3.rst``
-final-6    wt        ECO         .        .           .        .         .      .         ``final-12.rst``
-final-7    wt        final       -46.8    -81.3       +8.2     .         0      8,195     ``final-12.rst``
-final-8    wt        final       -20.4    -41.3       +8.2     .         0      .         ``final-12.rst``
-final-9    wt        final       -48.2    -48.2       +7.6     .         0      .         ``final-12.rst``
-final-10   wt        final       -69.1    -194.0      +7.6     .         0      .         ``final-12.rst``
-final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts .         ``final-12.rst``
-final-12   be5866a   final       -22.4    -22.9       +7.6     0         0      8,156     ``final-12.rst``
+final-6    wt        ECO         .        .           .        .         .      .         ``final-14.rst``
+final-7    wt        final       -46.8    -81.3       +8.2     .         0      8,195     ``final-14.rst``
+final-8    wt        final       -20.4    -41.3       +8.2     .         0      .         ``final-14.rst``
+final-9    wt        final       -48.2    -48.2       +7.6     .         0      .         ``final-14.rst``
+final-10   wt        final       -69.1    -194.0      +7.6     .         0      .         ``final-14.rst``
+final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts .         ``final-14.rst``
+final-12   be5866a   final       -22.4    -22.9       +7.6     0         0      8,156     ``final-14.rst``
 signoff-4  be5866a   sign-off    -8.5     -16.5       +7.5     .         0      8,156     ``signoff-4.rst``
+final-13   edb9d1d   final       +0.1     0           +7.6     0         0      8,156     ``final-14.rst``
+signoff-5  edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0      8,156     ``signoff-6.rst``
+final-14   c759f7e   final       +0.1     0           +7.6     0         0      8,156     ``final-14.rst``
+signoff-6  c759f7e   sign-off    -6.5     -6.5        +7.5     .         0      8,156     ``signoff-6.rst``
 =========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are

@@ -66,7 +66,7 @@ to the returned data (-1.5 ps), and from the update engine's rule register
 to the write data of bucket SRAM 9 (-0.1 ps). These are the paths that
 cross between pipeline 1's two bucket groups, or reach its far bucket
 SRAMs, along routes that detour around the SRAM columns
-(``final-12.rst``). Seven pins stay over the 320 ps slew limit at SS, the
+(``final-14.rst``). Seven pins stay over the 320 ps slew limit at SS, the
 worst at 339 ps.
 
 4. Own checks on the same layout

@@ -9,8 +9,8 @@ cls_slice,exceptions,27
 cls_slice,hold_slack_ns,0.00749
 cls_slice,max_delays_ns,3.209
 cls_slice,period_ns,0.709
-cls_slice,power_mw,129.077
-cls_slice,setup_slack_ns,-0.008458
+cls_slice,power_mw,129.078
+cls_slice,setup_slack_ns,-0.006467
 cls_slice,synth_cells,38748
 cls_slice,throughput_mpps,2815.23
 cls_slice,timed_endpoints,52418

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. final-12.rst : grid rule, port buffers and the ECO rounds
+.. final-14.rst : grid rule, port buffers and the ECO stage
 .. ---------------------------------------------------------------------------
 
 ==================================================
-final-6 to final-12: DRC, port buffers and the ECO
+final-6 to final-14: DRC, port buffers and the ECO
 ==================================================
 
 1. Runs
@@ -28,6 +28,8 @@ final-9   wt        SRAM clocks first, three rounds, margins 15%  0         -48.
 final-10  wt        setup margin 20 ps, best round kept           0         -69.1    +7.6    14     .
 final-11  wt        update engine's clock gate at the trunk foot  shorts    -216.6   +7.8    41     .
 final-12  be5866a   final-9 with the best round kept              0         -22.4    +7.6    7      58.8
+final-13  edb9d1d   a threshold-voltage step after the rounds     0         +0.1     +7.6    0      58.8
+final-14  c759f7e   that step aims 15 ps above zero               0         +0.1     +7.6    0      58.8
 ========  ========  ============================================  ========  =======  ======  =====  =======
 
 Final-6 was stopped in its ECO stage, whose router had swung between 4 and
@@ -67,12 +69,44 @@ the foot of the trunk to bring its registers earlier. The placement and
 route that followed were worse in every figure, so the gate stays at the
 trunk top.
 
-3. Open
-=======
+3. Threshold-voltage step
+=========================
 
-Final-12 misses setup by 22.4 ps at WC on two endpoints and has 7 pins
-over the slew limit, by the flow's extraction. Final-5, with the earlier
-grid and without the port buffers, met setup by 1.2 ps. The paths that
-miss cross pipeline 1's two bucket groups or run from the update engine
-to the far bucket SRAMs, along routes that detour around the SRAM columns.
-The sign-off figures of final-12 are in ``signoff-4.rst``.
+Final-12 missed setup by 22.4 ps at WC on two endpoints and had 7 pins
+over the slew limit, by the flow's extraction. The paths that missed cross
+pipeline 1's two bucket groups or run from the update engine to the far
+bucket SRAMs, along routes that detour around the SRAM columns. Any
+further round of placement and routing would move them again, so the ECO
+stage ends with a step that changes threshold voltages alone
+(``flow/eco_vt.tcl``). The flavours of a cell share its layout, so no cell
+moves and no wire changes. The step runs setup repair restricted to Vt
+swaps, gives the drivers of nets over their slew limit their SLVT flavour,
+and undoes every change if hold then fails at BC.
+
+On final-13, which rebuilt final-12's layout unchanged up to this step, it
+changed three cells. The flow's figures after it are listed below.
+
+=====================  ==========  ==========
+Figure                 final-12    final-13
+=====================  ==========  ==========
+setup WNS at WC        -22.4 ps    +0.1 ps
+setup TNS at WC        -22.9 ps    0
+hold WNS at BC         +7.6 ps     +7.6 ps
+pins over slew limit   7           0
+router markers         0           0
+SLVT cells             19.6%       19.6%
+=====================  ==========  ==========
+
+Sign-off read three paths of final-13 short by up to 6.5 ps that the
+flow's extraction put at +0.1 ps or more (``signoff-6.rst``). Final-14's
+step therefore aims 15 ps above zero. It changed 11 cells, and the flow's
+figures stayed as final-13's, since its worst path could not be raised by
+Vt swaps.
+
+A ``make signoff`` in a clean clone of commit f058723 rebuilt final-12
+with the same flow figures to the last digit, which shows that the flow
+repeats exactly at its fixed thread count. Its sign-off run passed every
+check that it reached except the two open ones (slack and electrical) and
+was stopped before DRC, when final-13 replaced the layout. The sign-off
+figures of final-12 are in ``signoff-4.rst`` and those of final-13 and
+final-14 in ``signoff-6.rst``.
