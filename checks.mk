@@ -4,6 +4,7 @@
 
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/check.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECK_LOG      := build/checks/ci.log
