@@ -47,7 +47,7 @@ reset-sim:
 # Router markers and slack of the routed layout, after the ECO stage.
 .PHONY: route-drc route-slack
 route-drc: $(FLOW_BUILD)/eco.stamp
-	python3 scripts/route_check.py --drc $(ORFS_REPORTS)/5_4_eco_drc.rpt
+	python3 scripts/route_check.py --drc $(ORFS_REPORTS)/5_4_eco_drc.rpt --def $(ORFS_RESULTS)/5_route.def
 
 route-slack: $(FLOW_BUILD)/eco.stamp
 	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_5_vt.log

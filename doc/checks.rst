@@ -124,14 +124,35 @@ no answer was found in the time budget of one hour.
 
 ``scripts/route_check.py`` judges the layout that the ECO stage leaves for
 the final stage, and CI runs it. With ``--drc`` it reads the router's last
-report (``5_4_eco_drc.rpt``) and fails on any marker. Markers whose only
-sources are one port net and the router's blockage outside the die, lying
-on the notch edge itself, are counted and printed but not judged. The notch
-is the die's own edge, so no wire can mend them, and the sign-off router
-check, which reads the layout afresh, does not report them. With
-``--slack`` it reads the last slack line of the log of the ECO stage's
-last step (``5_5_vt.log``, the threshold-voltage step), taken with that
-step's extraction, and fails on negative setup or hold slack.
+report (``5_4_eco_drc.rpt``) with the die and pins of the stage's DEF
+(``5_route.def``), and fails on any marker. The router counts the notch of
+the L as an obstruction, so each pin that ends on the notch edge carries
+two markers against it, which no wire can mend and which the sign-off
+router check does not report (run record ``notch-1.rst``). These are
+counted and printed but not judged. With ``--slack`` it reads the last
+slack line of the log of the ECO stage's last step (``5_5_vt.log``, the
+threshold-voltage step), taken with that step's extraction, and fails on
+negative setup or hold slack.
+
+A marker is left out only if its sources are exactly the net of one pin
+and ``obstruction:``, the pin is placed in orientation N on M4 or M6 with
+its east end on the notch edge, between the notch's foot and the top of
+the die, and the marker has one of the two forms below. Each pin may have
+one marker of each form.
+
+=========================  =========================================  ==========================================
+Rule                       x                                          y
+=========================  =========================================  ==========================================
+``Short``                  the notch edge, one database unit either   the pin's own span
+                           side
+``Lef58SpacingEndOfLine``  the notch edge                             the pin's span and 0.04 um (the rule's
+                                                                      ``WITHIN``) beyond each side
+=========================  =========================================  ==========================================
+
+A pin that stops short of the edge gets other markers, which are judged.
+A pin that stops 0.072 um or more short of it gets none, and
+``scripts/check_floorplan.py`` fails it because it no longer reaches the
+edge.
 
 6. Checks seen to fail
 ======================
@@ -150,8 +171,12 @@ Hold buffers    a DEF cut short                                           exit 2
 SLVT cells      a DEF with every RVT cell made SLVT                       exit 1, 84.92% of cells
 Equivalence     the placed netlist with one NOR2 changed to an OR2        exit 1, not equivalent
 Equivalence     a placed netlist older than the RTL                       exit 1, not equivalent
-Router DRC      the router report of run final-1                          exit 1, 122 markers judged, 486 on
-                                                                          the notch edge left out
-Router DRC      that report cut short inside a marker                     exit 2, a marker not parsed
+Router DRC      final-14's report with an end-of-line marker of a signal  exit 1, 1 marker judged, 486 on the
+                wire on the notch edge added                              notch edge left out
+Router DRC      final-14's report with a second Short on one key pin      exit 1, 1 marker judged
+Router DRC      the report of a test layout whose key pins stop 1 nm      exit 1, 486 markers judged
+                short of the notch edge
+Router DRC      final-14's report cut short inside a marker               exit 2, a marker not parsed
+Router DRC      a DEF cut short before its pins                           exit 2
 Routed slack    the ECO log of run final-1                                exit 1, setup -46.6 ps
 ==============  ========================================================  ======================================

@@ -16,17 +16,27 @@ import re
 import sys
 from pathlib import Path
 
-# Markers where a port on the notch edge meets the router's blockage of the
-# area outside the die. The notch is the die's own edge, so no wire can mend
-# them, and the sign-off router check, which reads the layout afresh, does
-# not report them. They are counted and printed, not judged.
-NOTCH_TOLERANCE_UM = 0.002
+# The router counts the notch of the L as an obstruction, so each port pin
+# that ends on the notch edge gets one Short and one end-of-line marker
+# against it. The sign-off router check and the DRC deck find nothing there
+# (run record notch-1). Only markers of exactly that shape are left out:
+# the Short on the pin's end face, one database unit either side of the
+# edge, and the end-of-line marker on the edge, the rule's window beyond
+# the pin's sides. Every other marker is judged.
+NOTCH_RULES = ("Short", "Lef58SpacingEndOfLine")
+
+# ENDOFLINE ... WITHIN of the pin layers in the technology LEF
+EOL_WITHIN_UM = {"M4": 0.04, "M6": 0.04}
 
 MARKER = re.compile(
     r"violation type: (?P<rule>[^\n]+)\n"
     r"\s*srcs:(?P<sources>[^\n]*)\n"
     r"(?:\s*comment:[^\n]*\n)?"
     r"\s*bbox = \((?P<x0>[-\d.]+), (?P<y0>[-\d.]+)\) - \((?P<x1>[-\d.]+), (?P<y1>[-\d.]+)\) on Layer (?P<layer>\S+)")
+
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PIN_SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PIN_PLACE = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 SLACK = re.compile(r"^5_[45]_(?:eco|vt): (before|after), setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps$")
 
@@ -35,61 +45,146 @@ class Unreadable(Exception):
     pass
 
 
-def notch_corner(config):
-    text = config.read_text()
-    match = re.search(r"^export DIE_AREA\s*=\s*(.+)$", text, re.M)
-    if not match:
-        raise Unreadable(f"{config}: no DIE_AREA")
-    values = [float(value) for value in match.group(1).split()]
-    points = list(zip(values[0::2], values[1::2]))
-    xs = {x for x, _ in points}
-    ys = {y for _, y in points}
-    inner = [(x, y) for x, y in points
+# ===========================================================================
+# Layout
+# ===========================================================================
+
+def read_layout(path):
+    """Units, die outline and pin shapes by net, from the head of a DEF."""
+    if not path.is_file():
+        raise Unreadable(f"no DEF {path}")
+    units = None
+    die = []
+    pins = {}
+    statement = None
+    with path.open() as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) >= 4:
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                if units is None:
+                    raise Unreadable(f"{path}: DIEAREA before UNITS")
+                die = [(float(x) / units, float(y) / units) for x, y in POINT.findall(line)]
+            elif words[0] == "PINS":
+                statement = ""
+            elif words[0] == "END" and words[1:2] == ["PINS"]:
+                break
+            elif statement is not None:
+                if words[0] == "-" and statement:
+                    read_pin(statement, pins, units)
+                    statement = ""
+                statement += line
+    if units is None or len(die) < 4 or statement is None:
+        raise Unreadable(f"{path}: no UNITS, DIEAREA or PINS")
+    if statement:
+        read_pin(statement, pins, units)
+    return units, die, pins
+
+
+def read_pin(statement, pins, units):
+    net = re.search(r"\+\s+NET\s+(\S+)", statement)
+    shape = PIN_SHAPE.search(statement)
+    place = PIN_PLACE.search(statement)
+    if not (net and shape and place):
+        return
+    x, y = int(place.group(1)), int(place.group(2))
+    left, bottom, right, top = (int(shape.group(index)) for index in range(2, 6))
+    pins[net.group(1).replace("\\", "")] = {
+        "layer": shape.group(1),
+        "orient": place.group(3),
+        "box": ((x + left) / units, (y + bottom) / units, (x + right) / units, (y + top) / units),
+    }
+
+
+def notch_edge(die):
+    """X, foot and top of the L's west-facing notch edge."""
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    inner = [(x, y) for x, y in die
              if x not in (min(xs), max(xs)) and y not in (min(ys), max(ys))]
-    if len(inner) != 1:
-        raise Unreadable(f"{config}: DIE_AREA has {len(inner)} inner corners, the L has 1")
-    return inner[0], max(ys)
+    if len(die) != 6 or len(inner) != 1 or (inner[0][0], max(ys)) not in die:
+        raise Unreadable(f"DIEAREA is not an L with its notch at the north-east: {die}")
+    notch_x, notch_y = inner[0]
+    return notch_x, notch_y, max(ys)
 
 
-def check_drc(report, config):
+# ===========================================================================
+# Router markers
+# ===========================================================================
+
+def notch_marker(marker, pins, edge, unit):
+    """Net of the notch-edge pin whose own notch marker this is, or None."""
+    sources = marker.group("sources").split()
+    if marker.group("rule") not in NOTCH_RULES or len(sources) != 2 or sources[1] != "obstruction:":
+        return None
+    if not sources[0].startswith("net:"):
+        return None
+    net = sources[0][len("net:"):]
+    pin = pins.get(net)
+    layer = marker.group("layer")
+    if pin is None or pin["orient"] != "N" or pin["layer"] != layer or layer not in EOL_WITHIN_UM:
+        return None
+
+    notch_x, notch_y, top = edge
+    x0, y0, x1, y1 = pin["box"]
+    tolerance = unit / 2
+    if abs(x1 - notch_x) > tolerance or x0 >= notch_x or y0 < notch_y or y1 > top:
+        return None
+    if marker.group("rule") == "Short":
+        expected = (notch_x - unit, y0, notch_x + unit, y1)
+    else:
+        within = EOL_WITHIN_UM[layer]
+        expected = (notch_x, y0 - within, notch_x, y1 + within)
+    found = tuple(float(marker.group(key)) for key in ("x0", "y0", "x1", "y1"))
+    if any(abs(a - b) > tolerance for a, b in zip(found, expected)):
+        return None
+    return net
+
+
+def check_drc(report, layout):
     if not report.is_file():
         raise Unreadable(f"no router report {report}")
     text = report.read_text()
     markers = list(MARKER.finditer(text))
     if text.count("violation type:") != len(markers):
         raise Unreadable(f"{report}: {text.count('violation type:') - len(markers)} markers not parsed")
-    (notch_x, notch_y), top = notch_corner(config)
+    units, die, pins = read_layout(layout)
+    edge = notch_edge(die)
 
     judged = []
-    notch = 0
+    notch = set()
     for marker in markers:
-        sources = marker.group("sources").split()
-        nets = [source for source in sources if source.startswith("net:")]
-        x0, x1 = float(marker.group("x0")), float(marker.group("x1"))
-        y0, y1 = float(marker.group("y0")), float(marker.group("y1"))
-        on_notch = (abs(x0 - notch_x) <= NOTCH_TOLERANCE_UM and abs(x1 - notch_x) <= NOTCH_TOLERANCE_UM
-                    and notch_y <= y0 and y1 <= top)
-        if on_notch and len(nets) == 1 and "obstruction:" in sources and len(sources) == 2:
-            notch += 1
+        net = notch_marker(marker, pins, edge, 1.0 / units)
+        key = (net, marker.group("rule"))
+        if net is None or key in notch:
+            judged.append(marker)
             continue
-        judged.append(marker)
+        notch.add(key)
 
     rules = {}
     for marker in judged:
         key = f"{marker.group('rule')}/{marker.group('layer')}"
         rules[key] = rules.get(key, 0) + 1
-    print(f"route-drc: {report}: {len(markers)} markers, {notch} of them where notch-edge ports meet"
-          f" the blockage outside the die (not judged)")
+    ports = len({net for net, _ in notch})
+    print(f"route-drc: {report}: {len(markers)} markers, {len(notch)} of them the router's own on the"
+          f" end faces of {ports} notch-edge pins at x {edge[0]:.3f} um (not judged)")
     for key, count in sorted(rules.items(), key=lambda item: -item[1]):
         print(f"route-drc:   {count:5d} {key}")
     if judged:
         first = judged[0]
         print(f"route-drc: FAIL, {len(judged)} router markers, first {first.group('rule')} on"
-              f" {first.group('layer')} at ({first.group('x0')}, {first.group('y0')})")
+              f" {first.group('layer')} at ({first.group('x0')}, {first.group('y0')}), {first.group('sources').strip()}")
         return 1
     print("route-drc: pass, no router marker")
     return 0
 
+
+# ===========================================================================
+# Slack
+# ===========================================================================
 
 def check_slack(log):
     if not log.is_file():
@@ -117,11 +212,14 @@ def main():
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--drc", type=Path, metavar="REPORT", help="router report")
     mode.add_argument("--slack", type=Path, metavar="LOG", help="log of the ECO stage's last step")
-    parser.add_argument("--config", type=Path, default=Path("flow/config.mk"), help="flow settings with DIE_AREA")
+    parser.add_argument("--def", dest="layout", type=Path, metavar="DEF",
+                        help="routed DEF of the same layout, for the die and the pins (with --drc)")
     args = parser.parse_args()
+    if args.drc and args.layout is None:
+        parser.error("--drc needs --def")
     try:
         if args.drc:
-            return check_drc(args.drc, args.config)
+            return check_drc(args.drc, args.layout)
         return check_slack(args.slack)
     except (Unreadable, OSError) as error:
         print(f"route_check: cannot judge: {error}")
