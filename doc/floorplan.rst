@@ -10,12 +10,15 @@ cls_slice floorplan
 =========
 
 The slice is an L: a 1.5:1 box with its north-east quarter left to the header
-parser. Pipeline 0 fills the west leg and pipeline 1 the south leg. The 44
-SRAMs stand in columns along the outer edges, with their pin edges facing
-channels of standard cells, and the data flow runs from the key pins on the
-notch's west edge to the result pins at the middle of the south edge. The
-flow scripts in ``flow/`` place every object by query on master and instance
-names, so the same scripts serve any netlist with the hierarchy of the RTL.
+parser. The 44 SRAMs stand in columns along the outer edges, with their pin
+edges facing channels of standard cells. The west leg holds the bucket SRAMs
+of both pipelines, each pipeline's ten as one group, and the south leg holds
+the node SRAMs of both pipelines in data-flow order from the key pins. The
+data flow runs from the key pins on the notch's west edge through the node
+levels to the buckets and match lanes, and then to the action SRAMs and the
+result pins at the middle of the south edge. The flow scripts in ``flow/``
+place every object by query on master and instance names, so the same
+scripts serve any netlist with the hierarchy of the RTL.
 
 .. image:: images/placement.png
    :width: 600
@@ -37,7 +40,7 @@ fakeram7_256x32     4      8.36 x 42.00      1,404.5
 pipeline total      22                       21,067.2
 ==================  =====  ================  ==========
 
-Both pipelines hold 42,134.4 um2 of SRAM. The current synthesis gives
+Both pipelines hold 42,134.4 um2 of SRAM. The frozen netlist gives
 5,950 um2 of standard cells (38,700 cells) by their LEF footprints, and
 ``make outline`` prints the figures of the last netlist. The SRAMs' Liberty
 views give a smaller area than their LEF, so the LEF sizes are used
@@ -52,24 +55,32 @@ macro area *A_m*, the box height is
 
     H = sqrt( (A_c + A_m) / (u x 0.75 x 1.5) ),  W = 1.5 H
 
-rounded up to 8 rows (2.16 um). At 63% the current netlist gives a box of
-392.04 x 261.36 um. That box cannot hold the SRAM columns of section 3,
-because the south leg must stack a bucket SRAM (84 um) over a node SRAM
-(42 um) with rows between them and a row pair to each core edge, which needs
-130.6 um of core height. The notch is therefore raised to 492 rows
-(132.84 um) and the box follows at 1.5:1. The outline is fixed at RTL freeze.
+rounded up to 8 rows (2.16 um). At 63% the netlist gives a box of
+392.04 x 261.36 um, and this is the outline. Its core, 1.08 um inside the
+die, leaves the SRAM columns the heights below.
 
-The outline in ``flow/config.mk`` is listed below.
+==========  ===========  ==========================================  =======
+Leg         Core height  Stack                                       Spare
+==========  ===========  ==========================================  =======
+west        259.20 um    three buckets, 2 x 1.08 um apart            5.0 um
+south       128.52 um    three node SRAMs, 2 x 1.08 um apart         0.4 um
+south       128.52 um    two node SRAMs on the south edge            42.3 um
+==========  ===========  ==========================================  =======
+
+The south leg is one bucket high, so ten buckets of one pipeline cannot
+stand together there on either side of the window. Section 3 therefore puts
+all twenty buckets in the west leg, whose seven columns hold 21 bucket
+slots. The outline in ``flow/config.mk`` is listed below.
 
 ========================  ====================
 Item                      Value
 ========================  ====================
-Box (W x H)               398.52 x 265.68 um
-Notch (W x H)             199.26 x 132.84 um
-Area of the L             79,409.1 um2
+Box (W x H)               392.04 x 261.36 um
+Notch (W x H)             196.02 x 130.68 um
+Area of the L             76,847.7 um2
 Core inset                1.08 um (4 rows)
-Utilization, synthesis    60.6%
-Utilization, placed       62.5%
+Utilization, synthesis    62.6%
+Utilization, placed       64.9% (run final-15)
 ========================  ====================
 
 The placed figure includes the scan flops, the port buffers and the
@@ -85,121 +96,116 @@ so no rows, pins or straps enter the notch.
 Every SRAM has its pins on one long edge, so SRAMs stand in columns, and a
 column that is mirrored (MY) faces its pins east. Columns pair back to back
 and each pin edge faces a channel of standard cells. A channel that two pin
-edges face is 13 um wide in the west leg and 15.3 um in the south leg.
-Nowhere does a pin edge face the back of another macro.
+edges face is 13 um wide in the west leg and 14.5 um in the south leg.
+Nowhere does a pin edge face the back of another macro, except the last
+west column's, which faces pipeline 0's action SRAMs across 10.5 um.
 
-The west leg holds seven full-height columns (MY, then R0 and MY pairs).
-Pipeline 0 hangs from the north edge in two rows of slots: its ten bucket
-SRAMs in the first five columns, node levels 4 and 5 in the sixth, and node
-levels 1 to 3 in the seventh, whose pins face the key logic at the notch.
-The bottom row holds buckets 0 to 4 of pipeline 1.
+The buckets of a pipeline are more than ten independent memories. Match
+lanes 0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9,
+the bucket write shift moves rules between neighbouring SRAMs, and the
+returned rule and the match terms are gathered from all ten. In the first
+routed layouts pipeline 1's buckets stood in two groups of five on either
+side of the window, about 110 um apart, and the paths between the groups
+carried the worst setup slack (runs final-1, final-10 and signoff-4 to
+signoff-6). Each pipeline's buckets now form one group around its own
+channels.
 
-The south leg holds pipeline 1. Its action SRAMs stand two high and back to
-back at the east side of the window, hanging from the notch, so that the
-rows under them join the window to the first channel of the south leg.
-Six columns follow to the east, each with a bucket on the south edge and a
-node level hanging from the notch, in data-flow order (levels 1 to 4). The
-last column holds the second bank of level 4 at the notch and level 5 on the
-south edge. Between the bucket and node SRAMs of every column lies a band of
-rows about 2.5 um deep, which runs through the whole south leg to the east
-channel. Its supply rails are the only ones that join the channels of the
-south leg, whose other rows the SRAM columns cut short. With level 5
-hanging from the notch, that band stopped at the last column, and the east
-channel had no supply path to the rest of the grid but its own M9 straps.
+The west leg holds seven full-height columns (MY, then R0 and MY pairs),
+each with three bucket slots: two hang from the north edge and one stands on
+the south edge, and a band of rows about 5 um deep runs between them across
+the whole leg. Pipeline 0 fills the two upper rows of columns W1 to W5, its
+buckets in pairs down each column. Pipeline 1 fills the columns W6 and W7
+beside the key logic and the bottom slots of W2 to W5, in the order of the
+bucket write shift: bucket 0 at W2's foot, along the bottom to bucket 5 at
+W7's foot, then up W7 and down W6. The bottom slot of W1 stays free of
+macros and holds rows.
 
-The ten buckets of a pipeline split between two groups of five. Match lanes
-0 to 3 read bucket SRAMs 0 to 4 and lanes 4 to 7 read SRAMs 5 to 9. More
-than the first-hit select crosses between the groups, though. The bucket
-write shift moves rules between neighbouring SRAMs, and the returned rule
-and the match terms are gathered from both groups. In pipeline 1, whose
-groups stand on either side of the window, these paths carried the worst
-setup slack of the first routed layout (run final-1, about -12 ps at SS on
-the write data of bucket SRAMs 7 and 9).
+The south leg holds the node SRAMs of both pipelines in six columns east of
+pipeline 1's actions, in data-flow order from the key pins eastwards.
+Pipeline 0's levels hang from the notch two high in the first four columns
+(levels 1 and 2, then the two banks of levels 3, 4 and 5). Pipeline 1's
+stand on the south edge, one a column for levels 1 to 3 and two high for
+the banks of levels 4 and 5. The empty upper slots of the last pair open a
+band of rows 42 um deep between the two east channels. From the last level
+of each pipeline the bucket address and the key travel west to the bucket
+group, one registered stage that pays for the wire with its own cycle.
 
 3.2 Positions
 -------------
 
 The placed positions (lower left corner, in um) are listed below. Bucket and
-bank numbers follow the instance names in dictionary order.
+bank numbers follow the instance names in dictionary order. P0 and P1 name
+the pipelines.
 
-=========  ========  ==========================================  ============  ======
-Column     x         Pipeline 0 (from the north edge down)       Pipeline 1    Orient
-=========  ========  ==========================================  ============  ======
-W1         1.08      bucket 0, 1                                 .             MY
-W2         30.80     bucket 2, 3                                 .             R0
-W3         47.52     bucket 4, 5                                 bucket 0      MY
-W4         77.24     bucket 6, 7                                 bucket 1      R0
-W5         93.96     bucket 8, 9                                 bucket 2      MY
-W6         123.68    level 4 bank 0, 1, level 5 bank 0, 1        bucket 3      R0
-W7         140.40    level 1, level 2, level 3 bank 0, 1         bucket 4      MY
-A0         170.90    action 0, 1 (south edge), 2, 3 (north)      .             MY
-A1         219.26    .                                           action 0, 1   R0
-A2         227.62    .                                           action 2, 3   MY
-S1         251.26    .                                           bucket 5, L1  R0
-S2         267.99    .                                           bucket 6, L2  MY
-S3         299.99    .                                           bucket 7, L3  R0
-S4         316.71    .                                           bucket 8, L3  MY
-S5         348.71    .                                           bucket 9, L4  R0
-S6         365.44    .                                           L5 x 2, L4    MY
-=========  ========  ==========================================  ============  ======
+=======  ========  ==================  ==================  ==================  ======
+Column   x         Upper slot          Middle slot         Lower slot          Orient
+=======  ========  ==================  ==================  ==================  ======
+W1       1.08      P0 bucket 0         P0 bucket 1         .                   MY
+W2       30.80     P0 bucket 2         P0 bucket 3         P1 bucket 0         R0
+W3       47.52     P0 bucket 4         P0 bucket 5         P1 bucket 1         MY
+W4       77.24     P0 bucket 6         P0 bucket 7         P1 bucket 2         R0
+W5       93.96     P0 bucket 8         P0 bucket 9         P1 bucket 3         MY
+W6       123.68    P1 bucket 8         P1 bucket 9         P1 bucket 4         R0
+W7       140.40    P1 bucket 7         P1 bucket 6         P1 bucket 5         MY
+A0       167.66    P0 action 2, 3      .                   P0 action 0, 1      MY
+A1       216.02    P1 action 0         P1 action 1         .                   R0
+A2       224.38    P1 action 2         P1 action 3         .                   MY
+S1       247.22    P0 level 1          P0 level 2          P1 level 1          R0
+S2       263.94    P0 level 3 bank 0   P0 level 3 bank 1   P1 level 2          MY
+S3       295.13    P0 level 4 bank 0   P0 level 4 bank 1   P1 level 3 bank 0   R0
+S4       311.85    P0 level 5 bank 0   P0 level 5 bank 1   P1 level 3 bank 1   MY
+S5       343.05    .                   P1 level 4 bank 1   P1 level 4 bank 0   R0
+S6       359.76    .                   P1 level 5 bank 1   P1 level 5 bank 0   MY
+=======  ========  ==================  ==================  ==================  ======
 
 SRAMs in one column stand 1.08 um apart. The M4 supply stripes along their
-short edges broke the wide-metal spacing rule where two SRAMs abutted.
-Pipeline 0's bucket slots start 95.47 um and 180.58 um above the die's south
-edge, and its node SRAMs at 93.31, 136.42, 179.47 and 222.58 um. Pipeline
-1's buckets and level 5 start at 1.10 um (the second bank of level 5 at
-44.16 um), its actions at 46.66 and 89.71 um, and its node levels 1 to 4 at
-89.71 um. Rows between the two pipelines' slots in the west leg are 8.2 um
-deep.
+short edges broke the wide-metal spacing rule where two SRAMs abutted. In
+the west leg the slots start at 176.26, 91.15 and 1.10 um above the die's
+south edge. In the south leg the hanging slots start at 87.55 and 44.50 um
+and the standing ones at 1.10 and 44.16 um.
 
 3.3 Window and keep-outs
 ------------------------
 
-The south edge keeps a window from 179.26 to 219.26 um (the middle
+The south edge keeps a window from 176.02 to 216.02 um (the middle
 ± 20 um) free of macros up to the notch. It holds the clock root, the core
 reset synchronizer, the result merge and output flops, and the result pins.
 Each pipeline's action SRAMs stand at one side of it. Pipeline 0's four
 stand in two pairs, one on the south edge and one hanging from the north
 edge, because a single stack made a wall 168 um high beside the window.
 Every wire between the south-west quarter and the window then had to cross
-it on M6, and global routing took long detours around it. The rows between
-the two pairs are open on every layer. Rows stop 2 um from the long edges
-of every macro and 0.54 um from its short edges, which carry no signal pins,
-and the south leg's channels are spread evenly from the action SRAMs to the
-east edge.
-
-Three channels of the south leg hold bucket pins on their floor (east of
-the actions, of S2 and of S4). The lowest 37 um of a bucket's pin edge hold
-its read data pins, and in the first routed layout (run final-1) the floors
-of the channels that two bucket pin edges face, filled with logic by global
-placement, held most of the router's shorts. Global placement
-now sees a partial blockage of 50% over the lowest 30 um of each of these
-channels, which ``flow/place_post.tcl`` removes before detailed placement.
+it on M6, and global routing took long detours around it. Pipeline 1's four
+stand two high and back to back, hanging from the notch, so that the rows
+under them join the window to the first channel of the south leg. Rows stop
+2 um from the long edges of every macro and 0.54 um from its short edges,
+which carry no signal pins, and the south leg's channels are spread evenly
+from the action SRAMs to the east edge.
 
 4. Pins
 =======
 
 Pins are placed by port name in ``flow/pins.tcl``. The groups are listed
-below.
+below with their places in run final-15.
 
 =====================  ===================================  ========  =========
 Ports                  Edge and range                       Layers    Pitch
 =====================  ===================================  ========  =========
-``key_*`` lane 1       notch west edge, y 134.8 to 166.0    M4, M6    0.26 um
-``key_ready``          notch west edge, y 166.3             M6        .
-``key_*`` lane 0       notch west edge, y 166.6 to 197.8    M4, M6    0.26 um
-``clk_core``           south edge, x 199.26                 M7        .
-``rst_core_n``         south edge, x 200.46                 M5        .
-``res_*`` lane 0       south edge, x 181.9 to 196.0         M5, M7    0.24 um
-``res_*`` lane 1       south edge, x 202.3 to 216.4         M5, M7    0.24 um
-AHB, fabric, scan      west edge, y 106.3 to 159.0          M6        0.384 um
+``key_*`` lane 1       notch west edge, y 132.7 to 163.9    M4, M6    0.26 um
+``key_ready``          notch west edge, y 164.1             M6        .
+``key_*`` lane 0       notch west edge, y 164.4 to 195.6    M4, M6    0.26 um
+``clk_core``           south edge, x 196.05                 M7        .
+``rst_core_n``         south edge, x 197.24                 M5        .
+``res_*`` lane 0       south edge, x 178.6 to 192.8         M5, M7    0.24 um
+``res_*`` lane 1       south edge, x 199.0 to 213.2         M5, M7    0.24 um
+AHB, fabric, scan      west edge, y 104.2 to 156.8          M6        0.384 um
 =====================  ===================================  ========  =========
 
 Every pin lies on a routing track of its layer and has the layer's width,
 so that the router's wire covers it exactly. The notch edge is the die edge
-at x 199.26 um. Lane 1 takes the lower part of it, nearer the south leg. The west pins (AHB, ``upd_irq``, the fabric
-clock and reset, and the scan ports) sit on M6 over column W1, whose
-obstructions end at M4, with the fabric logic in the channel east of W1.
+at x 196.02 um. Lane 1 takes the lower part of it, nearer the south leg.
+The west pins (AHB, ``upd_irq``, the fabric clock and reset, and the scan
+ports) sit on M6 over column W1, whose obstructions end at M4, with the
+fabric logic in the channel east of W1.
 
 5. Power grid
 =============
@@ -231,8 +237,8 @@ long edges of a macro and 0.54 um from its short edges, as the rows do. The
 platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets the
 extraction figures for them. Signal routing stays on M2 to M7.
 
-The static drop at SS has not been measured yet. Sign-off measures it with
-the SRAMs at 1.5, 0.8 and 0.5 mW each against the limit of 18.9 mV.
+Sign-off measures the static drop at SS with the SRAMs at 1.5, 0.8 and
+0.5 mW each against the limit of 18.9 mV (3% of 0.63 V).
 
 6. Placement
 ============

@@ -43,10 +43,10 @@ export LAYOUT_SCAN_FREE = 1
 # ===========================================================================
 
 # Outline from the synthesized area and the SRAM columns (doc/floorplan.rst,
-# section 2). Box 398.52 x 265.68 um, notch 199.26 x 132.84 um at the
+# section 2). Box 392.04 x 261.36 um, notch 196.02 x 130.68 um at the
 # north-east corner, core 1.08 um inside the die.
-export DIE_AREA        = 0 0  398.52 0  398.52 132.84  199.26 132.84  199.26 265.68  0 265.68
-export CORE_AREA       = 1.08 1.08  397.44 1.08  397.44 131.76  198.18 131.76  198.18 264.6  1.08 264.6
+export DIE_AREA        = 0 0  392.04 0  392.04 130.68  196.02 130.68  196.02 261.36  0 261.36
+export CORE_AREA       = 1.08 1.08  390.96 1.08  390.96 129.6  194.94 129.6  194.94 260.28  1.08 260.28
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl

@@ -104,13 +104,20 @@ proc place_stack {insts x y orientation direction} {
 }
 
 # ---------------------------------------------------------------------------
-# West leg columns
+# West leg: both pipelines' buckets
 # ---------------------------------------------------------------------------
 
 # Seven full-height columns, MY | R0 MY | R0 MY | R0 MY, so that every pin
-# edge faces a channel or, for the last column, the key logic. Pipeline 0
-# hangs from the north edge in two rows of slots. The bottom row holds the
-# first five buckets of pipeline 1, which serve match lanes 0 to 3.
+# edge faces a channel or, for the last column, the key logic. Each column
+# has three bucket slots: two hang from the north edge and one stands on the
+# south edge, and the rows between them run across the whole leg.
+#
+# The south leg is one bucket high, so ten buckets of one pipeline cannot
+# stand together on either side of the window there. Both pipelines' buckets
+# therefore fill the west leg, each as one group around its own channels.
+# Pipeline 0 keeps the north-west block of columns W1 to W5. Pipeline 1
+# takes the full columns W6 and W7 beside the key logic and the bottom slots
+# of W2 to W5, in the order of the bucket write shift.
 set x1 $left
 set x2 [expr {$x1 + $column_width + $west_channel}]
 set x3 [expr {$x2 + $column_width}]
@@ -124,14 +131,15 @@ place_stack [lrange $sram(0,bucket) 2 3] $x2 $top    R0 down
 place_stack [lrange $sram(0,bucket) 4 5] $x3 $top    MY down
 place_stack [lrange $sram(0,bucket) 6 7] $x4 $top    R0 down
 place_stack [lrange $sram(0,bucket) 8 9] $x5 $top    MY down
-place_stack [lrange $sram(0,node) 4 7]   $x6 $top    R0 down
-place_stack [lrange $sram(0,node) 0 3]   $x7 $top    MY down
 
-place_stack [lindex $sram(1,bucket) 0] $x3 $bottom MY up
-place_stack [lindex $sram(1,bucket) 1] $x4 $bottom R0 up
-place_stack [lindex $sram(1,bucket) 2] $x5 $bottom MY up
-place_stack [lindex $sram(1,bucket) 3] $x6 $bottom R0 up
-place_stack [lindex $sram(1,bucket) 4] $x7 $bottom MY up
+place_stack [lindex $sram(1,bucket) 0] $x2 $bottom R0 up
+place_stack [lindex $sram(1,bucket) 1] $x3 $bottom MY up
+place_stack [lindex $sram(1,bucket) 2] $x4 $bottom R0 up
+place_stack [lindex $sram(1,bucket) 3] $x5 $bottom MY up
+place_stack [lindex $sram(1,bucket) 4] $x6 $bottom R0 up
+place_stack [lindex $sram(1,bucket) 5] $x7 $bottom MY up
+place_stack [list [lindex $sram(1,bucket) 7] [lindex $sram(1,bucket) 6]] $x7 $top MY down
+place_stack [lrange $sram(1,bucket) 8 9] $x6 $top R0 down
 
 # ---------------------------------------------------------------------------
 # Action SRAMs beside the south window
@@ -148,60 +156,42 @@ place_stack [lrange $sram(0,action) 0 1] [expr {$window_west - $action_width}] $
 place_stack [lrange $sram(0,action) 2 3] [expr {$window_west - $action_width}] $top    MY down
 
 # Pipeline 1's actions stand two high and back to back, pins out, hanging
-# from the notch. Standing on the south edge, they walled off the window
-# from the first channel of the south leg in the rows where pipeline 1's
-# bucket logic crosses between its two groups, and the router left its
-# shorts on M6 over them.
+# from the notch, so that the rows under them join the window to the first
+# channel of the south leg.
 place_stack [lrange $sram(1,action) 0 1] $window_east $notch_y R0 down
 place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $notch_y MY down
 
 # ---------------------------------------------------------------------------
-# South leg columns
+# South leg: node levels of both pipelines
 # ---------------------------------------------------------------------------
 
 # Six columns east of the actions, R0 MY | R0 MY | R0 MY, with the four
-# channels spread evenly up to the east edge. Buckets 5 to 9 stand on the
-# south edge and node levels 1 to 4 hang from the notch, in data-flow order
-# from the window eastwards. Level 5 stands on the south edge of the last
-# column, so that the rows between the bucket and node SRAMs run through to
-# the east channel and carry its supply rails.
-set first_x [expr {$window_east + $column_width}]
+# channels spread evenly up to the east edge. Each column holds up to three
+# node SRAMs, in data-flow order from the key pins eastwards. Pipeline 0
+# hangs from the notch two high in the first four columns, and pipeline 1
+# stands on the south edge, its last levels two high. The empty top slots
+# of the last pair open a band of rows between the two east channels.
+set first_x [expr {$window_east + 2 * $action_width}]
 set south_channel [expr {($right - $first_x - 6 * $column_width) / 4.0}]
 if {$south_channel < 10.0} {
     error "macros.tcl: south leg channels of $south_channel um are under 10 um"
 }
 set orientations {R0 MY R0 MY R0 MY}
-set bucket_channels [list]
+set pipe0_columns {{0 1} {2 3} {4 5} {6 7} {} {}}
+set pipe1_columns {{0} {1} {2} {3} {4 5} {6 7}}
 set x [expr {$first_x + $south_channel}]
 for {set column 0} {$column < 6} {incr column} {
     set orientation [lindex $orientations $column]
-    if {$column < 5} {
-        place_stack [lindex $sram(1,bucket) [expr {$column + 5}]] $x $bottom $orientation up
-    } else {
-        place_stack [lrange $sram(1,node) 6 7] $x $bottom $orientation up
+    set members [lindex $pipe0_columns $column]
+    if {[llength $members] > 0} {
+        place_stack [lmap index $members {lindex $sram(0,node) $index}] $x $notch_y $orientation down
     }
-    place_stack [lindex $sram(1,node) $column] $x $notch_y $orientation down
+    set members [lindex $pipe1_columns $column]
+    place_stack [lmap index $members {lindex $sram(1,node) $index}] $x $bottom $orientation up
     set x [expr {$x + $column_width}]
     if {$orientation eq "MY"} {
-        lappend bucket_channels $x
         set x [expr {$x + $south_channel}]
     }
-}
-
-# ---------------------------------------------------------------------------
-# Channel floors of the south leg
-# ---------------------------------------------------------------------------
-
-# Two bucket pin edges face each of these channels, and their read data
-# pins crowd its lowest 37 um. Global placement filled that floor with
-# logic, and the router left shorts there, so the floor takes cells at
-# half density only.
-set floor_height 30.0
-set bucket_channels [linsert [lrange $bucket_channels 0 end-1] 0 $first_x]
-foreach channel_x $bucket_channels {
-    create_blockage -region [list $channel_x $bottom [expr {$channel_x + $south_channel}] [expr {$bottom + $floor_height}]] \
-        -max_density 50
-    puts [format "channel floor %.2f to %.2f um, 50%% density" $channel_x [expr {$channel_x + $south_channel}]]
 }
 
 # ---------------------------------------------------------------------------

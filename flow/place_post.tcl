@@ -13,14 +13,3 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 puts "place_post.tcl: [buffer_bare_ports BUFx4_ASAP7_75t_R] ports given a buffer"
 estimate_parasitics -placement
 
-# The channel floors of the south leg were partial blockages for global
-# placement alone. The detailed placer would count the taps under them as
-# misplaced, so they go before it runs.
-set floors 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && ![$blockage isSoft]} {
-        odb::dbBlockage_destroy $blockage
-        incr floors
-    }
-}
-puts "place_post.tcl: $floors channel floor blockages removed"
