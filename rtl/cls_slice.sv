@@ -108,7 +108,7 @@ module cls_slice #(
   logic [7:0]              upd_bucket;
   logic [2:0]              upd_slot;
   logic [63:0]             upd_node;
-  logic [159:0]            upd_rule;
+  logic [160*PIPES-1:0]    upd_rule;
   logic [31:0]             upd_action;
   logic [9:0]              upd_index;
   logic [31:0]             default_action;
@@ -229,7 +229,7 @@ module cls_slice #(
       .in_slot_bucket (in_slot_bucket[8*pipe +: 8]),
       .in_slot_index  (in_slot_index[3*pipe +: 3]),
       .upd_node       (upd_node),
-      .upd_rule       (upd_rule),
+      .upd_rule       (upd_rule[160*pipe +: 160]),
       .upd_action     (upd_action),
       .upd_index      (upd_index),
       .root_node      (root_node[64*pipe +: 64]),

@@ -41,7 +41,7 @@ module cls_update #(
 
   // Write data and default action
   output logic [63:0]                   upd_node,
-  output logic [159:0]                  upd_rule,
+  output logic [160*PIPES-1:0]          upd_rule,
   output logic [31:0]                   upd_action,
   output logic [9:0]                    upd_index,
   output logic [31:0]                   default_action
@@ -91,6 +91,7 @@ module cls_update #(
   logic [31:0]  action_q;
   logic [63:0]  node_q;
   logic [159:0] rule_q;
+  logic [159:0] pipe_rule_q [PIPES];
   logic [9:0]   index_q;
   logic [15:0]  bubble_limit_q;
   logic [7:0]   pace_gap_q;
@@ -134,6 +135,9 @@ module cls_update #(
       action_q       <= operand_action;
       node_q         <= operand_node;
       rule_q         <= operand_rule;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        pipe_rule_q[pipe] <= operand_rule;
+      end
       bubble_limit_q <= operand_bubble_limit;
       if (operand_pacing < 8'd3) begin
         pace_gap_q <= 8'd2;
@@ -149,9 +153,14 @@ module cls_update #(
   end
 
   assign upd_node   = node_q;
-  assign upd_rule   = rule_q;
   assign upd_action = action_q;
   assign upd_index  = index_q;
+
+  // Each pipeline takes the rule from its own copy, which can then be placed
+  // beside that pipeline's bucket SRAMs. The engine's own logic reads rule_q.
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : gen_rule
+    assign upd_rule[160*pipe +: 160] = pipe_rule_q[pipe];
+  end
 
   // ---------------------------------------------------------------------------
   // Pipeline returns
