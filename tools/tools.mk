@@ -101,3 +101,21 @@ tool-run:
 	@$(ORFS) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(RUN_NAME) > /dev/null
 	@grep -q "^$(RUN_NAME): done" $(ORFS_LOGS)/$(RUN_NAME).log \
 	|| { tail -20 $(ORFS_LOGS)/$(RUN_NAME).log; echo "$(RUN_NAME): did not finish"; exit 1; }
+
+# ===========================================================================
+# Timing of a routed layout from a given SPEF
+# ===========================================================================
+
+# Endpoint slacks of RC_LAYOUT (.odb or DEF) at RC_CORNER, timed with the
+# parasitics of RC_SPEF, into RC_OUT. Used to correlate extractions.
+RC_THREADS ?= 2
+
+.PHONY: tool-rc-timing
+tool-rc-timing:
+	@mkdir -p $(dir $(RC_OUT))
+	RC_CORNER=$(RC_CORNER) RC_SPEF=$(abspath $(RC_SPEF)) RC_LAYOUT=$(abspath $(RC_LAYOUT)) \
+	RC_OUT=$(abspath $(RC_OUT)) FLOW_HOME=$(FLOW_HOME) \
+	$(LAYOUT_TOOL) -no_splash -threads $(RC_THREADS) -exit scripts/rc_timing.tcl \
+	> $(basename $(RC_OUT)).log 2>&1 || { tail -20 $(basename $(RC_OUT)).log; exit 1; }
+	@grep -q "^rc_timing: done" $(basename $(RC_OUT)).log || { echo "rc_timing: did not finish"; exit 1; }
+	@grep "^rc_timing:" $(basename $(RC_OUT)).log
