@@ -97,7 +97,12 @@ puts "5_4_eco: $markers router violations before, apart from the notch's, [lleng
 set slews [sta::max_slew_violation_count]
 set bare  [llength [bare_ports]]
 puts "5_4_eco: $slews pins over their slew limit, $bare ports without a buffer"
-set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+
+# The layout tool's extraction read up to 10 ps more setup slack than
+# sign-off's on endpoints near zero (run rc-1), so setup counts as clean
+# from 10 ps on, and repair aims there.
+set setup_margin 10
+set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
 if {$timing_clean && $markers == 0 && $bare == 0} {
     puts "5_4_eco: no violation, the routed layout keeps its wires"
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -209,8 +214,9 @@ proc eco_round {timing_clean bare violating} {
 # routing moved the worst slack by up to 50 ps either way from one round to
 # the next. A setup margin of 20 ps did not stop that (run final-10), so
 # the rounds are ranked instead.
-set ::env(SLEW_MARGIN) 15
-set ::env(CAP_MARGIN)  15
+set ::env(SLEW_MARGIN)         15
+set ::env(CAP_MARGIN)          15
+set ::env(SETUP_SLACK_MARGIN)  $setup_margin
 
 # Each round that routes clean and beats the best so far is written out,
 # and the best one is the stage's result. Its worst setup slack, less 1 ps
@@ -221,7 +227,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set markers [eco_round $timing_clean $bare $violating]
     set slews [sta::max_slew_violation_count]
     set bare  [llength [bare_ports]]
-    set timing_clean [expr {[worst_slack -corner WC -max] >= 0 && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+    set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
     report_slack "round $round"
     puts "5_4_eco: round $round, $slews pins over their slew limit, $bare ports without a buffer"
 
