@@ -62,3 +62,6 @@ A commit marked with ``*`` means that the run used the working tree just
 before that commit, which then landed the change it tested. ``wt`` marks a
 run of a working tree whose change was replaced before it landed, and its
 record says what it held.
+
+Run rc-1 compared the flow's extraction of final-14 with sign-off's and
+made no layout, so it has a record (``rc-1.rst``) and no row.
