@@ -171,3 +171,67 @@ A second reading of the plan found the cases below.
        fabric reset.
      - ``+test=core_reset`` (0 after a core reset), ``+test=fabric_reset`` (kept),
        ``+test=ahb_errors`` (written, read back, returned on a miss)
+
+2. Layout findings
+==================
+
+A read-only review of commit bdd3152 (the README, the floorplan and check
+documents, the run records, the sign-off configuration, the constraints and
+the routed picture) raised the findings below. Each names the run or check
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 26
+
+   * - No.
+     - Finding
+     - Change
+     - Covered by
+   * - L1
+     - Pipeline 1's bucket SRAMs stood in two groups of five on either side
+       of the window, about 110 um apart, and the paths between them carried
+       the worst setup slack of final-1, final-10 and signoff-4 to signoff-6.
+       The bottom slots of W1 and W2 held no macro.
+     - Both pipelines' buckets fill the west leg, each as one group, and
+       the node levels of both stand in the south leg in data-flow order
+       (``doc/floorplan.rst``, section 3).
+     - runs final-15 and final-16, the floorplan check
+   * - L2
+     - One update rule register fed the write data of every bucket SRAM of
+       both pipelines (final-10, signoff-5).
+     - Each pipeline has its own copy, loaded with the same value (commit
+       864369e).
+     - the testbench, mutants and equivalence on that commit, and the
+       synthesized netlist's register count
+   * - L3
+     - The flow read the worst paths up to 15 ps more optimistic than
+       sign-off, and closure rested on the best of three ECO rounds.
+     - The two extractions were compared net by net and over the worst
+       endpoints. The ECO rounds now count setup as clean from 10 ps.
+     - run rc-1 (``scripts/rc_compare.py``, ``scripts/slack_compare.py``)
+   * - L4
+     - The outline was larger than the 63% box because the south leg was
+       to stack a bucket over a node SRAM. The locked limits now bound the
+       die area to 102,464 um2.
+     - The outline is the 392.04 x 261.36 um box (102,464 um2), with the
+       south leg two node SRAMs high.
+     - the sign-off goal on ``die_area_um2``
+   * - L5
+     - The route check left out 486 router markers on the notch edge.
+     - The cause is the router's own obstruction outside a polygon die. The
+       exclusion is narrowed to each key pin's end-face Short and
+       end-of-line marker.
+     - run notch-1, ``make route-drc``
+   * - L6
+     - Three mutants survived (27 of 30 caught, 18 of 20 in control logic).
+     - Each survivor has a test, or is listed with the reason no test can
+       reach it.
+     - run mutants-1
+   * - L7
+     - CI's run script named the four flow tools, the floorplan document
+       said the static drop was not measured, and the README gave "met" for
+       the fabric clock.
+     - The tool check is a target in ``tools/``, the floorplan document and
+       README give the figures.
+     - ``make tool-check``, the README's target table

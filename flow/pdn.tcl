@@ -24,7 +24,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.0
+
+# The M9 straps are the only links between the rails of a channel and the
+# rest of the grid, because the SRAM columns cut the rows into short pieces.
+# Every channel's rows, 6.3 um wide at the least, must therefore lie under a
+# strap of each net, and so must each 8.36 um action SRAM. At 10.8 um no
+# offset served all of them: in run final-16, 15,261 cells of the south leg
+# and three pieces of a west channel were cut off (PSM-0069). At 7.2 um and
+# this offset each of them has 1.35 um of strap of each net at the least.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 7.2 -spacing 2.0 -offset 1.8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
