@@ -101,3 +101,24 @@ tool-run:
 	@$(ORFS) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(RUN_NAME) > /dev/null
 	@grep -q "^$(RUN_NAME): done" $(ORFS_LOGS)/$(RUN_NAME).log \
 	|| { tail -20 $(ORFS_LOGS)/$(RUN_NAME).log; echo "$(RUN_NAME): did not finish"; exit 1; }
+
+# ===========================================================================
+# Project scripts in the layout tool
+# ===========================================================================
+
+SCRIPT_THREADS := 2
+
+# Runs one of the project's own scripts in the layout tool, outside the ORFS
+# makefile, with the settings in the environment. The script must print
+# "$(SCRIPT_NAME): done" last for the run to count.
+.PHONY: tool-script
+tool-script:
+	@mkdir -p $(dir $(SCRIPT_LOG))
+	@rm -f $(SCRIPT_LOG)
+	@$(LAYOUT_TOOL) -no_splash -threads $(SCRIPT_THREADS) -exit $(abspath $(SCRIPT)) > $(SCRIPT_LOG) 2>&1 \
+	|| { tail -20 $(SCRIPT_LOG); echo "$(SCRIPT_NAME): failed, see $(SCRIPT_LOG)"; exit 1; }
+	@grep -q "^$(SCRIPT_NAME): done" $(SCRIPT_LOG) \
+	|| { tail -20 $(SCRIPT_LOG); echo "$(SCRIPT_NAME): did not finish, see $(SCRIPT_LOG)"; exit 1; }
+
+# The small top's wiring check, which the integration route script sources
+export WIRING_CHECK_TCL := $(abspath tools/wiring_check.tcl)
