@@ -177,3 +177,4 @@ doc-routed-image: $(FLOW_BUILD)/final.stamp
 # ===========================================================================
 
 include checks.mk
+include views.mk

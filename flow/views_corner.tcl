@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# views_corner.tcl : parasitics and port timing model at one corner
+# ---------------------------------------------------------------------------
+
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# ===========================================================================
+# Extraction
+# ===========================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+write_spef $::env(VIEW_SPEF)
+read_spef $::env(VIEW_SPEF)
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+# Mean register latency of each clock, against which the port budgets count
+set out [open $::env(VIEW_CLOCKS) w]
+foreach clock {clk_core clk_fabric} {
+    set mean [mean_clock_arrival $clock]
+    if {$mean <= 0} {
+        error "views_corner: no register latency for $clock"
+    }
+    puts $out [format "%s %s %.2f" $::env(VIEW_CORNER) $clock $mean]
+}
+close $out
+
+# ===========================================================================
+# Timing model
+# ===========================================================================
+
+# The tree's insertion belongs inside the arcs, which count from the clock
+# pins, so no source latency is added.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name cls_slice_$::env(VIEW_CORNER) -cell_name cls_slice $::env(VIEW_LIB)
+
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
+
+puts "views_corner: done"

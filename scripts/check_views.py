@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_views.py : completeness of the hand-off views
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+DESIGN  = "cls_slice"
+CORNERS = ("ss", "ff")
+CLOCKS  = ("clk_core", "clk_fabric")
+SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M9"
+
+
+class ViewError(Exception):
+    pass
+
+
+def view_files(folder):
+    names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc",
+             f"{DESIGN}_clocks.txt"]
+    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    paths = {name: os.path.join(folder, name) for name in names}
+    missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    if missing:
+        raise ViewError(f"missing or empty in {folder}: {', '.join(missing)}")
+    return paths
+
+
+# ===========================================================================
+# Ports of each view
+# ===========================================================================
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return [f"{name}[{bit}]" for bit in range(low, high + 1)]
+
+
+def netlist_ports(path):
+    text = open(path).read()
+    start = text.find(f"module {DESIGN}")
+    if start < 0:
+        raise ViewError(f"{path} has no module {DESIGN}")
+    end = text.find("endmodule", start)
+    ports = {}
+    for direction, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                                                 text[start:end], re.M):
+        for name in names.split(","):
+            for bit in bits(name.strip(), msb or None, lsb or None):
+                ports[bit] = direction
+    if not ports:
+        raise ViewError(f"{path}: no port declarations in module {DESIGN}")
+    return ports
+
+
+def lef_view(path):
+    text = open(path).read()
+    macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.M | re.S)
+    if not macro:
+        raise ViewError(f"{path} has no macro {DESIGN}")
+    body = macro.group(1)
+    size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", body)
+    if not size:
+        raise ViewError(f"{path}: macro has no SIZE")
+    pins = {}
+    for name, pin in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+) ;", pin)
+        use = re.search(r"USE (\w+) ;", pin)
+        layers = {}
+        layer = None
+        for line in pin.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                layers.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+        pins[name] = {"direction": direction.group(1).lower() if direction else None,
+                      "use": use.group(1) if use else None, "layers": layers}
+    obstructions = {}
+    obs = re.search(r"^  OBS\s*$(.*?)^  END\s*$", body, re.M | re.S)
+    if obs:
+        layer = None
+        for line in obs.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                obstructions.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+    return (float(size.group(1)), float(size.group(2))), pins, obstructions
+
+
+def liberty_ports(path):
+    text = open(path).read()
+    if not re.search(rf'cell\s*\(\s*"?{DESIGN}"?\s*\)', text):
+        raise ViewError(f"{path} has no cell {DESIGN}")
+    ports = {}
+    for name, body in re.findall(r'pin\s*\(\s*"([^"]+)"\s*\)\s*{\s*direction\s*:\s*(\w+)', text):
+        ports[name] = body
+    if "max_clock_tree_path" not in text:
+        raise ViewError(f"{path} gives no clock tree insertion")
+    return ports
+
+
+def compare(name, expected, found, problems):
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    turned = sorted(port for port in set(expected) & set(found) if expected[port] != found[port])
+    for label, ports in (("missing", missing), ("not in the netlist", extra), ("of another direction", turned)):
+        if ports:
+            problems.append(f"{name}: {len(ports)} ports {label}, first {ports[0]}")
+
+
+# ===========================================================================
+# Main
+# ===========================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks that the hand-off views are complete and agree.")
+    parser.add_argument("folder", help="views folder (build/views)")
+    arguments = parser.parse_args()
+
+    problems = []
+    try:
+        paths = view_files(arguments.folder)
+        ports = netlist_ports(paths[f"{DESIGN}.v"])
+
+        (width, height), pins, obstructions = lef_view(paths[f"{DESIGN}.lef"])
+        signals = {name: pin["direction"] for name, pin in pins.items() if name not in SUPPLY}
+        compare("LEF", ports, signals, problems)
+        for name, use in SUPPLY.items():
+            pin = pins.get(name)
+            if pin is None or pin["use"] != use:
+                problems.append(f"LEF: no {name} pin of use {use}")
+            elif set(pin["layers"]) != {SUPPLY_LAYER}:
+                problems.append(f"LEF: {name} pin on {', '.join(sorted(pin['layers']))}, only {SUPPLY_LAYER} expected")
+
+        # The notch, a quarter of the box, is left free on every layer.
+        box = width * height
+        if not obstructions:
+            problems.append("LEF: no obstructions")
+        for layer, rects in obstructions.items():
+            area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
+            if abs(area - 0.75 * box) > 0.01 * box:
+                problems.append(f"LEF: obstruction on {layer} covers {100 * area / box:.1f}% of the box, 75% expected")
+
+        for corner in CORNERS:
+            compare(f"Liberty {corner}", ports, liberty_ports(paths[f"{DESIGN}_{corner}.lib"]), problems)
+            head = open(paths[f"{DESIGN}_{corner}.spef"]).read(4096)
+            if f'*DESIGN "{DESIGN}"' not in head:
+                problems.append(f"SPEF {corner}: no *DESIGN \"{DESIGN}\" in its header")
+
+        latencies = {}
+        for number, line in enumerate(open(paths[f"{DESIGN}_clocks.txt"]), 1):
+            words = line.split()
+            if len(words) != 3 or words[0] not in CORNERS or words[1] not in CLOCKS:
+                raise ViewError(f"clock file line {number} unparsed: {line.strip()}")
+            latencies[(words[0], words[1])] = float(words[2])
+        for corner in CORNERS:
+            for clock in CLOCKS:
+                if latencies.get((corner, clock), 0) <= 0:
+                    problems.append(f"clock file: no latency of {clock} at {corner}")
+    except (ViewError, OSError, ValueError) as error:
+        print(f"check_views: ERROR {error}")
+        return 2
+
+    for problem in problems:
+        print(f"check_views: {problem}")
+    print(f"check_views: {len(ports)} ports, {len(obstructions)} obstructed layers,"
+          f" {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------------------
+# views.mk : hand-off views and the integration check
+# ---------------------------------------------------------------------------
+
+# The views are built from the flow's own final results by default.
+# VIEWS_RESULTS points them at another layout's results folder.
+VIEWS_RESULTS ?= $(ORFS_RESULTS)
+VIEWS_DIR     := build/views
+VIEWS_WORK    := $(VIEWS_DIR)/work
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+MODEL_SDC     := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+
+# Liberty of one corner (SS or FF): every threshold voltage of the layout,
+# in the releases that the platform's corner lists name, and the SRAMs,
+# whose typical view serves both corners.
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+VIEW_CORNERS := ss ff
+CORNER_NAME_ss := SS
+CORNER_NAME_ff := FF
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+.PHONY: views views-copy views-corners views-abstract views-check
+views: views-copy views-corners views-abstract views-check
+	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
+
+views-copy:
+	@for file in 6_final.gds 6_final.v 6_final.odb; do \
+	  [ -s $(VIEWS_RESULTS)/$$file ] || { echo "views: no $(VIEWS_RESULTS)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
+
+# The timing model is written from the functional constraints without the
+# port driver, which would otherwise be folded into the input arcs.
+$(MODEL_SDC): constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	@grep -v "^set_driving_cell" $< > $@
+	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 ] \
+	|| { echo "views: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
+
+# One session for each corner extracts the parasitics, measures the mean
+# register latency of each clock and writes the timing model.
+views-corners: views-copy $(MODEL_SDC)
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
+	  VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $(MODEL_SDC)) \
+	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
+	  VIEW_CLOCKS=$(abspath $(VIEWS_WORK)/clocks_$$corner.txt) \
+	  VIEW_LIB=$(abspath $(VIEWS_WORK)/$(DESIGN)_$$corner.lib) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
+	    SCRIPT_LOG=$(VIEWS_WORK)/corner_$$corner.log || exit 1; \
+	  python3 scripts/liberty_derate.py --sdc $(MODEL_SDC) $(VIEWS_WORK)/$(DESIGN)_$$corner.lib \
+	    $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+
+views-abstract: views-copy
+	VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
+	VIEW_RAW_LEF=$(abspath $(VIEWS_WORK)/$(DESIGN)_raw.lef) \
+	$(MAKE) --no-print-directory tool-script SCRIPT=flow/views_abstract.tcl SCRIPT_NAME=views_abstract \
+	  SCRIPT_LOG=$(VIEWS_WORK)/abstract.log
+	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
+
+views-check:
+	python3 scripts/check_views.py $(VIEWS_DIR)
