@@ -5,7 +5,7 @@
 # The views are built from the flow's own final results by default.
 # VIEWS_RESULTS points them at another layout's results folder.
 VIEWS_RESULTS ?= $(ORFS_RESULTS)
-VIEWS_DIR     := build/views
+VIEWS_DIR     ?= build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
@@ -83,3 +83,58 @@ views-abstract: views-copy
 
 views-check:
 	python3 scripts/check_views.py $(VIEWS_DIR)
+
+# ===========================================================================
+# Integration check
+# ===========================================================================
+
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_BUDGETS ?=
+
+.PHONY: integration integration-top integration-route integration-timing integration-arcs
+integration: integration-top integration-route integration-timing integration-arcs
+	python3 scripts/integration_judge.py $(INTEGRATION_DIR)
+
+integration-top:
+	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/integration_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
+	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') --out $(INTEGRATION_DIR)
+
+integration-route: integration-top
+	TOP_LEFS='$(VIEW_LEFS)' TOP_SLICE_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
+	TOP_LIBS='$(call corner_libs,SS)' TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.lib) \
+	TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_NOTCH_PLACES=$(abspath $(INTEGRATION_DIR)/notch_places.txt) \
+	TOP_DRC_REPORT=$(abspath $(INTEGRATION_DIR)/route_drc.rpt) TOP_CONGESTION_REPORT=$(abspath $(INTEGRATION_DIR)/congestion.rpt) TOP_DEF=$(abspath $(INTEGRATION_DIR)/top.def) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_route.tcl SCRIPT_NAME=integration_route \
+	  SCRIPT_LOG=$(INTEGRATION_DIR)/route.log
+	@grep -E "^integration_route:" $(INTEGRATION_DIR)/route.log
+
+# The small top at each corner, in its own session, on the views alone
+integration-timing: integration-top
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  TOP_CORNER=$$corner TOP_LIBS="$$libs" TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
+	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
+	  TOP_SDC=$(abspath constraints/integration_top.sdc) TOP_CLOCKS=$(abspath $(VIEWS_DIR)/$(DESIGN)_clocks.txt) \
+	  TOP_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$$corner.log || exit 1; \
+	done
+
+# Port figures of the model against the block's routed netlist, at each
+# corner, each in its own session
+integration-arcs: integration-top
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  ARCS_SOURCE=block ARCS_LIBS="$$libs" ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) \
+	  ARCS_SDC=$(abspath $(MODEL_SDC)) ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
+	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$$corner.log || exit 1; \
+	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
+	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) \
+	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$$corner.log || exit 1; \
+	done

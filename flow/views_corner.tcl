@@ -20,8 +20,11 @@ read_spef $::env(VIEW_SPEF)
 # Constraints
 # ===========================================================================
 
+# The budgets' reference needs the wires, and a load set after the
+# parasitics is timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
 
 # Mean register latency of each clock, against which the port budgets count
 set out [open $::env(VIEW_CLOCKS) w]
