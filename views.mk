@@ -36,7 +36,7 @@ CORNER_NAME_ff := FF
 # ===========================================================================
 
 .PHONY: views views-copy views-corners views-abstract views-check
-views: views-copy views-corners views-abstract views-check
+views: views-copy views-corners views-abstract views-check views-clock-table
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
 
 views-copy:
@@ -138,3 +138,12 @@ integration-arcs: integration-top
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
 	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$$corner.log || exit 1; \
 	done
+
+# The clock table of the views' layout, with each corner's own parasitics.
+# It is written beside the views, and doc/clock_table.rst is left as it is.
+.PHONY: views-clock-table
+views-clock-table:
+	python3 scripts/clock_table.py $(VIEWS_RESULTS)/6_final.def \
+	  --spef WC=$(VIEWS_DIR)/$(DESIGN)_ss.spef --spef BC=$(VIEWS_DIR)/$(DESIGN)_ff.spef \
+	  --work $(VIEWS_WORK)/clock_table --csv $(VIEWS_DIR)/$(DESIGN)_clock_table.csv \
+	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst

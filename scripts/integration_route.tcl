@@ -123,7 +123,7 @@ detailed_placement
 
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(TOP_CONGESTION_REPORT)
-detailed_route -output_drc $::env(TOP_DRC_REPORT) -droute_end_iter 64
+detailed_route -output_drc $::env(TOP_DRC_REPORT) -droute_end_iter 24
 
 set violations 0
 if {[file exists $::env(TOP_DRC_REPORT)]} {

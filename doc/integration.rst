@@ -1,0 +1,311 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : hand-off views and integration datasheet
+.. ---------------------------------------------------------------------------
+
+=======================
+cls_slice integration
+=======================
+
+1. Design
+=========
+
+The slice goes to chip integration as a hard macro on an L-shaped outline,
+with the header parser in the notch at its north-east corner. It has two
+clock domains (``clk_core`` at 1.41 GHz and ``clk_fabric`` at 400 MHz), its
+own clock trees, its supply straps on M9 and signal routing on M1 to M7.
+The top sees it through the views below, the clock table among them.
+
+Figures marked final-14 come from the last routed layout, whose views and
+integration check are recorded in ``runs/integration-1.rst``. The outline
+changes for the release layout (section 3), so every position and timing
+figure here must be read again from the release layout's views.
+
+2. Views
+========
+
+2.1 Building the views
+----------------------
+
+``make views`` builds the views into ``build/views`` from the flow's own
+final results. ``VIEWS_RESULTS`` points it at another results folder, for
+example ``make views VIEWS_RESULTS=/var/cache/cls_slice/ref14/results`` for
+final-14. The views are build outputs and are not committed. They take about
+six minutes on two threads, most of it for the clock table.
+
+The views are listed below.
+
+===========================  =====================================================
+File                         Contents
+===========================  =====================================================
+``cls_slice.gds``            merged layout, a copy of the flow's ``6_final.gds``
+``cls_slice.lef``            abstract: pins by layer, obstructions on the L,
+                             supply pins on M9
+``cls_slice_ss.lib``         port timing model of the ``func`` mode at SS
+``cls_slice_ff.lib``         port timing model of the ``func`` mode at FF
+``cls_slice.v``              final netlist, a copy of the flow's ``6_final.v``
+``cls_slice_ss.spef``        parasitics at SS
+``cls_slice_ff.spef``        parasitics at FF
+``cls_slice_func.sdc``       the block's constraints in ``func``
+``cls_slice_shift.sdc``      the block's constraints in ``shift``
+``cls_slice_clocks.txt``     mean register latency of each clock at each corner
+``cls_slice_clock_table.*``  clock table of the SRAMs at SS and FF (``.rst``,
+                             ``.csv``), as ``doc/clock_table.rst`` but from these
+                             views' layout and parasitics
+===========================  =====================================================
+
+2.2 How they are made
+---------------------
+
+The parasitics are extracted from the routed database with the platform's
+extraction rules, once in each corner's session, as the flow's final stage
+extracts them. ASAP7 has one set of rules, so both files carry the same
+wires.
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, from the routed netlist, its parasitics and the
+functional constraints without their ``set_driving_cell`` line. The clocks
+are propagated, so the tree's insertion from the clock pin lies inside
+every arc, and the constraints' 5% OCV derates (10% on the SRAMs) are in
+force. The model writer carries the derates into the setup and hold arcs
+but leaves the clock-to-output arcs at nominal delay, which put the latest
+clock-to-output up to 47 ps short of the block at SS and 27 ps at FF. ``scripts/liberty_derate.py`` scales the
+late clock-to-output arcs by 1.05 and the early ones by 0.95, which matches
+the block to within the tolerance of section 6.3.
+
+The abstract blocks every layer from the active layers to M9 over the L
+only. Its obstructions are cut from the outline in ``flow/views_abstract.tcl``,
+because the abstract writer blocks the whole box, notch included, and also
+the Pad layer, on which the slice draws nothing. ``scripts/check_views.py``
+then checks that every view is present, that the LEF and both models carry
+every port of the netlist with its direction, that the supply pins lie on
+M9 alone and that the notch is free on every layer.
+
+``cls_slice_clocks.txt`` is measured in the model's session with the
+constraints' own reference for the port budgets (the mean of the early and
+late latency over the clock's registers).
+
+2.3 Integration check
+---------------------
+
+``make integration`` reads only the views and fails on any miss below. It
+takes about half a minute after ``make views``.
+
+- The slice is placed as a hard macro in a small top beside stand-in
+  registers for the parser (in the notch), the queue manager (south) and
+  the AHB fabric (west), and the top is routed globally and in detail on
+  M2 to M7. Any router violation, any net at a slice pin without wire or
+  any open or dead end of the wiring fails.
+- The small top is timed at SS and at FF, each in its own session, with
+  the stand-ins at the port budgets (section 6). Any negative setup or hold
+  slack at a slice port fails.
+- Each port figure of the model is compared with the block's own timing of
+  its routed netlist and parasitics at the same corner (section 6.3).
+
+3. Outline and pins
+===================
+
+The final-14 layout has a box of 398.52 x 265.68 um with a notch of
+199.26 x 132.84 um at the north-east corner. The release layout has a box of
+392.04 x 261.36 um with a notch of 196.02 x 130.68 um, so its pin positions
+will differ and must be taken from its LEF. Pins are placed by
+``flow/pins.tcl`` in the same order on the same edges, on routing tracks,
+each 0.6 um long into the die.
+
+The pins of final-14 are listed below by edge, with their layers and the
+range that they cover. x and y are in um from the south-west corner of the
+box.
+
+======================================  ====  =======================  ==========  ===================
+Ports                                   Bits  Edge                     Layers      Range (um)
+======================================  ====  =======================  ==========  ===================
+``key_valid``, ``key_tag``,             243   notch, west-facing       M4, M6      x 199.26,
+``key_tuple``, ``key_ready``                  (x = 199.26)                         y 134.83 to 197.78
+``res_*``                               120   south                    M5, M7      x 181.82 to 216.42
+``clk_core``                            1     south                    M7          x 199.25
+``rst_core_n``                          1     south                    M5          x 200.46
+``clk_fabric``, ``rst_fabric_n``        2     west                     M6          y 106.30 to 106.72
+``ahb_*``, ``upd_irq``                  87    west                     M6          y 107.07 to 140.13
+``scan_en``, ``scan_in``, ``scan_out``  49    west                     M6          y 140.48 to 158.94
+``VDD``, ``VSS``                        2     straps over the die      M9          x 2.28 to 398.08
+======================================  ====  =======================  ==========  ===================
+
+Pipeline 1's key lane takes the lower part of the key pins and pipeline 0's
+the upper part, with ``key_ready`` between them. Lane 0's results lie west
+of the middle of the south edge and lane 1's east of it.
+
+4. Notch for the parser
+=======================
+
+The parser fills the notch, a quarter of the box. The abstract's
+obstructions cover the L alone, so the notch is free for cells and wires on
+every layer, and the key pins are reached from it. The technology LEF
+defines no OVERLAP layer, so the macro's size is still the whole box. A
+top's placer and its placement check therefore take the notch as the
+slice's. In the small top the parser's 243 stand-ins and their drivers were
+placed in the notch by script and fixed, after which the placement check
+reports them as overlaps with the slice, while routing is clean. The chip
+must place the parser there in the same way, or as a macro of its own.
+
+5. Clocks
+=========
+
+5.1 clk_core
+------------
+
+``clk_core`` enters on M7 at the middle of the south edge and reaches the
+slice's registers through its own tree, whose insertion and skew at each
+corner are given below (final-14, from ``doc/clock_table.rst``). The port
+budgets count from the mean register latency, which the views give.
+
+=======  ===============  ============  ==================  =====================
+Corner   Insertion (ps)   Skew (ps)     SRAM window (ps)    Mean latency (ps)
+=======  ===============  ============  ==================  =====================
+SS       312.4            41.4          58.8                258.5
+FF       221.5            33.8          48.9                180.0
+=======  ===============  ============  ==================  =====================
+
+The chip's tree must reach the registers that talk to the slice's ports the
+mean latency after it reaches the slice's ``clk_core`` pin, at each corner,
+with the 5% OCV derate on its own branch. The model's clock-tree insertion
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin)
+spans the SRAM clock pins as well and is written at nominal delay. Its
+midpoint lies 7 ps below the mean at SS and 2 ps below it at FF, so a tree
+balanced to the model alone takes that much from hold at the inputs and
+from setup at the outputs.
+
+5.2 clk_fabric
+--------------
+
+``clk_fabric`` enters on M6 at the west edge and has a small tree of its
+own, with a mean register latency of 115.4 ps at SS and 83.7 ps at FF
+(final-14). It is asynchronous to ``clk_core``. Every crossing lies inside
+the slice, so the top needs no relation between the two clocks.
+
+6. Port budgets and timing model
+================================
+
+6.1 Budgets
+-----------
+
+The outside delays that the slice allows are those of the specification,
+against the mean register latency of the port's clock. The driver of every
+input is a BUFx4_ASAP7_75t_R, and every output drives 5 fF. The budgets and
+the worst slack of each interface in the small top (final-14, run
+integration-1) are listed below.
+
+=====================  ============  ==========  ==========  ================  ================
+Ports                  Clock         Input (ps)  Output (ps) Setup SS / FF     Hold SS / FF
+                                     min, max    min, max    (ps)              (ps)
+=====================  ============  ==========  ==========  ================  ================
+``key_valid``,         clk_core      0, 250      .           39.7 / 215.8      55.2 / 19.4
+``key_tuple``,
+``key_tag``
+``key_ready``          clk_core      .           0, 355      89.3 / 218.1      135.6 / 50.3
+``res_*``              clk_core      .           0, 355      63.2 / 206.8      97.0 / 37.8
+``ahb_*`` inputs       clk_fabric    0, 1100     .           697.2 / 1007.1    63.5 / 17.8
+``ahb_*`` outputs,     clk_fabric    .           0, 1100     426.4 / 836.8     110.2 / 51.7
+``upd_irq``
+=====================  ============  ==========  ==========  ================  ================
+
+``ahb_htrans[0]`` is not read by the slice and has no arc.
+
+6.2 Model
+---------
+
+The models are of the ``func`` mode at the SS corner (0.63 V, 100 C) and
+the FF corner (0.77 V, 0 C) of the ASAP7 libraries, with the SRAMs' typical
+view derated by 10%. Every arc counts from the clock pin and already holds
+the slice's own 5% OCV derates, so the top must not derate the slice's
+instance again. The top must time the model with propagated clocks. An
+ideal clock is taken by the timer as already balanced to the model's
+insertion, which moves the slice's pin ahead by the insertion and no
+longer matches the delivery of section 5.1. Setup at SS and hold at FF
+bind, but the check covers both at both corners.
+
+The resets are asynchronous. The block bounds them by one period without
+clock latency and checks no hold, which a model cannot state, so the model
+gives them a plain setup arc. The top needs only the rules of section 9.
+
+6.3 Model against the block
+---------------------------
+
+For each port the integration check times the model alone and the routed
+block on its own netlist and parasitics, each with a delay of zero from
+the clock pin and no uncertainty. It compares setup and hold at the inputs
+and the latest and earliest clock-to-output at the outputs. Every figure
+must agree within 2 ps. On final-14 the largest gap was 1.23 ps at SS and
+0.73 ps at FF, over 898 figures at each corner.
+
+7. Power
+========
+
+The supply pins ``VDD`` and ``VSS`` are the slice's vertical M9 straps,
+1.6 um wide at a pitch of 10.8 um per net, 37 of each, with a few shorter
+0.4 um pieces over the SRAM columns. The top joins them from above.
+
+The worst power of the slice is 129.1 mW at SS on the workload of the
+testbench (run signoff-6). Fed over its M9 pins, the slice's own static IR
+drop at that power is 1.95% (12.3 mV) of the 0.63 V supply (signoff-6). The
+chip allows 3% per rail (18.9 mV), and the drops of the levels add, so the
+top's grid may drop at most 1.05% (6.6 mV) per rail from its bumps to the
+slice's M9 pins at 129.1 mW. The SRAMs' power in these figures is the
+specification's estimate.
+
+8. Layers over the slice
+========================
+
+Over the L the slice uses M1 to M7 for signals, M8 for straps over the
+SRAMs and M9 for its supply pins, and the abstract blocks all of them. The
+top may route over the slice on the Pad layer only, and join the M9 supply
+pins from there. In the notch every layer is free.
+
+9. Resets
+=========
+
+Each domain has its own asynchronous active-low reset, synchronized inside
+the slice by two flops. A reset must be held low for at least 4 cycles of
+its own clock, with that clock running, and may be asserted and released at
+any time. Its pin needs no timing relation to either clock at the top.
+
+The effect of each reset alone at the ports is listed below. The full rules
+are in ``doc/interface.rst``, section 7.
+
+=================  ======================================================  ==================================================
+Reset              Effect at the ports                                      Rule for the top
+=================  ======================================================  ==================================================
+``rst_core_n``     ``key_ready`` and ``res_valid`` low, keys in flight      keys offered in the two cycles before the
+                   dropped, every key misses until the root is written      synchronized reset takes hold may be dropped
+                   again, a running command ends ABORTED                    without a result
+``rst_fabric_n``   AHB control state reset, a transfer during the           the first access after the reset is held with
+                   synchronized reset held with ``ahb_hreadyout`` low       ``ahb_hreadyout`` low and completed, never lost
+                   and then completed, lookups untouched
+=================  ======================================================  ==================================================
+
+10. Scan and shift mode
+=======================
+
+The slice has 24 scan chains, 22 on ``clk_core`` and the last two on
+``clk_fabric``, with 10,885 flops and at most 470 in a chain (signoff-6).
+Their ports ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on
+the west edge. In ``func`` the top must hold ``scan_en`` and every
+``scan_in`` low. In ``shift`` both clocks run at 5.0 ns (200 MHz) with
+``scan_en`` high, and every port has an outside budget of 0 to 1.0 ns
+against its clock (``cls_slice_shift.sdc``). Each chain must be driven and
+read on the clock of its own domain.
+
+11. Not checked
+===============
+
+The following were not checked by the views or the integration check.
+
+- The ``shift`` mode at the top, since the models are of ``func`` only. The
+  chip must time the scan ports with the block's netlist, parasitics and
+  shift constraints.
+- The top's supply connection to the M9 pins and its IR drop, because the
+  small top has no power grid.
+- The chip's own clock tree. The small top delivers each clock as section
+  5.1 states, by a source latency on the stand-ins' clock.
+- DRC and LVS of a merged top, and the GDS against the abstract.
+- Placement in the notch by a placer, which takes the whole box as the
+  slice's (section 4).
+- The release layout. Every figure here is final-14's.
