@@ -154,4 +154,15 @@ Router DRC      the router report of run final-1                          exit 1
                                                                           the notch edge left out
 Router DRC      that report cut short inside a marker                     exit 2, a marker not parsed
 Routed slack    the ECO log of run final-1                                exit 1, setup -46.6 ps
+Views           a LEF without the ``key_ready`` pin and with the notch    exit 1, the pin named as missing and
+                obstructed                                                the obstruction at 100% of the box
+Views           the views without the FF parasitics                       exit 2, the file named
+Integration     a key input budget of 290 ps                              exit 1, setup -0.26 ps at
+                                                                          ``key_valid[1]`` at SS
+Integration     timing models without the derate step                     exit 1, 625 figures past 2 ps
+Integration     ``key_tuple[5]`` moved 3 um into the slice in the LEF     exit 1, 3 router violations
 ==============  ========================================================  ======================================
+
+The views check (``scripts/check_views.py``) and the integration check
+(``make integration``) are described in ``doc/integration.rst``, and their
+failing runs in ``runs/integration-1.rst``.

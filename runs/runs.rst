@@ -14,32 +14,32 @@ the stage it reached and its figures at that stage. Slacks are the worst of
 ``clk_core`` at the slow corner (WC) with 5% derates, in ps. Hold is at the
 fast corner (BC). Area is standard-cell area in um2, without the SRAMs.
 
-=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
-Run        Commit    Stage       WNS      TNS         Hold     Overflow  DRC    Area      Record
-=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
-place-1    6f7c6cf*  placement   -371.5   -168,742    .        .         .      .         ``place-1.rst``
-place-2    afc6020   placement   +23.0    0           -4.1     .         .      7,516     ``place-1.rst``
-signoff-1  ab38d53*  routed      -0.8     -0.8        -47.1    .         107    8,102     ``signoff-1.rst``
-final-1    cfd2f0f   final       -11.9    -44.4       +7.7     11        608    8,088     ``signoff-1.rst``
-final-2    da2a57f*  ECO         .        .           .        9         31     .         ``final-5.rst``
-signoff-2  da2a57f   stopped     -150.7   .           .        .         .      .         ``signoff-3.rst``
-final-3    87708d0*  final       -105.8   -361.4      +10.6    .         0      8,276     ``final-5.rst``
-final-4    87708d0   final       +1.5     0           +7.1     .         0      8,293     ``final-5.rst``
-final-5    5619230   final       +1.2     0           +7.3     0         0      8,355     ``final-5.rst``
-signoff-3  5619230   sign-off    +11.3    0           +7.2     .         0      8,355     ``signoff-3.rst``
-final-6    wt        ECO         .        .           .        .         .      .         ``final-14.rst``
-final-7    wt        final       -46.8    -81.3       +8.2     .         0      8,195     ``final-14.rst``
-final-8    wt        final       -20.4    -41.3       +8.2     .         0      .         ``final-14.rst``
-final-9    wt        final       -48.2    -48.2       +7.6     .         0      .         ``final-14.rst``
-final-10   wt        final       -69.1    -194.0      +7.6     .         0      .         ``final-14.rst``
-final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts .         ``final-14.rst``
-final-12   be5866a   final       -22.4    -22.9       +7.6     0         0      8,156     ``final-14.rst``
-signoff-4  be5866a   sign-off    -8.5     -16.5       +7.5     .         0      8,156     ``signoff-4.rst``
-final-13   edb9d1d   final       +0.1     0           +7.6     0         0      8,156     ``final-14.rst``
-signoff-5  edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0      8,156     ``signoff-6.rst``
-final-14   c759f7e   final       +0.1     0           +7.6     0         0      8,156     ``final-14.rst``
-signoff-6  c759f7e   sign-off    -6.5     -6.5        +7.5     .         0      8,156     ``signoff-6.rst``
-=========  ========  ==========  =======  ==========  =======  ========  =====  ========  ===============================
+=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+Run        Commit    Stage       WNS      TNS         Hold     Overflow  DRC     Area      Record
+=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+place-1    6f7c6cf*  placement   -371.5   -168,742    .        .         .       .         ``place-1.rst``
+place-2    afc6020   placement   +23.0    0           -4.1     .         .       7,516     ``place-1.rst``
+signoff-1  ab38d53*  routed      -0.8     -0.8        -47.1    .         107     8,102     ``signoff-1.rst``
+final-1    cfd2f0f   final       -11.9    -44.4       +7.7     11        608     8,088     ``signoff-1.rst``
+final-2    da2a57f*  ECO         .        .           .        9         31      .         ``final-5.rst``
+signoff-2  da2a57f   stopped     -150.7   .           .        .         .       .         ``signoff-3.rst``
+final-3    87708d0*  final       -105.8   -361.4      +10.6    .         0       8,276     ``final-5.rst``
+final-4    87708d0   final       +1.5     0           +7.1     .         0       8,293     ``final-5.rst``
+final-5    5619230   final       +1.2     0           +7.3     0         0       8,355     ``final-5.rst``
+signoff-3  5619230   sign-off    +11.3    0           +7.2     .         0       8,355     ``signoff-3.rst``
+final-6    wt        ECO         .        .           .        .         .       .         ``final-14.rst``
+final-7    wt        final       -46.8    -81.3       +8.2     .         0       8,195     ``final-14.rst``
+final-8    wt        final       -20.4    -41.3       +8.2     .         0       .         ``final-14.rst``
+final-9    wt        final       -48.2    -48.2       +7.6     .         0       .         ``final-14.rst``
+final-10   wt        final       -69.1    -194.0      +7.6     .         0       .         ``final-14.rst``
+final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts  .         ``final-14.rst``
+final-12   be5866a   final       -22.4    -22.9       +7.6     0         0       8,156     ``final-14.rst``
+signoff-4  be5866a   sign-off    -8.5     -16.5       +7.5     .         0       8,156     ``signoff-4.rst``
+final-13   edb9d1d   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
+signoff-5  edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0       8,156     ``signoff-6.rst``
+final-14   c759f7e   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
+signoff-6  c759f7e   sign-off    -6.5     -6.5        +7.5     .         0       8,156     ``signoff-6.rst``
+=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
 the sign-off command's, with its own extraction, and its hold figure is from
@@ -62,3 +62,14 @@ A commit marked with ``*`` means that the run used the working tree just
 before that commit, which then landed the change it tested. ``wt`` marks a
 run of a working tree whose change was replaced before it landed, and its
 record says what it held.
+
+2. Hand-off runs
+================
+
+Each run of the hand-off views and the integration check is listed below.
+
+=============  ========  ========  ===========  ===========  ======================
+Run            Commit    Layout    Views check  Integration  Record
+=============  ========  ========  ===========  ===========  ======================
+integration-1  96c854b   final-14  pass         pass         ``integration-1.rst``
+=============  ========  ========  ===========  ===========  ======================
