@@ -193,19 +193,19 @@ input is a BUFx4_ASAP7_75t_R, and every output drives 5 fF. The budgets and
 the worst slack of each interface in the small top (final-14, run
 integration-1) are listed below.
 
-=====================  ============  ==========  ==========  ================  ================
-Ports                  Clock         Input (ps)  Output (ps) Setup SS / FF     Hold SS / FF
-                                     min, max    min, max    (ps)              (ps)
-=====================  ============  ==========  ==========  ================  ================
-``key_valid``,         clk_core      0, 250      .           39.7 / 215.8      55.2 / 19.4
+==================  ==========  ==========  ===========  ==============  ============
+Ports               Clock       Input (ps)  Output (ps)  Setup SS / FF   Hold SS / FF
+                                min, max    min, max     (ps)            (ps)
+==================  ==========  ==========  ===========  ==============  ============
+``key_valid``,      clk_core    0, 250      .            39.7 / 215.8    55.2 / 19.4
 ``key_tuple``,
 ``key_tag``
-``key_ready``          clk_core      .           0, 355      89.3 / 218.1      135.6 / 50.3
-``res_*``              clk_core      .           0, 355      63.2 / 206.8      97.0 / 37.8
-``ahb_*`` inputs       clk_fabric    0, 1100     .           697.2 / 1007.1    63.5 / 17.8
-``ahb_*`` outputs,     clk_fabric    .           0, 1100     426.4 / 836.8     110.2 / 51.7
+``key_ready``       clk_core    .           0, 355       89.3 / 218.1    135.6 / 50.3
+``res_*``           clk_core    .           0, 355       63.2 / 206.8    97.0 / 37.8
+``ahb_*`` inputs    clk_fabric  0, 1100     .            697.2 / 1007.1  63.5 / 17.8
+``ahb_*`` outputs,  clk_fabric  .           0, 1100      426.4 / 836.8   110.2 / 51.7
 ``upd_irq``
-=====================  ============  ==========  ==========  ================  ================
+==================  ==========  ==========  ===========  ==============  ============
 
 ``ahb_htrans[0]`` is not read by the slice and has no arc.
 
