@@ -66,3 +66,14 @@ record says what it held.
 
 Run rc-1 compared the flow's extraction of final-14 with sign-off's and
 made no layout, so it has a record (``rc-1.rst``) and no row.
+
+2. Hand-off runs
+================
+
+Each run of the hand-off views and the integration check is listed below.
+
+=============  ========  ========  ===========  ===========  ======================
+Run            Commit    Layout    Views check  Integration  Record
+=============  ========  ========  ===========  ===========  ======================
+integration-1  96c854b   final-14  pass         pass         ``integration-1.rst``
+=============  ========  ========  ===========  ===========  ======================

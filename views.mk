@@ -1,0 +1,149 @@
+# ---------------------------------------------------------------------------
+# views.mk : hand-off views and the integration check
+# ---------------------------------------------------------------------------
+
+# The views are built from the flow's own final results by default.
+# VIEWS_RESULTS points them at another layout's results folder.
+VIEWS_RESULTS ?= $(ORFS_RESULTS)
+VIEWS_DIR     ?= build/views
+VIEWS_WORK    := $(VIEWS_DIR)/work
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+MODEL_SDC     := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+
+# Liberty of one corner (SS or FF): every threshold voltage of the layout,
+# in the releases that the platform's corner lists name, and the SRAMs,
+# whose typical view serves both corners.
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+VIEW_CORNERS := ss ff
+CORNER_NAME_ss := SS
+CORNER_NAME_ff := FF
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+.PHONY: views views-copy views-corners views-abstract views-check
+views: views-copy views-corners views-abstract views-check views-clock-table
+	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
+
+views-copy:
+	@for file in 6_final.gds 6_final.v 6_final.odb; do \
+	  [ -s $(VIEWS_RESULTS)/$$file ] || { echo "views: no $(VIEWS_RESULTS)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
+
+# The timing model is written from the functional constraints without the
+# port driver, which would otherwise be folded into the input arcs.
+$(MODEL_SDC): constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	@grep -v "^set_driving_cell" $< > $@
+	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 ] \
+	|| { echo "views: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
+
+# One session for each corner extracts the parasitics, measures the mean
+# register latency of each clock and writes the timing model.
+views-corners: views-copy $(MODEL_SDC)
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
+	  VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $(MODEL_SDC)) \
+	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
+	  VIEW_CLOCKS=$(abspath $(VIEWS_WORK)/clocks_$$corner.txt) \
+	  VIEW_LIB=$(abspath $(VIEWS_WORK)/$(DESIGN)_$$corner.lib) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
+	    SCRIPT_LOG=$(VIEWS_WORK)/corner_$$corner.log || exit 1; \
+	  python3 scripts/liberty_derate.py --sdc $(MODEL_SDC) $(VIEWS_WORK)/$(DESIGN)_$$corner.lib \
+	    $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+
+views-abstract: views-copy
+	VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
+	VIEW_RAW_LEF=$(abspath $(VIEWS_WORK)/$(DESIGN)_raw.lef) \
+	$(MAKE) --no-print-directory tool-script SCRIPT=flow/views_abstract.tcl SCRIPT_NAME=views_abstract \
+	  SCRIPT_LOG=$(VIEWS_WORK)/abstract.log
+	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
+
+views-check:
+	python3 scripts/check_views.py $(VIEWS_DIR)
+
+# ===========================================================================
+# Integration check
+# ===========================================================================
+
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_BUDGETS ?=
+
+.PHONY: integration integration-top integration-route integration-timing integration-arcs
+integration: integration-top integration-route integration-timing integration-arcs
+	python3 scripts/integration_judge.py $(INTEGRATION_DIR)
+
+integration-top:
+	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/integration_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
+	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') --out $(INTEGRATION_DIR)
+
+integration-route: integration-top
+	TOP_LEFS='$(VIEW_LEFS)' TOP_SLICE_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
+	TOP_LIBS='$(call corner_libs,SS)' TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.lib) \
+	TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_NOTCH_PLACES=$(abspath $(INTEGRATION_DIR)/notch_places.txt) \
+	TOP_DRC_REPORT=$(abspath $(INTEGRATION_DIR)/route_drc.rpt) TOP_CONGESTION_REPORT=$(abspath $(INTEGRATION_DIR)/congestion.rpt) TOP_DEF=$(abspath $(INTEGRATION_DIR)/top.def) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_route.tcl SCRIPT_NAME=integration_route \
+	  SCRIPT_LOG=$(INTEGRATION_DIR)/route.log
+	@grep -E "^integration_route:" $(INTEGRATION_DIR)/route.log
+
+# The small top at each corner, in its own session, on the views alone
+integration-timing: integration-top
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  TOP_CORNER=$$corner TOP_LIBS="$$libs" TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
+	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
+	  TOP_SDC=$(abspath constraints/integration_top.sdc) TOP_CLOCKS=$(abspath $(VIEWS_DIR)/$(DESIGN)_clocks.txt) \
+	  TOP_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$$corner.log || exit 1; \
+	done
+
+# Port figures of the model against the block's routed netlist, at each
+# corner, each in its own session
+integration-arcs: integration-top
+	@for corner in $(VIEW_CORNERS); do \
+	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
+	  ARCS_SOURCE=block ARCS_LIBS="$$libs" ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) \
+	  ARCS_SDC=$(abspath $(MODEL_SDC)) ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
+	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$$corner.log || exit 1; \
+	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
+	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) \
+	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$$corner.txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$$corner.log || exit 1; \
+	done
+
+# The clock table of the views' layout, with each corner's own parasitics.
+# It is written beside the views, and doc/clock_table.rst is left as it is.
+.PHONY: views-clock-table
+views-clock-table:
+	python3 scripts/clock_table.py $(VIEWS_RESULTS)/6_final.def \
+	  --spef WC=$(VIEWS_DIR)/$(DESIGN)_ss.spef --spef BC=$(VIEWS_DIR)/$(DESIGN)_ff.spef \
+	  --work $(VIEWS_WORK)/clock_table --csv $(VIEWS_DIR)/$(DESIGN)_clock_table.csv \
+	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst
