@@ -117,9 +117,12 @@ own-checks:
 
 # The whole layout from a clean checkout, the full sign-off run and the own
 # checks. The sign-off verdict is its last line; a failing run still lets
-# the own checks run, so that every miss is known.
+# the own checks run, so that every miss is known. The run records its
+# figures in runs/signoff.csv.
+SIGNOFF_ARGS ?= --record
+
 signoff:
 	$(MAKE) --no-print-directory final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -63,8 +63,7 @@ die, leaves the SRAM columns the heights below.
 Leg         Core height  Stack                                       Spare
 ==========  ===========  ==========================================  =======
 west        259.20 um    three buckets, 2 x 1.08 um apart            5.0 um
-south       128.52 um    three node SRAMs, 2 x 1.08 um apart         0.4 um
-south       128.52 um    two node SRAMs, one hanging from the notch  42.4 um
+south       128.52 um    three node SRAMs, 0.54 and 1.92 um apart    0.0 um
 ==========  ===========  ==========================================  =======
 
 The south leg is one bucket high, so ten buckets of one pipeline cannot
@@ -72,9 +71,9 @@ stand together there on either side of the window. Section 3 therefore puts
 all twenty buckets in the west leg, whose seven columns hold 21 bucket
 slots. The south leg's columns must also leave rows through the whole leg,
 because the M9 straps run north and south and only the rails join the
-channels and SRAM columns of the leg to one another (section 5). Three node
-SRAMs to a column leave no room for a row, so the leg holds two to a
-column. The outline in ``flow/config.mk`` is listed below.
+channels and SRAM columns of the leg to one another (section 5). The two
+upper SRAMs of a south column therefore stand 0.54 um apart, which leaves
+two rows between the middle and lower ones. The outline in ``flow/config.mk`` is listed below.
 
 ========================  ====================
 Item                      Value
@@ -100,7 +99,7 @@ so no rows, pins or straps enter the notch.
 Every SRAM has its pins on one long edge, so SRAMs stand in columns, and a
 column that is mirrored (MY) faces its pins east. Columns pair back to back
 and each pin edge faces a channel of standard cells. A channel that two pin
-edges face is 13 um wide in the west leg and 10.3 um in the south leg.
+edges face is 13 um wide in the west leg and 14.5 um in the south leg.
 Nowhere does a pin edge face the back of another macro, except the last
 west column's, which faces pipeline 0's action SRAMs across 10.5 um.
 
@@ -124,18 +123,25 @@ bucket write shift: bucket 0 at W2's foot, along the bottom to bucket 5 at
 W7's foot, then up W7 and down W6. The bottom slot of W1 stays free of
 macros and holds rows.
 
-The south leg holds the node SRAMs in seven columns east of pipeline 1's
-actions, in data-flow order from the key pins eastwards. Each column holds
-one SRAM hanging from the notch and one on the south edge, with a band of
-rows 44 um deep between them through the whole leg. Pipeline 0's levels 1
-to 4 hang from the notch in the first six columns, and pipeline 1's levels
-1 to 5 stand on the south edge, with the second bank of its level 5 above
-the first in the last column. Pipeline 0's level 5 takes the free bottom
-slot of W1, two high, below its own buckets. From the last level of each
-pipeline the bucket address and the key travel west to the bucket group,
-one registered stage that pays for the wire with its own cycle. The first
-arrangement held three node SRAMs to a column in six columns, and its grid
-east of the window was cut off from the rest (run final-15, section 5).
+The south leg holds the node SRAMs in six columns east of pipeline 1's
+actions, in data-flow order from the key pins eastwards. Pipeline 0's
+levels hang from the notch two high in the first four columns (levels 1
+and 2, then the two banks of levels 3, 4 and 5). Pipeline 1's stand on the
+south edge, one a column, with the second banks of its levels 4 and 5
+hanging from the notch in the last two columns, whose middle slots open a
+band of rows 42 um deep between the two east channels. From the last level
+of each pipeline the bucket address and the key travel west to the bucket
+group, one registered stage that pays for the wire with its own cycle.
+
+Two arrangements came before this one. The first (run final-15) had the
+same columns with the usual 1.08 um between stacked SRAMs, and no row
+crossed the south leg, so its power grid fell into parts (section 5). The
+second (run final-16) held two node SRAMs to a column in seven columns,
+with a band of rows 44 um deep through the leg, and put pipeline 0's level
+5 in the free bottom slot of W1. Its key and level-4 traffic then ran along
+the south edge under the bottom row of buckets, and global routing
+overflowed there and over pipeline 0's action SRAMs (21% of the die over
+capacity against 17%, and -709 ps after repair against -94 ps).
 
 3.2 Positions
 -------------
@@ -147,7 +153,7 @@ the pipelines.
 =======  ========  ==================  ==================  ==================  ======
 Column   x         Upper slot          Middle slot         Lower slot          Orient
 =======  ========  ==================  ==================  ==================  ======
-W1       1.08      P0 bucket 0         P0 bucket 1         P0 level 5 x 2      MY
+W1       1.08      P0 bucket 0         P0 bucket 1         .                   MY
 W2       30.80     P0 bucket 2         P0 bucket 3         P1 bucket 0         R0
 W3       47.52     P0 bucket 4         P0 bucket 5         P1 bucket 1         MY
 W4       77.24     P0 bucket 6         P0 bucket 7         P1 bucket 2         R0
@@ -157,20 +163,20 @@ W7       140.40    P1 bucket 7         P1 bucket 6         P1 bucket 5         M
 A0       167.66    P0 action 2, 3      .                   P0 action 0, 1      MY
 A1       216.02    P1 action 0         P1 action 1         .                   R0
 A2       224.38    P1 action 2         P1 action 3         .                   MY
-S1       243.03    P0 level 1          .                   P1 level 1          R0
-S2       259.75    P0 level 2          .                   P1 level 2          MY
-S3       286.76    P0 level 3 bank 0   .                   P1 level 3 bank 0   R0
-S4       303.48    P0 level 3 bank 1   .                   P1 level 3 bank 1   MY
-S5       330.49    P0 level 4 bank 0   .                   P1 level 4 bank 0   R0
-S6       347.21    P0 level 4 bank 1   .                   P1 level 4 bank 1   MY
-S7       374.22    P1 level 5 bank 1   .                   P1 level 5 bank 0   R0
+S1       247.22    P0 level 1          P0 level 2          P1 level 1          R0
+S2       263.94    P0 level 3 bank 0   P0 level 3 bank 1   P1 level 2          MY
+S3       295.13    P0 level 4 bank 0   P0 level 4 bank 1   P1 level 3 bank 0   R0
+S4       311.85    P0 level 5 bank 0   P0 level 5 bank 1   P1 level 3 bank 1   MY
+S5       343.05    P1 level 4 bank 1   .                   P1 level 4 bank 0   R0
+S6       359.76    P1 level 5 bank 1   .                   P1 level 5 bank 0   MY
 =======  ========  ==================  ==================  ==================  ======
 
 SRAMs in one column stand 1.08 um apart. The M4 supply stripes along their
 short edges broke the wide-metal spacing rule where two SRAMs abutted. In
 the west leg the slots start at 176.26, 91.15 and 1.10 um above the die's
-south edge (pipeline 0's level 5 at 1.10 and 44.16 um). In the south leg
-the hanging slot starts at 87.55 um and the standing one at 1.10 um.
+south edge. In the south leg the hanging slots start at 87.55 and 45.02 um
+and the standing one at 1.10 um. Pipeline 1's actions hang at the same
+heights.
 
 3.3 Window and keep-outs
 ------------------------
@@ -226,7 +232,7 @@ Layer    Direction   Width (um)   Pitch (um)  Use
 M1, M2   horizontal  0.018        0.54        rails along the rows
 M5       vertical    0.216        4.0         over each SRAM, on its M4 pins
 M8       horizontal  0.8          21.6        over each SRAM
-M9       vertical    1.6          10.8        whole core, block supply pins
+M9       vertical    1.6          7.2         whole core, block supply pins
 =======  ==========  ===========  ==========  =================================
 
 Pitches are for one VDD and one VSS strap. A via stack joins every rail to
@@ -246,17 +252,24 @@ platform gives M8 and M9 no resistance, so ``flow/rc.tcl`` sets the
 extraction figures for them. Signal routing stays on M2 to M7.
 
 The M9 straps run north and south and the M8 straps stay over the SRAMs,
-so the channels and SRAM columns of the south leg join the rest of the grid
-only through the rails of rows that cross the leg. In run final-15, whose
-south leg held three node SRAMs to a column, no row crossed it, and the
-final report found ten parts of VDD cut off east of the window (PSM-0069).
-The leg's band of rows between its two rows of node SRAMs now joins them.
-An action SRAM is 8.36 um wide and cannot hold a full M9 strap of each net.
-Its M8 straps reach an M9 strap that lies over it or over its free edge by
-about 0.9 um or more, and not one over the seam between pipeline 1's two
-back-to-back action columns, which cut both off from VDD in final-15. The
-M9 offset of 10.12 um puts a strap of each net at least 0.94 um over every
-action SRAM.
+so a channel between two SRAM columns joins the rest of the grid only
+through the M9 straps that cross its rows, and the south leg as a whole
+only through rows that cross it. Two rules follow.
+
+* Every channel's rows, 6.3 um wide at the least, must lie under an M9
+  strap of each net, and so must each 8.36 um action SRAM, whose M8 straps
+  reach an M9 strap only where it lies over the macro or over a free edge.
+  At a pitch of 10.8 um no offset served all of them (in final-16's first
+  run a west channel and the whole south leg were cut off). At 7.2 um and
+  an offset of 1.8 um each has at least 1.35 um of strap of each net.
+* Two rows pass through the south leg between the middle and lower SRAMs
+  of every column. The tap step drops rows in such a thin strip between two
+  SRAMs of one column, so ``flow/tapcell.tcl`` puts them back for their
+  rails alone, under a placement blockage, because they hold no tap.
+
+Without these, the final report of final-15 found ten parts of VDD cut off
+east of the window (PSM-0069). The floorplan stage's power grid now passes
+the layout tool's connectivity check for both nets.
 
 Sign-off measures the static drop at SS with the SRAMs at 1.5, 0.8 and
 0.5 mW each against the limit of 18.9 mV (3% of 0.63 V).

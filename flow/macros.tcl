@@ -85,7 +85,10 @@ foreach pipe {0 1} {
 # wide-metal spacing where two macros abut.
 set ::stack_gap 1.08
 
-proc place_stack {insts x y orientation direction} {
+proc place_stack {insts x y orientation direction {gap {}}} {
+    if {$gap eq {}} {
+        set gap $::stack_gap
+    }
     if {$direction eq "down"} {
         set y [expr {$y - 0.048}]
     }
@@ -96,9 +99,9 @@ proc place_stack {insts x y orientation direction} {
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         if {$direction eq "up"} {
-            set y [expr {$y + $height + $::stack_gap}]
+            set y [expr {$y + $height + $gap}]
         } else {
-            set y [expr {$y - $::stack_gap}]
+            set y [expr {$y - $gap}]
         }
     }
 }
@@ -117,8 +120,7 @@ proc place_stack {insts x y orientation direction} {
 # therefore fill the west leg, each as one group around its own channels.
 # Pipeline 0 keeps the north-west block of columns W1 to W5. Pipeline 1
 # takes the full columns W6 and W7 beside the key logic and the bottom slots
-# of W2 to W5, in the order of the bucket write shift. The bottom slot of W1
-# takes pipeline 0's last node level.
+# of W2 to W5, in the order of the bucket write shift.
 set x1 $left
 set x2 [expr {$x1 + $column_width + $west_channel}]
 set x3 [expr {$x2 + $column_width}]
@@ -156,50 +158,51 @@ set window_east [expr {$die_middle + $window_half}]
 place_stack [lrange $sram(0,action) 0 1] [expr {$window_west - $action_width}] $bottom MY up
 place_stack [lrange $sram(0,action) 2 3] [expr {$window_west - $action_width}] $top    MY down
 
+# The south leg's SRAMs that hang from the notch stand 0.54 um apart, so
+# that two rows pass between them and those on the south edge through the
+# whole leg. Their rails join the leg's channels and SRAM columns to the rest
+# of the grid (flow/tapcell.tcl). Without them, the grid east of the window
+# fell into ten parts (run final-15, PSM-0069). At 0.81 um the rows kept no
+# more than one row, which the row cut removed.
+set south_gap 0.54
+
 # Pipeline 1's actions stand two high and back to back, pins out, hanging
 # from the notch, so that the rows under them join the window to the first
 # channel of the south leg.
-place_stack [lrange $sram(1,action) 0 1] $window_east $notch_y R0 down
-place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $notch_y MY down
+place_stack [lrange $sram(1,action) 0 1] $window_east $notch_y R0 down $south_gap
+place_stack [lrange $sram(1,action) 2 3] [expr {$window_east + $action_width}] $notch_y MY down $south_gap
 
 # ---------------------------------------------------------------------------
 # South leg: node levels of both pipelines
 # ---------------------------------------------------------------------------
 
-# Seven columns east of the actions, R0 MY | R0 MY | R0 MY | R0, with the
-# four channels spread evenly up to the east edge. Each column holds one
-# node SRAM hanging from the notch and one on the south edge, in data-flow
-# order from the key pins eastwards: pipeline 0's levels 1 to 4 above and
-# pipeline 1's levels 1 to 5 below, with the second bank of its level 5
-# above in the last column. The rows between them run through the whole leg
-# and carry the supply rails from one channel to the next. Three node SRAMs
-# to a column left no room for rows, and the power grid of every channel
-# and SRAM column east of the window was then cut off from the rest (the
-# final report of run final-15, PSM-0069).
+# Six columns east of the actions, R0 MY | R0 MY | R0 MY, with the four
+# channels spread evenly up to the east edge, in data-flow order from the
+# key pins eastwards. Pipeline 0 hangs from the notch two high in the first
+# four columns, and pipeline 1 stands on the south edge, with the second
+# banks of its levels 4 and 5 hanging from the notch in the last two. The
+# middle slots of the last pair open a band of rows between the two east
+# channels.
 set first_x [expr {$window_east + 2 * $action_width}]
-set south_channel [expr {($right - $first_x - 7 * $column_width) / 4.0}]
+set south_channel [expr {($right - $first_x - 6 * $column_width) / 4.0}]
 if {$south_channel < 10.0} {
     error "macros.tcl: south leg channels of $south_channel um are under 10 um"
 }
-set orientations {R0 MY R0 MY R0 MY R0}
-set upper {{0 0} {0 1} {0 2} {0 3} {0 4} {0 5} {1 7}}
-set lower {{1 0} {1 1} {1 2} {1 3} {1 4} {1 5} {1 6}}
+set orientations {R0 MY R0 MY R0 MY}
+set upper {{0 0 1} {0 2 3} {0 4 5} {0 6 7} {1 5} {1 7}}
+set lower {{1 0} {1 1} {1 2} {1 3} {1 4} {1 6}}
 set x [expr {$first_x + $south_channel}]
-for {set column 0} {$column < 7} {incr column} {
+for {set column 0} {$column < 6} {incr column} {
     set orientation [lindex $orientations $column]
-    lassign [lindex $upper $column] pipe index
-    place_stack [list [lindex $sram($pipe,node) $index]] $x $notch_y $orientation down
-    lassign [lindex $lower $column] pipe index
-    place_stack [list [lindex $sram($pipe,node) $index]] $x $bottom $orientation up
+    set members [lassign [lindex $upper $column] pipe]
+    place_stack [lmap index $members {lindex $sram($pipe,node) $index}] $x $notch_y $orientation down $south_gap
+    set members [lassign [lindex $lower $column] pipe]
+    place_stack [lmap index $members {lindex $sram($pipe,node) $index}] $x $bottom $orientation up
     set x [expr {$x + $column_width}]
     if {$orientation eq "MY"} {
         set x [expr {$x + $south_channel}]
     }
 }
-
-# Pipeline 0's level 5 takes the free bottom slot of W1, below its own
-# buckets, two high.
-place_stack [lrange $sram(0,node) 6 7] $x1 $bottom MY up
 
 # ---------------------------------------------------------------------------
 # Fix and report
