@@ -145,24 +145,22 @@ to 47 ps at SS (run final-3).
 8. Measured
 ===========
 
-The figures below were measured on the routed layout of run final-14,
-whose clock tree and wires are those of final-12, by
-``scripts/clock_table.py`` (``doc/clock_table.rst``), with parasitics
+The figures below were measured on the routed layout of run final-17, in
+the 392.04 x 261.36 um outline, by ``scripts/clock_table.py`` (``doc/clock_table.rst``), with parasitics
 extracted from its wires and read one corner at a time.
 
 =====================================  ==========  ==========  ===========
 Figure                                 SS          FF          Limit
 =====================================  ==========  ==========  ===========
-latest arrival at a core flop          312.4 ps    221.5 ps    380 ps
-spread of core flop arrivals           41.4 ps     33.8 ps     60 ps
-SRAM clock to its flops, worst         58.8 ps     48.9 ps     60 ps
+latest arrival at a core flop          326.0 ps    228.3 ps    380 ps
+spread of core flop arrivals           34.1 ps     30.6 ps     60 ps
+SRAM clock to its flops, worst         53.2 ps     44.5 ps     60 ps
 =====================================  ==========  ==========  ===========
 
-The ECO stage's retuning on final-12 left the SRAM advances at SS between
-22.6 and 42.2 ps, before its rounds of repair. The sign-off clock check
-passed on final-12 and on final-14 (runs signoff-4 and signoff-6): mean
-arrival 272.8 ps at SS, skew 33.8 ps, port register skew 11.1 ps and clock
-pin slew 47.2 ps. On the first routed layout eight SRAMs had ended 61 to 66
+In the earlier outline the same figures were 312.4, 41.4 and 58.8 ps at SS
+(run final-14), and the sign-off clock check passed on final-12 and
+final-14 (runs signoff-4 and signoff-6): mean arrival 272.8 ps at SS, skew
+33.8 ps, port register skew 11.1 ps and clock pin slew 47.2 ps. On the first routed layout eight SRAMs had ended 61 to 66
 ps from their farthest flop, and on final-4 the worst was 74.3 ps, with
 advances grown by routing to up to 53 ps. That led to the single placeholder
 and the ECO stage's retuning to 30 ps.

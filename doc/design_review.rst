@@ -196,7 +196,8 @@ that now covers it.
      - Both pipelines' buckets fill the west leg, each as one group, and
        the node levels of both stand in the south leg in data-flow order
        (``doc/floorplan.rst``, section 3).
-     - runs final-15 and final-16, the floorplan check
+     - runs final-15 to final-17 (``runs/final-17.rst``), the floorplan
+       check
    * - L2
      - One update rule register fed the write data of every bucket SRAM of
        both pipelines (final-10, signoff-5).
@@ -214,9 +215,10 @@ that now covers it.
      - The outline was larger than the 63% box because the south leg was
        to stack a bucket over a node SRAM. The locked limits now bound the
        die area to 102,464 um2.
-     - The outline is the 392.04 x 261.36 um box (102,464 um2), with the
-       south leg two node SRAMs high.
-     - the sign-off goal on ``die_area_um2``
+     - The outline is the 392.04 x 261.36 um box (102,464 um2). The south
+       leg holds three node SRAMs to a column, with two rows of supply rails
+       through it.
+     - the sign-off goal on ``die_area_um2``, run final-17
    * - L5
      - The route check left out 486 router markers on the notch edge.
      - The cause is the router's own obstruction outside a polygon die. The
@@ -224,10 +226,10 @@ that now covers it.
        end-of-line marker.
      - run notch-1, ``make route-drc``
    * - L6
-     - Three mutants survived (27 of 30 caught, 18 of 20 in control logic).
+     - Mutants survived (27 of 30 caught, 18 of 20 in control logic).
      - Each survivor has a test, or is listed with the reason no test can
-       reach it.
-     - run mutants-1
+       reach it. Two are now caught, and three are listed.
+     - run mutants-1 (``runs/mutants-1.rst``)
    * - L7
      - CI's run script named the four flow tools, the floorplan document
        said the static drop was not measured, and the README gave "met" for

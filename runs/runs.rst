@@ -39,6 +39,11 @@ final-13   edb9d1d   final       +0.1     0           +7.6     0         0      
 signoff-5  edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0       8,156     ``signoff-6.rst``
 final-14   c759f7e   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
 signoff-6  c759f7e   sign-off    -6.5     -6.5        +7.5     .         0       8,156     ``signoff-6.rst``
+final-15   17eda0c*  final       +1.8     0           +7.9     0         0       .         ``final-17.rst``
+final-16a  wt        placement   -28.6    -58.7       .        .         .       7,916     ``final-17.rst``
+final-16b  b9acd8a*  global      -709.4   -15,950.9   +7.1     27        .       .         ``final-17.rst``
+final-17a  wt        global      -94.1    -605.4      +5.7     0         .       .         ``final-17.rst``
+final-17   520469e   final       +2.5     0           +7.7     0         0       8,703     ``final-17.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
