@@ -27,10 +27,18 @@ tapcell \
 # ---------------------------------------------------------------------------
 
 # The tap step drops rows that lie in a strip of a few rows between two
-# SRAMs of one column. The south leg's columns hold three SRAMs with one
-# row between the lower two, and that row's rails are the only link between
-# the leg's channels (doc/floorplan.rst, section 5). Such rows are put back
-# for their rails alone, under a placement blockage, since they hold no tap.
+# SRAMs of one column. The south leg's columns hold three SRAMs with two
+# rows between the lower two, and their rails are the only link between the
+# leg's channels (doc/floorplan.rst, section 5). Such rows are put back for
+# their rails alone, under a placement blockage, since they hold no tap.
+#
+# The grid then gives the long rails of these rows no M1 to M2 vias, and in
+# run final-17 the cells on them and on the rows either side, in the
+# channels and the window, dropped 19.8 mV on VDD and 21.3 mV on VSS, over
+# the limit of 18.9 mV. A soft blockage therefore keeps global placement off
+# those rows along the whole of the original row, one row beyond on each
+# side. It is soft because taps stand in the channels' part of these rows,
+# which the detailed placer counts as misplaced under a hard one.
 set restored 0
 foreach entry $kept {
     lassign $entry name site orient x0 y0 x1 y1
@@ -45,6 +53,9 @@ foreach entry $kept {
     if {$covered} {
         continue
     }
+    set height [expr {$y1 - $y0}]
+    set blockage [odb::dbBlockage_create $block $x0 [expr {$y0 - $height}] $x1 [expr {$y1 + $height}]]
+    $blockage setSoft
 
     # Parts of the row that the tap step kept are left as they are, and
     # only the gaps between them are restored.

@@ -55,9 +55,69 @@ proc microns {value} {
 set box [$block getDieArea]
 set box_rect [format "RECT  %s %s %s %s ;" [microns [$box xMin]] [microns [$box yMin]] \
                   [microns [$box xMax]] [microns [$box yMax]]]
-set outline_rects [lmap rect $outline {
-    format "RECT  %s %s %s %s ;" {*}[lmap value $rect {microns $value}]
-}]
+
+# ===========================================================================
+# Pin windows
+# ===========================================================================
+
+# The top's router merges a macro's obstructions on a layer and cuts the
+# union into its largest rectangles. Where an edge of one of those lies
+# next to a pin that the rectangle does not cover, the router reports the
+# wire on the pin too close to it. The L's inner edges meet the die edge at
+# the middle of the south edge and of the west edge, where clk_core and a
+# west pin stand (run integration-2). Each signal pin therefore gets a window
+# in the obstructions of its own layer, 0.12 um wider than the pin on every
+# side inside the die, above the largest spacing of M4 to M7.
+set window 120
+set holes [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer_name [[$shape getTechLayer] getName]
+            dict lappend holes $layer_name [list \
+                [expr {max([$box xMin], [$shape xMin] - $window)}] \
+                [expr {max([$box yMin], [$shape yMin] - $window)}] \
+                [expr {min([$box xMax], [$shape xMax] + $window)}] \
+                [expr {min([$box yMax], [$shape yMax] + $window)}]]
+        }
+    }
+}
+
+# Rectangles less one hole: the parts left, below, right and above it.
+proc subtract {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set result {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+            lappend result $rect
+            continue
+        }
+        if {$hx0 > $x0} { lappend result [list $x0 $y0 $hx0 $y1] }
+        if {$hx1 < $x1} { lappend result [list $hx1 $y0 $x1 $y1] }
+        set mx0 [expr {max($x0, $hx0)}]
+        set mx1 [expr {min($x1, $hx1)}]
+        if {$hy0 > $y0} { lappend result [list $mx0 $y0 $mx1 $hy0] }
+        if {$hy1 < $y1} { lappend result [list $mx0 $hy1 $mx1 $y1] }
+    }
+    return $result
+}
+
+proc layer_rects {layer_name} {
+    global outline holes
+    set rects $outline
+    if {[dict exists $holes $layer_name]} {
+        foreach hole [dict get $holes $layer_name] {
+            set rects [subtract $rects $hole]
+        }
+    }
+    return [lmap rect $rects {
+        format "RECT  %s %s %s %s ;" {*}[lmap value $rect {microns $value}]
+    }]
+}
 
 set in  [open $::env(VIEW_RAW_LEF)]
 set raw [split [read $in] "\n"]
@@ -83,7 +143,7 @@ foreach line $raw {
             error "views_abstract: obstruction on $layer is not the box: $text"
         }
         if {$layer ne "Pad"} {
-            foreach rect $outline_rects {
+            foreach rect [layer_rects $layer] {
                 lappend lines "     $rect"
             }
         }
@@ -111,6 +171,6 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "views_abstract: [llength [$block getBTerms]] ports, obstructions on $layers layers as [llength $outline] rectangles"
+puts "views_abstract: [llength [$block getBTerms]] ports, obstructions on $layers layers as [llength $outline] rectangles less the pin windows"
 puts "views_abstract: supply pin layers [lsort -unique $supply_layers]"
 puts "views_abstract: done"
