@@ -83,7 +83,7 @@ Notch (W x H)             196.02 x 130.68 um
 Area of the L             76,847.7 um2
 Core inset                1.08 um (4 rows)
 Utilization, synthesis    62.6%
-Utilization, placed       64.9% (run final-15)
+Utilization, placed       65.2% (run final-18)
 ========================  ====================
 
 The placed figure includes the scan flops, the port buffers and the
@@ -265,7 +265,11 @@ only through rows that cross it. Two rules follow.
 * Two rows pass through the south leg between the middle and lower SRAMs
   of every column. The tap step drops rows in such a thin strip between two
   SRAMs of one column, so ``flow/tapcell.tcl`` puts them back for their
-  rails alone, under a placement blockage, because they hold no tap.
+  rails alone, under a placement blockage, because they hold no tap. The
+  grid gives the long rails that these rows make no M1 to M2 vias, and
+  cells on them dropped 19.8 mV on VDD and 21.3 mV on VSS in run signoff-7.
+  A soft blockage keeps global placement off them and off the row on each
+  side, across the leg and the window.
 
 Without these, the final report of final-15 found ten parts of VDD cut off
 east of the window (PSM-0069). The floorplan stage's power grid now passes

@@ -38,7 +38,8 @@ final-16b  as final-16a, M9 7.2 um                     21.1%       -599.6     -7
 fp-1       as final-16a, M9 10.8 um at offset 2.0      21.2%       .          .          global route
 fp-2       as final-16b, one-cut via stacks            21.0%       -718.8     .          global route
 final-17a  6 columns of 3, 0.81 um gap, M9 7.2 um      17.3%       -199.0     -94.1      global route
-final-17   6 columns of 3, 0.54 um gap, M9 7.2 um      16.4%       -275.2     -77.5      see below
+final-17   6 columns of 3, 0.54 um gap, M9 7.2 um      16.4%       -275.2     -77.5      final
+final-18   as final-17, soft blockage on the band      .           -213.2     -164.6     final
 =========  ==========================================  ==========  =========  =========  =========
 
 fp-1 and fp-2 ran at four threads in a scratch checkout, only to find the
@@ -80,6 +81,32 @@ them, as it drops any thin strip of rows between two SRAMs of a column
 (three rows went as well). ``flow/tapcell.tcl`` now puts such rows back for
 their rails alone, under a placement blockage. With the M9 pitch at 7.2 um,
 the layout tool's power grid check passes for both nets at the floorplan.
+
+The routed figures of final-17 and final-18 are listed below. They are the
+flow's own, with its own extraction, except the sign-off rows.
+
+==============================  ==========  ==========  ===========
+Figure                          final-17    final-18    Limit
+==============================  ==========  ==========  ===========
+setup after the ECO stage, WC   +2.5 ps     +16.2 ps    0
+hold after the ECO stage, BC    +7.7 ps     +7.3 ps     0
+router markers (notch aside)    0           0           0
+insertion, SS                   326.0 ps    339.5 ps    380 ps
+core skew, SS                   34.1 ps     43.6 ps     60 ps
+SRAM windows, SS                53.2 ps     58.0 ps     60 ps
+hold buffers                    4.68%       4.75%       7%
+SLVT cells                      19.8%       19.2%       25%
+setup at sign-off, SS           +3.7 ps     see below   0
+static drop at sign-off         3.38%       see below   3%
+==============================  ==========  ==========  ===========
+
+Sign-off on final-17 (run signoff-7) failed only on the static drop, on the
+rails of the two rows restored between the south leg's SRAMs, which the
+grid left without M1 to M2 vias (``runs/signoff-7.rst``). Final-18 keeps
+global placement off those rows and the row on each side with a soft
+blockage: the cells on them east of x = 170 um fell from 397 to 138.
+Its placement read -28.9 ps with ideal clocks, against +5.2 ps for
+final-17, and the routed layout +16.2 ps.
 
 4. Not checked
 ==============

@@ -44,6 +44,8 @@ final-16a  wt        placement   -28.6    -58.7       .        .         .      
 final-16b  b9acd8a*  global      -709.4   -15,950.9   +7.1     27        .       .         ``final-17.rst``
 final-17a  wt        global      -94.1    -605.4      +5.7     0         .       .         ``final-17.rst``
 final-17   520469e   final       +2.5     0           +7.7     0         0       8,703     ``final-17.rst``
+signoff-7  520469e   sign-off    +3.7     0           +7.5     .         0       8,703     ``signoff-7.rst``
+final-18   67459d0   final       +16.2    0           +7.3     0         0       8,665     ``final-17.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
