@@ -15,10 +15,9 @@ clock domains (``clk_core`` at 1.41 GHz and ``clk_fabric`` at 400 MHz), its
 own clock trees, its supply straps on M9 and signal routing on M1 to M7.
 The top sees it through the views below, the clock table among them.
 
-Figures marked final-14 come from the last routed layout, whose views and
-integration check are recorded in ``runs/integration-1.rst``. The outline
-changes for the release layout (section 3), so every position and timing
-figure here must be read again from the release layout's views.
+The figures here are those of release 1.0 (commit 67459d0, the layout of
+run final-18), whose views and integration check ran on a clean checkout
+and are recorded in ``runs/integration-2.rst`` (run integration-3).
 
 2. Views
 ========
@@ -28,8 +27,7 @@ figure here must be read again from the release layout's views.
 
 ``make views`` builds the views into ``build/views`` from the flow's own
 final results. ``VIEWS_RESULTS`` points it at another results folder, for
-example ``make views VIEWS_RESULTS=/var/cache/cls_slice/ref14/results`` for
-final-14. The views are build outputs and are not committed. They take about
+example a copy of an earlier layout's results. The views are build outputs and are not committed. They take about
 six minutes on two threads, most of it for the clock table.
 
 The views are listed below.
@@ -104,29 +102,26 @@ takes about half a minute after ``make views``.
 3. Outline and pins
 ===================
 
-The final-14 layout has a box of 398.52 x 265.68 um with a notch of
-199.26 x 132.84 um at the north-east corner. The release layout has a box of
-392.04 x 261.36 um with a notch of 196.02 x 130.68 um, so its pin positions
-will differ and must be taken from its LEF. Pins are placed by
-``flow/pins.tcl`` in the same order on the same edges, on routing tracks,
-each 0.6 um long into the die.
+The slice's box is 392.04 x 261.36 um with a notch of 196.02 x 130.68 um at
+the north-east corner. Pins are placed by ``flow/pins.tcl`` on routing
+tracks, each 0.6 um long into the die.
 
-The pins of final-14 are listed below by edge, with their layers and the
-range that they cover. x and y are in um from the south-west corner of the
-box.
+The pins of the release layout are listed below by edge, with their layers
+and the range that they cover. x and y are in um from the south-west corner
+of the box, at the pins' centres.
 
 ======================================  ====  =======================  ==========  ===================
 Ports                                   Bits  Edge                     Layers      Range (um)
 ======================================  ====  =======================  ==========  ===================
-``key_valid``, ``key_tag``,             243   notch, west-facing       M4, M6      x 199.26,
-``key_tuple``, ``key_ready``                  (x = 199.26)                         y 134.83 to 197.78
-``res_*``                               120   south                    M5, M7      x 181.82 to 216.42
-``clk_core``                            1     south                    M7          x 199.25
-``rst_core_n``                          1     south                    M5          x 200.46
-``clk_fabric``, ``rst_fabric_n``        2     west                     M6          y 106.30 to 106.72
-``ahb_*``, ``upd_irq``                  87    west                     M6          y 107.07 to 140.13
-``scan_en``, ``scan_in``, ``scan_out``  49    west                     M6          y 140.48 to 158.94
-``VDD``, ``VSS``                        2     straps over the die      M9          x 2.28 to 398.08
+``key_valid``, ``key_tag``,             243   notch, west-facing       M4, M6      x 196.02,
+``key_tuple``, ``key_ready``                  (x = 196.02)                         y 132.68 to 195.61
+``res_*``                               120   south                    M5, M7      x 178.62 to 213.20
+``clk_core``                            1     south                    M7          x 196.05
+``rst_core_n``                          1     south                    M5          x 197.24
+``clk_fabric``, ``rst_fabric_n``        2     west                     M6          y 104.21 to 104.59
+``ahb_*``, ``upd_irq``                  87    west                     M6          y 104.98 to 138.00
+``scan_en``, ``scan_in``, ``scan_out``  49    west                     M6          y 138.38 to 156.82
+``VDD``, ``VSS``                        2     straps over the die      M9          x 2.08 to 389.68
 ======================================  ====  =======================  ==========  ===================
 
 Pipeline 1's key lane takes the lower part of the key pins and pipeline 0's
@@ -138,7 +133,12 @@ of the middle of the south edge and lane 1's east of it.
 
 The parser fills the notch, a quarter of the box. The abstract's
 obstructions cover the L alone, so the notch is free for cells and wires on
-every layer, and the key pins are reached from it. The technology LEF
+every layer, and the key pins are reached from it. Each signal pin also has a
+window 0.12 um wide round it in the obstructions of its own layer. The
+top's router cuts the obstructions into their largest rectangles, and
+without the windows the L's inner edges, which meet the die edge at
+``clk_core`` and at a west pin, stood too close to those pins (run
+integration-2). The technology LEF
 defines no OVERLAP layer, so the macro's size is still the whole box. A
 top's placer and its placement check therefore take the notch as the
 slice's. In the small top the parser's 243 stand-ins and their drivers were
@@ -154,14 +154,14 @@ must place the parser there in the same way, or as a macro of its own.
 
 ``clk_core`` enters on M7 at the middle of the south edge and reaches the
 slice's registers through its own tree, whose insertion and skew at each
-corner are given below (final-14, from ``doc/clock_table.rst``). The port
+corner are given below (release 1.0, from ``doc/clock_table.rst``). The port
 budgets count from the mean register latency, which the views give.
 
 =======  ===============  ============  ==================  =====================
 Corner   Insertion (ps)   Skew (ps)     SRAM window (ps)    Mean latency (ps)
 =======  ===============  ============  ==================  =====================
-SS       312.4            41.4          58.8                258.5
-FF       221.5            33.8          48.9                180.0
+SS       339.5            43.6          58.0                285.9
+FF       240.9            41.5          47.7                198.0
 =======  ===============  ============  ==================  =====================
 
 The chip's tree must reach the registers that talk to the slice's ports the
@@ -177,8 +177,8 @@ from setup at the outputs.
 --------------
 
 ``clk_fabric`` enters on M6 at the west edge and has a small tree of its
-own, with a mean register latency of 115.4 ps at SS and 83.7 ps at FF
-(final-14). It is asynchronous to ``clk_core``. Every crossing lies inside
+own, with a mean register latency of 144.0 ps at SS and 106.4 ps at FF
+(release 1.0). It is asynchronous to ``clk_core``. Every crossing lies inside
 the slice, so the top needs no relation between the two clocks.
 
 6. Port budgets and timing model
@@ -190,20 +190,20 @@ the slice, so the top needs no relation between the two clocks.
 The outside delays that the slice allows are those of the specification,
 against the mean register latency of the port's clock. The driver of every
 input is a BUFx4_ASAP7_75t_R, and every output drives 5 fF. The budgets and
-the worst slack of each interface in the small top (final-14, run
-integration-1) are listed below.
+the worst slack of each interface in the small top (release 1.0, run
+integration-3) are listed below.
 
 ==================  ==========  ==========  ===========  ==============  ============
 Ports               Clock       Input (ps)  Output (ps)  Setup SS / FF   Hold SS / FF
                                 min, max    min, max     (ps)            (ps)
 ==================  ==========  ==========  ===========  ==============  ============
-``key_valid``,      clk_core    0, 250      .            39.7 / 215.8    55.2 / 19.4
+``key_valid``,      clk_core    0, 250      .            40.4 / 193.8    54.4 / 20.2
 ``key_tuple``,
 ``key_tag``
-``key_ready``       clk_core    .           0, 355       89.3 / 218.1    135.6 / 50.3
-``res_*``           clk_core    .           0, 355       63.2 / 206.8    97.0 / 37.8
-``ahb_*`` inputs    clk_fabric  0, 1100     .            697.2 / 1007.1  63.5 / 17.8
-``ahb_*`` outputs,  clk_fabric  .           0, 1100      426.4 / 836.8   110.2 / 51.7
+``key_ready``       clk_core    .           0, 355       63.2 / 197.3    159.1 / 66.2
+``res_*``           clk_core    .           0, 355       53.2 / 204.0    124.1 / 40.8
+``ahb_*`` inputs    clk_fabric  0, 1100     .            577.6 / 931.8   178.8 / 89.0
+``ahb_*`` outputs,  clk_fabric  .           0, 1100      336.5 / 780.2   329.2 / 181.8
 ``upd_irq``
 ==================  ==========  ==========  ===========  ==============  ============
 
@@ -233,22 +233,22 @@ For each port the integration check times the model alone and the routed
 block on its own netlist and parasitics, each with a delay of zero from
 the clock pin and no uncertainty. It compares setup and hold at the inputs
 and the latest and earliest clock-to-output at the outputs. Every figure
-must agree within 2 ps. On final-14 the largest gap was 1.23 ps at SS and
-0.73 ps at FF, over 898 figures at each corner.
+must agree within 2 ps. On release 1.0 the largest gap was 1.51 ps at SS
+and 0.68 ps at FF, over 898 figures at each corner.
 
 7. Power
 ========
 
 The supply pins ``VDD`` and ``VSS`` are the slice's vertical M9 straps,
-1.6 um wide at a pitch of 10.8 um per net, 37 of each, with a few shorter
-0.4 um pieces over the SRAM columns. The top joins them from above.
+1.6 um wide at a pitch of 7.2 um per net, 54 of each. Those over the south
+leg end at the notch. The top joins them from above.
 
-The worst power of the slice is 129.1 mW at SS on the workload of the
-testbench (run signoff-6). Fed over its M9 pins, the slice's own static IR
-drop at that power is 1.95% (12.3 mV) of the 0.63 V supply (signoff-6). The
-chip allows 3% per rail (18.9 mV), and the drops of the levels add, so the
-top's grid may drop at most 1.05% (6.6 mV) per rail from its bumps to the
-slice's M9 pins at 129.1 mW. The SRAMs' power in these figures is the
+The worst power of the slice is 130.7 mW at SS on the workload of the
+testbench (release 1.0). Fed over its M9 pins, the slice's own static IR
+drop at that power is 1.12% (7.1 mV) of the 0.63 V supply, on VSS, and
+1.11% (7.0 mV) on VDD. The chip allows 3% per rail (18.9 mV), and the drops
+of the levels add, so the top's grid may drop at most 1.88% (11.8 mV) per
+rail from its bumps to the slice's M9 pins at 130.7 mW. The SRAMs' power in these figures is the
 specification's estimate.
 
 8. Layers over the slice
@@ -285,7 +285,7 @@ Reset              Effect at the ports                                      Rule
 =======================
 
 The slice has 24 scan chains, 22 on ``clk_core`` and the last two on
-``clk_fabric``, with 10,885 flops and at most 470 in a chain (signoff-6).
+``clk_fabric``, with 11,194 flops and at most 484 in a chain (release 1.0).
 Their ports ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on
 the west edge. In ``func`` the top must hold ``scan_en`` and every
 ``scan_in`` low. In ``shift`` both clocks run at 5.0 ns (200 MHz) with
@@ -308,4 +308,5 @@ The following were not checked by the views or the integration check.
 - DRC and LVS of a merged top, and the GDS against the abstract.
 - Placement in the notch by a placer, which takes the whole box as the
   slice's (section 4).
-- The release layout. Every figure here is final-14's.
+- The views of any layout other than release 1.0's. ``make views`` must
+  be run again on a new layout.

@@ -46,6 +46,8 @@ final-17a  wt        global      -94.1    -605.4      +5.7     0         .      
 final-17   520469e   final       +2.5     0           +7.7     0         0       8,703     ``final-17.rst``
 signoff-7  520469e   sign-off    +3.7     0           +7.5     .         0       8,703     ``signoff-7.rst``
 final-18   67459d0   final       +16.2    0           +7.3     0         0       8,665     ``final-17.rst``
+signoff-8  67459d0   stopped     +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
+rel-1.0    67459d0   sign-off    +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -83,4 +85,6 @@ Each run of the hand-off views and the integration check is listed below.
 Run            Commit    Layout    Views check  Integration  Record
 =============  ========  ========  ===========  ===========  ======================
 integration-1  96c854b   final-14  pass         pass         ``integration-1.rst``
+integration-2  67459d0*  final-17  pass         fail, pass   ``integration-2.rst``
+integration-3  67459d0   rel-1.0   pass         pass         ``integration-2.rst``
 =============  ========  ========  ===========  ===========  ======================

@@ -1,17 +1,17 @@
 name,figure,value
 cls_slice,bench_keys_per_kcycle,1996
 cls_slice,bench_latency_cycles,18
-cls_slice,cell_area_um2,8156.14
-cls_slice,core_area_um2,104449
-cls_slice,die_area_um2,105879
-cls_slice,excepted_endpoints,2100
+cls_slice,cell_area_um2,8664.92
+cls_slice,core_area_um2,101057
+cls_slice,die_area_um2,102464
+cls_slice,excepted_endpoints,3336
 cls_slice,exceptions,27
-cls_slice,hold_slack_ns,0.00749
+cls_slice,hold_slack_ns,0.007287
 cls_slice,max_delays_ns,3.209
 cls_slice,period_ns,0.709
-cls_slice,power_mw,129.078
-cls_slice,setup_slack_ns,-0.006467
-cls_slice,synth_cells,38748
+cls_slice,power_mw,130.739
+cls_slice,setup_slack_ns,0.022115
+cls_slice,synth_cells,40291
 cls_slice,throughput_mpps,2815.23
-cls_slice,timed_endpoints,52418
-cls_slice,wire_length_um,1.49898e+06
+cls_slice,timed_endpoints,53654
+cls_slice,wire_length_um,1.51501e+06
