@@ -20,7 +20,7 @@ with an empty home folder. The runs are listed below with their last lines.
    own checks: 7 passed, 0 failed
 
    signoff run signoff/cls_slice.toml --release --out build/signoff/release
-   RELEASE_VERDICT
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    make views
    views: build/views from build/flow/orfs/results/asap7/cls_slice/base
@@ -28,7 +28,10 @@ with an empty home folder. The runs are listed below with their last lines.
    make integration
    integration: PASS
 
-``make signoff`` took 46 minutes, with synthesis and the layout 13 of
+The release run applies the release bars, with which no item may be open,
+and also held the figures to the ``runs/signoff.csv`` that ``make
+signoff`` had just recorded (its record check). ``make signoff`` took 46
+minutes, with synthesis and the layout 13 of
 them, while another sign-off run shared the machine. Its layout is that of
 run final-18, which the working build had made from the same inputs: the
 two routed DEFs are the same file. ``runs/signoff.csv`` and
