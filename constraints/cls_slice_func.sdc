@@ -23,6 +23,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# The tree clocks every SRAM some ps ahead of its flops, which pays part of
+# its input hold and gives its read path that time. With ideal clocks the
+# layout flow sets LAYOUT_SRAM_ADVANCE to that advance, so that placement
+# sees the read paths as the tree will leave them. flow/cts_post.tcl takes
+# the latency off again once the tree stands.
+if {[info exists ::env(LAYOUT_SRAM_ADVANCE)]
+    && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] \
+                             -filter "lib_pin_name == clk"]
+    set_clock_latency -$::env(LAYOUT_SRAM_ADVANCE) $sram_clock_pins
+}
+
 # ===========================================================================
 # Mode
 # ===========================================================================

@@ -90,9 +90,13 @@ proc sram_flops {name} {
 }
 
 # Gives an SRAM clock buffer the master, of those offered, that brings its
-# SRAM's clock nearest to a advance over the mean of the SRAM's launch flops at
-# SS, and returns the master's name and the advance.
-proc tune_sram_buffer {buffer masters advance} {
+# SRAM's clock nearest to an advance over the mean of the SRAM's launch flops
+# at SS while the SRAM's window to its launch and capture flops stays within
+# an aim. Where no master keeps the window within the aim, the smallest
+# window whose advance is at least the floor wins, and failing that the
+# largest advance. Returns the master's name, the advance, the window and
+# the SRAM.
+proc tune_sram_buffer {buffer masters advance window_aim advance_floor} {
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -104,16 +108,43 @@ proc tune_sram_buffer {buffer masters advance} {
     }
     lassign [sram_flops $sram] launch capture
     set launch_mean [mean_arrival $launch WC]
-    set best ""
+    set times [lsort -real [lmap pin [concat $launch $capture] {clock_arrival $pin WC}]]
+    set earliest [lindex $times 0]
+    set latest   [lindex $times end]
+
+    set options [list]
     foreach master $masters {
         $buffer swapMaster $master
-        set this_advance [expr {$launch_mean - [clock_arrival [get_pins $sram/clk] WC]}]
-        if {$best eq "" || abs($this_advance - $advance) < abs([lindex $best 1] - $advance)} {
-            set best [list $master $this_advance]
+        set clock [clock_arrival [get_pins $sram/clk] WC]
+        set window [expr {max($latest - $clock, $clock - $earliest)}]
+        lappend options [list $master [expr {$launch_mean - $clock}] $window]
+    }
+    set best ""
+    foreach option $options {
+        lassign $option master this_advance window
+        if {$window <= $window_aim && $this_advance >= $advance_floor
+            && ($best eq "" || abs($this_advance - $advance) < abs([lindex $best 1] - $advance))} {
+            set best $option
         }
     }
-    $buffer swapMaster [lindex $best 0]
-    return [list [[lindex $best 0] getName] [lindex $best 1] [string map {\\ {}} $sram]]
+    if {$best eq ""} {
+        foreach option $options {
+            lassign $option master this_advance window
+            if {$this_advance >= $advance_floor && ($best eq "" || $window < [lindex $best 2])} {
+                set best $option
+            }
+        }
+    }
+    if {$best eq ""} {
+        foreach option $options {
+            if {$best eq "" || [lindex $option 1] > [lindex $best 1]} {
+                set best $option
+            }
+        }
+    }
+    lassign $best master this_advance window
+    $buffer swapMaster $master
+    return [list [$master getName] $this_advance $window [string map {\\ {}} $sram]]
 }
 
 # One line per SRAM and corner: arrival at its clock pin, the mean, earliest

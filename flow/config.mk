@@ -38,6 +38,10 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # sees the shift paths from the scan ports too.
 export LAYOUT_SCAN_FREE = 1
 
+# Planned SRAM clock advance at SS, in ps, seen by placement with ideal
+# clocks (flow/cts_post.tcl aims at 30 ps with a floor of 15).
+export LAYOUT_SRAM_ADVANCE = 20
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] clock_table.tcl]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The SRAM clock pins lose the advance that placement assumed, since the
+# tree now gives them their own. The buffers below are tuned on it.
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] \
+                         -filter "lib_pin_name == clk"]
+
 # ===========================================================================
 # SRAM clocks
 # ===========================================================================
@@ -49,18 +54,25 @@ foreach buffer $buffers {
 estimate_parasitics -placement
 
 # Each buffer then takes the size and threshold voltage that bring its SRAM
-# closest to 30 ps ahead of the mean of its launch flops at SS. The advance
-# pays part of the SRAM's input hold and gives its read path that time. It
-# sits at the low end of the planned 30 to 50 ps, because routing adds
-# about 10 ps to it, and the latest flops of an SRAM come up to 20 ps after
-# the mean of its launch flops and must stay within 60 ps.
+# closest to 30 ps ahead of the mean of its launch flops at SS, as long as
+# no launch or capture flop of the SRAM is more than 40 ps away from it.
+# The advance pays part of the SRAM's input hold and gives its read path
+# that time. The latest flops of an SRAM come up to 29 ps after the mean of
+# its launch flops (the read-back register of pipeline 0 in release 1.0), so
+# a full 30 ps advance put the window at 58 ps against the limit of 60.
+# Routing adds about 10 ps to both, which the aim of 40 ps and the floor of
+# 15 ps allow for.
 set sram_advance 30.0
+set sram_window_aim 40.0
+set sram_advance_floor 15.0
 set choices [lmap name {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {$db findMaster $name}]
 foreach buffer $buffers {
-    lassign [tune_sram_buffer $buffer $choices $sram_advance] master advance sram
+    lassign [tune_sram_buffer $buffer $choices $sram_advance $sram_window_aim $sram_advance_floor] \
+        master advance window sram
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
+    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  window %5.1f ps  %s" \
+        [$buffer getName] $master $advance $window $sram]
 }
 
 # ===========================================================================
@@ -126,6 +138,7 @@ puts "cts_post.tcl: $moved loads of scan_en moved from the port net onto its tre
 # only now.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sram_clocks {WC BC} $::env(REPORTS_DIR)/4_sram_clocks_pre_repair.rpt

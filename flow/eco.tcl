@@ -43,22 +43,50 @@ report_slack before
 # SRAM clocks
 # ===========================================================================
 
-# Routing moves the SRAM advances by some ps. Each SRAM buffer keeps its size
-# and takes the threshold voltage that brings its advance nearest to 30 ps,
-# which needs no new wire, since the flavours share their layout. This comes
-# first, so that repair sees the SRAM clocks as they stay.
+# Routing moves the SRAM advances by some ps. Each SRAM buffer first keeps
+# its size and takes the threshold voltage that brings its advance nearest
+# to 30 ps with its window within 48 ps, and an advance of at least 20 ps
+# for the SRAM's input hold (flow/cts_post.tcl). A change of flavour needs
+# no new wire, since the flavours share their layout. Where no flavour
+# keeps the window, every size is offered too. On final-19 the register
+# tree of pipeline 1's bucket grew by 25 ps in routing, and no flavour of
+# its SRAMs' buffers could follow it (window 70.1 ps). A resized buffer is
+# legalized and its two nets are routed again in the rounds below. This
+# comes first, so that repair sees the SRAM clocks as they stay.
+set ::eco_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+set sram_window_aim 48.0
+set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set resized_nets [list]
 foreach buffer [$block getInsts] {
     if {![string match sram_clock_buffer_* [$buffer getName]]} {
         continue
     }
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] {} size
+    set original [[$buffer getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $original {} size
     set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
     unset_dont_touch [get_cells [$buffer getName]]
-    lassign [tune_sram_buffer $buffer $flavours 30.0] master advance sram
+    lassign [tune_sram_buffer $buffer $flavours 30.0 $sram_window_aim 20.0] master advance window sram
+    if {$window > $sram_window_aim} {
+        set choices [list]
+        foreach name $sizes {
+            foreach vt {L R SL} {
+                lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
+            }
+        }
+        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0] master advance window sram
+    }
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  %s" [$buffer getName] $master $advance $sram]
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_size
+    if {$new_size ne $size} {
+        lappend resized_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+    }
+    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  window %5.1f ps  %s" \
+        [$buffer getName] $master $advance $window $sram]
 }
-
+puts "5_4_eco: [expr {[llength $resized_nets] / 2}] SRAM clock buffers resized"
 
 # ===========================================================================
 # Router violations
@@ -103,7 +131,7 @@ puts "5_4_eco: $slews pins over their slew limit, $bare ports without a buffer"
 # from 10 ps on, and repair aims there.
 set setup_margin 10
 set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
-if {$timing_clean && $markers == 0 && $bare == 0} {
+if {$timing_clean && $markers == 0 && $bare == 0 && [llength $resized_nets] == 0} {
     puts "5_4_eco: no violation, the routed layout keeps its wires"
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     report_slack after
@@ -122,16 +150,13 @@ if {$timing_clean && $markers == 0 && $bare == 0} {
 # cells and routes what changed. Up to two more rounds follow while timing
 # or slew misses are left, because the new buffers' own wires are only
 # estimated while they are placed.
-proc eco_round {timing_clean bare violating} {
+proc eco_round {timing_clean bare violating resized_nets} {
     set block [ord::get_db_block]
     remove_fillers
     global_route -start_incremental
 
-    if {!$timing_clean || $bare > 0} {
-        set masters [dict create]
-        foreach inst [$block getInsts] {
-            dict set masters [$inst getName] [[$inst getMaster] getName]
-        }
+    set repaired [expr {!$timing_clean || $bare > 0}]
+    if {$repaired} {
 
         # Port nets whose pins move lose their wires and are routed again.
         foreach bterm [bare_ports] {
@@ -145,15 +170,18 @@ proc eco_round {timing_clean bare violating} {
         repair_design_helper
         repair_timing_helper -setup
         repair_timing_helper -hold
+    }
 
-        # Cells that were there before and kept their size are locked while
-        # the new and resized ones are legalized, so the routes around them
-        # hold.
+    # Cells that were there before the stage and kept their size are locked
+    # while the new and resized ones are legalized, so the routes around
+    # them hold.
+    if {$repaired || [llength $resized_nets] > 0} {
         set locked [list]
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_masters $name]
+                && [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $::eco_masters $name] {}]
+                   eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
             }
@@ -174,7 +202,7 @@ proc eco_round {timing_clean bare violating} {
     # markers are left.
     set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     set ripped 0
-    foreach name $violating {
+    foreach name [concat $violating $resized_nets] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -206,6 +234,12 @@ proc eco_round {timing_clean bare violating} {
     global_connect
     check_placement
     read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+
+    # The next round locks what this one placed and routed.
+    set ::eco_masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+    }
     return $markers
 }
 
@@ -224,7 +258,8 @@ set ::env(SETUP_SLACK_MARGIN)  $setup_margin
 set best_score ""
 set result $::env(RESULTS_DIR)/5_route
 for {set round 1} {$round <= 3} {incr round} {
-    set markers [eco_round $timing_clean $bare $violating]
+    set markers [eco_round $timing_clean $bare $violating $resized_nets]
+    set resized_nets [list]
     set slews [sta::max_slew_violation_count]
     set bare  [llength [bare_ports]]
     set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
