@@ -83,9 +83,9 @@ ci:
 FINAL_DEF     := $(ORFS_RESULTS)/6_final.def
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 
-OWN_CHECKS ?= clock-table hold-share slvt-share check-final scan-shift reset-sim-netlist equiv
+OWN_CHECKS ?= clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist equiv
 
-.PHONY: clock-table hold-share slvt-share check-final scan-shift reset-sim-netlist own-checks signoff
+.PHONY: clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist own-checks signoff
 clock-table:
 	python3 scripts/clock_table.py $(FINAL_DEF)
 
@@ -94,6 +94,9 @@ hold-share:
 
 slvt-share:
 	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+spare-cells:
+	python3 scripts/spare_cells.py $(FINAL_DEF)
 
 check-final:
 	python3 scripts/check_floorplan.py $(FINAL_DEF)

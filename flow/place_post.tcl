@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_post.tcl : scan stitching and floors after global placement
+# place_post.tcl : scan chains, port buffers and spares after global placement
 # ---------------------------------------------------------------------------
 
 # Chains are stitched by location, so they wait for the cells' places.
@@ -11,5 +11,8 @@ if {[file exists $scan_stitch]} {
 # The scan_out gates of the chains drive their ports directly.
 source [file join [file dirname [info script]] port_buffers.tcl]
 puts "place_post.tcl: [buffer_bare_ports BUFx4_ASAP7_75t_R] ports given a buffer"
+
+# Spares come after the chains, so that no spare flop joins one.
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 

@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_cells import is_spare
+
 # ===========================================================================
 # Rules
 # ===========================================================================
@@ -660,14 +662,26 @@ def check_chains(design, masters, chains, config, report):
     if sorted(chains) != list(range(scan_count)):
         failures.append(f"chains {sorted(chains)[:3]}... do not match the {scan_count} scan_in ports")
 
-    plain = [name for name, component in components.items() if PLAIN_FLOP.match(component["master"])]
+    # Spare flops join no chain until a metal-only change takes them, so
+    # they are counted apart and must not be listed.
+    plain = [name for name, component in components.items()
+             if PLAIN_FLOP.match(component["master"]) and not is_spare(name)]
     if plain:
         failures.append(f"{len(plain)} registers are not scan flops, first {plain[0]}")
-    scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    scan_flops = {name for name, component in components.items()
+                  if SCAN_FLOP.match(component["master"]) and not is_spare(name)}
+    spare_flops = {name for name, component in components.items()
+                   if (SCAN_FLOP.match(component["master"]) or PLAIN_FLOP.match(component["master"]))
+                   and is_spare(name)}
     listed = defaultdict(int)
     for members in chains.values():
         for inst, _ in members:
             listed[inst] += 1
+    chained_spares = sorted(inst for inst in listed if is_spare(inst))
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[0]}")
+        for inst in chained_spares:
+            del listed[inst]
     missing = sorted(scan_flops - set(listed))
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
@@ -746,7 +760,7 @@ def check_chains(design, masters, chains, config, report):
     report.add("chains", failures,
                f"{len(chains)} chains ({domains.get('clk_core', 0)} clk_core, {domains.get('clk_fabric', 0)} clk_fabric),"
                f" {len(scan_flops)} flops, longest {longest}, scan_en tree of {len(tree_nets)} nets,"
-               f" largest fanout {fanout}")
+               f" largest fanout {fanout}, {len(spare_flops)} spare flops on no chain")
 
 
 # scan_out is the last flop's QN ANDed with scan_en, in either pin order.

@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter
 
-from layout_cells import CheckError, default_lefs, logic_cells, read_components, read_masters
+from layout_cells import CheckError, default_lefs, is_spare, logic_cells, read_components, read_masters
 
 LIMIT_PCT = 7.0
 
@@ -27,8 +27,15 @@ def main():
 
     try:
         masters = read_masters(arguments.lef or default_lefs())
-        cells = logic_cells(read_components(arguments.def_file), masters)
+        placed = logic_cells(read_components(arguments.def_file), masters)
         pattern = re.compile(arguments.pattern)
+
+        # Spares and their ties are neither hold cells nor part of the area
+        # that the limit is taken over, whatever their names match.
+        spares = [cell for cell in placed if is_spare(cell[0])]
+        cells = [cell for cell in placed if not is_spare(cell[0])]
+        if not cells:
+            raise CheckError("the DEF holds no standard cell but spares")
         hold = [(inst, master, area) for inst, master, area in cells if pattern.fullmatch(inst)]
         strays = [f"{inst} ({master})" for inst, master, _ in hold if not REPEATER.match(master)]
         if strays:
@@ -43,6 +50,7 @@ def main():
     masters_used = Counter(master for _, master, _ in hold)
     print(f"hold_share: {len(hold)} hold cells of {len(cells)} standard cells,"
           f" {hold_area:.1f} of {total:.1f} um2")
+    print(f"hold_share: {len(spares)} spare and tie cells apart, {sum(area for _, _, area in spares):.1f} um2")
     for master, count in masters_used.most_common():
         print(f"hold_share:   {master:<24} {count:6d}")
     if not hold:

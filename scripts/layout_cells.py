@@ -12,6 +12,10 @@ STANDARD_CELL    = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
 LEF_NAMES        = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] + \
                    ["fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef"]
 
+# Spare cells and their tie cells, which flow/spares.tcl names alike. They
+# carry no logic until a metal-only change takes them.
+SPARE_PREFIX     = "spare_"
+
 
 class CheckError(Exception):
     pass
@@ -104,3 +108,7 @@ def logic_cells(components, masters):
     if not cells:
         raise CheckError("the DEF holds no standard cell")
     return cells
+
+
+def is_spare(inst):
+    return inst.startswith(SPARE_PREFIX)

@@ -12,6 +12,9 @@ import sys
 from collections import defaultdict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from layout_cells import is_spare  # noqa: E402
+
 HARNESS = os.path.join(HERE, "scan_shift_tb.sv")
 VTS = ("R", "L", "SL")
 FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
@@ -64,8 +67,8 @@ def read_ports(path, top):
             ports[name.strip()] = direction
     if "scan_in" not in ports or "scan_out" not in ports:
         raise CheckError(f"module {top} has no scan_in and scan_out ports")
-    instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M))
-    return ports, {name.lstrip("\\") for name in instances}
+    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M)
+    return ports, {name.lstrip("\\"): cell for cell, name in instances}
 
 
 # ===========================================================================
@@ -163,6 +166,18 @@ def main():
         if missing:
             raise CheckError(f"{len(missing)} chain flops are not in the netlist, first {missing[0]}")
 
+        # Spare flops are on no chain and are counted apart. Any other scan
+        # flop off the chains would never be shifted.
+        chained = {inst for chain in chains for inst in chain}
+        scan_flops = [inst for inst, cell in instances.items() if cell.startswith("SDFH")]
+        spare_flops = [inst for inst in scan_flops if is_spare(inst)]
+        spares_chained = [inst for inst in spare_flops if inst in chained]
+        if spares_chained:
+            raise CheckError(f"{len(spares_chained)} spare flops are on a chain, first {spares_chained[0]}")
+        unchained = sorted(inst for inst in scan_flops if not is_spare(inst) and inst not in chained)
+        if unchained:
+            raise CheckError(f"{len(unchained)} scan flops of the netlist are on no chain, first {unchained[0]}")
+
         build = os.path.abspath(arguments.build)
         os.makedirs(build, exist_ok=True)
         models = write_cell_models(cells, build)
@@ -202,7 +217,8 @@ def main():
         if not summary:
             print("\n".join(log.splitlines()[-15:]))
         return 1
-    print(f"scan_shift: PASS, {len(chains)} chains, {flops} flops, longest {max(len(c) for c in chains)}, log {log_path}")
+    print(f"scan_shift: PASS, {len(chains)} chains, {flops} flops, longest {max(len(c) for c in chains)},"
+          f" {len(spare_flops)} spare flops on no chain, log {log_path}")
     return 0
 
 

@@ -7,7 +7,7 @@ import argparse
 import sys
 from collections import Counter
 
-from layout_cells import STANDARD_CELL, CheckError, default_lefs, logic_cells, read_components, read_masters
+from layout_cells import STANDARD_CELL, CheckError, default_lefs, is_spare, logic_cells, read_components, read_masters
 
 LIMIT_PCT = 25.0
 
@@ -21,7 +21,13 @@ def main():
 
     try:
         masters = read_masters(arguments.lef or default_lefs())
-        cells = logic_cells(read_components(arguments.def_file), masters)
+        placed = logic_cells(read_components(arguments.def_file), masters)
+
+        # Spares are all RVT, so counting them would dilute the share.
+        spares = [cell for cell in placed if is_spare(cell[0])]
+        cells = [cell for cell in placed if not is_spare(cell[0])]
+        if not cells:
+            raise CheckError("the DEF holds no standard cell but spares")
     except (CheckError, OSError, ValueError) as error:
         print(f"slvt_share: ERROR {error}")
         return 2
@@ -36,6 +42,9 @@ def main():
     for vt in ("L", "R", "SL"):
         print(f"slvt_share: {vt:<3} {counts[vt]:7d} cells {100.0 * counts[vt] / len(cells):5.1f}%"
               f"   {areas[vt]:9.1f} um2 {100.0 * areas[vt] / total_area:5.1f}%")
+
+    print(f"slvt_share: {len(spares)} spare and tie cells apart,"
+          f" {sum(1 for _, master, _ in spares if STANDARD_CELL.match(master).group(1) == 'SL')} of them SLVT")
 
     share = 100.0 * counts["SL"] / len(cells)
     if share > arguments.limit:
