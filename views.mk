@@ -40,7 +40,7 @@ views: views-copy views-corners views-abstract views-check views-clock-table
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
 
 views-copy:
-	@for file in 6_final.gds 6_final.v 6_final.odb; do \
+	@for file in 6_final.gds 6_final.v 6_final.odb 6_final.def; do \
 	  [ -s $(VIEWS_RESULTS)/$$file ] || { echo "views: no $(VIEWS_RESULTS)/$$file"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS_WORK)
@@ -81,8 +81,16 @@ views-abstract: views-copy
 	  SCRIPT_LOG=$(VIEWS_WORK)/abstract.log
 	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
 
+# The pin windows are checked against the routed DEF, read by OpenROAD
 views-check:
 	python3 scripts/check_views.py $(VIEWS_DIR)
+	@openroad -python -no_splash -threads 2 scripts/check_pin_windows.py \
+	  --tech-lef $(firstword $(VIEW_LEFS)) $(foreach lef,$(wordlist 2,$(words $(VIEW_LEFS)),$(VIEW_LEFS)),--lef $(lef)) \
+	  --def $(VIEWS_RESULTS)/6_final.def --abstract $(VIEWS_DIR)/$(DESIGN).lef \
+	  --report $(VIEWS_WORK)/pin_windows.rpt > $(VIEWS_WORK)/pin_windows.log 2>&1; \
+	status=$$?; grep -E "^check_pin_windows:" $(VIEWS_WORK)/pin_windows.log || tail -20 $(VIEWS_WORK)/pin_windows.log; \
+	[ $$status -eq 0 ] && tail -1 $(VIEWS_WORK)/pin_windows.log | grep -q "PASS$$" \
+	|| { echo "views: pin window check failed (status $$status), see $(VIEWS_WORK)/pin_windows.log"; exit 1; }
 
 # ===========================================================================
 # Integration check

@@ -61,27 +61,111 @@ set box_rect [format "RECT  %s %s %s %s ;" [microns [$box xMin]] [microns [$box 
 # ===========================================================================
 
 # The top's router merges a macro's obstructions on a layer and cuts the
-# union into its largest rectangles. Where an edge of one of those lies
-# next to a pin that the rectangle does not cover, the router reports the
-# wire on the pin too close to it. The L's inner edges meet the die edge at
-# the middle of the south edge and of the west edge, where clk_core and a
-# west pin stand (run integration-2). Each signal pin therefore gets a window
-# in the obstructions of its own layer, 0.12 um wider than the pin on every
-# side inside the die, above the largest spacing of M4 to M7.
-set window 120
+# union into its largest rectangles. An edge of one of those rectangles
+# next to a pin that the rectangle does not cover counts as a spacing
+# fault against the wire on the pin. Such edges are the outline's inner
+# edges carried straight on across the die (run integration-2). A pin
+# within a window's width of one gets a window in the obstructions of its
+# own layer, 0.12 um wider than the pin inside the die, which is above the
+# 0.072 um that the router keeps between a wire and an obstruction on M4 to
+# M7. Every other pin stays under the obstructions, because a window there
+# would expose the block's wires on the tracks beside the pin to the top's
+# router (run views-1).
+set window [expr {round(0.12 * $dbu)}]
+
+# Concave corners of the outline, each edge carried on into the die until
+# it meets the outline again
+set corners [lmap point $points {list [lindex $point 0] [lindex $point 1]}]
+if {[lindex $corners 0] eq [lindex $corners end]} {
+    set corners [lrange $corners 0 end-1]
+}
+set count [llength $corners]
+set twice_area 0
+for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $corners $index] x1 y1
+    lassign [lindex $corners [expr {($index + 1) % $count}]] x2 y2
+    set twice_area [expr {$twice_area + $x1 * $y2 - $x2 * $y1}]
+}
+
+proc sign {value} {
+    expr {$value > 0 ? 1 : ($value < 0 ? -1 : 0)}
+}
+
+# Where a ray from a corner along an axis first meets an edge that crosses it
+proc ray_end {x y dx dy} {
+    global corners count
+    set best ""
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $corners $index] x1 y1
+        lassign [lindex $corners [expr {($index + 1) % $count}]] x2 y2
+        if {$dx != 0 && $x1 == $x2 && min($y1, $y2) <= $y && $y <= max($y1, $y2)} {
+            set reach [expr {($x1 - $x) * $dx}]
+        } elseif {$dy != 0 && $y1 == $y2 && min($x1, $x2) <= $x && $x <= max($x1, $x2)} {
+            set reach [expr {($y1 - $y) * $dy}]
+        } else {
+            continue
+        }
+        if {$reach > 0 && ($best eq "" || $reach < $best)} {
+            set best $reach
+        }
+    }
+    if {$best eq ""} {
+        error "views_abstract: a ray from the corner at $x $y meets no edge"
+    }
+    return [list [expr {$x + $dx * $best}] [expr {$y + $dy * $best}]]
+}
+
+set cut_lines {}
+for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $corners [expr {($index - 1 + $count) % $count}]] px py
+    lassign [lindex $corners $index] x y
+    lassign [lindex $corners [expr {($index + 1) % $count}]] nx ny
+    set in_x  [sign [expr {$x - $px}]]
+    set in_y  [sign [expr {$y - $py}]]
+    set out_x [sign [expr {$nx - $x}]]
+    set out_y [sign [expr {$ny - $y}]]
+    if {($in_x * $out_y - $in_y * $out_x) * $twice_area >= 0} {
+        continue
+    }
+    foreach {dx dy} [list $in_x $in_y [expr {-$out_x}] [expr {-$out_y}]] {
+        lassign [ray_end $x $y $dx $dy] ex ey
+        lappend cut_lines [list [expr {min($x, $ex)}] [expr {min($y, $ey)}] [expr {max($x, $ex)}] [expr {max($y, $ey)}]]
+    }
+}
+
+proc box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set gap_x [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+    return [expr {hypot($gap_x, $gap_y)}]
+}
+
 set holes [dict create]
+set windowed {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
+            set pin_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set near 0
+            foreach line $cut_lines {
+                if {[box_gap $pin_box $line] < $window} {
+                    set near 1
+                }
+            }
+            if {!$near} {
+                continue
+            }
             set layer_name [[$shape getTechLayer] getName]
             dict lappend holes $layer_name [list \
                 [expr {max([$box xMin], [$shape xMin] - $window)}] \
                 [expr {max([$box yMin], [$shape yMin] - $window)}] \
                 [expr {min([$box xMax], [$shape xMax] + $window)}] \
                 [expr {min([$box yMax], [$shape yMax] + $window)}]]
+            lappend windowed "[$bterm getName] ($layer_name)"
         }
     }
 }
@@ -172,5 +256,7 @@ foreach net {VDD VSS} {
     }
 }
 puts "views_abstract: [llength [$block getBTerms]] ports, obstructions on $layers layers as [llength $outline] rectangles less the pin windows"
+puts "views_abstract: [llength $cut_lines] lines carry the outline's inner edges across the die"
+puts "views_abstract: windows of [format %.3f [expr {$window / double($dbu)}]] um at [llength $windowed] pins: [join $windowed {, }]"
 puts "views_abstract: supply pin layers [lsort -unique $supply_layers]"
 puts "views_abstract: done"
