@@ -8,9 +8,10 @@ VIEWS_RESULTS ?= $(ORFS_RESULTS)
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
-PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
-MODEL_SDC     := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+RC_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+MODEL_SDC       := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+SHIFT_MODEL_SDC := $(VIEWS_WORK)/$(DESIGN)_shift_model.sdc
 
 # Liberty of one corner (SS or FF): every threshold voltage of the layout,
 # in the releases that the platform's corner lists name, and the SRAMs,
@@ -48,7 +49,7 @@ views-copy:
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
 
-# The timing model is written from the functional constraints without the
+# The timing models are written from each mode's constraints without the
 # port driver, which would otherwise be folded into the input arcs.
 $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
@@ -56,23 +57,39 @@ $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 ] \
 	|| { echo "views: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
 
-# One session for each corner extracts the parasitics, measures the mean
-# register latency of each clock and writes the timing model.
-views-corners: views-copy $(MODEL_SDC)
+# The shift constraints hold scan_en at 1, which leaves it without an arc.
+# The shift model frees it, so that the top can time scan_en itself at the
+# shift period, and adds the exceptions that this needs. The other arcs are
+# the same either way.
+$(SHIFT_MODEL_SDC): constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_shift_model.sdc
+	@mkdir -p $(@D)
+	@grep -v -e "^set_driving_cell" -e "^set_case_analysis 1 \[get_ports scan_en\]" $< > $@
+	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 ] \
+	|| { echo "views: expected one set_driving_cell and one scan_en case line in $<"; rm -f $@; exit 1; }
+	@cat constraints/$(DESIGN)_shift_model.sdc >> $@
+
+# For each corner one session extracts the parasitics, measures the mean
+# register latency of each clock and writes the functional model, and a
+# second one reads those parasitics and does the same in shift.
+views-corners: views-copy $(MODEL_SDC) $(SHIFT_MODEL_SDC)
 	@for corner in $(VIEW_CORNERS); do \
 	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
-	  VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $(MODEL_SDC)) \
-	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
-	  VIEW_CLOCKS=$(abspath $(VIEWS_WORK)/clocks_$$corner.txt) \
-	  VIEW_LIB=$(abspath $(VIEWS_WORK)/$(DESIGN)_$$corner.lib) \
-	  $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
-	    SCRIPT_LOG=$(VIEWS_WORK)/corner_$$corner.log || exit 1; \
-	  python3 scripts/liberty_derate.py --sdc $(MODEL_SDC) $(VIEWS_WORK)/$(DESIGN)_$$corner.lib \
-	    $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	  for mode in func shift; do \
+	    sdc=$(MODEL_SDC); name=$(DESIGN)_$$corner; \
+	    [ $$mode = shift ] && { sdc=$(SHIFT_MODEL_SDC); name=$(DESIGN)_shift_$$corner; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
+	    VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $$sdc) \
+	    VIEW_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_$$corner.spef \
+	    VIEW_CLOCKS=$(abspath $(VIEWS_WORK))/clocks_$${mode}_$$corner.txt \
+	    VIEW_LIB=$(abspath $(VIEWS_WORK))/$$name.lib \
+	    $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
+	      SCRIPT_LOG=$(VIEWS_WORK)/corner_$${mode}_$$corner.log || exit 1; \
+	    python3 scripts/liberty_derate.py --sdc $$sdc $(VIEWS_WORK)/$$name.lib $(VIEWS_DIR)/$$name.lib || exit 1; \
+	  done; \
 	done
-	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
-	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_func_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_shift_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
+	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
 
 views-abstract: views-copy
 	VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# views_corner.tcl : parasitics and port timing model at one corner
+# views_corner.tcl : parasitics and port timing model of one mode and corner
 # ---------------------------------------------------------------------------
 
 foreach lib $::env(VIEW_LIBS) {
@@ -11,9 +11,16 @@ read_db $::env(VIEW_DB)
 # Extraction
 # ===========================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_SPEF)
+# The functional session extracts, and the shift session of the same
+# corner reads its parasitics.
+set mode $::env(VIEW_MODE)
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+    write_spef $::env(VIEW_SPEF)
+} elseif {$mode ne "shift"} {
+    error "views_corner: no mode $mode"
+}
 read_spef $::env(VIEW_SPEF)
 
 # ===========================================================================
@@ -44,7 +51,11 @@ close $out
 # The tree's insertion belongs inside the arcs, which count from the clock
 # pins, so no source latency is added.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cls_slice_$::env(VIEW_CORNER) -cell_name cls_slice $::env(VIEW_LIB)
+set library cls_slice_$::env(VIEW_CORNER)
+if {$mode eq "shift"} {
+    set library cls_slice_shift_$::env(VIEW_CORNER)
+}
+write_timing_model -library_name $library -cell_name cls_slice $::env(VIEW_LIB)
 
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1

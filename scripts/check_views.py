@@ -13,6 +13,7 @@ CORNERS = ("ss", "ff")
 CLOCKS  = ("clk_core", "clk_fabric")
 SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
+SCAN    = re.compile(r"scan_(en|in\[\d+\]|out\[\d+\])$")
 
 
 class ViewError(Exception):
@@ -21,8 +22,9 @@ class ViewError(Exception):
 
 def view_files(folder):
     names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc",
-             f"{DESIGN}_clocks.txt"]
+             f"{DESIGN}_clocks.txt", f"{DESIGN}_shift_clocks.txt"]
     names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{DESIGN}_shift_{corner}.lib" for corner in CORNERS]
     paths = {name: os.path.join(folder, name) for name in names}
     missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
@@ -106,6 +108,22 @@ def liberty_ports(path):
     return ports
 
 
+# Clocks that the arcs of each pin relate to
+def liberty_clocks(path):
+    text = open(path).read()
+    found = {}
+    for match in re.finditer(r'pin\s*\(\s*"([^"]+)"\s*\)\s*{', text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        if depth:
+            raise ViewError(f"{path}: pin {match.group(1)} is never closed")
+        related = re.findall(r'related_pin\s*:\s*"([^"]+)"', text[match.end():index])
+        found[match.group(1)] = {pin for pin in related if pin in CLOCKS}
+    return found
+
+
 def compare(name, expected, found, problems):
     missing = sorted(set(expected) - set(found))
     extra = sorted(set(found) - set(expected))
@@ -150,20 +168,29 @@ def main():
 
         for corner in CORNERS:
             compare(f"Liberty {corner}", ports, liberty_ports(paths[f"{DESIGN}_{corner}.lib"]), problems)
+
+            # Every scan port needs an arc against a clock in shift
+            shift = paths[f"{DESIGN}_shift_{corner}.lib"]
+            compare(f"Liberty shift {corner}", ports, liberty_ports(shift), problems)
+            clocks = liberty_clocks(shift)
+            bare = sorted(port for port in ports if SCAN.match(port) and not clocks.get(port))
+            if bare:
+                problems.append(f"Liberty shift {corner}: {len(bare)} scan ports without a clock arc, first {bare[0]}")
             head = open(paths[f"{DESIGN}_{corner}.spef"]).read(4096)
             if f'*DESIGN "{DESIGN}"' not in head:
                 problems.append(f"SPEF {corner}: no *DESIGN \"{DESIGN}\" in its header")
 
-        latencies = {}
-        for number, line in enumerate(open(paths[f"{DESIGN}_clocks.txt"]), 1):
-            words = line.split()
-            if len(words) != 3 or words[0] not in CORNERS or words[1] not in CLOCKS:
-                raise ViewError(f"clock file line {number} unparsed: {line.strip()}")
-            latencies[(words[0], words[1])] = float(words[2])
-        for corner in CORNERS:
-            for clock in CLOCKS:
-                if latencies.get((corner, clock), 0) <= 0:
-                    problems.append(f"clock file: no latency of {clock} at {corner}")
+        for name in (f"{DESIGN}_clocks.txt", f"{DESIGN}_shift_clocks.txt"):
+            latencies = {}
+            for number, line in enumerate(open(paths[name]), 1):
+                words = line.split()
+                if len(words) != 3 or words[0] not in CORNERS or words[1] not in CLOCKS:
+                    raise ViewError(f"{name} line {number} unparsed: {line.strip()}")
+                latencies[(words[0], words[1])] = float(words[2])
+            for corner in CORNERS:
+                for clock in CLOCKS:
+                    if latencies.get((corner, clock), 0) <= 0:
+                        problems.append(f"{name}: no latency of {clock} at {corner}")
     except (ViewError, OSError, ValueError) as error:
         print(f"check_views: ERROR {error}")
         return 2

@@ -8,13 +8,14 @@ import re
 import sys
 
 # The timing model's setup and hold arcs carry the constraints' OCV
-# derates, but its clock-to-output arcs come out at nominal delay. Every
+# derates, but its arcs into the outputs, from a clock or through from an
+# input (scan_en to scan_out in shift), come out at nominal delay. Every
 # cell and net on those paths takes the same derate, so the whole arc
 # scales by it: the late arc by the late factor and the early arc, which
 # the model marks with an sdf_cond, by the early factor.
 
 DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$")
-EDGE_ARCS = ("rising_edge", "falling_edge")
+DELAY_ARCS = ("rising_edge", "falling_edge", "combinational")
 
 
 class LibertyError(Exception):
@@ -67,7 +68,7 @@ def derate_timing(lines, factor):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scale a timing model's clock-to-output arcs by the OCV derates.")
+    parser = argparse.ArgumentParser(description="Scale a timing model's output arcs by the OCV derates.")
     parser.add_argument("--sdc", required=True, help="constraints whose global derates the model was written with")
     parser.add_argument("source")
     parser.add_argument("target")
@@ -92,7 +93,7 @@ def main():
                 group = lines[index:end + 1]
                 text = "\n".join(group)
                 kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", text)
-                if kind and kind.group(1) in EDGE_ARCS:
+                if kind and kind.group(1) in DELAY_ARCS:
                     side = "early" if re.search(r"^\s*sdf_cond\s*:", text, re.M) else "late"
                     group = derate_timing(group, early if side == "early" else late)
                     counts[side] += 1
@@ -103,7 +104,7 @@ def main():
             index += 1
         if counts["early"] == 0 or counts["late"] == 0:
             raise LibertyError(f"{arguments.source}: found {counts['early']} early and {counts['late']} late"
-                               " clock-to-output arcs, both expected")
+                               " output arcs, both expected")
         with open(arguments.target, "w") as target:
             target.write("\n".join(out))
     except (LibertyError, OSError) as error:
