@@ -115,6 +115,7 @@ views-check:
 
 INTEGRATION_DIR ?= build/integration
 INTEGRATION_BUDGETS ?=
+INTEGRATION_SHIFT_BUDGETS ?=
 
 .PHONY: integration integration-top integration-route integration-timing integration-arcs
 integration: integration-top integration-route integration-timing integration-arcs
@@ -123,7 +124,9 @@ integration: integration-top integration-route integration-timing integration-ar
 integration-top:
 	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
 	python3 scripts/integration_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
-	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') --out $(INTEGRATION_DIR)
+	  --shift-model $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib \
+	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') \
+	  $(foreach budget,$(INTEGRATION_SHIFT_BUDGETS),--shift-budget '$(budget)') --out $(INTEGRATION_DIR)
 
 integration-route: integration-top
 	TOP_LEFS='$(VIEW_LEFS)' TOP_SLICE_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
@@ -135,34 +138,50 @@ integration-route: integration-top
 	  SCRIPT_LOG=$(INTEGRATION_DIR)/route.log
 	@grep -E "^integration_route:" $(INTEGRATION_DIR)/route.log
 
-# The small top at each corner, in its own session, on the views alone
-integration-timing: integration-top
-	@for corner in $(VIEW_CORNERS); do \
-	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  TOP_CORNER=$$corner TOP_LIBS="$$libs" TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
-	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
-	  TOP_SDC=$(abspath constraints/integration_top.sdc) TOP_CLOCKS=$(abspath $(VIEWS_DIR)/$(DESIGN)_clocks.txt) \
-	  TOP_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$$corner.txt) \
-	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$$corner.log || exit 1; \
-	done
+# Settings of each mode: the slice's model, its clock file, the top's
+# constraints, the ports judged, the block's constraints and the file
+# suffix
+MODE_MODEL_func     = $(DESIGN)_$(1)
+MODE_MODEL_shift    = $(DESIGN)_shift_$(1)
+MODE_CLOCKS_func   := $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+MODE_CLOCKS_shift  := $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
+MODE_TOP_SDC_func  := constraints/integration_top.sdc
+MODE_TOP_SDC_shift := constraints/integration_top_shift.sdc
+MODE_PORTS_func    := $(INTEGRATION_DIR)/ports.txt
+MODE_PORTS_shift   := $(INTEGRATION_DIR)/ports_shift.txt
+MODE_SDC_func      := $(MODEL_SDC)
+MODE_SDC_shift     := $(SHIFT_MODEL_SDC)
+MODE_SUFFIX_func   :=
+MODE_SUFFIX_shift  := shift_
 
-# Port figures of the model against the block's routed netlist, at each
-# corner, each in its own session
+# The small top in each mode at each corner, in its own session, on the
+# views alone
+integration-timing: integration-top
+	@$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
+	  TOP_CORNER=$(corner) TOP_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
+	  TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
+	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
+	  TOP_SDC=$(abspath $(MODE_TOP_SDC_$(mode))) TOP_CLOCKS=$(abspath $(MODE_CLOCKS_$(mode))) \
+	  TOP_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$(MODE_SUFFIX_$(mode))$(corner).txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1;))
+
+# Port figures of each mode's model against the block's routed netlist, at
+# each corner, each in its own session
 integration-arcs: integration-top
-	@for corner in $(VIEW_CORNERS); do \
-	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  ARCS_SOURCE=block ARCS_LIBS="$$libs" ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) \
-	  ARCS_SDC=$(abspath $(MODEL_SDC)) ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
-	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$$corner.txt) \
+	@$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
+	  ARCS_SOURCE=block ARCS_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
+	  ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) ARCS_SDC=$(abspath $(MODE_SDC_$(mode))) \
+	  ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$$corner.log || exit 1; \
-	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
-	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) \
-	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$$corner.txt) \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1; \
+	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
+	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$$corner.log || exit 1; \
-	done
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1;))
 
 # The clock table of the views' layout, with each corner's own parasitics.
 # It is written beside the views, and doc/clock_table.rst is left as it is.

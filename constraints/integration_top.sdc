@@ -21,7 +21,7 @@ set fabric_period 2500
 # side is a clock of its own with the same period and edges, so the paths
 # between them are timed as synchronous.
 create_clock -name clk_core       -period $core_period   [get_ports clk_core]
-create_clock -name clk_core_top   -period $core_period   [get_ports {clk_core_parser clk_core_queue}]
+create_clock -name clk_core_top   -period $core_period   [get_ports {clk_core_parser clk_core_queue clk_core_scan}]
 create_clock -name clk_fabric     -period $fabric_period [get_ports clk_fabric]
 create_clock -name clk_fabric_top -period $fabric_period [get_ports clk_fabric_ahb]
 
@@ -39,12 +39,19 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_clock_groups -asynchronous -group {clk_core clk_core_top} -group {clk_fabric clk_fabric_top}
 
 # ===========================================================================
+# Mode
+# ===========================================================================
+
+# The top holds scan_en and every scan input low in functional operation.
+set_case_analysis 0 [get_pins {u_slice/scan_en u_slice/scan_in*}]
+
+# ===========================================================================
 # Outside loads
 # ===========================================================================
 
 # The slice's model carries the 5% derates of its own paths, and the
 # stand-ins' delays are the budgets themselves, so no derate is set here.
-set_load 5 [get_nets {key_ready res_* ahb_hrdata* ahb_hreadyout ahb_hresp upd_irq}]
+set_load 5 [get_nets {key_ready res_* ahb_hrdata* ahb_hreadyout ahb_hresp upd_irq scan_out*}]
 
 # ===========================================================================
 # Budgets

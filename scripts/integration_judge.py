@@ -21,8 +21,8 @@ class JudgeError(Exception):
     pass
 
 
-def read_ports(folder):
-    path = os.path.join(folder, "ports.txt")
+def read_ports(folder, name):
+    path = os.path.join(folder, name)
     ports = []
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -70,6 +70,78 @@ def read_route(folder):
     return found
 
 
+# ===========================================================================
+# Timing of one mode
+# ===========================================================================
+
+# Each mode is judged alike at each corner: slack at the slice's ports in
+# the small top, and the model's port figures against the block's. In
+# shift every scan port must be timed, so a port without a path fails.
+MODES = {"func":  {"ports": "ports.txt",       "prefix": "",       "label": ""},
+         "shift": {"ports": "ports_shift.txt", "prefix": "shift_", "label": " shift"}}
+
+
+def judge_mode(folder, mode, lines, failures):
+    settings = MODES[mode]
+    ports = read_ports(folder, settings["ports"])
+    for corner in CORNERS:
+        name = f"{corner}{settings['label']}"
+        top = read_table(os.path.join(folder, f"top_{settings['prefix']}{corner}.txt"), ports)
+        block = read_table(os.path.join(folder, f"arcs_block_{settings['prefix']}{corner}.txt"), ports)
+        model = read_table(os.path.join(folder, f"arcs_model_{settings['prefix']}{corner}.txt"), ports)
+
+        # Slack at the slice's ports in the small top
+        worst = {"setup": (None, "-"), "hold": (None, "-")}
+        unchecked = []
+        for port, direction in ports:
+            for index, check in enumerate(("setup", "hold")):
+                slack = top[port][index]
+                if slack is None:
+                    if mode == "shift":
+                        failures.append(f"{name}: {port} has no {check} path in the top")
+                    continue
+                if worst[check][0] is None or slack < worst[check][0]:
+                    worst[check] = (slack, port)
+                if slack < 0:
+                    failures.append(f"{name}: {check} slack {slack:.2f} ps at {port}")
+            if top[port] == (None, None) and model[port] != (None, None):
+                unchecked.append(port)
+        for port in unchecked:
+            failures.append(f"{name}: {port} has arcs in the model but no path in the top")
+        open_ports = sum(1 for port, _ in ports if top[port] == (None, None))
+        if worst["setup"][0] is None or worst["hold"][0] is None:
+            raise JudgeError(f"{name}: no slack at any port of the top")
+        lines.append(f"{name} top: worst setup {worst['setup'][0]:.2f} ps at {worst['setup'][1]},"
+                     f" worst hold {worst['hold'][0]:.2f} ps at {worst['hold'][1]},"
+                     f" {open_ports} ports with no arc")
+
+        # Model against the block, port by port
+        largest = (0.0, "")
+        compared = 0
+        for port, direction in ports:
+            if port in RESETS:
+                continue
+            names = ("setup", "hold") if direction == "input" else ("clock-to-output max", "clock-to-output min")
+            for index, figure_name in enumerate(names):
+                expected, found = block[port][index], model[port][index]
+                if (expected is None) != (found is None):
+                    failures.append(f"{name}: {figure_name} of {port} is {expected} in the block and {found} in the model")
+                    continue
+                if expected is None:
+                    if mode == "shift":
+                        failures.append(f"{name}: {figure_name} of {port} is in neither the block nor the model")
+                    continue
+                compared += 1
+                gap = abs(found - expected)
+                if gap > largest[0]:
+                    largest = (gap, f"{figure_name} of {port}")
+                if gap > TOLERANCE_PS:
+                    failures.append(f"{name}: {figure_name} of {port} is {found:.2f} ps in the model and"
+                                    f" {expected:.2f} ps in the block")
+        lines.append(f"{name} model: {compared} figures compared, largest gap {largest[0]:.2f} ps"
+                     f" ({largest[1]}), tolerance {TOLERANCE_PS:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges the small top's routing and timing and the model's arcs.")
     parser.add_argument("folder", help="integration folder (build/integration)")
@@ -78,7 +150,6 @@ def main():
     failures = []
     lines = []
     try:
-        ports = read_ports(arguments.folder)
         route = read_route(arguments.folder)
         lines.append(f"routing: {route['violations']} router violations, {route['unrouted']} slice nets without wire,"
                      f" {route['faults']} wiring faults")
@@ -86,56 +157,8 @@ def main():
                           ("faults", "wiring faults")):
             if route[key]:
                 failures.append(f"routing: {route[key]} {text}")
-
-        for corner in CORNERS:
-            top = read_table(os.path.join(arguments.folder, f"top_{corner}.txt"), ports)
-            block = read_table(os.path.join(arguments.folder, f"arcs_block_{corner}.txt"), ports)
-            model = read_table(os.path.join(arguments.folder, f"arcs_model_{corner}.txt"), ports)
-
-            # Slack at the slice's ports in the small top
-            worst = {"setup": (None, ""), "hold": (None, "")}
-            unchecked = []
-            for port, direction in ports:
-                for index, check in enumerate(("setup", "hold")):
-                    slack = top[port][index]
-                    if slack is None:
-                        continue
-                    if worst[check][0] is None or slack < worst[check][0]:
-                        worst[check] = (slack, port)
-                    if slack < 0:
-                        failures.append(f"{corner}: {check} slack {slack:.2f} ps at {port}")
-                if top[port] == (None, None) and model[port] != (None, None):
-                    unchecked.append(port)
-            for port in unchecked:
-                failures.append(f"{corner}: {port} has arcs in the model but no path in the top")
-            open_ports = sum(1 for port, _ in ports if top[port] == (None, None))
-            lines.append(f"{corner} top: worst setup {worst['setup'][0]:.2f} ps at {worst['setup'][1]},"
-                         f" worst hold {worst['hold'][0]:.2f} ps at {worst['hold'][1]},"
-                         f" {open_ports} ports with no arc")
-
-            # Model against the block, port by port
-            largest = (0.0, "")
-            compared = 0
-            for port, direction in ports:
-                if port in RESETS:
-                    continue
-                names = ("setup", "hold") if direction == "input" else ("clock-to-output max", "clock-to-output min")
-                for index, name in enumerate(names):
-                    expected, found = block[port][index], model[port][index]
-                    if (expected is None) != (found is None):
-                        failures.append(f"{corner}: {name} of {port} is {expected} in the block and {found} in the model")
-                        continue
-                    if expected is None:
-                        continue
-                    compared += 1
-                    gap = abs(found - expected)
-                    if gap > largest[0]:
-                        largest = (gap, f"{name} of {port}")
-                    if gap > TOLERANCE_PS:
-                        failures.append(f"{corner}: {name} of {port} is {found:.2f} ps in the model and"
-                                        f" {expected:.2f} ps in the block")
-            lines.append(f"{corner} model: {compared} figures compared, largest gap {largest[0]:.2f} ps"
-                         f" ({largest[1]}), tolerance {TOLERANCE_PS:g} ps")
+        for mode in MODES:
+            judge_mode(arguments.folder, mode, lines, failures)
     except (JudgeError, OSError) as error:
         print(f"integration: ERROR {error}")
         return 2

@@ -74,9 +74,11 @@ proc pin_centre {inst pin axis} {
 }
 set core_x   [pin_centre $slice clk_core x]
 set fabric_y [pin_centre $slice clk_fabric y]
+set scan_y   [pin_centre $slice scan_en y]
 edge_pin clk_core        M7 south $core_x
 edge_pin clk_core_queue  M7 south [expr {$core_x + 30.72}]
 edge_pin clk_core_parser M7 north [expr {$origin + $slice_width * 0.75}]
+edge_pin clk_core_scan   M6 west  $scan_y
 edge_pin clk_fabric      M6 west  $fabric_y
 edge_pin clk_fabric_ahb  M6 west  [expr {$fabric_y + 30.72}]
 

@@ -13,7 +13,6 @@ import tomllib
 DESIGN   = "cls_slice"
 TOP      = "cls_top"
 FLOP     = "DFFHQNx1_ASAP7_75t_R"
-TIE      = "TIELOx1_ASAP7_75t_R"
 DRIVER   = "BUFx4_ASAP7_75t_R"
 FLOP_WIDTH = 1.08
 COLUMN_PITCH = 2.7
@@ -29,8 +28,11 @@ OWNERS = [
     ("rst_fabric_n", "fabric_reset", "clk_fabric"),
 ]
 CLOCKS = ("clk_core", "clk_fabric")
-TIED   = ("scan_en", "scan_in*")
-OPEN   = ("scan_out*",)
+
+# Scan ports run on the clock of their chain, which the shift model's arcs
+# name. scan_en reaches flops of both domains and the scan outputs; its
+# stand-in runs on clk_core, since both clocks are one in shift.
+SCAN = ("scan_en", "scan_in*", "scan_out*")
 
 # The resets are asynchronous and have no budget in the specification.
 # Their stand-ins launch at the clock edge, as the slice's constraints have it.
@@ -80,10 +82,10 @@ def read_lef(path):
     return {"width": width, "height": height, "notch": (notch_x, notch_y), "pins": pins}
 
 
-def read_budgets(path, overrides):
+def read_budgets(path, overrides, mode):
     limits = tomllib.load(open(path, "rb"))
     entries = [entry for entry in limits.get("timing", {}).get("port", [])
-               if "func" in entry.get("modes", ["func"])]
+               if mode in entry.get("modes", ["func"])]
     for override in overrides:
         match = re.fullmatch(r"([^:]+):(input|output)=([-0-9.]+),([-0-9.]+)", override)
         if not match:
@@ -98,6 +100,35 @@ def budget(entries, port, kind):
         if f"{kind}_ns" in entry and any(fnmatch.fnmatchcase(port, name) for name in entry["name"]):
             return [round(value * 1000.0, 3) for value in entry[f"{kind}_ns"]]
     return None
+
+
+# Clocks that each pin's arcs relate to in the shift model
+def read_shift_clocks(path):
+    text = open(path).read()
+    found = {}
+    for match in re.finditer(r'pin\s*\(\s*"([^"]+)"\s*\)\s*{', text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        if depth:
+            raise TopError(f"{path}: pin {match.group(1)} is never closed")
+        related = re.findall(r'related_pin\s*:\s*"([^"]+)"', text[match.end():index])
+        found[match.group(1)] = {pin for pin in related if pin in CLOCKS}
+    if not found:
+        raise TopError(f"{path} has no pins")
+    return found
+
+
+def scan_clock(port, clocks):
+    found = clocks.get(port, set())
+    if not found:
+        raise TopError(f"scan port {port} has no clock arc in the shift model")
+    if port == "scan_en":
+        return CLOCKS[0]
+    if len(found) > 1:
+        raise TopError(f"scan port {port} has arcs on {', '.join(sorted(found))}, one chain takes one clock")
+    return found.pop()
 
 
 def owner(port):
@@ -155,12 +186,14 @@ def write_wrapper(path, pins):
 # The slice's clock pins and each interface's stand-ins have clock ports of
 # their own, so that no clock net of the small top has to run round the
 # slice. Timing takes each group of ports as one clock.
-CLOCK_PORTS = {"parser": "clk_core_parser", "queue": "clk_core_queue", "core_reset": "clk_core_queue",
-               "fabric": "clk_fabric_ahb", "fabric_reset": "clk_fabric_ahb"}
+CLOCK_PORTS = {("parser", "clk_core"): "clk_core_parser", ("queue", "clk_core"): "clk_core_queue",
+               ("core_reset", "clk_core"): "clk_core_queue", ("fabric", "clk_fabric"): "clk_fabric_ahb",
+               ("fabric_reset", "clk_fabric"): "clk_fabric_ahb", ("scan", "clk_core"): "clk_core_scan",
+               ("scan", "clk_fabric"): "clk_fabric_ahb"}
 
 
 def clock_port(stand_in):
-    return CLOCK_PORTS[stand_in["owner"]]
+    return CLOCK_PORTS[(stand_in["owner"], stand_in["clock"])]
 
 
 def write_top(path, pins, stand_ins):
@@ -170,12 +203,10 @@ def write_top(path, pins, stand_ins):
              " scripts/integration_top.py)", "",
              f"module {TOP} ({', '.join(ports)});"]
     lines += [f"  input {port};" for port in ports]
-    lines.append("  wire tie_low;")
     for base, entry in sorted(groups.items()):
-        if base not in CLOCKS and not matches(base, OPEN):
+        if base not in CLOCKS:
             lines.append(declaration("wire", base, entry))
     lines.append("")
-    lines.append(f"  {TIE} u_tie_low (.L(tie_low));")
     for stand_in in stand_ins:
         if stand_in["launch"]:
             launched = stand_in["instance"] + "_q"
@@ -185,15 +216,7 @@ def write_top(path, pins, stand_ins):
         else:
             lines.append(f"  {FLOP} {stand_in['instance']} (.CLK({clock_port(stand_in)}), .D({stand_in['port']}), .QN());")
     lines.append("")
-    connections = []
-    for base in sorted(groups):
-        if matches(base, OPEN):
-            connections.append(f"    .{base}()")
-        elif matches(base, TIED):
-            width = groups[base]["width"]
-            connections.append(f"    .{base}({{{width}{{tie_low}}}})" if groups[base]["bus"] else f"    .{base}(tie_low)")
-        else:
-            connections.append(f"    .{base}({base})")
+    connections = [f"    .{base}({base})" for base in sorted(groups)]
     lines.append(f"  {DESIGN} u_slice (")
     lines.append(",\n".join(connections))
     lines += ["  );", "endmodule", ""]
@@ -251,38 +274,49 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the small top of the integration check from the views.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--limits", required=True, help="the specification's limits, which hold the port budgets")
+    parser.add_argument("--shift-model", required=True, help="the slice's shift model, whose arcs name each chain's clock")
     parser.add_argument("--budget", action="append", default=[],
                         help="PATTERN:input|output=MIN,MAX in ns, ahead of the limits (to test the check)")
+    parser.add_argument("--shift-budget", action="append", default=[],
+                        help="the same for the shift mode")
     parser.add_argument("--out", required=True, help="output folder")
     arguments = parser.parse_args()
 
     try:
         lef = read_lef(arguments.lef)
-        entries = read_budgets(arguments.limits, arguments.budget)
+        entries = {"func": read_budgets(arguments.limits, arguments.budget, "func"),
+                   "shift": read_budgets(arguments.limits, arguments.shift_budget, "shift")}
+        shift_clocks = read_shift_clocks(arguments.shift_model)
         stand_ins = []
         for port in sorted(lef["pins"], key=lambda name: (split_bit(name)[0], split_bit(name)[1] or 0)):
-            if port in CLOCKS or matches(port, TIED) or matches(port, OPEN):
+            if port in CLOCKS:
                 continue
-            name, clock = owner(port)
+            if matches(port, SCAN):
+                mode, name, clock = "shift", "scan", scan_clock(port, shift_clocks)
+            else:
+                mode, (name, clock) = "func", owner(port)
             if name is None:
                 raise TopError(f"port {port} belongs to no interface")
             direction = lef["pins"][port]["direction"]
             kind = "input" if direction == "input" else "output"
-            span = [0.0, 0.0] if port in RESETS else budget(entries, port, kind)
+            span = [0.0, 0.0] if port in RESETS else budget(entries[mode], port, kind)
             if span is None:
-                raise TopError(f"no {kind} budget for {port} in {arguments.limits}")
+                raise TopError(f"no {kind} budget for {port} in {mode} in {arguments.limits}")
             stand_ins.append({"port": port, "owner": name, "clock": clock, "launch": kind == "input",
-                              "budget": span, "instance": instance_name(name, port)})
+                              "budget": span, "instance": instance_name(name, port), "mode": mode})
         os.makedirs(arguments.out, exist_ok=True)
         write_wrapper(os.path.join(arguments.out, "wrapper.v"), lef["pins"])
         write_top(os.path.join(arguments.out, "top.v"), lef["pins"], stand_ins)
         write_sdf(os.path.join(arguments.out, "stand_ins.sdf"), stand_ins)
         placed = write_places(os.path.join(arguments.out, "notch_places.txt"), lef, stand_ins)
-        with open(os.path.join(arguments.out, "ports.txt"), "w") as out:
-            for stand_in in stand_ins:
-                low, high = stand_in["budget"]
-                out.write(f"{stand_in['port']} {'input' if stand_in['launch'] else 'output'} {stand_in['clock']}"
-                          f" {stand_in['owner']} {low:g} {high:g}\n")
+        for mode, name in (("func", "ports.txt"), ("shift", "ports_shift.txt")):
+            with open(os.path.join(arguments.out, name), "w") as out:
+                for stand_in in stand_ins:
+                    if stand_in["mode"] != mode:
+                        continue
+                    low, high = stand_in["budget"]
+                    out.write(f"{stand_in['port']} {'input' if stand_in['launch'] else 'output'} {stand_in['clock']}"
+                              f" {stand_in['owner']} {low:g} {high:g}\n")
     except (TopError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"integration_top: ERROR {error}")
         return 2
