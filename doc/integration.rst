@@ -298,9 +298,6 @@ read on the clock of its own domain.
 
 The following were not checked by the views or the integration check.
 
-- The ``shift`` mode at the top, since the models are of ``func`` only. The
-  chip must time the scan ports with the block's netlist, parasitics and
-  shift constraints.
 - The top's supply connection to the M9 pins and its IR drop, because the
   small top has no power grid.
 - The chip's own clock tree. The small top delivers each clock as section
