@@ -8,9 +8,10 @@ VIEWS_RESULTS ?= $(ORFS_RESULTS)
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
-PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
-MODEL_SDC     := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+RC_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+MODEL_SDC       := $(VIEWS_WORK)/$(DESIGN)_model.sdc
+SHIFT_MODEL_SDC := $(VIEWS_WORK)/$(DESIGN)_shift_model.sdc
 
 # Liberty of one corner (SS or FF): every threshold voltage of the layout,
 # in the releases that the platform's corner lists name, and the SRAMs,
@@ -40,7 +41,7 @@ views: views-copy views-corners views-abstract views-check views-clock-table
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
 
 views-copy:
-	@for file in 6_final.gds 6_final.v 6_final.odb; do \
+	@for file in 6_final.gds 6_final.v 6_final.odb 6_final.def; do \
 	  [ -s $(VIEWS_RESULTS)/$$file ] || { echo "views: no $(VIEWS_RESULTS)/$$file"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS_WORK)
@@ -48,7 +49,7 @@ views-copy:
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
 
-# The timing model is written from the functional constraints without the
+# The timing models are written from each mode's constraints without the
 # port driver, which would otherwise be folded into the input arcs.
 $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
@@ -56,23 +57,39 @@ $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 ] \
 	|| { echo "views: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
 
-# One session for each corner extracts the parasitics, measures the mean
-# register latency of each clock and writes the timing model.
-views-corners: views-copy $(MODEL_SDC)
+# The shift constraints hold scan_en at 1, which leaves it without an arc.
+# The shift model frees it, so that the top can time scan_en itself at the
+# shift period, and adds the exceptions that this needs. The other arcs are
+# the same either way.
+$(SHIFT_MODEL_SDC): constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_shift_model.sdc
+	@mkdir -p $(@D)
+	@grep -v -e "^set_driving_cell" -e "^set_case_analysis 1 \[get_ports scan_en\]" $< > $@
+	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 ] \
+	|| { echo "views: expected one set_driving_cell and one scan_en case line in $<"; rm -f $@; exit 1; }
+	@cat constraints/$(DESIGN)_shift_model.sdc >> $@
+
+# For each corner one session extracts the parasitics, measures the mean
+# register latency of each clock and writes the functional model, and a
+# second one reads those parasitics and does the same in shift.
+views-corners: views-copy $(MODEL_SDC) $(SHIFT_MODEL_SDC)
 	@for corner in $(VIEW_CORNERS); do \
 	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
-	  VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $(MODEL_SDC)) \
-	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
-	  VIEW_CLOCKS=$(abspath $(VIEWS_WORK)/clocks_$$corner.txt) \
-	  VIEW_LIB=$(abspath $(VIEWS_WORK)/$(DESIGN)_$$corner.lib) \
-	  $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
-	    SCRIPT_LOG=$(VIEWS_WORK)/corner_$$corner.log || exit 1; \
-	  python3 scripts/liberty_derate.py --sdc $(MODEL_SDC) $(VIEWS_WORK)/$(DESIGN)_$$corner.lib \
-	    $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	  for mode in func shift; do \
+	    sdc=$(MODEL_SDC); name=$(DESIGN)_$$corner; \
+	    [ $$mode = shift ] && { sdc=$(SHIFT_MODEL_SDC); name=$(DESIGN)_shift_$$corner; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
+	    VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $$sdc) \
+	    VIEW_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_$$corner.spef \
+	    VIEW_CLOCKS=$(abspath $(VIEWS_WORK))/clocks_$${mode}_$$corner.txt \
+	    VIEW_LIB=$(abspath $(VIEWS_WORK))/$$name.lib \
+	    $(MAKE) --no-print-directory tool-script SCRIPT=flow/views_corner.tcl SCRIPT_NAME=views_corner \
+	      SCRIPT_LOG=$(VIEWS_WORK)/corner_$${mode}_$$corner.log || exit 1; \
+	    python3 scripts/liberty_derate.py --sdc $$sdc $(VIEWS_WORK)/$$name.lib $(VIEWS_DIR)/$$name.lib || exit 1; \
+	  done; \
 	done
-	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
-	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_func_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clocks_shift_$(corner).txt) > $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
+	@cat $(VIEWS_DIR)/$(DESIGN)_clocks.txt $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
 
 views-abstract: views-copy
 	VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
@@ -81,8 +98,16 @@ views-abstract: views-copy
 	  SCRIPT_LOG=$(VIEWS_WORK)/abstract.log
 	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
 
+# The pin windows are checked against the routed DEF, read by OpenROAD
 views-check:
 	python3 scripts/check_views.py $(VIEWS_DIR)
+	@openroad -python -no_splash -threads 2 scripts/check_pin_windows.py \
+	  --tech-lef $(firstword $(VIEW_LEFS)) $(foreach lef,$(wordlist 2,$(words $(VIEW_LEFS)),$(VIEW_LEFS)),--lef $(lef)) \
+	  --def $(VIEWS_RESULTS)/6_final.def --abstract $(VIEWS_DIR)/$(DESIGN).lef \
+	  --report $(VIEWS_WORK)/pin_windows.rpt > $(VIEWS_WORK)/pin_windows.log 2>&1; \
+	status=$$?; grep -E "^check_pin_windows:" $(VIEWS_WORK)/pin_windows.log || tail -20 $(VIEWS_WORK)/pin_windows.log; \
+	[ $$status -eq 0 ] && tail -1 $(VIEWS_WORK)/pin_windows.log | grep -q "PASS$$" \
+	|| { echo "views: pin window check failed (status $$status), see $(VIEWS_WORK)/pin_windows.log"; exit 1; }
 
 # ===========================================================================
 # Integration check
@@ -90,6 +115,7 @@ views-check:
 
 INTEGRATION_DIR ?= build/integration
 INTEGRATION_BUDGETS ?=
+INTEGRATION_SHIFT_BUDGETS ?=
 
 .PHONY: integration integration-top integration-route integration-timing integration-arcs
 integration: integration-top integration-route integration-timing integration-arcs
@@ -98,7 +124,9 @@ integration: integration-top integration-route integration-timing integration-ar
 integration-top:
 	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
 	python3 scripts/integration_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
-	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') --out $(INTEGRATION_DIR)
+	  --shift-model $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib \
+	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') \
+	  $(foreach budget,$(INTEGRATION_SHIFT_BUDGETS),--shift-budget '$(budget)') --out $(INTEGRATION_DIR)
 
 integration-route: integration-top
 	TOP_LEFS='$(VIEW_LEFS)' TOP_SLICE_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
@@ -110,34 +138,50 @@ integration-route: integration-top
 	  SCRIPT_LOG=$(INTEGRATION_DIR)/route.log
 	@grep -E "^integration_route:" $(INTEGRATION_DIR)/route.log
 
-# The small top at each corner, in its own session, on the views alone
-integration-timing: integration-top
-	@for corner in $(VIEW_CORNERS); do \
-	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  TOP_CORNER=$$corner TOP_LIBS="$$libs" TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
-	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
-	  TOP_SDC=$(abspath constraints/integration_top.sdc) TOP_CLOCKS=$(abspath $(VIEWS_DIR)/$(DESIGN)_clocks.txt) \
-	  TOP_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$$corner.txt) \
-	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$$corner.log || exit 1; \
-	done
+# Settings of each mode: the slice's model, its clock file, the top's
+# constraints, the ports judged, the block's constraints and the file
+# suffix
+MODE_MODEL_func     = $(DESIGN)_$(1)
+MODE_MODEL_shift    = $(DESIGN)_shift_$(1)
+MODE_CLOCKS_func   := $(VIEWS_DIR)/$(DESIGN)_clocks.txt
+MODE_CLOCKS_shift  := $(VIEWS_DIR)/$(DESIGN)_shift_clocks.txt
+MODE_TOP_SDC_func  := constraints/integration_top.sdc
+MODE_TOP_SDC_shift := constraints/integration_top_shift.sdc
+MODE_PORTS_func    := $(INTEGRATION_DIR)/ports.txt
+MODE_PORTS_shift   := $(INTEGRATION_DIR)/ports_shift.txt
+MODE_SDC_func      := $(MODEL_SDC)
+MODE_SDC_shift     := $(SHIFT_MODEL_SDC)
+MODE_SUFFIX_func   :=
+MODE_SUFFIX_shift  := shift_
 
-# Port figures of the model against the block's routed netlist, at each
-# corner, each in its own session
+# The small top in each mode at each corner, in its own session, on the
+# views alone
+integration-timing: integration-top
+	@$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
+	  TOP_CORNER=$(corner) TOP_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
+	  TOP_SLICE_LIB=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
+	  TOP_NETLIST=$(abspath $(INTEGRATION_DIR)/top.v) TOP_SDF=$(abspath $(INTEGRATION_DIR)/stand_ins.sdf) \
+	  TOP_SDC=$(abspath $(MODE_TOP_SDC_$(mode))) TOP_CLOCKS=$(abspath $(MODE_CLOCKS_$(mode))) \
+	  TOP_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  TOP_OUT=$(abspath $(INTEGRATION_DIR)/top_$(MODE_SUFFIX_$(mode))$(corner).txt) \
+	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/integration_timing.tcl SCRIPT_NAME=integration_timing \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/timing_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1;))
+
+# Port figures of each mode's model against the block's routed netlist, at
+# each corner, each in its own session
 integration-arcs: integration-top
-	@for corner in $(VIEW_CORNERS); do \
-	  libs='$(call corner_libs,SS)'; [ $$corner = ff ] && libs='$(call corner_libs,FF)'; \
-	  ARCS_SOURCE=block ARCS_LIBS="$$libs" ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) \
-	  ARCS_SDC=$(abspath $(MODEL_SDC)) ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.spef) \
-	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$$corner.txt) \
+	@$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
+	  ARCS_SOURCE=block ARCS_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
+	  ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) ARCS_SDC=$(abspath $(MODE_SDC_$(mode))) \
+	  ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$$corner.log || exit 1; \
-	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(DESIGN)_$$corner.lib) \
-	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) \
-	  ARCS_PORTS=$(abspath $(INTEGRATION_DIR)/ports.txt) ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$$corner.txt) \
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1; \
+	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
+	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
+	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
-	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$$corner.log || exit 1; \
-	done
+	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_model_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1;))
 
 # The clock table of the views' layout, with each corner's own parasitics.
 # It is written beside the views, and doc/clock_table.rst is left as it is.
