@@ -262,14 +262,24 @@ only through rows that cross it. Two rules follow.
   At a pitch of 10.8 um no offset served all of them (in final-16's first
   run a west channel and the whole south leg were cut off). At 7.2 um and
   an offset of 1.8 um each has at least 1.35 um of strap of each net.
-* Two rows pass through the south leg between the middle and lower SRAMs
-  of every column. The tap step drops rows in such a thin strip between two
-  SRAMs of one column, so ``flow/tapcell.tcl`` puts them back for their
-  rails alone, under a placement blockage, because they hold no tap. The
-  grid gives the long rails that these rows make no M1 to M2 vias, and
-  cells on them dropped 19.8 mV on VDD and 21.3 mV on VSS in run signoff-7.
-  A soft blockage keeps global placement off them and off the row on each
-  side, across the leg and the window.
+* Two rows pass through the south leg in the 1.92 um band between the
+  lower and middle SRAMs of every column (y 43.74 and 44.01 um), 0.636 um
+  above the lower SRAM and 0.744 um below the upper one. The row cut keeps
+  them, but the tap step cut the rows again by its own halo and, at the
+  0.54 um halo that the flow had used, dropped both over every south
+  column. Probes of the tap step on the floorplan of run final-19 kept
+  both rows at a halo in y of 0.42 um or less (0, 0.1, 0.27, 0.40, 0.41
+  and 0.42 um) and dropped both at 0.43 um or more (0.43 to 0.54 um), so
+  the threshold lies between 0.42 and 0.43 um and the two rows always go
+  together. ``flow/tapcell.tcl`` therefore cuts the rows with a halo of
+  0.54 um in y and runs the tap step with none. The two rows then stay
+  whole from x 178.04 to 390.96 um, get their taps, and the grid joins
+  each rail to the straps that cross it with one M1 to M2 via array.
+  The earlier restored rows made rails that the grid refused to via
+  ("Overlapping - core - M1 -> M2", nine candidates in its failed-via
+  report), so cells on them were fed along M1 from the band's ends, and
+  a soft blockage kept global placement off them. Both are gone since run
+  final-20.
 
 Without these, the final report of final-15 found ten parts of VDD cut off
 east of the window (PSM-0069). The floorplan stage's power grid now passes
@@ -286,7 +296,54 @@ of one against the 30 um rule. Flops are swapped for scan flops after the
 floorplan and chains are stitched by location after global placement. Global
 placement is timing and routability driven at a target density of 0.55.
 Setup is repaired once after detailed placement, with ideal clocks, and
-hold is left to the clock tree stage.
+hold is left to the clock tree stage. Placement sees each SRAM clock pin
+20 ps early, the advance that the clock tree will give it (section 8), so
+that the node read paths are judged as they will be clocked.
 The stages rebuild from ``make synth``, ``make floorplan`` and ``make place``
 when the content of their inputs changes, and ``make place`` writes the
 placed DEF, the reports and the picture above.
+
+7. Spare cells
+==============
+
+Spare cells are placed for a later metal-only change. ``flow/spares.tcl``
+creates them after global placement, once the scan chains are stitched, so
+that no spare flop joins a chain. Each of the seven clusters sits at the
+centre of the registers of its group, in free sites within 30 um of it, and
+every spare has its own tie cell on its inputs. Gates and tie cells are
+dont_touch. Flops are not, because a dont_touch flop stops the clock tree
+builder at its clock pin, so they hang on the tree of their group's clock
+like any register. The clusters are listed below.
+
+=========  ===================================  ==========
+Cluster    Group                                Clock
+=========  ===================================  ==========
+pipe0      pipeline 0 control registers         clk_core
+pipe1      pipeline 1 control registers         clk_core
+bucket0    pipeline 0 bucket and match stage    clk_core
+bucket1    pipeline 1 bucket and match stage    clk_core
+merge      result merge                         clk_core
+update     update engine                        clk_core
+ahb        AHB-Lite slave                       clk_fabric
+=========  ===================================  ==========
+
+Every cluster holds the same 60 spares, listed below. The kit has no mux
+cell, so an AO22 with a spare inverter on its select serves as a 2:1 mux.
+
+===========  =====  ===========  =====  ===========  =====
+Cell         Count  Cell         Count  Cell         Count
+===========  =====  ===========  =====  ===========  =====
+SDFHx1       12     AOI22x1      3      NOR2x1       6
+XOR2x1       2      OAI22x1      3      BUFx4        2
+XNOR2x1      2      AO22x1       4      BUFx2        4
+NAND3x1      2      AOI21x1      3      INVx2        2
+NOR3x1       2      OAI21x1      3      INVx1        4
+NAND2x1      6
+===========  =====  ===========  =====  ===========  =====
+
+In run final-21 the 420 spares and their 420 tie cells take 85.9 um2, 0.98%
+of the standard-cell area. The spare-cells check (``scripts/spare_cells.py``)
+counts them by cluster and fails on a missing spare, an untied input, a
+driven output or a flop off its clock tree. It failed on a copy of the
+final DEF with one input of a NAND2 spare left open. Hold-buffer, SLVT and
+chain figures count the spares apart.
