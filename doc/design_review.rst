@@ -237,3 +237,60 @@ that now covers it.
      - The tool check is a target in ``tools/``, the floorplan document and
        README give the figures.
      - ``make tool-check``, the README's target table
+
+3. Release 1.0 findings
+=======================
+
+The findings on release 1.0 and what covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R1
+     - The bench was judged on one draw of mutants. Seed 2 caught 25 of
+       30 (83.3%) and 17 of 20 in control logic.
+     - Tests by class: every address bit against every prefix length in
+       each slot of both pipelines, random rules at every insert position,
+       core resets through a rule write's slots. Seed 2 now catches 26 of
+       30. The region width, the probe constant, the reset synchronizer
+       output and the delete shift still survive there.
+     - run mutants-2 (``runs/mutants-2.rst``)
+   * - R2
+     - The south leg's restored supply rows had no M1 to M2 vias and sat
+       under a soft blockage, and placement slack fell to -28.9 ps.
+     - The tap step runs with no halo in y, so the band rows stay whole,
+       get taps and vias. The threshold (0.42 to 0.43 um) is in the
+       floorplan document, section 5. Placement sees the planned SRAM
+       advance. Placement slack is -21.8 ps and stays open.
+     - runs final-20 and final-21, ``make place-slack`` (open)
+   * - R3
+     - SRAM clock windows stood at 58.0 ps at SS against 60.
+     - The ECO stage retunes each SRAM clock buffer by size as well as
+       flavour. The worst window is 49.8 ps at SS (pipeline 1 bucket
+       SRAM 7, set by its bucket registers at 366.7 ps).
+     - run release-1.1, ``make clock-table``
+   * - R4
+     - Nothing checked the LEF abstract's pin windows against the routed
+       metal, and the views modelled the func mode only.
+     - Pin window check against the routed layout, seen to fail on a
+       widened window. Shift-mode port models at SS and FF, and the
+       integration check times the shift mode with stand-in scan
+       registers.
+     - runs integration-3 and release-1.1, ``make views``,
+       ``make integration``
+   * - R5
+     - Nothing recorded whether DRC draws covered the SRAM gaps, the
+       notch edge with the key pins or the L's inner corner.
+     - The drc check ran at the default draw and at seeds 2 and 3, and
+       ``scripts/drc_places.py`` lists the places that each draw covered.
+     - run release-1.1, section 4
+   * - R6
+     - Release 1.2 needs spare cells for a metal-only change.
+     - Seven clusters of 60 spares with tie cells, 0.98% of the
+       standard-cell area.
+     - floorplan document section 7, ``make spare-cells``
