@@ -117,9 +117,10 @@ none of the three draws, so they remain unjudged by the deck.
 ========
 
 The mutant runs at the default draw and at seeds 2 and 3 are in
-``runs/mutants-2.rst``. The default draw caught 27 of 30 (19 of 20 in
-control logic), seed 2 caught 26 of 30 (18 of 20) and seed 3 caught 27 of
-30 (18 of 20), all on commit 2dc3286. Each meets the bar of 85%.
+``runs/mutants-2.rst``. On commit 2dc3286 the default draw caught 28 of
+30 (19 of 20 in control logic), seed 2 caught 26 of 30 (18 of 20) and
+seed 3 caught 27 of 30 (18 of 20). The release run gave the default
+draw's figures again. Each meets the bar of 85%.
 
 6. Open and unchecked
 =====================
