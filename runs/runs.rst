@@ -49,7 +49,7 @@ final-18   67459d0   final       +16.2    0           +7.3     0         0      
 signoff-8  67459d0   stopped     +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
 rel-1.0    67459d0   sign-off    +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
 final-20   wt        final       +6.0     0           +8.1     0         0       .         ``release-1.1.rst``
-final-21   49c46d7*  final       +9.9     0           +7.9     0         0       8,780     ``release-1.1.rst``
+final-21   b808034   final       +9.9     0           +7.9     0         0       8,780     ``release-1.1.rst``
 rel-1.1    5d665d8   sign-off    +12.3    0           +7.8     .         0       8,780     ``release-1.1.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
