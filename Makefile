@@ -35,7 +35,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/desig
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/config.mk flow/rc.tcl flow/floorplan.tcl \
                    flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
                    tools/repair_settings.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place_post.tcl flow/place_repair.tcl flow/report_place.tcl \
+PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place_regions.tcl flow/place_post.tcl flow/place_repair.tcl flow/report_place.tcl \
                    $(wildcard flow/scan_stitch.tcl) flow/spares.tcl
 
 # A stage reruns when the hash of its inputs' content (and of its settings)

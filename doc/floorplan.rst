@@ -299,6 +299,22 @@ Setup is repaired once after detailed placement, with ideal clocks, and
 hold is left to the clock tree stage. Placement sees each SRAM clock pin
 20 ps early, the advance that the clock tree will give it (section 8), so
 that the node read paths are judged as they will be clocked.
+
+Each tree level's cut selects key bits by the field and position that its
+node has just brought out of the SRAM, so the node fields arrive late
+while the key stages have most of a cycle to spare. Left alone, global
+placement kept pipeline 0's key stages by the key ports and its bucket,
+about 100 um west of that pipeline's level SRAMs, and the node fields of
+levels 3 and 4 ran some 350 um to the cut logic and back to the index
+registers. Placement then read -21.8 ps (run final-22). A placement region
+in the channel between the level 3 and level 4 columns (x 280.65 to
+295.13 um, y 45.02 to 129.55 um) now holds pipeline 0's key stages 6 to 8
+during global placement (``flow/place_regions.tcl``). The region is
+removed before legalization, because detailed placement and the clock tree
+keep every other cell out of a region. Kept, it left the key flops on long
+clock leaf wires, with 60.2 ps of skew (run final-22a). With the region,
+placement reads +23.3 ps and the clock tree keeps its skew (run final-22d).
+
 The stages rebuild from ``make synth``, ``make floorplan`` and ``make place``
 when the content of their inputs changes, and ``make place`` writes the
 placed DEF, the reports and the picture above.

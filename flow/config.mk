@@ -67,6 +67,7 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ===========================================================================
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)place_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)place_repair.tcl
 
