@@ -99,9 +99,17 @@ launch the SRAM's address, control and write data.
 
 Routing adds about 10 ps to the advance, because the register tree's wires
 grow more than the short nets of the SRAM buffers. The ECO stage
-(``flow/eco.tcl``) therefore gives each SRAM buffer, on the routed layout,
-the threshold voltage of its size that brings the advance nearest to 30 ps
-again. A change of flavour keeps the cell's layout, so no wire is touched.
+(``flow/eco.tcl``) therefore tunes each SRAM buffer again on the routed
+layout. Of the masters that keep the SRAM's window within 48 ps and its
+advance at 20 ps or more, it takes the one that gives the SRAM's own read
+and write paths the best worst setup slack at SS. The buffer first keeps
+its size and changes only its threshold voltage, which touches no wire.
+Where no flavour keeps the window or 10 ps of slack, every size from BUFx2
+to BUFx16f is offered, and a resized buffer's two nets are routed again.
+Tuned by the advance alone, pipeline 1's bucket SRAM 0 was clocked 62 ps
+ahead of a late write-data flop, and that write path missed by 21.9 ps
+(run final-22c). Tuned by slack, the same layout met setup with 11.4 ps to
+spare (run final-22d).
 
 The advance is derived as follows. The SRAM inputs need 50 ps of hold in
 Liberty, 55 ps with the 10% derate of a typical-only view, and the hold

@@ -89,14 +89,29 @@ proc sram_flops {name} {
     return [list $launch $capture]
 }
 
+# Worst setup slack at SS of the paths that an SRAM launches or captures
+proc sram_path_slack {sram} {
+    set slack 1e9
+    foreach direction {-from -to} {
+        foreach path [find_timing_paths -corner WC -path_delay max $direction [get_cells $sram] \
+                          -group_path_count 1 -endpoint_path_count 1] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
+    }
+    return $slack
+}
+
 # Gives an SRAM clock buffer the master, of those offered, that brings its
 # SRAM's clock nearest to an advance over the mean of the SRAM's launch flops
 # at SS while the SRAM's window to its launch and capture flops stays within
 # an aim. Where no master keeps the window within the aim, the smallest
 # window whose advance is at least the floor wins, and failing that the
-# largest advance. Returns the master's name, the advance, the window and
-# the SRAM.
-proc tune_sram_buffer {buffer masters advance window_aim advance_floor} {
+# largest advance. With score set to slack, the master that gives the
+# SRAM's own read and write paths the best worst setup slack at SS wins
+# among those within the aim, in place of the one nearest the advance.
+# Returns the master's name, the advance, the window, the SRAM and, when
+# scored by it, the slack.
+proc tune_sram_buffer {buffer masters advance window_aim advance_floor {score advance}} {
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -117,13 +132,25 @@ proc tune_sram_buffer {buffer masters advance window_aim advance_floor} {
         $buffer swapMaster $master
         set clock [clock_arrival [get_pins $sram/clk] WC]
         set window [expr {max($latest - $clock, $clock - $earliest)}]
-        lappend options [list $master [expr {$launch_mean - $clock}] $window]
+        set slack ""
+        if {$score eq "slack"} {
+            set slack [sram_path_slack $sram]
+        }
+        lappend options [list $master [expr {$launch_mean - $clock}] $window $slack]
     }
     set best ""
     foreach option $options {
-        lassign $option master this_advance window
-        if {$window <= $window_aim && $this_advance >= $advance_floor
-            && ($best eq "" || abs($this_advance - $advance) < abs([lindex $best 1] - $advance))} {
+        lassign $option master this_advance window slack
+        if {$window > $window_aim || $this_advance < $advance_floor} {
+            continue
+        }
+        if {$best eq ""} {
+            set best $option
+        } elseif {$score eq "slack"} {
+            if {$slack > [lindex $best 3]} {
+                set best $option
+            }
+        } elseif {abs($this_advance - $advance) < abs([lindex $best 1] - $advance)} {
             set best $option
         }
     }
@@ -142,9 +169,9 @@ proc tune_sram_buffer {buffer masters advance window_aim advance_floor} {
             }
         }
     }
-    lassign $best master this_advance window
+    lassign $best master this_advance window slack
     $buffer swapMaster $master
-    return [list [$master getName] $this_advance $window [string map {\\ {}} $sram]]
+    return [list [$master getName] $this_advance $window [string map {\\ {}} $sram] $slack]
 }
 
 # One line per SRAM and corner: arrival at its clock pin, the mean, earliest

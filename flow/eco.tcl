@@ -44,11 +44,13 @@ report_slack before
 # ===========================================================================
 
 # Routing moves the SRAM advances by some ps. Each SRAM buffer first keeps
-# its size and takes the threshold voltage that brings its advance nearest
-# to 30 ps with its window within 48 ps, and an advance of at least 20 ps
-# for the SRAM's input hold (flow/cts_post.tcl). A change of flavour needs
-# no new wire, since the flavours share their layout. Where no flavour
-# keeps the window, every size is offered too. On final-19 the register
+# its size and takes the threshold voltage that gives the SRAM's own read
+# and write paths the best setup slack, with its window within 48 ps and an
+# advance of at least 20 ps for the SRAM's input hold (flow/cts_post.tcl).
+# A change of flavour needs no new wire, since the flavours share their
+# layout. Where no flavour keeps the window or 10 ps of slack, every size is
+# offered too. On final-22c a write path into pipeline 1's bucket SRAM 0
+# missed by 21.9 ps after the buffer had been set by advance alone. On final-19 the register
 # tree of pipeline 1's bucket grew by 25 ps in routing, and no flavour of
 # its SRAMs' buffers could follow it (window 70.1 ps). A resized buffer is
 # legalized and its two nets are routed again in the rounds below. This
@@ -68,23 +70,23 @@ foreach buffer [$block getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} $original {} size
     set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
     unset_dont_touch [get_cells [$buffer getName]]
-    lassign [tune_sram_buffer $buffer $flavours 30.0 $sram_window_aim 20.0] master advance window sram
-    if {$window > $sram_window_aim} {
+    lassign [tune_sram_buffer $buffer $flavours 30.0 $sram_window_aim 20.0 slack] master advance window sram slack
+    if {$window > $sram_window_aim || $slack < 10.0} {
         set choices [list]
         foreach name $sizes {
             foreach vt {L R SL} {
                 lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
             }
         }
-        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0] master advance window sram
+        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0 slack] master advance window sram slack
     }
     set_dont_touch [get_cells [$buffer getName]]
     regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_size
     if {$new_size ne $size} {
         lappend resized_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
     }
-    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  window %5.1f ps  %s" \
-        [$buffer getName] $master $advance $window $sram]
+    puts [format "sram_clock: %-22s %-22s advance %5.1f ps  window %5.1f ps  slack %6.1f ps  %s" \
+        [$buffer getName] $master $advance $window $slack $sram]
 }
 puts "5_4_eco: [expr {[llength $resized_nets] / 2}] SRAM clock buffers resized"
 
