@@ -36,8 +36,8 @@ CORNER_NAME_ff := FF
 # Views
 # ===========================================================================
 
-.PHONY: views views-copy views-corners views-abstract views-check
-views: views-copy views-corners views-abstract views-check views-clock-table
+.PHONY: views views-copy views-corners views-abstract views-check views-check-widened
+views: views-copy views-corners views-abstract views-check views-check-widened views-clock-table
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_RESULTS)"
 
 views-copy:
@@ -99,15 +99,45 @@ views-abstract: views-copy
 	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
 
 # The pin windows are checked against the routed DEF, read by OpenROAD
+PIN_WINDOW_CHECK = openroad -python -no_splash -threads 2 scripts/check_pin_windows.py \
+  --tech-lef $(firstword $(VIEW_LEFS)) $(foreach lef,$(wordlist 2,$(words $(VIEW_LEFS)),$(VIEW_LEFS)),--lef $(lef)) \
+  --def $(VIEWS_RESULTS)/6_final.def
+
 views-check:
 	python3 scripts/check_views.py $(VIEWS_DIR)
-	@openroad -python -no_splash -threads 2 scripts/check_pin_windows.py \
-	  --tech-lef $(firstword $(VIEW_LEFS)) $(foreach lef,$(wordlist 2,$(words $(VIEW_LEFS)),$(VIEW_LEFS)),--lef $(lef)) \
-	  --def $(VIEWS_RESULTS)/6_final.def --abstract $(VIEWS_DIR)/$(DESIGN).lef \
+	@$(PIN_WINDOW_CHECK) --abstract $(VIEWS_DIR)/$(DESIGN).lef \
 	  --report $(VIEWS_WORK)/pin_windows.rpt > $(VIEWS_WORK)/pin_windows.log 2>&1; \
 	status=$$?; grep -E "^check_pin_windows:" $(VIEWS_WORK)/pin_windows.log || tail -20 $(VIEWS_WORK)/pin_windows.log; \
 	[ $$status -eq 0 ] && tail -1 $(VIEWS_WORK)/pin_windows.log | grep -q "PASS$$" \
 	|| { echo "views: pin window check failed (status $$status), see $(VIEWS_WORK)/pin_windows.log"; exit 1; }
+
+# Bad abstract for the pin window check. Its windows reach 0.6 um past the
+# pin, five times the abstract's own and inside the check's 1 um reach, so
+# that the check judges the metal in them and not their extent.
+WIDENED_WINDOW := 0.6
+WIDENED_LEF    := $(VIEWS_WORK)/$(DESIGN)_widened.lef
+WIDENED_LOG    := $(VIEWS_WORK)/pin_windows_widened.log
+WIDENED_REPORT := $(VIEWS_WORK)/pin_windows_widened.rpt
+METAL_FINDING  := ^FAIL M[0-9]+ [^ ]+: (wire|via|special wire|special via|cell pin|cell obstruction) of .+ um from the window, spacing
+
+# The check must fail on the widened abstract with exit status 1, and every
+# finding must be metal of another net at a window. A pass, an error, a
+# missing report or a finding of any other kind fails this step. A widened
+# window that touches the next pin is that pin's window too, so findings
+# may name the neighbours of a widened pin.
+views-check-widened:
+	@rm -f $(WIDENED_LEF) $(WIDENED_LOG) $(WIDENED_REPORT)
+	@python3 scripts/widen_pin_windows.py --window $(WIDENED_WINDOW) $(VIEWS_DIR)/$(DESIGN).lef $(WIDENED_LEF)
+	@$(PIN_WINDOW_CHECK) --abstract $(WIDENED_LEF) \
+	  --report $(WIDENED_REPORT) > $(WIDENED_LOG) 2>&1; \
+	status=$$?; grep -E "^check_pin_windows:" $(WIDENED_LOG) || tail -20 $(WIDENED_LOG); \
+	findings=$$(sed -nE 's/^check_pin_windows: ([0-9]+) findings, FAIL$$/\1/p' $(WIDENED_LOG)); \
+	metal=$$(grep -cE '$(METAL_FINDING)' $(WIDENED_REPORT)); \
+	others=$$(grep -E '^FAIL ' $(WIDENED_REPORT) | grep -cvE '$(METAL_FINDING)'); \
+	[ $$status -eq 1 ] && [ "$${findings:-0}" -gt 0 ] && [ "$$metal" = "$$findings" ] && [ "$$others" = 0 ] \
+	&& echo "views: pin window check fails on the widened abstract, $$metal findings of block metal" \
+	|| { echo "views: pin window check did not fail on block metal at the widened windows" \
+	       "(status $$status), see $(WIDENED_LOG)"; exit 1; }
 
 # ===========================================================================
 # Integration check
