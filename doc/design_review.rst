@@ -277,11 +277,12 @@ The findings on release 1.0 and what covers each are listed below.
    * - R4
      - Nothing checked the LEF abstract's pin windows against the routed
        metal, and the views modelled the func mode only.
-     - Pin window check against the routed layout, seen to fail on a
-       widened window. Shift-mode port models at SS and FF, and the
+     - Pin window check against the routed layout, which every
+       ``make views`` also runs on an abstract with widened windows, where
+       it must fail. Shift-mode port models at SS and FF, and the
        integration check times the shift mode with stand-in scan
        registers.
-     - runs integration-3 and release-1.1, ``make views``,
+     - runs integration-3, release-1.1 and views-2, ``make views``,
        ``make integration``
    * - R5
      - Nothing recorded whether DRC draws covered the SRAM gaps, the

@@ -78,6 +78,15 @@ then checks that every view is present, that the LEF and both models carry
 every port of the netlist with its direction, that the supply pins lie on
 M9 alone and that the notch is free on every layer.
 
+``scripts/check_pin_windows.py`` reads the routed DEF and fails when metal
+of another net lies in a pin window of the abstract (section 4) or closer
+to it than the technology LEF's spacing. Every ``make views`` also runs it
+on a bad copy of the abstract in which each window reaches 0.6 um past its
+pin. The check must fail there with findings of such metal alone, or
+``make views`` fails. On the layout of run views-2 the abstract gave no
+finding and the bad copy 8, all in the widened window of ``ahb_hrdata[12]``
+on M6.
+
 ``cls_slice_clocks.txt`` is measured in the model's session with the
 constraints' own reference for the port budgets (the mean of the early and
 late latency over the clock's registers).
@@ -133,12 +142,12 @@ of the middle of the south edge and lane 1's east of it.
 
 The parser fills the notch, a quarter of the box. The abstract's
 obstructions cover the L alone, so the notch is free for cells and wires on
-every layer, and the key pins are reached from it. Each signal pin also has a
-window 0.12 um wide round it in the obstructions of its own layer. The
-top's router cuts the obstructions into their largest rectangles, and
-without the windows the L's inner edges, which meet the die edge at
-``clk_core`` and at a west pin, stood too close to those pins (run
-integration-2). The technology LEF
+every layer, and the key pins are reached from it. The two signal pins
+that the L's inner edges, carried on across the die, pass (``clk_core`` on
+M7 and ``ahb_hrdata[12]`` on M6) also have a window 0.12 um wide round them
+in the obstructions of their own layer. The top's router cuts the
+obstructions into their largest rectangles, and without the windows those
+edges stood too close to the two pins (run integration-2). The technology LEF
 defines no OVERLAP layer, so the macro's size is still the whole box. A
 top's placer and its placement check therefore take the notch as the
 slice's. In the small top the parser's 243 stand-ins and their drivers were
