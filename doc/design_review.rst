@@ -266,14 +266,22 @@ The findings on release 1.0 and what covers each are listed below.
      - The tap step runs with no halo in y, so the band rows stay whole,
        get taps and vias. The threshold (0.42 to 0.43 um) is in the
        floorplan document, section 5. Placement sees the planned SRAM
-       advance. Placement slack is -21.8 ps and stays open.
-     - runs final-20 and final-21, ``make place-slack`` (open)
+       advance. The remaining -21.8 ps came from pipeline 0's key stages,
+       placed 100 um from its level SRAMs. A placement region beside the
+       level 3 and 4 SRAMs guides those stages in global placement, and
+       placement reads +23.3 ps (floorplan document, section 6).
+     - runs final-20, final-21 and final-22, ``make place-slack``
    * - R3
      - SRAM clock windows stood at 58.0 ps at SS against 60.
      - The ECO stage retunes each SRAM clock buffer by size as well as
-       flavour. The worst window is 49.8 ps at SS (pipeline 1 bucket
-       SRAM 7, set by its bucket registers at 366.7 ps).
-     - run release-1.1, ``make clock-table``
+       flavour, and since run final-22d by the slack of the SRAM's own
+       paths. The worst window was 49.8 ps at SS in run final-21 and is
+       55.7 ps in the release layout, within the limit but over the aim
+       of 50 ps. It is pipeline 1's bucket SRAM 7, whose launch and
+       capture registers arrive from 327.6 to 371.4 ps. The SRAM's input
+       hold needs its clock at least 20 ps ahead of its launch mean of
+       342.1 ps, so no buffer brings the window under 49.3 ps there.
+     - runs final-22 and release-1.1, ``make clock-table``
    * - R4
      - Nothing checked the LEF abstract's pin windows against the routed
        metal, and the views modelled the func mode only.

@@ -50,7 +50,14 @@ signoff-8  67459d0   stopped     +22.1    0           +7.3     .         0      
 rel-1.0    67459d0   sign-off    +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
 final-20   wt        final       +6.0     0           +8.1     0         0       .         ``release-1.1.rst``
 final-21   b808034   final       +9.9     0           +7.9     0         0       8,780     ``release-1.1.rst``
-rel-1.1    5d665d8   sign-off    +12.3    0           +7.8     .         0       8,780     ``release-1.1.rst``
+signoff-9  5d665d8   sign-off    +12.3    0           +7.8     .         0       8,780     ``release-1.1.rst``
+final-22   ad03ff1   final       +9.9     0           +7.9     0         0       8,780     ``final-22.rst``
+place-22w  wt        placement   -14.3    -49.2       +6.5     .         .       .         ``final-22.rst``
+final-22a  wt        final       +10.4    0           +7.7     0         0       9,076     ``final-22.rst``
+final-22b  wt        clock tree  .        .           .        .         .       .         ``final-22.rst``
+final-22c  wt        final       -50.7    -53.5       +7.4     0         0       8,934     ``final-22.rst``
+final-22d  4f4a4e0   final       +9.9     0           +7.4     0         0       8,938     ``final-22.rst``
+rel-1.1    2d745d4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
