@@ -89,5 +89,6 @@ the cell count from 60,128 to 62,307.
 
 Only one placement region was tried, and its box is the channel between
 the two columns. Key stages 2 and 4 of pipeline 0 and all key stages of
-pipeline 1 are placed without guidance. The length of pipeline 0's key bus
-was not measured before and after.
+pipeline 1 are placed without guidance. Routed wire grew from 1,529 mm
+(signoff-9) to 1,687 mm (release-1.1), and power from 131.1 to 132.0 mW.
+How much of that is pipeline 0's key bus was not measured.
