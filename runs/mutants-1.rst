@@ -155,3 +155,14 @@ nearly the whole of PACING after its decode even when the last forced unit
 was long ago (765 cycles apart after 500 idle cycles at PACING 200). The
 interface allows this, but every command that writes is delayed by up to
 PACING cycles.
+
+6. Correction
+=============
+
+The survivor table of section 2 lists mutant 27 as this run saw it. In
+the default draw on the current RTL the proof of mutant 27 finishes and 27
+is replaced by mutant 32 (``cls_update.sv:386``, bit 6 of
+``u_update.top_low1``), which the bench of release 1.1 left as a survivor.
+On a loaded machine the proof can run out of time, and 27 then stays a
+survivor instead of 32. Mutant 32 is now caught by the region sweep of
+``tree_updates`` (run mutants-3, ``runs/mutants-3.rst``, sections 2 and 3).
