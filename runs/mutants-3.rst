@@ -216,10 +216,10 @@ it on both netlists.
 6. Not checked
 ==============
 
-The draws after the change ran on commit e06ab60 and were not repeated on
-the later commits, which change documents only. The seed 2 draw shared the
-machine with the first default draw, and its proofs may have had less time
-than when run alone. Gate-level simulation of the new runs was not run.
+The draws after the change ran on commit e06ab60, and the later commits
+change documents only. The seed 2 draw shared the machine with the first
+default draw, and its proofs may have had less time than when run alone.
+Gate-level simulation of the new runs was not run.
 The reasons for mutants 7 and 16 rest on the traces of the 11 runs and on
 reading the mutated netlist, not on a proof, and the bound of 23 cycles
 for mutant 28 is derived from the handshake, not measured. The spacing of
