@@ -121,9 +121,11 @@ seed 3     27 of 30         18 of 20         28 of 30         20 of 20
 The first run of the default draw on e06ab60 shared the machine with the
 seed 2 draw and with other simulations. There the proof of mutant 27
 (``cls_match_lane.sv:24``) did not finish in its time, so 27 stayed a
-survivor and mutant 32 was not drawn, and the draw caught 28 of 30. Run
-alone, as in the table, the proof finished, 27 was replaced and 32 was
-caught. Which of the two is drawn therefore depends on the load.
+survivor and mutant 32 was not drawn, and the draw caught 28 of 30. In
+the run of the table, with no second draw beside it, the proof finished,
+27 was replaced and 32 was caught. Which of the two is drawn therefore
+depends on the load of the machine, which other sign-off runs also shared
+during some of the draws.
 
 The bench check (lock, design, bench and coverage) passed with line
 coverage 99.78% and branch coverage 99.69%, as before. ``make
@@ -218,7 +220,8 @@ it on both netlists.
 
 The draws after the change ran on commit e06ab60, and the later commits
 change documents only. The seed 2 draw shared the machine with the first
-default draw, and its proofs may have had less time than when run alone.
+default draw, and its proofs may have had less time than in a draw of its
+own.
 Gate-level simulation of the new runs was not run.
 The reasons for mutants 7 and 16 rest on the traces of the 11 runs and on
 reading the mutated netlist, not on a proof, and the bound of 23 cycles
