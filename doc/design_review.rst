@@ -256,10 +256,12 @@ The findings on release 1.0 and what covers each are listed below.
        30 (83.3%) and 17 of 20 in control logic.
      - Tests by class: every address bit against every prefix length in
        each slot of both pipelines, random rules at every insert position,
-       core resets through a rule write's slots. Seed 2 now catches 26 of
-       30. The region width, the probe constant, the reset synchronizer
-       output and the delete shift still survive there.
-     - run mutants-2 (``runs/mutants-2.rst``)
+       core resets through a rule write's slots, every cut count at every
+       bit position of the region computation, child addresses at every
+       level, deletes read back, and read data over resets and pacing.
+       The default draw catches 29 of 30, seeds 2 and 3 28 of 30 each, and
+       every remaining survivor is listed with its reason.
+     - runs mutants-2 and mutants-3 (``runs/mutants-3.rst``)
    * - R2
      - The south leg's restored supply rows had no M1 to M2 vias and sat
        under a soft blockage, and placement slack fell to -28.9 ps.
