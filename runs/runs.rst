@@ -57,7 +57,8 @@ final-22a  wt        final       +10.4    0           +7.7     0         0      
 final-22b  wt        clock tree  .        .           .        .         .       .         ``final-22.rst``
 final-22c  wt        final       -50.7    -53.5       +7.4     0         0       8,934     ``final-22.rst``
 final-22d  4f4a4e0   final       +9.9     0           +7.4     0         0       8,938     ``final-22.rst``
-rel-1.1    2d745d4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
+signoff-10 2d745d4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
+rel-1.1    03a80b4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
 =========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
