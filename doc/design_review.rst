@@ -299,6 +299,9 @@ The findings on release 1.0 and what covers each are listed below.
        notch edge with the key pins or the L's inner corner.
      - The drc check ran at the default draw and at seeds 2 and 3, and
        ``scripts/drc_places.py`` lists the places that each draw covered.
+       Windows drawn at seeds 4 to 13 reached one more 0.53 um gap. Four
+       SRAM gaps (three of 0.53 um, one of 1.06 um) stay unjudged,
+       because the sign-off command's windows cannot be aimed.
      - run release-1.1, section 4
    * - R6
      - Release 1.2 needs spare cells for a metal-only change.

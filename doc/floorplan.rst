@@ -293,7 +293,12 @@ Sign-off measures the static drop at SS with the SRAMs at 1.5, 0.8 and
 
 Taps stand every 25 um in every row, which keeps every cell within 12.5 um
 of one against the 30 um rule. Flops are swapped for scan flops after the
-floorplan and chains are stitched by location after global placement. Global
+floorplan and chains are stitched by location after global placement.
+The swap puts a new instance of the same name in place of each flop, so the
+floorplan log warns that the exceptions naming the old flops are dropped.
+The constraints are read again right after the swap, and the maximum delays
+and false paths of the synchronizers and the AHB and update operand
+registers stand in the placed and final constraints of run final-22. Global
 placement is timing and routability driven at a target density of 0.55.
 Setup is repaired once after detailed placement, with ideal clocks, and
 hold is left to the clock tree stage. Placement sees each SRAM clock pin

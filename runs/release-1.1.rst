@@ -14,8 +14,9 @@ A clean clone of commit 03a80b4 with an empty ``build/`` and an empty
 at eight threads, and its layout equals that of run final-22d in the
 working build (the flow's final report and the clock table agree to the
 last figure). The run recorded its figures, which the commit that adds
-this record holds with the README. The same checkout was advanced to that
-commit, which changes no input of any layout stage or bench (only
+this record holds with the README (commit c50537b, with the verdict lines
+added after the run). The same checkout was advanced to that commit,
+which changes no input of any layout stage or bench (only
 ``README.rst``, ``doc/`` and ``runs/``), and ``signoff run
 signoff/cls_slice.toml --release`` judged it. No locked files stood beside
 the clone, so the lock check had nothing to compare there. ``make views``
@@ -28,6 +29,13 @@ verdict lines are these.
    make signoff (03a80b4):
    SIGNOFF PASS cls_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    own checks: 8 passed, 0 failed
+
+   signoff run --release (c50537b, same checkout and layout):
+   SIGNOFF PASS cls_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   .ci/run (clean clone of 03a80b4):
+   open items: 0
+   10 passed, 0 failed
 
    make views and make integration (d374cc9, same layout):
    check_views: 503 ports, 19 obstructed layers, PASS
@@ -159,9 +167,9 @@ caught 29 of 30 again (19 of 20), with survivors 14 and 103.
   reading the mutated netlist, not on a proof (``runs/mutants-3.rst``).
   On a loaded machine the default draw can keep mutant 27 in place of 32,
   because its proof runs out of time.
-* The ``--release`` run judged the commit that adds this record on the
-  layout built from 03a80b4 in the same checkout. ``make signoff`` was not
-  repeated at that commit.
+* The ``--release`` run judged commit c50537b on the layout built from
+  03a80b4 in the same checkout. ``make signoff`` was not repeated at
+  c50537b.
 * The integration check finds one port with no timing arc in the func
   mode at each corner, ``ahb_htrans[0]``, which the slice does not read
   (``doc/integration.rst``).
