@@ -23,13 +23,13 @@ the lane buses are one lane wide and the copy field of READ is ignored.
 The parameters of the top are listed below. Only ``PIPES`` may be set from
 outside.
 
-============== ======= ===================================================
-Parameter      Value   Meaning
-============== ======= ===================================================
-``PIPES``      2       lanes, lookup pipelines and table copies (1 or 2)
-``SCAN_CHAINS`` 24     scan chains (22 on ``clk_core``, 2 on ``clk_fabric``)
-``LATENCY``    18      cycles from key transfer to result (local constant)
-============== ======= ===================================================
+=============== ======= ===================================================
+Parameter       Value   Meaning
+=============== ======= ===================================================
+``PIPES``       2       lanes, lookup pipelines and table copies (1 or 2)
+``SCAN_CHAINS`` 24      scan chains (22 on ``clk_core``, 2 on ``clk_fabric``)
+``LATENCY``     18      cycles from key transfer to result (local constant)
+=============== ======= ===================================================
 
 2. Ports
 ========
