@@ -16,6 +16,8 @@ clock domain carries out each command in both copies.
 
 Everything here holds for ``PIPES`` = 2, the built size. With ``PIPES`` = 1
 the lane buses are one lane wide and the copy field of READ is ignored.
+This is release 1.2 of the interface, whose ID register reads 0x434C5302
+(section 5.8).
 
 1. Parameters
 =============
@@ -260,14 +262,14 @@ command that the CMD register starts. They have no reset.
 ====== ============= ====== ======== =====================================================
 Offset Name          Access Reset    Fields
 ====== ============= ====== ======== =====================================================
-0x000  ID            RO     fixed    0x434C5301
+0x000  ID            RO     fixed    0x434C5302, [7:0] revision (section 5.8)
 0x004  CONFIG        RO     fixed    [1:0] PIPES, [12:8] LATENCY (18)
 0x008  CMD           RW     none     [3:0] opcode, [11:8] level or target, [12] copy
 0x00C  STATUS        RO     0        [0] busy, [1] core ready, [7:4] code
 0x010  DETAIL        RO     0        [7:0] bucket, [10:8] level, [24:16] node address
 0x014  COUNT         RO     0        [8:0] buckets written by the last command
-0x018  IRQ           RW1C   0        [0] done
-0x01C  IRQ_ENABLE    RW     0        [0] done enable
+0x018  IRQ           RW1C   0        [0] done, [1] attention (section 5.7)
+0x01C  IRQ_ENABLE    RW     0        [0] done enable, [1] attention enable
 0x020  ADDR          RW     none     [9:0] node or action address or rule index,
                                      [23:16] bucket, [26:24] slot
 0x024  ACTION        RW     none     [31:0] action
@@ -289,7 +291,8 @@ Offset Name          Access Reset    Fields
 
 Bits not listed read as 0. Operand registers, CMD and the unused bits of
 operand fields read back what was last written. ``upd_irq`` is high while
-IRQ.done and IRQ_ENABLE.done are both 1.
+IRQ.done and IRQ_ENABLE.done are both 1, or IRQ.attention and
+IRQ_ENABLE.attention are both 1.
 
 5.3 Commands
 ------------
@@ -341,10 +344,12 @@ STATUS.busy is 1 from the CMD write that starts a command until the command
 completes, and also while the slave waits after a reset (section 7). A
 command completes when the core has finished it and the handshake is idle
 again, or when it is aborted. STATUS.code, DETAIL, COUNT and, for READ,
-RDATA hold the command's result from the cycle in which STATUS.busy falls,
-and IRQ.done is set in that cycle. A command other than READ leaves RDATA
-unchanged. A completed command takes some tens of core cycles at least,
-because the handshake crosses each way through two synchronizer flops. The codes are listed below.
+RDATA hold the command's result from the cycle in which STATUS.busy falls.
+IRQ.done is set in that cycle, and IRQ.attention too if the code is FULL or
+EMPTY_LEAF (section 5.7). A command other than READ leaves RDATA unchanged.
+A completed command takes some tens of core cycles at least, because the
+handshake crosses each way through two synchronizer flops. The codes are
+listed below.
 
 ==== ============ ==================================================================
 Code Name         Meaning
@@ -381,6 +386,57 @@ A transfer gets an ERROR response and has no effect in these cases:
 
 All other transfers get OKAY. Reads never wait for a command.
 
+5.7 Interrupts
+--------------
+
+IRQ holds two flags, each with its own enable bit at the same position in
+IRQ_ENABLE. A flag is set in the cycle in which a command completes, that
+is, in which STATUS.busy falls, if the command's code is one of those
+listed below.
+
+=== ========== ==============================================================
+Bit Flag       Codes that set it
+=== ========== ==============================================================
+0   done       every code, ABORTED included
+1   attention  FULL and EMPTY_LEAF
+=== ========== ==============================================================
+
+Attention tells software that a RULE_INSERT found a full bucket or an empty
+leaf and that the tree must be recut. With IRQ_ENABLE.attention alone set,
+software can issue inserts without reading STATUS after each one and is
+interrupted only when a recut is needed. A command that ends with OK,
+DUPLICATE, NOT_FOUND, ABORTED or BAD_COMMAND does not set attention and
+does not clear it either.
+
+A flag stays set until software clears it. Writing 1 to bit 0 or bit 1 of
+IRQ clears that flag alone, and writing 0 leaves it as it is. Bits 31:2 of
+the write are ignored. IRQ_ENABLE reads back bits 1:0 as last written.
+
+A write to IRQ takes effect at the clock edge that ends its data phase. If
+a command completes at that same edge, every flag that the completion sets
+is 1 after the edge, even where the write clears it. The rule is the same
+for done and for attention, so a completion is never lost to a clear.
+
+A fabric reset clears both flags and both enable bits. A core reset keeps
+them, and the completion of a command that it aborts sets done alone
+(section 7).
+
+5.8 Identification
+------------------
+
+ID is a constant. Bits 31:8 hold 0x434C53 (the characters "CLS"), and bits
+7:0 hold the revision of this interface, which software can read to find
+out whether IRQ.attention exists. The values of each release are listed
+below.
+
+======= ========== ======== ===================================================
+Release ID         Revision Change at the registers
+======= ========== ======== ===================================================
+1.0     0x434C5301 1        first release
+1.1     0x434C5301 1        none
+1.2     0x434C5302 2        IRQ.attention and IRQ_ENABLE.attention added
+======= ========== ======== ===================================================
+
 6. Update commands
 ==================
 
@@ -389,9 +445,10 @@ All other transfers get OKAY. Reads never wait for a command.
 
 The slave holds one command at a time. Software writes the operands, then
 CMD, then polls STATUS.busy or waits for ``upd_irq``, and reads STATUS,
-DETAIL, COUNT and RDATA. Because operand writes during a command are
-refused, the operands seen by the core are those present at the CMD write.
-BUBBLE_LIMIT and PACING are also taken at the CMD write.
+DETAIL, COUNT and RDATA. After FULL or EMPTY_LEAF it recuts the tree
+(section 5.7). Because operand writes during a command are refused, the
+operands seen by the core are those present at the CMD write. BUBBLE_LIMIT
+and PACING are also taken at the CMD write.
 
 6.2 RULE_INSERT
 ---------------
@@ -489,6 +546,9 @@ While the synchronized core reset is active:
 - the default action becomes 0;
 - a running command is abandoned, possibly half done.
 
+A core reset does not reset IRQ or IRQ_ENABLE. A command that was pending
+completes with code ABORTED, which sets IRQ.done and never IRQ.attention.
+
 A key offered in the last two cycles before the synchronized reset takes
 hold may be accepted and is then dropped without a result.
 
@@ -505,11 +565,11 @@ A request from before the reset is never run after it.
 
 While the synchronized fabric reset is active, the slave's control state is
 reset and STATUS, DETAIL, COUNT, IRQ, IRQ_ENABLE, BUBBLE_LIMIT, PACING and
-RDATA take their reset values. The operand registers and CMD keep their
-contents. An AHB transfer whose address phase falls while the synchronized
-reset is active is held with ``ahb_hreadyout`` low until the reset ends,
-and is then completed as usual, so the first access after a reset is never
-lost.
+RDATA take their reset values, which clears both IRQ flags and both enable
+bits. The operand registers and CMD keep their contents. An AHB transfer
+whose address phase falls while the synchronized reset is active is held
+with ``ahb_hreadyout`` low until the reset ends, and is then completed as
+usual, so the first access after a reset is never lost.
 
 A command that the core has already taken is completed in the core, and its
 result is discarded. After the reset STATUS.busy stays 1, and a CMD write
