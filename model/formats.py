@@ -220,6 +220,13 @@ class Result:
 # Register fields
 # ---------------------------------------------------------------------------
 
+# "CLS" and the interface revision, 1 up to release 1.1 and 2 from 1.2
+ID_WORD  = 0x434C5302
+REVISION = ID_WORD & 0xFF
+
+IRQ_DONE      = 1 << 0
+IRQ_ATTENTION = 1 << 1
+
 def cmd_word(opcode, level=0, copy=0):
     return put(opcode, 0, 4) | put(level, 8, 4) | put(copy, 12, 1)
 

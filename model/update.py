@@ -5,9 +5,9 @@
 from dataclasses import dataclass
 
 from classify import Tables
-from formats import (BUCKETS, EMPTY_LEAF_WORD, LAST_LEVEL, LEVEL_ADDRESS_BITS,
-                     RULE_BITS, SLOTS, Node, Rule, bits, detail_word,
-                     rule_index, rule_valid)
+from formats import (BUCKETS, EMPTY_LEAF_WORD, IRQ_ATTENTION, IRQ_DONE, LAST_LEVEL,
+                     LEVEL_ADDRESS_BITS, RULE_BITS, SLOTS, Node, Rule, bits,
+                     detail_word, rule_index, rule_valid)
 
 # ---------------------------------------------------------------------------
 # Opcodes, targets and status codes
@@ -38,6 +38,9 @@ CODE_NAMES = {OK: "OK", FULL: "FULL", DUPLICATE: "DUPLICATE",
               EMPTY_LEAF: "EMPTY_LEAF", NOT_FOUND: "NOT_FOUND",
               ABORTED: "ABORTED", BAD_COMMAND: "BAD_COMMAND"}
 
+# Codes after which software recuts the tree
+ATTENTION_CODES = (FULL, EMPTY_LEAF)
+
 
 @dataclass(frozen=True)
 class Status:
@@ -49,6 +52,11 @@ class Status:
     @property
     def name(self):
         return CODE_NAMES[self.code]
+
+    # IRQ flags that the completion sets; clearing them is left to software
+    @property
+    def irq(self):
+        return IRQ_DONE | (IRQ_ATTENTION if self.code in ATTENTION_CODES else 0)
 
 
 # ---------------------------------------------------------------------------

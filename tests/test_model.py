@@ -15,8 +15,9 @@ sys.path.insert(0, str(MODEL_DIR))
 import gen_cases                                              # noqa: E402
 from builder import build                                     # noqa: E402
 from classify import Tables, classify, linear_search, walk    # noqa: E402
-from formats import (EMPTY_LEAF_WORD, Cut, Key, Node, Result, Rule,  # noqa: E402
-                     decode_bucket, encode_bucket, inner_node, leaf_node)
+from formats import (EMPTY_LEAF_WORD, ID_WORD, IRQ_ATTENTION, IRQ_DONE,  # noqa: E402
+                     REVISION, Cut, Key, Node, Result, Rule, decode_bucket,
+                     encode_bucket, inner_node, leaf_node)
 from update import (ABORTED, BAD_COMMAND, DUPLICATE, EMPTY_LEAF, FULL,  # noqa: E402
                     NOT_FOUND, OK, READ, Slice, cut_region)
 
@@ -114,6 +115,12 @@ def formats_round_trip():
         check(decode_bucket(encode_bucket(slots)) == slots, "bucket")
         result = Result(rng.getrandbits(1), rng.getrandbits(10), rng.getrandbits(32))
         check(Result.decode(result.encode()) == result, "result")
+
+
+@test
+def identification():
+    check((ID_WORD >> 8).to_bytes(3, "big") == b"CLS", f"ID {ID_WORD:#010x}")
+    check(REVISION == 2, f"revision {REVISION} for release 1.2")
 
 
 @test
@@ -355,6 +362,8 @@ def status_codes():
     def expect(status, code, detail=0, count=0):
         check((status.code, status.detail, status.count) == (code, detail, count),
               f"got {status}, expected code {code} detail {detail:#x} count {count}")
+        flags = IRQ_DONE | (IRQ_ATTENTION if code in (FULL, EMPTY_LEAF) else 0)
+        check(status.irq == flags, f"{status.name} sets IRQ {status.irq:#x}, expected {flags:#x}")
         seen.add(code)
 
     device = Slice()
