@@ -63,7 +63,7 @@ module cls_ahb #(
   localparam logic [9:0] REG_RDATA3       = 10'h01B;
   localparam logic [9:0] REG_RDATA4       = 10'h01C;
 
-  localparam logic [31:0] ID_VALUE     = 32'h434C_5301;
+  localparam logic [31:0] ID_VALUE     = 32'h434C_5302;
   localparam logic [31:0] CONFIG_VALUE = {19'd0, 5'(LATENCY), 6'd0, 2'(PIPES)};
 
   // ===========================================================================
@@ -194,6 +194,8 @@ module cls_ahb #(
   logic [159:0]  rdata_q;
   logic          irq_done_q;
   logic          irq_enable_q;
+  logic          irq_attention_q;
+  logic          irq_attention_enable_q;
   logic [12:0]   cmd_word;
   logic [26:0]   addr_word;
   logic          command_start;
@@ -315,30 +317,51 @@ module cls_ahb #(
   end
 
   // Interrupt
+  // A command that ends through the acknowledge keeps the code that the
+  // core returned, so only that end can raise attention. An aborted
+  // command ends with ABORTED.
   logic irq_done_d;
   logic irq_enable_d;
+  logic irq_attention_d;
+  logic irq_attention_enable_d;
+  logic command_attention;
+
+  assign command_attention = drain_q & ~ack_seen & (code_q == ST_FULL || code_q == ST_EMPTY_LEAF);
 
   always_comb begin
-    irq_done_d   = irq_done_q;
-    irq_enable_d = irq_enable_q;
+    irq_done_d             = irq_done_q;
+    irq_enable_d           = irq_enable_q;
+    irq_attention_d        = irq_attention_q;
+    irq_attention_enable_d = irq_attention_enable_q;
     if (write_done && word == REG_IRQ && ahb_hwdata[0]) begin
       irq_done_d = 1'b0;
     end
+    if (write_done && word == REG_IRQ && ahb_hwdata[1]) begin
+      irq_attention_d = 1'b0;
+    end
     if (write_done && word == REG_IRQ_ENABLE) begin
-      irq_enable_d = ahb_hwdata[0];
+      irq_enable_d           = ahb_hwdata[0];
+      irq_attention_enable_d = ahb_hwdata[1];
     end
     if (command_end) begin
       irq_done_d = 1'b1;
+    end
+    if (command_attention) begin
+      irq_attention_d = 1'b1;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
     if (rst) begin
-      irq_done_q <= 1'b0;
-      upd_irq    <= 1'b0;
+      irq_done_q             <= 1'b0;
+      irq_attention_q        <= 1'b0;
+      irq_attention_enable_q <= 1'b0;
+      upd_irq                <= 1'b0;
     end else begin
-      irq_done_q <= irq_done_d;
-      upd_irq    <= irq_done_d & irq_enable_d;
+      irq_done_q             <= irq_done_d;
+      irq_attention_q        <= irq_attention_d;
+      irq_attention_enable_q <= irq_attention_enable_d;
+      upd_irq                <= (irq_done_d & irq_enable_d) | (irq_attention_d & irq_attention_enable_d);
     end
   end
 
@@ -356,8 +379,8 @@ module cls_ahb #(
         REG_STATUS:       ahb_hrdata = {24'd0, code_q, 2'd0, ready_seen, busy};
         REG_DETAIL:       ahb_hrdata = {7'd0, detail_q};
         REG_COUNT:        ahb_hrdata = {23'd0, count_q};
-        REG_IRQ:          ahb_hrdata = {31'd0, irq_done_q};
-        REG_IRQ_ENABLE:   ahb_hrdata = {31'd0, irq_enable_q};
+        REG_IRQ:          ahb_hrdata = {30'd0, irq_attention_q, irq_done_q};
+        REG_IRQ_ENABLE:   ahb_hrdata = {30'd0, irq_attention_enable_q, irq_enable_q};
         REG_ADDR:         ahb_hrdata = {5'd0, addr_word};
         REG_ACTION:       ahb_hrdata = action_q;
         REG_NODE_LO:      ahb_hrdata = node_q[31:0];
