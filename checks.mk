@@ -80,10 +80,14 @@ ci:
 # Sign-off
 # ===========================================================================
 
-FINAL_DEF     := $(ORFS_RESULTS)/6_final.def
-FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+FINAL_DEF     := $(PATCH_RESULTS)/6_final.def
+FINAL_NETLIST := $(PATCH_RESULTS)/6_final.v
 
-OWN_CHECKS ?= clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist equiv
+OWN_CHECKS ?= clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist equiv \
+              patch-layers patch-route patch-bad-inputs
+
+# Spares that the patch takes count as logic in every layout check.
+export LAYOUT_PATCH = $(PATCH_FILE)
 
 .PHONY: clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist own-checks signoff
 clock-table:
@@ -106,6 +110,22 @@ scan-shift:
 
 reset-sim-netlist:
 	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST)
+
+# What the patch changed against the release layout, layer by layer, and
+# the router's markers of the scratch route, where the release's known
+# markers at the notch must be all that is left.
+.PHONY: patch-layers patch-route patch-bad-inputs
+patch-layers:
+	python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(FINAL_DEF)
+
+patch-route:
+	python3 scripts/route_check.py --drc $(PATCH_WORK)/route_drc.rpt --def $(PATCH_RESULTS)/5_route.def
+
+# Each patch check must fail on a spoiled copy: a moved cell, a changed M8
+# strap, a spare input off the patch's net and two chain places swapped.
+patch-bad-inputs:
+	python3 scripts/eco_bad_inputs.py --base $(BASE_RESULTS)/6_final.def --final $(FINAL_DEF) \
+	  --netlist $(FINAL_NETLIST) --patch $(PATCH_FILE) --work build/checks/patch_bad_inputs
 
 # Every own check runs, and the target fails if any of them failed.
 own-checks:

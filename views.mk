@@ -4,7 +4,7 @@
 
 # The views are built from the flow's own final results by default.
 # VIEWS_RESULTS points them at another layout's results folder.
-VIEWS_RESULTS ?= $(ORFS_RESULTS)
+VIEWS_RESULTS ?= $(PATCH_RESULTS)
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 

@@ -368,3 +368,82 @@ counts them by cluster and fails on a missing spare, an untied input, a
 driven output or a flop off its clock tree. It failed on a copy of the
 final DEF with one input of a NAND2 spare left open. Hold-buffer, SLVT and
 chain figures count the spares apart.
+
+8. Metal-only patch
+===================
+
+Release 1.2 adds the recut interrupt (interface specification, section
+5.7) and revision 2 of the ID register (section 5.8) to the release 1.1
+layout with metal and vias alone. No cell is added, removed, moved or
+resized. The change is wired on spares of the AHB cluster, and the grid,
+the clock tree and every other net keep the wiring of release 1.1.
+
+8.1 Base layout
+---------------
+
+``make base`` exports the tree of the release 1.1 commit (03a80b4) with
+``git archive`` and builds it with that tree's own makefile. The base thus
+takes the RTL, constraints, flow scripts and tool settings of the release
+as they were, and no later change in this repository can reach it. A
+revision parameter in the RTL was the other way. It would carry only the
+RTL over, and it rests on synthesis mapping two elaborations of changed
+source into the same netlist, which is not known until a layout has been
+built from it. The stage fails unless the final DEF of the base hashes to
+that of release 1.1 (SHA-256 f26b589b...). The build needs the
+repository's history, which a clone has, and takes about six minutes at
+eight threads.
+
+8.2 Patch
+---------
+
+The patch is a gate-level netlist, ``eco/recut.v``. It lists every
+instance whose connections change with all of its pins after the change:
+21 spares of the AHB cluster and four cells of release 1.1 whose inputs
+move onto the new nets. Its ports are nets of the release netlist. The
+spares that it takes are listed below.
+
+==================  ==========================================  ================================
+Function            Spares                                      Taps of release 1.1
+==================  ==========================================  ================================
+IRQ.attention       flop 0, NAND3 0 and 1, INV 0, AOI21 0,      write_done, word 6 decode,
+                    NOR3 0, NOR2 0 and 1                        ahb_hwdata[1], drain_q, ack_seen,
+                                                                code_q, fabric reset
+IRQ_ENABLE bit 1    flop 1, INV 1, AOI22 0, NOR2 2              write_done with word 7
+upd_irq             AO22 0 as an OR2                            next state of release 1.1
+read data bit 1     NAND2 0 and 1, NOR2 3 and 4, NOR3 1,        word decode, read data mux
+                    BUF4 0
+read data bit 0     INV 2, NAND2 2                              word 0 decode, read data mux
+==================  ==========================================  ================================
+
+The new term of read data bit 1 enters the read mux ahead of the existing
+inverter chain to the port, so that the chain keeps driving the long wire
+to the west edge. The two flops take the clock leaves that they hung on
+since release 1.1, and join scan chain 22 of ``clk_fabric`` between its
+positions 271 and 272 (``u_ahb.rdata_q[75]`` and ``u_ahb.rdata_q[132]``),
+which lie beside the cluster. The chain then holds 284 flops.
+``scripts/eco_chains.py`` writes the new order from the patch.
+
+8.3 Routing
+-----------
+
+``make patch`` applies the patch to a scratch copy of the release
+database. Every net that the patch leaves alone is turned there into
+special wiring with exactly its shapes, so the router can neither move nor
+reroute it. The 40 nets whose pins change and the 21 new ones are then
+routed on M2 to M5, so that M6 and M7 need no new mask. The router's
+markers left in the scratch route must be only the release's own at the
+notch (``runs/notch-1.rst``). ``scripts/eco_splice.py`` takes the wiring of
+those nets into the release DEF and leaves the rest of it as it was, and
+the final stage of the eco flow variant reads the result.
+
+8.4 Checks
+----------
+
+``scripts/eco_layers.py`` compares the patched DEF with the release DEF.
+It fails if a cell, a pin, the grid or a clock net changed, or if any
+shape on M8, V8 or M9 did, and it lists the shapes removed and added on
+each layer. The spare-cells check takes the patch and requires each spare
+that it uses to carry exactly the patch's nets and every other spare to
+stay tied. The chain and scan-shift checks count the two flops as scan
+flops. Sign-off's frozen check compares the layout with the release
+database as well.

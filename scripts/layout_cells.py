@@ -110,5 +110,22 @@ def logic_cells(components, masters):
     return cells
 
 
+# Spares that a metal-only patch has taken count as logic from then on.
+# The patch is named by LAYOUT_PATCH, which the check targets set.
+def patch_spares():
+    path = os.environ.get("LAYOUT_PATCH")
+    if not path:
+        return set()
+    from eco_patch import PatchError, read_patch
+    try:
+        instances = read_patch(path)[2]
+    except (PatchError, OSError) as error:
+        raise CheckError(f"patch {path}: {error}")
+    return {name for name in instances if name.startswith(SPARE_PREFIX)}
+
+
+PATCH_SPARES = patch_spares()
+
+
 def is_spare(inst):
-    return inst.startswith(SPARE_PREFIX)
+    return inst.startswith(SPARE_PREFIX) and inst not in PATCH_SPARES

@@ -10,7 +10,7 @@ import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import CheckError, Netlist, read_def, read_lef
-from layout_cells import SPARE_PREFIX, default_lefs, logic_cells, read_masters
+from layout_cells import PATCH_SPARES, SPARE_PREFIX, default_lefs, logic_cells, read_masters
 from layout_cells import CheckError as LayoutError
 
 # ===========================================================================
@@ -105,6 +105,16 @@ def check_spare(name, kind, master_name, clock, design, masters, netlist):
     return failures
 
 
+def check_used(name, connections, netlist):
+    """A spare that the patch takes must carry exactly the patch's nets."""
+    failures = []
+    for pin_name, net_name in connections.items():
+        net = netlist.net_of.get((name, pin_name))
+        if net != net_name:
+            failures.append(f"{name}/{pin_name} is on {net or 'no net'}, the patch has {net_name}")
+    return failures
+
+
 # ===========================================================================
 # Main
 # ===========================================================================
@@ -133,10 +143,16 @@ def main():
         print(f"spare_cells: ERROR {error}")
         return 2
 
+    patch = {}
+    if PATCH_SPARES:
+        from eco_patch import read_patch
+        patch = read_patch(os.environ["LAYOUT_PATCH"])[2]
+
     components = design["components"]
     failures = []
     missing = []
     counts = defaultdict(Counter)
+    used = defaultdict(Counter)
     areas = defaultdict(float)
     places = defaultdict(list)
     expected = set()
@@ -145,7 +161,11 @@ def main():
         if name not in components:
             missing.append(name)
             continue
-        failures.extend(check_spare(name, kind, master_name, clock, design, masters, netlist))
+        if name in PATCH_SPARES:
+            failures.extend(check_used(name, patch[name][1], netlist))
+            used[cluster][kind] += 1
+        else:
+            failures.extend(check_spare(name, kind, master_name, clock, design, masters, netlist))
         counts[cluster][kind] += 1
         for inst in (name, f"{name}_tie"):
             if inst in components:
@@ -176,6 +196,17 @@ def main():
               + " ".join(f"{counts[cluster][kind]:5d}" for kind in kinds)
               + f" {ties:5d} {areas[cluster]:7.2f}")
 
+    if PATCH_SPARES:
+        unknown_used = sorted(PATCH_SPARES - expected)
+        if unknown_used:
+            failures.append(f"the patch uses {len(unknown_used)} cells that are no planned spare, first {unknown_used[0]}")
+        print(f"spare_cells: {'cluster':<8} {'used':>5} {'left':>5}  used by kind")
+        for cluster in CLUSTERS:
+            taken = sum(used[cluster].values())
+            left = sum(counts[cluster].values()) - taken
+            detail = ", ".join(f"{kind} {count}" for kind, count in used[cluster].items()) or "none"
+            print(f"spare_cells: {cluster:<8} {taken:5d} {left:5d}  {detail}")
+
     spare_area = sum(areas.values())
     total_area = sum(area for _, _, area in cells)
     share = 100.0 * spare_area / total_area
@@ -194,7 +225,11 @@ def main():
     if failures:
         print(f"spare_cells: FAIL, {len(failures)} findings")
         return 1
-    print("spare_cells: PASS, every spare placed with its inputs tied and every flop on its clock tree")
+    if PATCH_SPARES:
+        print(f"spare_cells: PASS, {len(PATCH_SPARES)} spares wired as the patch has them, every other spare"
+              " placed with its inputs tied and every flop on its clock tree")
+    else:
+        print("spare_cells: PASS, every spare placed with its inputs tied and every flop on its clock tree")
     return 0
 
 

@@ -6,12 +6,27 @@ include = "signoff/cls_slice.limits.toml"
 design  = "design.json"
 
 [vars]
-results = "build/flow/orfs/results/asap7/cls_slice/base"
+results = "build/flow/orfs/results/asap7/cls_slice/eco"
 
 [files]
+# The synthesized new RTL, which the equivalence check compares with the
+# patched layout.
 synth = "$results/1_2_yosys.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
+
+# ===========================================================================
+# Metal-only patch
+# ===========================================================================
+
+# Release 1.2 is release 1.1's layout with a patch on its spare cells.
+# Cells, places, ports, pins and the clock tree stay, and so does the grid
+# on M8 and M9.
+[frozen]
+start  = "build/base/tree/build/flow/orfs/results/asap7/cls_slice/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+reason = "the recut interrupt of release 1.2 is wired on the AHB cluster's spare cells by metal and vias alone"
 
 # ===========================================================================
 # Modes
