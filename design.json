@@ -46,7 +46,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=bucket_rmw", "+test=tree_updates", "+test=random_nodes",
                  "+test=cases", "+test=tree_shapes", "+test=core_reset", "+test=core_reset_handshake", "+test=fabric_reset",
-                 "+test=bubbles", "+test=ahb_errors"]
+                 "+test=bubbles", "+test=ahb_errors", "+test=memories"]
   },
   "spec": "doc/specification.rst",
   "model": "model/classify.py",
