@@ -308,3 +308,90 @@ The findings on release 1.0 and what covers each are listed below.
      - Seven clusters of 60 spares with tie cells, 0.98% of the
        standard-cell area.
      - floorplan document section 7, ``make spare-cells``
+
+4. Release 1.1 findings and risks of the patch
+==============================================
+
+The findings of the release 1.1 review and the risks of the metal-only
+patch of release 1.2 are listed below with the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding or risk
+     - Response
+     - Covered by
+   * - R7
+     - Memory address aliasing. A mutant held bit 7 of pipeline 0's bucket
+       address at 0 on bucket SRAM 6 alone, so buckets b and b+128 shared
+       that SRAM's words, and no test told them apart.
+     - A bench run writes every word of every node, bucket and action
+       SRAM of both copies with contents unlike every other word of its
+       SRAM, in one order, and reads each back through keys on both
+       pipelines and through READ in another order. A stuck address bit
+       of any one SRAM fails it.
+     - ``+test=memories``, run mutants-4
+   * - R8
+     - A mutant held bit 3 of pipeline 1's ``op_q[12]`` at 0, and no test
+       reached it.
+     - The slot kinds that reach stage 12 with bit 3 set are action read,
+       action write and the read half of a bucket write (codes 8 to 10).
+       The compare changes only for code 11, which no slot ever carries,
+       so no defined sequence reaches the mutant.
+     - run mutants-4
+   * - R9
+     - Survivors 91, 97 and 106 of seed 4 repeat classes with reasons
+       already written.
+     - Listed under seed 4 with their reasons.
+     - run mutants-4
+   * - E1
+     - The base of the patch is not the release 1.1 layout, for example
+       built from the changed RTL or with a later flow script.
+     - The base is built by release 1.1's own makefile from a tree
+       exported out of its commit, and its final DEF must hash to the
+       release's.
+     - ``make base``, floorplan document section 8.1
+   * - E2
+     - The patch does not implement the new RTL.
+     - The patched netlist is proved equal to the new RTL by the own
+       equivalence check and by sign-off's equiv and rtl checks, and the
+       bench runs on it in sign-off's gate-level simulation.
+     - ``make equiv``, run eco-1
+   * - E3
+     - The router moves wires that the patch does not touch, clock trunks
+       and the grid among them.
+     - Every other net is frozen as special wiring in the scratch route.
+       The patch-layers check fails on any change of a cell, a pin, the
+       grid, a clock net or a shape on M8, V8 or M9, and sign-off's frozen
+       check compares the layout with the release database.
+     - ``make patch-layers``, run eco-1
+   * - E4
+     - A spare gate drives a long wire past the slew limit.
+     - The first patch drove read data bit 1 across 142 um of M2 to M5 to
+       the port's inverter chain, and its slew reached 414 ps at SS
+       against 320. The patch now enters the word mux at its first gate
+       beside the cluster, and the release chain carries the bit to the
+       port as before.
+     - run eco-1, sign-off electrical check
+   * - E5
+     - The two new flops break a scan chain or its order.
+     - They join chain 22 of ``clk_fabric`` in the order that the patch
+       wires, and the chain description is written from the patch. The
+       scan-shift simulation passes with the new order and fails with two
+       places swapped.
+     - ``make scan-shift``, ``make patch-bad-inputs``
+   * - E6
+     - An input of a used spare is left floating, or a spare is wired
+       other than the patch says.
+     - The spare-cells check requires each used spare to carry exactly
+       the patch's nets and every other spare to stay tied.
+     - ``make spare-cells``, ``make patch-bad-inputs``
+   * - E7
+     - A rule is broken where the patch's wires run.
+     - The sign-off DRC draws are matched against the changed nets, and
+       the router's markers of the scratch route must be the release's
+       own at the notch.
+     - ``make patch-route``, run eco-1 section 5

@@ -408,17 +408,20 @@ Function            Spares                                      Taps of release 
 IRQ.attention       flop 0, NAND3 0 and 1, INV 0, AOI21 0,      write_done, word 6 decode,
                     NOR3 0, NOR2 0 and 1                        ahb_hwdata[1], drain_q, ack_seen,
                                                                 code_q, fabric reset
-IRQ_ENABLE bit 1    flop 1, INV 1, AOI22 0, NOR2 2              write_done with word 7
+IRQ_ENABLE bit 1    flop 1, INV 1 and 3, AOI22 0, NOR2 2         write_done with word 7
 upd_irq             AO22 0 as an OR2                            next state of release 1.1
-read data bit 1     NAND2 0 and 1, NOR2 3 and 4, NOR3 1,        word decode, read data mux
-                    BUF4 0
+read data bit 1     NAND2 0 and 1, NOR2 3 and 4, NOR3 1         word decode, read data mux
 read data bit 0     INV 2, NAND2 2                              word 0 decode, read data mux
 ==================  ==========================================  ================================
 
-The new term of read data bit 1 enters the read mux ahead of the existing
-inverter chain to the port, so that the chain keeps driving the long wire
-to the west edge. The two flops take the clock leaves that they hung on
-since release 1.1, and join scan chain 22 of ``clk_fabric`` between its
+The new terms of read data bits 0 and 1 enter the word mux at its first
+gates, which lie beside the cluster, and the inverter chains of release 1.1
+carry both bits across the 300 um to the ports on M6 and M7 as before. A
+first patch fed bit 1 into that chain 140 um away, and a spare buffer
+could not drive that wire on M2 to M5 within the slew limit (run eco-1).
+
+The two flops take the clock leaves that they hung on since release 1.1,
+and join scan chain 22 of ``clk_fabric`` between its
 positions 271 and 272 (``u_ahb.rdata_q[75]`` and ``u_ahb.rdata_q[132]``),
 which lie beside the cluster. The chain then holds 284 flops.
 ``scripts/eco_chains.py`` writes the new order from the patch.

@@ -13,7 +13,6 @@ module recut_patch (
   input  net13390,                // write_done
   input  _15083_,                 // word 6, first half
   input  _15060_,                 // word 6, second half
-  input  _43720_,                 // write_done and word 7
   input  _43719_,                 // not (write_done and word 7)
   input  _15077_,                 // not word 0
   input  _15089_,                 // not word 7
@@ -28,13 +27,14 @@ module recut_patch (
   input  _00796_,                 // not code_q[3]
 
   // Read data and interrupt paths
-  input  net26251,                // not read data bit 1, word mux
+  input  net27148,                // not read data bit 1, first half of the word mux
+  input  _15113_,                 // not read data bit 1, second half
   input  _15108_,                 // not read data bit 0, word mux
   input  _44035_,                 // upd_irq next state of release 1.1
   input  _10992_,
   input  net20716,
   input  _24648_,
-  output net29278,
+  output net21189,
   output net25274,
   output _11194_,
   output _00711_,
@@ -77,10 +77,13 @@ module recut_patch (
 
   // IRQ_ENABLE.attention
   wire recut_enable_q;
+  wire recut_enable_write;
   wire recut_enable_next_n;
 
   INVx1_ASAP7_75t_R   spare_ahb_inv1_1  (.A(recut_attention_enable_qn), .Y(recut_enable_q));
-  AOI22x1_ASAP7_75t_R spare_ahb_aoi22_0 (.A1(_43720_), .A2(net15422), .B1(_43719_), .B2(recut_enable_q), .Y(recut_enable_next_n));
+  INVx1_ASAP7_75t_R   spare_ahb_inv1_3  (.A(_43719_), .Y(recut_enable_write));
+  AOI22x1_ASAP7_75t_R spare_ahb_aoi22_0 (.A1(recut_enable_write), .A2(net15422), .B1(_43719_), .B2(recut_enable_q),
+                                         .Y(recut_enable_next_n));
   NOR2x1_ASAP7_75t_R  spare_ahb_nor2_2  (.A(recut_enable_next_n), .B(net14852), .Y(recut_attention_enable_d));
 
   (* register = "u_ahb.irq_attention_enable_q$_DFF_P_" *)
@@ -97,21 +100,23 @@ module recut_patch (
                                          .SE(net20716), .SI(_10992_), .QN(_11194_));
 
   // Read data bit 1: ID revision and the two new IRQ bits
+  // The new terms enter the first gate of the word mux, beside the
+  // cluster. The mux output already runs 300 um to the port through a chain
+  // of inverters on M6 and M7, which a spare could not drive within the
+  // slew limit on M2 to M5.
   wire recut_word6_n;
   wire recut_read_attention;
   wire recut_read_enable;
   wire recut_data1_or_id;
   wire recut_data1_n;
-  wire recut_data1_n_buffered;
 
   NAND2x1_ASAP7_75t_R spare_ahb_nand2_0 (.A(_15083_), .B(_15060_), .Y(recut_word6_n));
   NOR2x1_ASAP7_75t_R  spare_ahb_nor2_3  (.A(recut_word6_n), .B(recut_attention_qn), .Y(recut_read_attention));
   NOR2x1_ASAP7_75t_R  spare_ahb_nor2_4  (.A(_15089_), .B(recut_attention_enable_qn), .Y(recut_read_enable));
-  NAND2x1_ASAP7_75t_R spare_ahb_nand2_1 (.A(net26251), .B(_15077_), .Y(recut_data1_or_id));
+  NAND2x1_ASAP7_75t_R spare_ahb_nand2_1 (.A(net27148), .B(_15077_), .Y(recut_data1_or_id));
   NOR3x1_ASAP7_75t_R  spare_ahb_nor3_1  (.A(recut_data1_or_id), .B(recut_read_attention), .C(recut_read_enable),
                                          .Y(recut_data1_n));
-  BUFx4_ASAP7_75t_R   spare_ahb_buf4_0  (.A(recut_data1_n), .Y(recut_data1_n_buffered));
-  INVx4_ASAP7_75t_R   remap30443        (.A(recut_data1_n_buffered), .Y(net29278));
+  AND2x2_ASAP7_75t_SL remap27708        (.A(recut_data1_n), .B(_15113_), .Y(net21189));
 
   // Read data bit 0: ID revision
   wire recut_data0;

@@ -79,6 +79,29 @@ def special_places(die, macros):
     return places, (inner_x, inner_y, xs[-1], ys[-1])
 
 
+def patch_wires(base_path, def_path):
+    """Routed segments of every net whose entry differs from the base DEF."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from eco_layers import section
+    before = section(open(base_path).read(), "NETS")
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    after = section(text, "NETS")
+    wires = {}
+    for name, entry in after.items():
+        if before.get(name) == entry or "+ ROUTED" not in entry:
+            continue
+        segments = []
+        for x1, y1, x2, y2 in re.findall(r"\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", entry):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            xs = sorted((float(x1) / units, float(x2) / units))
+            ys = sorted((float(y1) / units, float(y2) / units))
+            segments.append((xs[0], ys[0], xs[1], ys[1]))
+        wires[name] = segments
+    return wires
+
+
 # ===========================================================================
 # Windows
 # ===========================================================================
@@ -126,6 +149,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("drc_dir", help="a sign-off run's drc folder, with windowN.gds")
     parser.add_argument("--verbose", action="store_true", help="print each window's box")
+    parser.add_argument("--patch-base", help="release DEF: also list the nets that differ from it")
     arguments = parser.parse_args()
 
     paths = sorted(glob.glob(os.path.join(arguments.drc_dir, "window*.gds")),
@@ -167,6 +191,32 @@ def main():
         if arguments.verbose:
             print(f"drc_places: {name:<16} {box}")
     print(f"drc_places: notch pins             {pins_hit:3d} of {len(notch_pins):3d} inside a window")
+
+    # Nets of a metal-only patch, by wire length inside the drawn windows
+    if arguments.patch_base:
+        wires = patch_wires(arguments.patch_base, arguments.def_file)
+        if not wires:
+            print("drc_places: ERROR no routed net differs from the release DEF")
+            return 2
+        total = inside = 0.0
+        touched = 0
+        for name, segments in sorted(wires.items()):
+            length = sum((x2 - x1) + (y2 - y1) for x1, y1, x2, y2 in segments)
+            covered_length = 0.0
+            for x1, y1, x2, y2 in segments:
+                for _, box in boxes:
+                    cx1, cy1 = max(x1, box.left), max(y1, box.bottom)
+                    cx2, cy2 = min(x2, box.right), min(y2, box.top)
+                    if cx1 <= cx2 and cy1 <= cy2:
+                        covered_length += (cx2 - cx1) + (cy2 - cy1)
+            covered_length = min(covered_length, length)
+            total += length
+            inside += covered_length
+            touched += covered_length > 0
+            if arguments.verbose:
+                print(f"drc_places: patch net {name:<28} {length:7.1f} um, {covered_length:7.1f} um in windows")
+        print(f"drc_places: patch nets             {touched:3d} of {len(wires):3d} in a window, "
+              f"{inside:.1f} of {total:.1f} um of their wire")
     return 0
 
 
