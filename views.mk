@@ -221,3 +221,30 @@ views-clock-table:
 	  --spef WC=$(VIEWS_DIR)/$(DESIGN)_ss.spef --spef BC=$(VIEWS_DIR)/$(DESIGN)_ff.spef \
 	  --work $(VIEWS_WORK)/clock_table --csv $(VIEWS_DIR)/$(DESIGN)_clock_table.csv \
 	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst
+
+# ===========================================================================
+# Views against release 1.1
+# ===========================================================================
+
+# The views of the base layout are built the same way into their own
+# folder, and the abstract's pins and obstructions must equal them. The
+# comparison must also fail against a copy of the abstract with one pin
+# moved by a track.
+BASE_VIEWS_DIR := build/views-base
+MOVED_PIN_LEF  := $(VIEWS_WORK)/moved_pin/$(DESIGN).lef
+
+.PHONY: views-base views-compare
+views-base: $(FLOW_BUILD)/base.stamp
+	$(MAKE) --no-print-directory views-copy views-corners views-abstract \
+	  VIEWS_RESULTS=$(BASE_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
+
+views-compare:
+	python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(VIEWS_DIR)
+	@mkdir -p $(dir $(MOVED_PIN_LEF))
+	@cp $(VIEWS_DIR)/*.lib $(dir $(MOVED_PIN_LEF))
+	@awk '/^ *PIN ahb_hrdata\[1\]/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 = sprintf("%.3f", $$2 + 0.054); \
+	  $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1} {print}' $(VIEWS_DIR)/$(DESIGN).lef > $(MOVED_PIN_LEF)
+	@python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(dir $(MOVED_PIN_LEF)) > $(VIEWS_WORK)/moved_pin.log; \
+	status=$$?; grep -E "FAIL|pins with" $(VIEWS_WORK)/moved_pin.log; \
+	[ $$status -eq 1 ] && echo "views: the comparison fails on an abstract with ahb_hrdata[1] moved, as it must" \
+	|| { echo "views: the comparison did not fail on the moved pin (status $$status)"; exit 1; }
