@@ -9,9 +9,9 @@ cls_slice,exceptions,27
 cls_slice,hold_slack_ns,0.007379
 cls_slice,max_delays_ns,3.209
 cls_slice,period_ns,0.709
-cls_slice,power_mw,131.972
-cls_slice,setup_slack_ns,0.016894
-cls_slice,synth_cells,40291
+cls_slice,power_mw,131.974
+cls_slice,setup_slack_ns,0.016889
+cls_slice,synth_cells,39827
 cls_slice,throughput_mpps,2815.23
-cls_slice,timed_endpoints,53654
-cls_slice,wire_length_um,1.68707e+06
+cls_slice,timed_endpoints,53662
+cls_slice,wire_length_um,1.68798e+06
