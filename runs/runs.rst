@@ -14,52 +14,55 @@ the stage it reached and its figures at that stage. Slacks are the worst of
 ``clk_core`` at the slow corner (WC) with 5% derates, in ps. Hold is at the
 fast corner (BC). Area is standard-cell area in um2, without the SRAMs.
 
-=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
-Run        Commit    Stage       WNS      TNS         Hold     Overflow  DRC     Area      Record
-=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
-place-1    6f7c6cf*  placement   -371.5   -168,742    .        .         .       .         ``place-1.rst``
-place-2    afc6020   placement   +23.0    0           -4.1     .         .       7,516     ``place-1.rst``
-signoff-1  ab38d53*  routed      -0.8     -0.8        -47.1    .         107     8,102     ``signoff-1.rst``
-final-1    cfd2f0f   final       -11.9    -44.4       +7.7     11        608     8,088     ``signoff-1.rst``
-final-2    da2a57f*  ECO         .        .           .        9         31      .         ``final-5.rst``
-signoff-2  da2a57f   stopped     -150.7   .           .        .         .       .         ``signoff-3.rst``
-final-3    87708d0*  final       -105.8   -361.4      +10.6    .         0       8,276     ``final-5.rst``
-final-4    87708d0   final       +1.5     0           +7.1     .         0       8,293     ``final-5.rst``
-final-5    5619230   final       +1.2     0           +7.3     0         0       8,355     ``final-5.rst``
-signoff-3  5619230   sign-off    +11.3    0           +7.2     .         0       8,355     ``signoff-3.rst``
-final-6    wt        ECO         .        .           .        .         .       .         ``final-14.rst``
-final-7    wt        final       -46.8    -81.3       +8.2     .         0       8,195     ``final-14.rst``
-final-8    wt        final       -20.4    -41.3       +8.2     .         0       .         ``final-14.rst``
-final-9    wt        final       -48.2    -48.2       +7.6     .         0       .         ``final-14.rst``
-final-10   wt        final       -69.1    -194.0      +7.6     .         0       .         ``final-14.rst``
-final-11   wt        final       -216.6   -1,641.7    +7.8     .         shorts  .         ``final-14.rst``
-final-12   be5866a   final       -22.4    -22.9       +7.6     0         0       8,156     ``final-14.rst``
-signoff-4  be5866a   sign-off    -8.5     -16.5       +7.5     .         0       8,156     ``signoff-4.rst``
-final-13   edb9d1d   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
-signoff-5  edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0       8,156     ``signoff-6.rst``
-final-14   c759f7e   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
-signoff-6  c759f7e   sign-off    -6.5     -6.5        +7.5     .         0       8,156     ``signoff-6.rst``
-final-15   17eda0c*  final       +1.8     0           +7.9     0         0       .         ``final-17.rst``
-final-16a  wt        placement   -28.6    -58.7       .        .         .       7,916     ``final-17.rst``
-final-16b  b9acd8a*  global      -709.4   -15,950.9   +7.1     27        .       .         ``final-17.rst``
-final-17a  wt        global      -94.1    -605.4      +5.7     0         .       .         ``final-17.rst``
-final-17   520469e   final       +2.5     0           +7.7     0         0       8,703     ``final-17.rst``
-signoff-7  520469e   sign-off    +3.7     0           +7.5     .         0       8,703     ``signoff-7.rst``
-final-18   67459d0   final       +16.2    0           +7.3     0         0       8,665     ``final-17.rst``
-signoff-8  67459d0   stopped     +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
-rel-1.0    67459d0   sign-off    +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
-final-20   wt        final       +6.0     0           +8.1     0         0       .         ``release-1.1.rst``
-final-21   b808034   final       +9.9     0           +7.9     0         0       8,780     ``release-1.1.rst``
-signoff-9  5d665d8   sign-off    +12.3    0           +7.8     .         0       8,780     ``release-1.1.rst``
-final-22   ad03ff1   final       +9.9     0           +7.9     0         0       8,780     ``final-22.rst``
-place-22w  wt        placement   -14.3    -49.2       +6.5     .         .       .         ``final-22.rst``
-final-22a  wt        final       +10.4    0           +7.7     0         0       9,076     ``final-22.rst``
-final-22b  wt        clock tree  .        .           .        .         .       .         ``final-22.rst``
-final-22c  wt        final       -50.7    -53.5       +7.4     0         0       8,934     ``final-22.rst``
-final-22d  4f4a4e0   final       +9.9     0           +7.4     0         0       8,938     ``final-22.rst``
-signoff-10 2d745d4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
-rel-1.1    03a80b4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
-=========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+Run         Commit    Stage       WNS      TNS         Hold     Overflow  DRC     Area      Record
+==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+place-1     6f7c6cf*  placement   -371.5   -168,742    .        .         .       .         ``place-1.rst``
+place-2     afc6020   placement   +23.0    0           -4.1     .         .       7,516     ``place-1.rst``
+signoff-1   ab38d53*  routed      -0.8     -0.8        -47.1    .         107     8,102     ``signoff-1.rst``
+final-1     cfd2f0f   final       -11.9    -44.4       +7.7     11        608     8,088     ``signoff-1.rst``
+final-2     da2a57f*  ECO         .        .           .        9         31      .         ``final-5.rst``
+signoff-2   da2a57f   stopped     -150.7   .           .        .         .       .         ``signoff-3.rst``
+final-3     87708d0*  final       -105.8   -361.4      +10.6    .         0       8,276     ``final-5.rst``
+final-4     87708d0   final       +1.5     0           +7.1     .         0       8,293     ``final-5.rst``
+final-5     5619230   final       +1.2     0           +7.3     0         0       8,355     ``final-5.rst``
+signoff-3   5619230   sign-off    +11.3    0           +7.2     .         0       8,355     ``signoff-3.rst``
+final-6     wt        ECO         .        .           .        .         .       .         ``final-14.rst``
+final-7     wt        final       -46.8    -81.3       +8.2     .         0       8,195     ``final-14.rst``
+final-8     wt        final       -20.4    -41.3       +8.2     .         0       .         ``final-14.rst``
+final-9     wt        final       -48.2    -48.2       +7.6     .         0       .         ``final-14.rst``
+final-10    wt        final       -69.1    -194.0      +7.6     .         0       .         ``final-14.rst``
+final-11    wt        final       -216.6   -1,641.7    +7.8     .         shorts  .         ``final-14.rst``
+final-12    be5866a   final       -22.4    -22.9       +7.6     0         0       8,156     ``final-14.rst``
+signoff-4   be5866a   sign-off    -8.5     -16.5       +7.5     .         0       8,156     ``signoff-4.rst``
+final-13    edb9d1d   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
+signoff-5   edb9d1d   sign-off    -6.5     -8.1        +7.5     .         0       8,156     ``signoff-6.rst``
+final-14    c759f7e   final       +0.1     0           +7.6     0         0       8,156     ``final-14.rst``
+signoff-6   c759f7e   sign-off    -6.5     -6.5        +7.5     .         0       8,156     ``signoff-6.rst``
+final-15    17eda0c*  final       +1.8     0           +7.9     0         0       .         ``final-17.rst``
+final-16a   wt        placement   -28.6    -58.7       .        .         .       7,916     ``final-17.rst``
+final-16b   b9acd8a*  global      -709.4   -15,950.9   +7.1     27        .       .         ``final-17.rst``
+final-17a   wt        global      -94.1    -605.4      +5.7     0         .       .         ``final-17.rst``
+final-17    520469e   final       +2.5     0           +7.7     0         0       8,703     ``final-17.rst``
+signoff-7   520469e   sign-off    +3.7     0           +7.5     .         0       8,703     ``signoff-7.rst``
+final-18    67459d0   final       +16.2    0           +7.3     0         0       8,665     ``final-17.rst``
+signoff-8   67459d0   stopped     +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
+rel-1.0     67459d0   sign-off    +22.1    0           +7.3     .         0       8,665     ``release-1.0.rst``
+final-20    wt        final       +6.0     0           +8.1     0         0       .         ``release-1.1.rst``
+final-21    b808034   final       +9.9     0           +7.9     0         0       8,780     ``release-1.1.rst``
+signoff-9   5d665d8   sign-off    +12.3    0           +7.8     .         0       8,780     ``release-1.1.rst``
+final-22    ad03ff1   final       +9.9     0           +7.9     0         0       8,780     ``final-22.rst``
+place-22w   wt        placement   -14.3    -49.2       +6.5     .         .       .         ``final-22.rst``
+final-22a   wt        final       +10.4    0           +7.7     0         0       9,076     ``final-22.rst``
+final-22b   wt        clock tree  .        .           .        .         .       .         ``final-22.rst``
+final-22c   wt        final       -50.7    -53.5       +7.4     0         0       8,934     ``final-22.rst``
+final-22d   4f4a4e0   final       +9.9     0           +7.4     0         0       8,938     ``final-22.rst``
+signoff-10  2d745d4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
+rel-1.1     03a80b4   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.1.rst``
+eco-1a      3e26c50   sign-off    +16.8    0           +7.4     .         0       8,938     ``eco-1.rst``
+eco-1b      f87d7db*  final       +11.3    0           +7.4     .         0       8,938     ``eco-1.rst``
+rel-1.2     f87d7db   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.2.rst``
+==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
 the sign-off command's, with its own extraction, and its hold figure is from
@@ -83,6 +86,12 @@ A commit marked with ``*`` means that the run used the working tree just
 before that commit, which then landed the change it tested. ``wt`` marks a
 run of a working tree whose change was replaced before it landed, and its
 record says what it held.
+
+Runs eco-1a, eco-1b and rel-1.2 start from the base layout, which
+``make base`` builds from release 1.1's commit, and change it by the
+metal-only patch alone. eco-1a ran on a branch whose patch files equal
+those of 3e26c50, and its electrical check failed on two slews
+(``eco-1.rst``, section 3).
 
 Run rc-1 compared the flow's extraction of final-14 with sign-off's and
 made no layout, so it has a record (``rc-1.rst``) and no row.
