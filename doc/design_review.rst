@@ -332,7 +332,9 @@ each.
        SRAM of both copies with contents unlike every other word of its
        SRAM, in one order, and reads each back through keys on both
        pipelines and through READ in another order. A stuck address bit
-       of any one SRAM fails it.
+       of any one SRAM fails it, and the run caught the surviving mutant
+       on the bench of release 1.1. It takes 396 us of simulated time,
+       about 1 s.
      - ``+test=memories``, run mutants-4
    * - R8
      - A mutant held bit 3 of pipeline 1's ``op_q[12]`` at 0, and no test
@@ -340,12 +342,17 @@ each.
      - The slot kinds that reach stage 12 with bit 3 set are action read,
        action write and the read half of a bucket write (codes 8 to 10).
        The compare changes only for code 11, which no slot ever carries,
-       so no defined sequence reaches the mutant.
+       so no defined sequence reaches the mutant. On the RTL of release
+       1.2 it is mutant 27 of seed 4, and a k-induction proof shows that
+       every slot entering a pipeline has a code of 10 or less.
      - run mutants-4
    * - R9
      - Survivors 91, 97 and 106 of seed 4 repeat classes with reasons
        already written.
-     - Listed under seed 4 with their reasons.
+     - Listed under seed 4 with their reasons: 97 holds a pipeline clock
+       gate open, which costs only power, and 91 and 106 load the operand
+       copy in cycles in which the fabric holds the operands and nothing
+       reads the copy.
      - run mutants-4
    * - E1
      - The base of the patch is not the release 1.1 layout, for example

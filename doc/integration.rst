@@ -314,5 +314,41 @@ The following were not checked by the views or the integration check.
 - DRC and LVS of a merged top, and the GDS against the abstract.
 - Placement in the notch by a placer, which takes the whole box as the
   slice's (section 4).
-- The views of any layout other than release 1.0's. ``make views`` must
+- The views of any layout other than the release's. ``make views`` must
   be run again on a new layout.
+
+12. Views of release 1.2
+========================
+
+Release 1.2 is the release 1.1 layout with a metal-only patch (floorplan
+document, section 8), so its views were compared with those of the base
+layout, which ``make views-base`` builds from release 1.1's own commit.
+``make views-compare`` requires the abstract's pins and obstructions to
+equal the base's, and fails on a copy with one pin moved by 0.054 um. The
+changes found in run integration-4 are listed below.
+
+==================  ==========================================================
+View                Change from release 1.1
+==================  ==========================================================
+abstract (LEF)      none: the same 505 pins with the same shapes and the
+                    same 42 obstructions
+layout (GDS)        wires on M2 to M5 and vias V1 to V4 of the 60 patch nets
+                    (``runs/eco-1.rst``, section 4), nothing on M1 or M6 to M9
+netlist             21 spares of the AHB cluster wired, 21 new nets, two more
+                    flops on scan chain 22
+timing models       AHB ports: the setup tables of ``ahb_hwdata[0]`` and
+                    ``ahb_hwdata[1]`` grow by up to 335 and 296 ps at SS at
+                    their widest points, the output tables of
+                    ``ahb_hrdata[1]`` and ``ahb_hrdata[0]`` by up to 180 and
+                    161 ps, the other AHB outputs by up to 24 ps. Core ports
+                    move by 0.1 ps at most and the clock pins by 1.8 ps.
+clock table         at most 0.1 ps on any SRAM or flop group
+constraints         unchanged
+==================  ==========================================================
+
+The AHB changes come from the decode nets that the patch taps and from
+its spare gates. The largest values of a table sit at its widest input
+slew and load, and at the budgets of section 6 every AHB path of the
+slice meets setup by 406 ps at SS. The interface change itself (IRQ bit 1
+and the ID revision) is in the interface specification, sections 5.7 and
+5.8, and needs no new port.

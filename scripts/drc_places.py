@@ -204,12 +204,23 @@ def main():
             length = sum((x2 - x1) + (y2 - y1) for x1, y1, x2, y2 in segments)
             covered_length = 0.0
             for x1, y1, x2, y2 in segments:
+                # Windows of several draws overlap, so each segment counts
+                # the union of its pieces inside them.
+                along_x = x2 - x1 >= y2 - y1
+                pieces = []
                 for _, box in boxes:
                     cx1, cy1 = max(x1, box.left), max(y1, box.bottom)
                     cx2, cy2 = min(x2, box.right), min(y2, box.top)
                     if cx1 <= cx2 and cy1 <= cy2:
-                        covered_length += (cx2 - cx1) + (cy2 - cy1)
-            covered_length = min(covered_length, length)
+                        pieces.append((cx1, cx2) if along_x else (cy1, cy2))
+                reach = None
+                for low, high in sorted(pieces):
+                    if reach is None or low > reach:
+                        covered_length += high - low
+                        reach = high
+                    elif high > reach:
+                        covered_length += high - reach
+                        reach = high
             total += length
             inside += covered_length
             touched += covered_length > 0

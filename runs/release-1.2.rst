@@ -1,0 +1,131 @@
+.. ---------------------------------------------------------------------------
+.. release-1.2.rst : release run of commit f87d7db
+.. ---------------------------------------------------------------------------
+
+=============================
+Run record: release-1.2
+=============================
+
+1. What ran
+===========
+
+A clean clone of commit f87d7db with an empty ``build/`` and an empty
+``HOME`` ran ``make signoff``. It built the base layout from release 1.1's
+own commit (03a80b4) with that commit's makefile, checked that the base's
+final DEF hashes to release 1.1's, synthesized the new RTL, applied the
+metal-only patch and ran the final stage of the eco flow variant, the
+whole sign-off run and the own checks, at eight threads. The run recorded
+its figures, which commit 7ab5272 holds with the README and run record
+eco-1. The same checkout was then advanced to commit 4373bb4, which
+changes no input of any layout stage or bench (only ``README.rst``,
+``doc/``, ``runs/``, ``views.mk`` and ``scripts/compare_views.py``), and
+``make -n final`` found every stage up to date. ``signoff run
+signoff/cls_slice.toml --release`` judged it there, and ``make views``,
+``make views-base``, ``make views-compare`` and ``make integration`` ran
+on the same layout. No locked files stood beside the clone, so the lock
+check had nothing to compare there. The verdict lines are these.
+
+.. code-block:: text
+
+   make signoff (f87d7db):
+   base: final DEF equals release 1.1's (f26b589bacc4e7e07b2e810741e57a7b8d158665637aece956353d7fab6a0f63)
+   SIGNOFF PASS cls_slice: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   own checks: 11 passed, 0 failed
+
+   signoff run --release (4373bb4, same checkout and layout):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   make views, views-base, views-compare and integration (4373bb4, same layout):
+   check_views: 503 ports, 19 obstructed layers, PASS
+   compare_views: PASS, pins and obstructions of the abstract equal the release's
+   views: the comparison fails on an abstract with ahb_hrdata[1] moved, as it must
+   integration: PASS
+
+   .ci/run (clean clone of CI_COMMIT):
+   CI_VERDICT
+
+Unlike release 1.1, whose ``frozen`` check had nothing to judge, the
+``frozen`` check passes here against the release 1.1 database, and
+``equiv`` and ``rtl`` compare the patched layout with the new RTL.
+
+2. Figures
+==========
+
+The sign-off figures of release 1.1 and of this release are listed below.
+
+==============================  ===============  ===============
+Figure                          release-1.1      release-1.2
+==============================  ===============  ===============
+setup at SS, func               +16.9 ps         +16.9 ps
+hold at FF                      +7.4 ps          +7.4 ps
+setup at SS, shift              +97.8 ps         +97.0 ps
+setup after placement           +23.3 ps         +23.3 ps (base)
+core insertion at SS            371.4 ps         371.4 ps
+core skew at SS                 46.3 ps          46.3 ps
+worst SRAM window at SS         55.7 ps          55.7 ps
+hold buffers                    5.55%            5.55%
+SLVT cells                      18.71%           18.70%
+static IR drop                  1.38%            1.38%
+power, workload at SS           132.0 mW         132.0 mW
+wire length                     1,687.1 mm       1,688.0 mm
+vias                            977,270          978,466
+cells after routing             62,307           62,307
+standard-cell area              8,938.2 um2      8,938.2 um2
+spares in use                   0 of 420         21 of 420
+registers                       11,194           11,196
+scan chain 22                   282 flops        284 flops
+cells added, removed, moved     .                0, 0, 0 (frozen)
+nets rerouted                   .                60 (frozen)
+==============================  ===============  ===============
+
+The SLVT share and the hold-buffer share count the 21 used spares as
+logic, since the patch took them. The clock table equals release 1.1's to
+0.1 ps (``runs/eco-1.rst``, section 5).
+
+3. Bench
+========
+
+The release run's default draw caught 29 of 30 mutants and 19 of 20 in
+control logic, with line and branch coverage of 99.78% and 99.69%. The
+draws of run mutants-4 on the same bench are in ``runs/mutants-4.rst``.
+
+4. DRC draws
+============
+
+The drc check ran on the release layout at the default draw (in the
+release run) and at seed 2 in the same checkout (``--only drc --seed 2``,
+its own output folder). It drew 216 of the 1,080 windows of the die in
+each, and neither draw left a judged marker. The places that no stock block has and the
+wire of the patch nets were matched against the drawn windows by
+``scripts/drc_places.py`` (with ``--patch-base``), and are listed below.
+
+========================  ===========  ===========
+Place                     default      seed 2
+========================  ===========  ===========
+0.53 um SRAM gaps (6)     0            2
+1.06 um SRAM gap (1)      0            0
+1.10 um SRAM gaps (8)     3            2
+1.92 um band gaps (4)     3            3
+notch edge, upright       yes          yes
+notch edge, level         yes          yes
+inner corner of the L     no           yes
+key pins in a window      150 of 243   94 of 243
+patch nets in a window    39 of 39     39 of 39
+patch wire in windows     1,007 um     1,040 um
+========================  ===========  ===========
+
+The patch has 1,183 um of wire on 39 nets, 21 of them new. The 21 tie
+nets that lost their loads have no wire left. In the default draw, 25
+windows lay in the box from x = 170 to 200 um and y = 20 to 100 um that
+holds the AHB cluster and the patch, nearly every window of that box. The
+windows of the two draws together cover all 1,183 um of the patch's wire,
+counted along the centre lines of its segments. Seed 3 was not run on
+this layout.
+
+5. Not checked
+==============
+
+The four SRAM gaps that no draw of release 1.1 reached stay unjudged by
+the deck, since the patch changed nothing there and the sign-off command
+cannot aim its windows. The gate-level simulation of sign-off ran the
+bench on the patched netlist, and no other gate-level run was made.
