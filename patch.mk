@@ -82,3 +82,10 @@ final-summary:
 # new RTL.
 final-synth:
 	cp $(SYNTH_NETLIST) $(PATCH_RESULTS)/1_2_yosys.v
+
+# Picture of the patch for the documents: cells, spares left and used,
+# the cells that it rewires and its wires by layer.
+.PHONY: doc-patch-image
+doc-patch-image: $(FLOW_BUILD)/final.stamp
+	$${PYTHON_EXE:-python3} scripts/patch_image.py $(BASE_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def \
+	  --patch $(PATCH_FILE) --width 700 --out doc/images/patch.png

@@ -402,3 +402,19 @@ each.
        the router's markers of the scratch route must be the release's
        own at the notch.
      - ``make patch-route``, run eco-1 section 5
+   * - E8
+     - The patch's wires and loads move timing or the clock table beyond
+       release 1.1's margins.
+     - Sign-off times the patched layout in func and shift at SS, TT and
+       FF, and the clock tables of the base and the patched layout are
+       compared at SS and FF. Setup at SS stays at +16.9 ps, hold at FF
+       at +7.4 ps, and no clock figure moves by more than 0.1 ps.
+     - run eco-1 section 5, run release-1.2
+   * - E9
+     - The hand-off views change where the top relies on them.
+     - The abstract's pins and obstructions must equal those of the base
+       layout's views, and the comparison fails on a moved pin. The
+       timing models' changes are listed in the integration document,
+       section 12, and the integration check passes at SS and FF in func
+       and shift.
+     - ``make views-compare``, ``make integration``, run release-1.2

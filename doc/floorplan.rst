@@ -439,6 +439,17 @@ notch (``runs/notch-1.rst``). ``scripts/eco_splice.py`` takes the wiring of
 those nets into the release DEF and leaves the rest of it as it was, and
 the final stage of the eco flow variant reads the result.
 
+The picture below shows the patch from x = 170 to 205 um and y = 20 to
+100 um, drawn by ``make doc-patch-image`` from the layout of release 1.2.
+Cells are grey, the spares left blue, the spares used orange and the four
+rewired cells of release 1.1 red, and the patch's wires are drawn on M2
+(blue), M3 (green), M4 (violet) and M5 (ochre). The cluster is at the top,
+the ``upd_irq`` flop at the bottom and the SRAMs of pipeline 0's action
+banks on the left.
+
+.. image:: images/patch.png
+   :width: 350
+
 8.4 Checks
 ----------
 

@@ -139,8 +139,13 @@ below (runs release-1.1 and release-1.2).
 Figure                        release 1.1   release 1.2
 ============================  ============  ============
 setup at SS, func             +16.9 ps      +16.9 ps
+setup at FF, func             +164.9 ps     +164.8 ps
 setup at SS, shift            +97.8 ps      +97.0 ps
+setup at FF, shift            +418.1 ps     +418.1 ps
+hold at SS                    +22.7 ps      +22.7 ps
 hold at FF                    +7.4 ps       +7.4 ps
+mean core latency at FF       225.3 ps      225.3 ps
+mean fabric latency at SS     196.4 ps      196.6 ps
 worst fabric setup at SS      .             +406 ps
 mean core latency at SS       327.1 ps      327.2 ps
 power at SS                   131.97 mW     131.97 mW
@@ -148,11 +153,19 @@ wire                          1,687.1 mm    1,688.0 mm
 vias                          977,270       978,466
 ============================  ============  ============
 
-The clock table (``scripts/clock_table.py``) of the base and of the
-patched layout differ by at most 0.1 ps on any SRAM or flop group. Both
-give an insertion of 371.4 ps and a skew of 46.3 ps at SS, 257.5 ps and
-47.0 ps at FF, and a worst SRAM window of 55.7 ps at SS and 49.7 ps at
-FF. No clock net was rerouted, and the small moves come from the coupling
+The clock tables (``scripts/clock_table.py``) of the base and of the
+patched layout are listed below. They differ by at most 0.1 ps on any
+SRAM or flop group (eco-1b, and the clock-table check of release-1.2).
+
+==========================  =============  =============  =============  =============
+Figure                      base, SS       patched, SS    base, FF       patched, FF
+==========================  =============  =============  =============  =============
+core insertion              371.4 ps       371.4 ps       257.5 ps       257.5 ps
+core skew                   46.3 ps        46.3 ps        47.0 ps        47.0 ps
+worst SRAM window           55.7 ps        55.7 ps        49.7 ps        49.7 ps
+==========================  =============  =============  =============  =============
+
+No clock net was rerouted, and the small moves come from the coupling
 of the new wires in extraction.
 
 The paths that the patch lengthened have slack to spare, since the fabric

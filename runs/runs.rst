@@ -108,8 +108,10 @@ integration-1  96c854b   final-14  pass         pass         ``integration-1.rst
 integration-2  67459d0*  final-17  pass         fail, pass   ``integration-2.rst``
 integration-3  67459d0   rel-1.0   pass         pass         ``integration-2.rst``
 views-2        1178658*  final-21  pass         .            ``views-2.rst``
+integration-4  4373bb4   rel-1.2   pass         pass         ``release-1.2.rst``
 =============  ========  ========  ===========  ===========  ======================
 
 Run views-2 took its layout from a rebuild of final-21's flow inputs at
 commit ad03ff1, and its views check includes the check on the widened
-abstract.
+abstract. Run integration-4 also built the views of the base layout and
+compared the two (``make views-base``, ``make views-compare``).
