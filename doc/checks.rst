@@ -32,10 +32,17 @@ SLVT cells    SLVT cells over all standard cells                               a
 Equivalence   the last layout netlist against the RTL, in functional mode      exit 0
 Router DRC    markers in the router's last report on the routed layout         none
 Routed slack  setup at WC and hold at BC after the ECO stage                   0 ps
+Patch layers  cells, pins, grid and clock nets against the base layout, and    no change, none on
+              shapes by layer                                                  M8, V8 and M9
+Patch route   markers of the patch's scratch route                             none but the notch's
+Spare cells   spares by cluster, used ones wired as the patch says, the rest   every spare
+              tied and on their clocks
+Views         the abstract's pins and obstructions against the base layout's   equal
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
-``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/base``.
+``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/eco``, the
+patched layout of release 1.2.
 
 ============  ========================================================
 Check         Command
@@ -117,7 +124,11 @@ and resets, because the two clocks are asynchronous. Scan is compared in
 functional mode with ``scan_en`` held at 0, and ``scan_out`` is taken off
 the reference and off a copy of the netlist (``scripts/drop_outputs.py``).
 The SRAMs are compared at their pins. Only exit 0 passes, and 2 means that
-no answer was found in the time budget of one hour.
+no answer was found in the time budget of one hour. The copy of a patched
+netlist names the patch's spare flops after the RTL registers that the
+patch's ``register`` attributes give, so that the proof pairs them by
+name. Without the names the proof of release 1.2 stayed undecided after
+9 minutes.
 
 5. Routed layout
 ================
@@ -186,7 +197,16 @@ Integration     a key input budget of 290 ps                              exit 1
                                                                           ``key_valid[1]`` at SS
 Integration     timing models without the derate step                     exit 1, 625 figures past 2 ps
 Integration     ``key_tuple[5]`` moved 3 um into the slice in the LEF     exit 1, 3 router violations
+Patch layers    the patched DEF with a used spare moved by one site       exit 1, one cell moved
+Patch layers    the patched DEF with one M8 strap shortened               exit 1, the grid changed
+Spare cells     the patched DEF with one input of a used spare on         exit 1, the pin named against the
+                another net                                               patch
+Scan shift      the patched chain order with the two new flops swapped    exit 1, 2 mismatches
+Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1, the pin named
 ==============  ========================================================  ======================================
+
+The first four of these spoiled inputs are rebuilt and judged by every
+``make patch-bad-inputs``, and the last by every ``make views-compare``.
 
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in ``doc/integration.rst``, and their
