@@ -20,10 +20,13 @@ eco-1. The same checkout was then advanced to commit 4373bb4, which
 changes no input of any layout stage or bench (only ``README.rst``,
 ``doc/``, ``runs/``, ``views.mk`` and ``scripts/compare_views.py``), and
 ``make -n final`` found every stage up to date. ``signoff run
-signoff/cls_slice.toml --release`` judged it there, and ``make views``,
-``make views-base``, ``make views-compare`` and ``make integration`` ran
-on the same layout. No locked files stood beside the clone, so the lock
-check had nothing to compare there. The verdict lines are these.
+signoff/cls_slice.toml --release`` judged it there. ``make views`` ran on
+the same layout before the advance, and ``make views-base``, ``make
+views-compare`` and ``make integration`` after it. No locked files stood beside the clone, so the lock
+check had nothing to compare there. CI ran ``.ci/run`` on a clean clone
+of commit 9c672ef in 10 minutes. The commits after it change documents,
+pictures and the patch picture's script and make target, which no CI step
+reads. The verdict lines are these.
 
 .. code-block:: text
 
@@ -35,18 +38,35 @@ check had nothing to compare there. The verdict lines are these.
    signoff run --release (4373bb4, same checkout and layout):
    SIGNOFF PASS cls_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-   make views, views-base, views-compare and integration (4373bb4, same layout):
+   make views (f87d7db), views-base, views-compare and integration (4373bb4), same layout:
    check_views: 503 ports, 19 obstructed layers, PASS
+   views: pin window check fails on the widened abstract, 11 findings of block metal
    compare_views: PASS, pins and obstructions of the abstract equal the release's
    views: the comparison fails on an abstract with ahb_hrdata[1] moved, as it must
+   integration: ss top: worst setup 28.01 ps at key_valid[0], worst hold 64.46 ps at ahb_haddr[0], 1 ports with no arc
+   integration: ff top: worst setup 179.35 ps at key_valid[0], worst hold 27.27 ps at ahb_haddr[0], 1 ports with no arc
+   integration: ss shift top: worst setup 565.87 ps at scan_en, worst hold 126.37 ps at scan_in[15], 0 ports with no arc
+   integration: ff shift top: worst setup 2165.40 ps at scan_out[7], worst hold 47.57 ps at scan_in[11], 0 ports with no arc
    integration: PASS
 
-   .ci/run (clean clone of CI_COMMIT):
-   CI_VERDICT
+   .ci/run (clean clone of 9c672ef, empty HOME):
+   open items: 0
+   14 passed, 0 failed
 
 Unlike release 1.1, whose ``frozen`` check had nothing to judge, the
 ``frozen`` check passes here against the release 1.1 database, and
-``equiv`` and ``rtl`` compare the patched layout with the new RTL.
+``equiv`` and ``rtl`` compare the patched layout with the new RTL. Their
+items in the report of the release run read as follows.
+
+.. code-block:: text
+
+   frozen: ports, pins, pin_order, outline, base_layers, clock_tree, layer/M8, layer/V8, layer/M9: 0 changes each
+   frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 60
+   equiv: 156 of 156 outputs proved equal to the synthesised netlist
+   equiv: 11198 of 11198 registers' next states proved equal to the synthesised netlist
+   rtl: 156 of 156 outputs proved equal to the RTL
+   rtl: 11198 of 11198 registers' next states proved equal to the RTL
+   electrical: slew/func/SS: 0 pins over; worst load_slew42976/A 0.2892 ns (at most 0.32)
 
 2. Figures
 ==========
