@@ -113,34 +113,33 @@ draws of run mutants-4 on the same bench are in ``runs/mutants-4.rst``.
 ============
 
 The drc check ran on the release layout at the default draw (in the
-release run) and at seed 2 in the same checkout (``--only drc --seed 2``,
-its own output folder). It drew 216 of the 1,080 windows of the die in
-each, and neither draw left a judged marker. The places that no stock block has and the
+release run) and at seeds 2 and 3 in the same checkout (``--only drc
+--seed N``, each with its own output folder). It drew 216 of the 1,080
+windows of the die in each, and no draw left a judged marker. The places that no stock block has and the
 wire of the patch nets were matched against the drawn windows by
 ``scripts/drc_places.py`` (with ``--patch-base``), and are listed below.
 
-========================  ===========  ===========
-Place                     default      seed 2
-========================  ===========  ===========
-0.53 um SRAM gaps (6)     0            2
-1.06 um SRAM gap (1)      0            0
-1.10 um SRAM gaps (8)     3            2
-1.92 um band gaps (4)     3            3
-notch edge, upright       yes          yes
-notch edge, level         yes          yes
-inner corner of the L     no           yes
-key pins in a window      150 of 243   94 of 243
-patch nets in a window    39 of 39     39 of 39
-patch wire in windows     1,007 um     1,040 um
-========================  ===========  ===========
+========================  ===========  ===========  ===========
+Place                     default      seed 2       seed 3
+========================  ===========  ===========  ===========
+0.53 um SRAM gaps (6)     0            2            0
+1.06 um SRAM gap (1)      0            0            0
+1.10 um SRAM gaps (8)     3            2            3
+1.92 um band gaps (4)     3            3            1
+notch edge, upright       yes          yes          yes
+notch edge, level         yes          yes          yes
+inner corner of the L     no           yes          no
+key pins in a window      150 of 243   94 of 243    150 of 243
+patch nets in a window    39 of 39     39 of 39     39 of 39
+patch wire in windows     1,007 um     1,040 um     1,124 um
+========================  ===========  ===========  ===========
 
 The patch has 1,183 um of wire on 39 nets, 21 of them new. The 21 tie
 nets that lost their loads have no wire left. In the default draw, 25
 windows lay in the box from x = 170 to 200 um and y = 20 to 100 um that
 holds the AHB cluster and the patch, nearly every window of that box. The
-windows of the two draws together cover all 1,183 um of the patch's wire,
-counted along the centre lines of its segments. Seed 3 was not run on
-this layout.
+windows of the default draw and seed 2 together cover all 1,183 um of the
+patch's wire, counted along the centre lines of its segments.
 
 5. Not checked
 ==============
