@@ -78,10 +78,21 @@ names them after their RTL registers.
 3. Routing and its first failure
 ================================
 
-The scratch route freezes 66,076 nets as 2,067,020 special shapes and
-routes the 61 nets whose pins change on M2 to M5. The 21 tie nets of the
-used spares keep only their driver and need no wire, so 60 nets carry new
-wiring. In eco-1a the whole
+In release-1.2 the scratch route froze 66,077 nets as 2,067,038 special
+shapes and routed the 60 nets whose pins change on M2 to M5: 21 new nets,
+18 nets of release 1.1 that gain or lose a pin, and the 21 tie nets of the
+used spares, which keep only their driver and need no wire. Its router
+report holds only the release's own markers at the notch.
+
+.. code-block:: text
+
+   eco_route: 74 pins moved, 60 nets to route
+   eco_route: 66077 nets frozen as 2067038 special shapes
+   eco_splice: 39 nets rewired and 21 added, 66088 kept as released
+   route-drc: 486 markers, 486 of them the router's own on the end faces of 243 notch-edge pins
+   route-drc: pass, no router marker
+
+In eco-1a the whole
 sign-off run passed every layout check but electrical. Read data bit 1
 had been fed into its port chain 140 um from the cluster, and the spare
 BUFx4 that drove that wire on M2 to M5 gave a slew of 414 ps at SS
