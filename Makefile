@@ -179,3 +179,4 @@ doc-routed-image: $(FLOW_BUILD)/final.stamp
 
 include checks.mk
 include views.mk
+include formal.mk
