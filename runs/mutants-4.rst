@@ -197,36 +197,88 @@ for this line by name.
 3.2 Proofs
 ----------
 
-Mutants 105 of the default draw, 106 of seed 2 and 27 of seed 4 were proved
-to change no output with k-induction (SymbiYosys with Yices) on copies of
-the RTL outside the checkout. The engine's clock gate was modelled as a
-clock enable on ``clk_core``, the region units were left with free
-outputs, ``scan_en`` was held at 0, and every flop started at 0, as in the
-command's own proofs. Each proof needed a few helper properties, which are
-proved with it. A deliberately false property was also run through each
-model and failed within 20 to 30 steps, which shows that the model
-reaches commands.
+The reasons for mutants 105 of the default draw, 106 of seed 2 and 27 of
+seed 4 rest on k-induction proofs (SymbiYosys 0.68 on Yosys 0.69 with its
+slang front end, and Yices 2.7.0). The proofs are ``make formal``, with one
+job for each mutant in ``formal/``. Each job reads the RTL from ``rtl/`` as
+it stands, binds a property module into it and runs twice. Its ``prove``
+task must end PASS. Its ``negative`` task adds a deliberately false
+property (named ``false_*``) to the same model and must end FAIL on that
+property alone in a bounded check, which shows that the model reaches the
+commands that the proof is about. Any other end, such as UNKNOWN, a
+time-out or an error, fails the target. Each proof needs a few helper
+properties, which are proved with it. The jobs are listed below.
+
+==========  ===============  ===============================================  =====
+Job         Mutant           Property                                         Depth
+==========  ===============  ===============================================  =====
+take_idle   106 of seed 2    a take happens only in the idle state            6
+copy_flag   105 of default   outside idle the copy flag's next value is its   10
+                             decode value, and a slot request is pending
+                             only in the grant state
+slot_codes  27 of seed 4     every slot that enters a pipeline carries a      6
+                             code of 10 or less
+==========  ===============  ===============================================  =====
+
+The models rest on the assumptions listed below.
+
+- ``PIPES`` is 2. take_idle and copy_flag hold the update engine alone, and
+  the dealer's grant is a free input. slot_codes joins the engine and the
+  dealer (``formal/update_dealer.sv``), with the keys free.
+- The engine's clock gate is modelled as a clock enable on ``clk_core``.
+  The gate cell is a latch and an AND gate (``formal/clock_gate_cell.sv``),
+  and ``formalff -declockgate`` moves every flop behind it onto ``clk_core``
+  with the gate's enable. ``scan_en`` is held at 0.
+- The region units are cut out, so their outputs are free in every cycle.
+- Every other input is free in every cycle. This includes the core reset,
+  the request, operands and seen-down level from the fabric side, the
+  pipeline returns and the root nodes. The fabric side is not modelled, and
+  its levels pass the two synchronizer flops without metastability.
+- Every flop starts at 0, as in the command's own proofs. This holds for
+  the base case only, and the induction step starts from any state in
+  which the properties held for the job's depth.
+
+``make formal`` on a clean copy of commit 8bb90c0 (``git archive``) ran the
+six tasks one at a time in 7.7 s and printed the lines below.
+
+.. code-block:: text
+
+   formal: take_idle    prove PASS      1.2 s   negative FAIL   1.3 s  false_no_take_in_idle at step 3
+   formal: copy_flag    prove PASS      1.5 s   negative FAIL   1.4 s  false_copy_next_set at step 4
+   formal: slot_codes   prove PASS      1.0 s   negative FAIL   1.2 s  false_slot_code_0 at step 7
+   formal: 0 of 6 runs failed, logs in build/formal
+
+Before ``formal/`` existed, the same proofs ran on edited copies of the RTL
+outside the checkout, in which the gate was written into ``cls_update.sv``
+as an enable and the region module was an empty stub. They ended the same
+way, with the false properties failing at steps 3, 4 and 7. This section
+then gave 20 to 30 steps, which were the bounds of those checks and not the
+failing steps.
 
 Mutant 106 of seed 2 is in the engine's command sequence. The report names
 the idle state's case item by its first statement. The mutant applies that
 item's ``if (start) detail_d = 0`` in every state that does not write
 DETAIL itself. It can therefore change DETAIL only in a cycle with a take
-(``start``) outside the idle state. The proof holds that a take happens
-only in the idle state, with three helper properties: outside idle the
-engine is busy and not acknowledged, an acknowledge implies busy, and busy
-implies ready. A sweep of core resets at every cycle across the
-acknowledge of an EMPTY_LEAF and a FULL insert, run on a copy of the bench
-outside the checkout, checked DETAIL after each and passed with and
-without the mutant.
+(``start``) outside the idle state. The proof (take_idle) holds that a take
+happens only in the idle state, with three helper properties: outside idle
+the engine is busy and not acknowledged, an acknowledge implies busy, and
+busy implies ready. Its false property, that no take happens in the idle
+state, fails at the first take. A sweep of core resets at every cycle
+across the acknowledge of an EMPTY_LEAF and a FULL insert, run on a copy of
+the bench outside the checkout, checked DETAIL after each and passed with
+and without the mutant.
 
 Mutant 105 of the default draw sets the copy flag to its decode value
-(clear for READ, set otherwise) in every state but idle. The proof holds
-that outside idle the flag's next value already equals that decode value,
-and that a slot request is pending only in the grant state. The mutated
-flag can therefore differ only in the idle and decode cycles, where no
-request is pending, and the dealer reads the flag only with a request. The
-helper properties are those of mutant 106 of seed 2, and that a READ never
-leaves the issue, grant, return and done states and resumes to done.
+(clear for READ, set otherwise) in every state but idle. The proof
+(copy_flag) holds that outside idle the flag's next value already equals
+that decode value, and that a slot request is pending only in the grant
+state. The mutated flag can therefore differ only in the idle and decode
+cycles, where no request is pending, and the dealer reads the flag only
+with a request. The helper properties are those of mutant 106 of seed 2,
+that the flag holds its decode value in every state after the decode, and
+that a READ never leaves the issue, grant, return and done states and
+resumes to done. Its false property, that the flag's next value is set in
+every state but idle, fails in the decode cycle of a READ.
 
 4. Release 1.1 review findings
 ==============================
@@ -314,8 +366,9 @@ The evidence is listed below.
 - Proof. With the update engine and the dealer together, k-induction holds
   that every slot that enters a pipeline carries a code of 10 or less, with
   the engine's and the dealer's slot code registers at 10 or less as helper
-  properties. A bounded check that the code stays at 9 or less fails within
-  30 steps on a pair read, so the model issues slots.
+  properties (job slot_codes, section 3.2). A bounded check that the code
+  stays at 9 or less fails at step 7 on the read half of a RULE_WRITE's
+  pair, so the model issues slots.
 - Counts. A monitor bound to each pipeline on commit 2c714ad counted the
   codes at stage 12 over all 12 runs of that bench. ``memories`` carried
   72 and 72 action reads, 1,024 action writes and 2,048 pair reads in each
@@ -339,27 +392,32 @@ mut-12-seed3         61 s            218 s           219 s
 mut-12-seed4         60 s            274 s           276 s
 ===================  ==============  ==============  ==============
 
-The coverage check of bench-merge took 54 s beside the bench check. RTL
-simulation of the 12 runs took 5.1 to 5.4 s, and their simulated time is
-1,229 us (808 us for the 11 runs of release 1.1). The longest run is still
-``memories`` at about 1 s. The trace comparisons took 82 s for 204 runs at
-4 at a time.
+The coverage check of bench-merge took 54 s beside the bench check, and
+``make formal`` took 7.7 s (section 3.2). RTL simulation of the 12 runs
+took 5.1 to 5.4 s, and their simulated time is 1,229 us (808 us for the 11
+runs of release 1.1). The longest run is still ``memories`` at about 1 s.
+The trace comparisons took 82 s for 204 runs at 4 at a time.
 
 6. Not checked
 ==============
 
 Gate-level simulation of ``memories`` and of the longer ``ahb_errors`` was
 not run. The proofs rest on the clock gate modelled as an enable, free
-region outputs and a start of zeros. After a reset from any other start
-the engine's slot code register, which has no reset, was not covered. The
-reasons for 7, 16, 91 and 97 of seed 2, 2 and 29 of seed 3, 91, 97 and 106
-of seed 4 and 14 of the default draw rest on the RTL and on the traces of
-the 12 runs, not on a proof, and the bound of 23 cycles between two
-DEFAULT_WRITE decodes is derived in run mutants-3, not measured here. The
-704 stuck address cases and the stage 12 counts were run on commit 2c714ad
-with the release 1.1 RTL and were not repeated on release 1.2. The spacing
-of forced units is still judged only against its floor
-(*cls_slice interface*, section 6.4).
+region outputs, free inputs through clean synchronizers and a start of
+zeros (section 3.2). The gate cell in them is the project's own latch
+model, not the library's. They prove properties of the RTL as it stands,
+and no proof compares the design with a mutant. That each of the three
+mutants then changes no output is argued from those properties and the RTL
+in sections 3.2 and 4.2. After a reset from any other start the engine's
+slot code register, which has no reset, was not covered. The reasons for 7,
+16, 91 and 97 of seed 2, 2 and 29 of seed 3, 91, 97 and 106 of seed 4 and
+14 of the default draw rest on the RTL and on the traces of the 12 runs,
+not on a proof, and the bound of 23 cycles between two DEFAULT_WRITE
+decodes is derived in run mutants-3, not measured here. The 704 stuck
+address cases and the stage 12 counts were run on commit 2c714ad with the
+release 1.1 RTL and were not repeated on release 1.2. The spacing of forced
+units is still judged only against its floor (*cls_slice interface*,
+section 6.4).
 
 This record replaces the draft of the seed 4 section, whose runs it
 cites.
