@@ -57,7 +57,7 @@ route-slack: $(FLOW_BUILD)/eco.stamp
 # Continuous integration
 # ===========================================================================
 
-CI_STEPS ?= model-test bench synth base patch final patch-layers patch-route patch-bad-inputs spare-cells \
+CI_STEPS ?= model-test bench formal synth base patch final patch-layers patch-route patch-bad-inputs spare-cells \
             check-final scan-shift equiv reset-sim
 
 # A failing step whose name stands as a row of signoff/pending is an open
