@@ -38,6 +38,8 @@ Patch route   markers of the patch's scratch route                             n
 Spare cells   spares by cluster, used ones wired as the patch says, the rest   every spare
               tied and on their clocks
 Views         the abstract's pins and obstructions against the base layout's   equal
+Proofs        three invariants of the update engine and the dealer that the    proved, and each
+              reasons of mutant survivors rest on                              false twin fails
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
@@ -207,6 +209,8 @@ Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1
 
 The first four of these spoiled inputs are rebuilt and judged by every
 ``make patch-bad-inputs``, and the last by every ``make views-compare``.
+Each job of ``make formal`` carries a false property of its own, which
+must fail for the target to pass (``runs/mutants-4.rst``).
 
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in ``doc/integration.rst``, and their

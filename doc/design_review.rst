@@ -345,7 +345,7 @@ each.
        so no defined sequence reaches the mutant. On the RTL of release
        1.2 it is mutant 27 of seed 4, and a k-induction proof shows that
        every slot entering a pipeline has a code of 10 or less.
-     - run mutants-4
+     - run mutants-4, ``make formal``
    * - R9
      - Survivors 91, 97 and 106 of seed 4 repeat classes with reasons
        already written.
