@@ -24,9 +24,11 @@ signoff/cls_slice.toml --release`` judged it there. ``make views`` ran on
 the same layout before the advance, and ``make views-base``, ``make
 views-compare`` and ``make integration`` after it. No locked files stood beside the clone, so the lock
 check had nothing to compare there. CI ran ``.ci/run`` on a clean clone
-of commit 9c672ef in 10 minutes. The commits after it change documents,
-pictures and the patch picture's script and make target, which no CI step
-reads. The verdict lines are these.
+of commit 9c672ef in 10 minutes, and again on commit 7687dcb, which adds
+the proofs of ``make formal`` to its steps, in 11 minutes. The commits
+between them change documents, pictures, the patch picture's script and
+make target and the proofs, none of them an input of the layout or the
+sign-off run. The verdict lines are these.
 
 .. code-block:: text
 
@@ -52,6 +54,10 @@ reads. The verdict lines are these.
    .ci/run (clean clone of 9c672ef, empty HOME):
    open items: 0
    14 passed, 0 failed
+
+   .ci/run (clean clone of 7687dcb, which adds make formal to CI):
+   open items: 0
+   15 passed, 0 failed
 
 Unlike release 1.1, whose ``frozen`` check had nothing to judge, the
 ``frozen`` check passes here against the release 1.1 database, and
