@@ -85,6 +85,8 @@ tool-eco:
 	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco.tcl RUN_NAME=5_4_eco
 	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco_vt.tcl RUN_NAME=5_5_vt
 	@grep -E "^5_5_vt:" $(ORFS_LOGS)/5_5_vt.log
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco_power.tcl RUN_NAME=5_6_power
+	@grep -E "^5_6_power:" $(ORFS_LOGS)/5_6_power.log
 
 # The final report stops where extraction finds shorts. The GDS is then
 # still merged from the DEF that it wrote, for inspection, and the stage
