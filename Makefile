@@ -118,7 +118,7 @@ ROUTED_IMAGE := $(FLOW_BUILD)/routed.png
 CTS_INPUTS   = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/cts_post.tcl flow/clock_table.tcl
 GRT_INPUTS   = $(FLOW_BUILD)/cts.stamp flow/route_global.tcl flow/route_global_post.tcl tools/trunk_layers.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp
-ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/eco_vt.tcl flow/port_buffers.tcl flow/route_global.tcl flow/clock_table.tcl
+ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl tools/wiring_check.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/port_buffers.tcl flow/route_global.tcl flow/clock_table.tcl
 LAYOUT_FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/final_post.tcl flow/clock_table.tcl
 
 .PHONY: cts grt route eco layout-final routed-image doc-routed-image

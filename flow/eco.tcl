@@ -120,7 +120,18 @@ proc violation_nets {report} {
     return [list $count [dict keys $nets]]
 }
 
+# The detailed route of run power-1b left 308 wiring faults (opens and dead
+# ends) on 40 nets that its own report did not show. Nets with a wiring
+# fault count as router violations and are routed again.
+proc open_nets {} {
+    source $::env(WIRING_CHECK_TCL)
+    return [list $wiring_faults $wiring_nets]
+}
+
 lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] markers violating
+lassign [open_nets] opens open_list
+set markers [expr {$markers + $opens}]
+set violating [lsort -unique [concat $violating $open_list]]
 puts "5_4_eco: $markers router violations before, apart from the notch's, [llength $violating] signal nets in them"
 
 # Slew limits count as timing here, and bare ports as a repair.
@@ -214,7 +225,10 @@ proc eco_round {timing_clean bare violating resized_nets} {
     global_route -end_incremental
     detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
     lassign [violation_nets $report] markers violating
-    puts "5_4_eco: wires of $ripped nets removed, $markers router violations left apart from the notch's"
+    lassign [open_nets] opens open_list
+    set markers [expr {$markers + $opens}]
+    set violating [lsort -unique [concat $violating $open_list]]
+    puts "5_4_eco: wires of $ripped nets removed, $markers router violations left apart from the notch's, $opens wiring faults among them"
 
     for {set pass 2} {$pass <= 3 && $markers > 0 && $markers <= 50} {incr pass} {
         global_route -start_incremental
@@ -229,7 +243,10 @@ proc eco_round {timing_clean bare violating resized_nets} {
         global_route -end_incremental
         detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
         lassign [violation_nets $report] markers violating
-        puts "5_4_eco: routing $pass, wires of $ripped nets removed, $markers router violations left apart from the notch's"
+        lassign [open_nets] opens open_list
+        set markers [expr {$markers + $opens}]
+        set violating [lsort -unique [concat $violating $open_list]]
+        puts "5_4_eco: routing $pass, wires of $ripped nets removed, $markers router violations left apart from the notch's, $opens wiring faults among them"
     }
 
     filler_placement $::env(FILL_CELLS)

@@ -27,6 +27,8 @@ proc report_slack {label} {
 }
 
 report_slack before
+source $::env(WIRING_CHECK_TCL)
+puts "5_5_vt: before, $wiring_faults wiring faults"
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -41,6 +43,21 @@ foreach inst [$block getInsts] {
 # paths that this step had brought to +0.1 ps (runs final-13, signoff-5),
 # so the step aims 15 ps above zero.
 repair_timing -setup -sequence vt_swap -setup_margin 15 -repair_tns 100 -verbose
+
+# The repair can also take another size with the faster flavour (BUFx4f
+# LVT to BUFx5 SLVT in run power-1b), whose pins the routed wires may miss.
+# Such cells go back to their own master.
+set resized 0
+foreach inst [$block getInsts] {
+    set before [dict get $masters [$inst getName]]
+    set after  [$inst getMaster]
+    if {$after ne $before && [regsub {_ASAP7_75t_(L|R|SL)$} [$before getName] {}]
+                             ne [regsub {_ASAP7_75t_(L|R|SL)$} [$after getName] {}]} {
+        $inst swapMaster $before
+        incr resized
+    }
+}
+puts "5_5_vt: $resized cells that the repair resized went back to their size"
 
 # ===========================================================================
 # Slew
@@ -101,6 +118,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "5_5_vt: $changed cells changed their threshold voltage"
+source $::env(WIRING_CHECK_TCL)
+puts "5_5_vt: after, $wiring_faults wiring faults"
+if {$wiring_faults > 0} {
+    error "5_5_vt: the threshold swaps left wiring faults on nets $wiring_nets"
+}
+
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def

@@ -1,0 +1,182 @@
+# ---------------------------------------------------------------------------
+# eco_power.tcl : threshold-voltage recovery of the routed layout
+# ---------------------------------------------------------------------------
+
+# Cells with setup slack to spare take the next higher threshold voltage
+# (SLVT to LVT, then LVT to RVT), which leaks less and switches with less
+# internal power. The flavours of a cell share its layout, so no cell moves
+# and no wire changes. Clock tree cells, clock gates, SRAM clock buffers
+# and cells marked dont_touch keep their flavour, since the tree's
+# insertion delay is near its limit.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_6_power.spef
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {WC BC} {
+    read_spef -corner $corner $spef
+}
+
+proc report_slack {label} {
+    puts [format "5_6_power: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" \
+        $label [worst_slack -corner WC -max] [total_negative_slack -corner WC -max] \
+        [worst_slack -corner BC -min] [sta::max_slew_violation_count]]
+}
+
+report_slack before
+
+# The stage keeps 15 ps of setup slack in hand at WC, as the threshold
+# repair before it does, or the slack it found where that is less.
+set setup_floor [expr {min(15.0, [worst_slack -corner WC -max])}]
+set slews_before [sta::max_slew_violation_count]
+
+# ===========================================================================
+# Cells that keep their flavour
+# ===========================================================================
+
+set keep [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        dict set keep [[$iterm getInst] getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [string match ICG* $master] || [string match *DFF* $master]
+        || [string match sram_clock_* [$inst getName]]} {
+        dict set keep [$inst getName] 1
+    }
+}
+
+# ===========================================================================
+# Swaps by slack
+# ===========================================================================
+
+# Worst setup slack of any path through the cell's outputs, in ps.
+proc cell_slack {inst} {
+    set slack 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "INF" && $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
+# Cells on the setup paths that miss the floor, among the given swaps.
+proc cells_on_misses {swapped floor} {
+    set found [dict create]
+    foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 2000 \
+                      -endpoint_path_count 4 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            if {[dict exists $swapped $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set swaps [dict create]
+foreach {from to threshold} {SL L 25.0 L R 25.0} {
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $keep $name] || ![regexp "^(.+)_ASAP7_75t_${from}\$" [[$inst getMaster] getName] -> size]} {
+            continue
+        }
+        set slower [[ord::get_db] findMaster ${size}_ASAP7_75t_$to]
+        if {$slower eq "NULL" || [cell_slack $inst] < $threshold} {
+            continue
+        }
+        dict set swapped $name [$inst getMaster]
+    }
+    dict for {name master} $swapped {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [regsub "_${from}\$" [$master getName] "_$to"]]
+    }
+    set tried [dict size $swapped]
+
+    # Cells on paths that fall under the floor go back, until none is left.
+    for {set round 1} {$round <= 12} {incr round} {
+        set back [cells_on_misses $swapped $setup_floor]
+        if {[llength $back] == 0} {
+            break
+        }
+        foreach name $back {
+            [$block findInst $name] swapMaster [dict get $swapped $name]
+            dict unset swapped $name
+        }
+    }
+    if {[worst_slack -corner WC -max] < $setup_floor} {
+        dict for {name master} $swapped {
+            [$block findInst $name] swapMaster $master
+        }
+        puts "5_6_power: $from to $to missed the setup floor after 12 rounds, every swap undone"
+        set swapped [dict create]
+    }
+    puts "5_6_power: $from to $to, [dict size $swapped] of $tried cells kept the slower flavour"
+    dict for {name master} $swapped {
+        if {![dict exists $swaps $name]} {
+            dict set swaps $name $master
+        }
+    }
+}
+
+# ===========================================================================
+# Slew and hold guard
+# ===========================================================================
+
+# A slower driver can pass its net's slew limit. The drivers of nets over
+# their limit that this stage changed go back.
+if {[sta::max_slew_violation_count] > $slews_before} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set back 0
+    foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] \
+                            -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $swaps $name]} {
+                [$block findInst $name] swapMaster [dict get $swaps $name]
+                dict unset swaps $name
+                incr back
+            }
+        }
+    }
+    puts "5_6_power: $back drivers of nets over their slew limit went back"
+}
+
+report_slack after
+if {[worst_slack -corner BC -min] < 0 || [worst_slack -corner WC -max] < $setup_floor
+    || [sta::max_slew_violation_count] > $slews_before} {
+    dict for {name master} $swaps {
+        [$block findInst $name] swapMaster $master
+    }
+    puts "5_6_power: timing failed after the swaps, every change undone"
+    set swaps [dict create]
+    report_slack after
+}
+
+set counts [dict create SL 0 L 0 R 0]
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+puts "5_6_power: [dict size $swaps] cells changed their threshold voltage, now SLVT [dict get $counts SL], LVT [dict get $counts L], RVT [dict get $counts R]"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+puts "5_6_power: done"
