@@ -38,13 +38,19 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
+# The tree builder of the layout tool spends skew on timing unless
+# -max_skew bounds it, an option that plain OpenROAD lacks. At 30 ps the
+# routed skew came to 47 ps and late leaves put SRAM windows at 78 ps, so
+# the bound is 20. The flow settings add these options to CTS_ARGS.
+CTS_TOOL_ARGS := -max_skew 20
+
 # The netlist and SDC are copied in by hand, so make never reruns synthesis.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
-	REPAIR_SETTINGS_TCL=$(abspath tools/repair_settings.tcl) \
+	REPAIR_SETTINGS_TCL=$(abspath tools/repair_settings.tcl) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: tool-floorplan tool-place tool-cts tool-grt tool-route tool-eco tool-final tool-run
