@@ -87,10 +87,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # SLVT tree buffers keep the insertion near 340 ps at SS, where LVT ones
-# gave about 380. They are a few hundred cells against the SLVT limit. The
-# tree builder spends skew on timing up to -max_skew. At 30 the routed skew
-# came to 47 ps, and late leaves put SRAM windows at 78 ps.
-export CTS_ARGS = -max_skew 20 \
+# gave about 380. They are a few hundred cells against the SLVT limit.
+# CTS_TOOL_ARGS holds the options of the layout tool's own tree builder
+# (tools/tools.mk).
+export CTS_ARGS = $(CTS_TOOL_ARGS) \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 export HOLD_SLACK_MARGIN = 5
