@@ -14,7 +14,7 @@ EQ_INPUTS   := $(EQ_DIR)/in
 # The flow's last netlist: 6_final.v once the final stage has run, else a
 # netlist written from the ECO stage's routed DEF, else from 3_place.def.
 # EQ_NETLIST overrides them.
-EQ_FINAL    := $(PATCH_RESULTS)/6_final.v
+EQ_FINAL    := $(ORFS_RESULTS)/6_final.v
 EQ_ROUTED   := $(ORFS_RESULTS)/5_route.def
 EQ_PLACED   := $(ORFS_RESULTS)/3_place.def
 EQ_LAYOUT   := $(if $(wildcard $(EQ_ROUTED)),$(EQ_ROUTED),$(EQ_PLACED))
@@ -51,13 +51,6 @@ equiv:
 	fi
 	@python3 scripts/drop_outputs.py $(EQ_NETLIST) $(EQ_INPUTS)/netlist.v --top $(DESIGN) \
 	  $(foreach port,$(EQ_REMOVED),--port $(port))
-
-# Spare flops that the patch uses take the names of their RTL registers in
-# the copy, so that the proof pairs them by name.
-	@if grep -q "register =" $(PATCH_FILE); then \
-	  python3 scripts/eco_patch.py $(PATCH_FILE) --registers --netlist $(EQ_INPUTS)/netlist.v --out $(EQ_INPUTS)/named.v \
-	  && mv $(EQ_INPUTS)/named.v $(EQ_INPUTS)/netlist.v || exit 2; \
-	fi
 
 # Reference and hints
 	@$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \

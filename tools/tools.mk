@@ -146,41 +146,5 @@ tool-script:
 	@grep -q "^$(SCRIPT_NAME): done" $(SCRIPT_LOG) \
 	|| { tail -20 $(SCRIPT_LOG); echo "$(SCRIPT_NAME): did not finish, see $(SCRIPT_LOG)"; exit 1; }
 
-# The small top's wiring check, which the integration route script sources
+# The wiring check, which the ECO stage and the integration route source
 export WIRING_CHECK_TCL := $(abspath tools/wiring_check.tcl)
-
-# ===========================================================================
-# Metal-only patch of the release layout
-# ===========================================================================
-
-ORFS_PATCH = $(ORFS) FLOW_VARIANT=eco
-
-# The scratch route holds every other net as special wiring; the splice
-# takes the routed patch nets into the release DEF, which the final stage
-# of the eco variant then reads.
-.PHONY: tool-patch tool-patch-final
-tool-patch:
-	@mkdir -p $(PATCH_WORK) $(PATCH_RESULTS)
-	rm -f $(PATCH_RESULTS)/5_* $(PATCH_RESULTS)/6_*
-	python3 scripts/eco_patch.py $(PATCH_FILE) --tcl --out $(PATCH_WORK)/edits.tcl
-	ECO_BASE_ODB=$(abspath $(BASE_RESULTS)/6_final.odb) ECO_EDITS=$(abspath $(PATCH_WORK)/edits.tcl) \
-	ECO_LAYERS=$(PATCH_LAYERS) ECO_ROUTED_DEF=$(abspath $(PATCH_WORK)/routed.def) \
-	ECO_DRC_REPORT=$(abspath $(PATCH_WORK)/route_drc.rpt) \
-	$(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_route.tcl > $(PATCH_WORK)/eco_route.log 2>&1 \
-	|| { tail -20 $(PATCH_WORK)/eco_route.log; echo "patch: the scratch route failed"; exit 1; }
-	@grep -q "^eco_route: done" $(PATCH_WORK)/eco_route.log || { echo "patch: the scratch route did not finish"; exit 1; }
-	@grep "^eco_route:" $(PATCH_WORK)/eco_route.log
-	python3 scripts/eco_splice.py --base $(BASE_RESULTS)/6_final.def --routed $(PATCH_WORK)/routed.def \
-	  --out $(PATCH_RESULTS)/5_route.def > $(PATCH_WORK)/splice.log || { cat $(PATCH_WORK)/splice.log; exit 1; }
-	@head -1 $(PATCH_WORK)/splice.log
-	cp $(BASE_RESULTS)/6_final.sdc $(PATCH_RESULTS)/5_route.sdc
-	@ECO_EDITS=$(abspath $(PATCH_WORK)/edits.tcl) \
-	$(ORFS_PATCH) run RUN_SCRIPT=$(abspath flow/eco_load.tcl) RUN_LOG_NAME_STEM=5_6_patch_load > /dev/null
-	@grep -q "^eco_load: done" $(PATCH_LOGS)/5_6_patch_load.log \
-	|| { tail -20 $(PATCH_LOGS)/5_6_patch_load.log; echo "patch: the patched DEF did not load"; exit 1; }
-	@grep "^eco_load:" $(PATCH_LOGS)/5_6_patch_load.log | head -1
-
-tool-patch-final:
-	rm -f $(PATCH_RESULTS)/6_*
-	$(ORFS_PATCH) -o $(PATCH_RESULTS)/5_route.odb -o $(PATCH_RESULTS)/5_route.sdc finish \
-	|| { $(ORFS_PATCH) do-gds; echo "final: report failed, GDS merged from 6_final.def"; exit 1; }
