@@ -11,7 +11,7 @@ SYNTH_DIR     := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 include tools/tools.mk
-include patch.mk
+include releases.mk
 
 .PHONY: all
 all: place
@@ -112,21 +112,21 @@ doc-image: $(FLOW_BUILD)/place.stamp
 # Physical flow: clock tree, routing, ECO, final
 # ===========================================================================
 
-ROUTED_DEF   := $(PATCH_RESULTS)/6_final.def
+ROUTED_DEF   := $(ORFS_RESULTS)/6_final.def
 ROUTED_IMAGE := $(FLOW_BUILD)/routed.png
 
 CTS_INPUTS   = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/cts_post.tcl flow/clock_table.tcl
 GRT_INPUTS   = $(FLOW_BUILD)/cts.stamp flow/route_global.tcl flow/route_global_post.tcl tools/trunk_layers.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp
 ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl tools/wiring_check.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/port_buffers.tcl flow/route_global.tcl flow/clock_table.tcl
-LAYOUT_FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/final_post.tcl flow/clock_table.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/final_post.tcl flow/clock_table.tcl
 
-.PHONY: cts grt route eco layout-final routed-image doc-routed-image
+.PHONY: cts grt route eco final routed-image doc-routed-image
 cts: $(FLOW_BUILD)/cts.stamp
 grt: $(FLOW_BUILD)/grt.stamp
 route: $(FLOW_BUILD)/route.stamp
 eco: $(FLOW_BUILD)/eco.stamp
-layout-final: $(FLOW_BUILD)/layout-final.stamp
+final: $(FLOW_BUILD)/final.stamp
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
 	$(call stage,$(CTS_INPUTS),tool-cts stage-summary STAGE_LOG=4_1_cts STAGE_KEY=cts_post.tcl,,$(ORFS_RESULTS)/4_cts.odb)
@@ -140,14 +140,18 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
 	$(call stage,$(ECO_INPUTS),tool-eco stage-summary STAGE_LOG=5_4_eco STAGE_KEY=5_4_eco,,$(ORFS_LOGS)/5_4_eco.log)
 
-$(FLOW_BUILD)/layout-final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
-	$(call stage,$(LAYOUT_FINAL_INPUTS),tool-final stage-summary STAGE_LOG=6_report STAGE_KEY=final,,$(ORFS_RESULTS)/6_final.gds)
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	$(call stage,$(FINAL_INPUTS),tool-final final-summary routed-image,,$(ORFS_RESULTS)/6_final.gds)
 
 # Summary lines that a stage's own scripts print into its log.
-.PHONY: stage-summary grt-summary route-summary
+.PHONY: stage-summary grt-summary route-summary final-summary
 stage-summary:
 	@grep -E "^$(STAGE_KEY):" $(ORFS_LOGS)/$(STAGE_LOG).log \
 	|| { echo "$(STAGE_LOG): no summary in the log"; exit 1; }
+
+final-summary:
+	@grep -E "^final:" $(ORFS_LOGS)/6_report.log | grep -v "scan_en level" \
+	|| { echo "final: no summary in the log"; exit 1; }
 
 grt-summary:
 	@grep -E "^route_global_post.tcl:" $(ORFS_LOGS)/5_1_grt.log \

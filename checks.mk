@@ -57,8 +57,8 @@ route-slack: $(FLOW_BUILD)/eco.stamp
 # Continuous integration
 # ===========================================================================
 
-CI_STEPS ?= model-test bench formal synth base patch final patch-layers patch-route patch-bad-inputs spare-cells \
-            check-final scan-shift equiv reset-sim
+CI_STEPS ?= model-test bench formal gate-check synth place place-slack check-floorplan final route-drc \
+            spare-cells check-final scan-shift equiv reset-sim
 
 # A failing step whose name stands as a row of signoff/pending is an open
 # item: it is printed and counted, and does not fail the run.
@@ -81,14 +81,11 @@ ci:
 # Sign-off
 # ===========================================================================
 
-FINAL_DEF     := $(PATCH_RESULTS)/6_final.def
-FINAL_NETLIST := $(PATCH_RESULTS)/6_final.v
+FINAL_DEF     := $(ORFS_RESULTS)/6_final.def
+FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 
 OWN_CHECKS ?= clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist equiv \
-              patch-layers patch-route patch-bad-inputs
-
-# Spares that the patch takes count as logic in every layout check.
-export LAYOUT_PATCH = $(PATCH_FILE)
+              gate-check
 
 .PHONY: clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist own-checks signoff
 clock-table:
@@ -111,22 +108,6 @@ scan-shift:
 
 reset-sim-netlist:
 	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST)
-
-# What the patch changed against the release layout, layer by layer, and
-# the router's markers of the scratch route, where the release's known
-# markers at the notch must be all that is left.
-.PHONY: patch-layers patch-route patch-bad-inputs
-patch-layers:
-	python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(FINAL_DEF)
-
-patch-route:
-	python3 scripts/route_check.py --drc $(PATCH_WORK)/route_drc.rpt --def $(PATCH_RESULTS)/5_route.def
-
-# Each patch check must fail on a spoiled copy: a moved cell, a changed M8
-# strap, a spare input off the patch's net and two chain places swapped.
-patch-bad-inputs:
-	python3 scripts/eco_bad_inputs.py --base $(BASE_RESULTS)/6_final.def --final $(FINAL_DEF) \
-	  --netlist $(FINAL_NETLIST) --patch $(PATCH_FILE) --work build/checks/patch_bad_inputs
 
 # Every own check runs, and the target fails if any of them failed.
 own-checks:

@@ -4,7 +4,7 @@
 
 # The views are built from the flow's own final results by default.
 # VIEWS_RESULTS points them at another layout's results folder.
-VIEWS_RESULTS ?= $(PATCH_RESULTS)
+VIEWS_RESULTS ?= $(ORFS_RESULTS)
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
@@ -223,20 +223,20 @@ views-clock-table:
 	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst
 
 # ===========================================================================
-# Views against release 1.1
+# Views against release 1.2
 # ===========================================================================
 
-# The views of the base layout are built the same way into their own
-# folder, and the abstract's pins and obstructions must equal them. The
-# comparison must also fail against a copy of the abstract with one pin
-# moved by a track.
-BASE_VIEWS_DIR := build/views-base
+# The views of release 1.2's layout, built from its own commit
+# (releases.mk), are made the same way into their own folder, and the
+# abstract's pins and obstructions must equal them. The comparison must
+# also fail against a copy of the abstract with one pin moved by a track.
+BASE_VIEWS_DIR := build/views-release-1.2
 MOVED_PIN_LEF  := $(VIEWS_WORK)/moved_pin/$(DESIGN).lef
 
 .PHONY: views-base views-compare
-views-base: $(FLOW_BUILD)/base.stamp
+views-base: $(FLOW_BUILD)/release-1.2.stamp
 	$(MAKE) --no-print-directory views-copy views-corners views-abstract \
-	  VIEWS_RESULTS=$(BASE_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
+	  VIEWS_RESULTS=$(RELEASE_12_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
 
 views-compare:
 	python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(VIEWS_DIR)
