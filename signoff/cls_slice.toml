@@ -6,27 +6,12 @@ include = "signoff/cls_slice.limits.toml"
 design  = "design.json"
 
 [vars]
-results = "build/flow/orfs/results/asap7/cls_slice/eco"
+results = "build/flow/orfs/results/asap7/cls_slice/base"
 
 [files]
-# The synthesized new RTL, which the equivalence check compares with the
-# patched layout.
 synth = "$results/1_2_yosys.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
-
-# ===========================================================================
-# Metal-only patch
-# ===========================================================================
-
-# Release 1.2 is release 1.1's layout with a patch on its spare cells.
-# Cells, places, ports, pins and the clock tree stay, and so does the grid
-# on M8 and M9.
-[frozen]
-start  = "build/base/tree/build/flow/orfs/results/asap7/cls_slice/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "V8", "M9"]
-reason = "the recut interrupt of release 1.2 is wired on the AHB cluster's spare cells by metal and vias alone"
 
 # ===========================================================================
 # Modes
@@ -111,3 +96,14 @@ reason = "asynchronous resets, each into its own domain's two-flop reset synchro
 
 [power]
 workload = "test=workload"
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+# Power outside the SRAMs on the workload at SS, at least 10% under release
+# 1.2's 19.942 mW (run power-1a).
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 17.94
