@@ -291,17 +291,18 @@ def main():
     table("Power by unit, mW (instances of the power check's table)", by_unit)
     table("Power by threshold voltage, mW", by_vt)
 
-    # Wire share of switching power: wire capacitance over each net's total
-    wire_share = []
+    # Wire share of switching power: each driver's switching power split by
+    # the wire and pin capacitance of the nets that it drives
+    caps = collections.defaultdict(lambda: [0.0, 0.0])
     for net, total_cap in net_caps.items():
         driver = drivers.get(net)
         if driver is None or driver not in power or total_cap <= 0:
             continue
         pins = sum(pin_caps.get((netlist[load][0], pin), 0.0) for load, pin in loads[net]) * 1e-3
-        wire = max(total_cap - pins, 0.0)
-        wire_share.append((power[driver][2] * 1e3, wire / total_cap))
-    switching = sum(value for value, _ in wire_share)
-    wire = sum(value * share for value, share in wire_share)
+        caps[driver][0] += max(total_cap - pins, 0.0)
+        caps[driver][1] += total_cap
+    switching = sum(power[driver][2] for driver in caps) * 1e3
+    wire = sum(power[driver][2] * wire_cap / total_cap for driver, (wire_cap, total_cap) in caps.items()) * 1e3
     print(f"Switching power of nets with a driver: {switching:.3f} mW, of which wire "
           f"capacitance {wire:.3f} mW ({100 * wire / switching:.1f}%).\n")
     print(f"Registers: {flops[0]} flops with {flops[1]:.3f} mW internal power. {idle[0]} of them toggle "
