@@ -28,7 +28,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # Layout checks
 # ===========================================================================
 
-.PHONY: check-floorplan early place-slack reset-sim
+.PHONY: check-floorplan early place-slack reset-sim gate-check gate-check-bad-inputs
 check-floorplan: $(FLOW_BUILD)/place.stamp
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
@@ -45,6 +45,18 @@ place-slack: $(FLOW_BUILD)/place.stamp
 reset-sim:
 	python3 scripts/reset_4state_sim.py
 
+# Every clock gate of the RTL, found by a bind to the wrapper, against the
+# enable that it sampled. GATE_WRAPPER runs it with another wrapper.
+GATE_WRAPPER ?=
+
+gate-check:
+	python3 scripts/gate_check.py $(if $(GATE_WRAPPER),--gate $(GATE_WRAPPER))
+
+# The gate check must fail with every gate held open, with pipeline 1's
+# gate alone held open, and with no gate found.
+gate-check-bad-inputs:
+	python3 scripts/gate_check_bad_inputs.py --work build/checks/gate_bad_inputs
+
 # Router markers and slack of the routed layout, after the ECO stage.
 .PHONY: route-drc route-slack
 route-drc: $(FLOW_BUILD)/eco.stamp
@@ -58,7 +70,7 @@ route-slack: $(FLOW_BUILD)/eco.stamp
 # ===========================================================================
 
 CI_STEPS ?= model-test bench formal synth base patch final patch-layers patch-route patch-bad-inputs spare-cells \
-            check-final scan-shift equiv reset-sim
+            check-final scan-shift equiv reset-sim gate-check gate-check-bad-inputs
 
 # A failing step whose name stands as a row of signoff/pending is an open
 # item: it is printed and counted, and does not fail the run.
