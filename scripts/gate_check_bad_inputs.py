@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -36,34 +37,54 @@ def main():
 
     # Every gate held open
     held = spoil(wrapper, r"^(\s*\.ENA\s*)\(enable\)", r"\1(1'b1)", "enable pin")
-    cases.append(("every gate held open", "--gate", "clock_gate.sv", held, None))
+    cases.append(("every gate held open", "--gate", "clock_gate.sv", held,
+                  ["u_update.u_clock_gate", "gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "edges passed while closed"))
 
     # Pipeline 1's gate alone held open, as mutant 18 of seed 5 does
     alone = spoil(wrapper, r"^(\s*)(ICGx1_\S+ u_icg \()",
                   rf"""\1logic hold_open;\n\n\1initial hold_open = ($sformatf("%m") == "gate_check_tb.u_slice.{PIPE1_GATE}");\n\n\1\2""",
                   "cell instance")
     alone = spoil(alone, r"^(\s*\.ENA\s*)\(enable\)", r"\1(enable | hold_open)", "enable pin")
-    cases.append(("pipeline 1's gate held open", "--gate", "clock_gate_pipe1.sv", alone, PIPE1_GATE))
+    cases.append(("pipeline 1's gate held open", "--gate", "clock_gate_pipe1.sv", alone, [PIPE1_GATE],
+                  "edges passed while closed"))
 
     # No monitor bound, so no gate is found
     unbound = spoil(monitor, r"^bind clock_gate gate_monitor u_gate_monitor \((.|\n)*?\);\n", "", "bind")
-    cases.append(("no monitor bound", "--monitor", "gate_monitor_unbound.sv", unbound, None))
+    cases.append(("no monitor bound", "--monitor", "gate_monitor_unbound.sv", unbound, [], "no clock_gate instance found"))
+
+    # Both pipelines' busy flags held at 1 once set, so their gates stay open
+    # after the first key
+    pipe = open(os.path.join(arguments.rtl, "cls_pipe.sv")).read()
+    busy = spoil(pipe, r"^(\s*busy <= )occupied;", r"\g<1>1'b1;", "busy flag")
+    cases.append(("pipeline busy flags held at 1", "--rtl", "cls_pipe.sv", busy,
+                  ["gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "never closes after it opened"))
 
     failures = []
-    for label, option, name, text, only in cases:
+    for label, option, name, text, gates, reason in cases:
         case_work = os.path.join(arguments.work, os.path.splitext(name)[0])
         os.makedirs(case_work, exist_ok=True)
-        path = os.path.join(case_work, name)
+        rtl = arguments.rtl
+        if option == "--rtl":
+            rtl = os.path.join(case_work, "rtl")
+            shutil.rmtree(rtl, ignore_errors=True)
+            shutil.copytree(arguments.rtl, rtl)
+            path = os.path.join(rtl, name)
+            extra = []
+        else:
+            path = os.path.join(case_work, name)
+            extra = [option, path]
         open(path, "w").write(text)
-        result = subprocess.run([sys.executable, CHECK, "--rtl", arguments.rtl, option, path, "--build", case_work],
+        result = subprocess.run([sys.executable, CHECK, "--rtl", rtl, *extra, "--build", case_work],
                                 capture_output=True, text=True)
         lines = result.stdout.strip().splitlines()
         last = lines[-1] if lines else ""
         faulty = [line.split()[1] for line in lines if re.match(r"gate_check: \S+ .*FAULT", line)
                   and not line.startswith("gate_check: FAULT")]
         verdict = "fails as it must" if result.returncode == 1 else f"exit {result.returncode}, expected 1"
-        if result.returncode == 1 and only and faulty != [only]:
-            verdict = f"fails on {', '.join(faulty) or 'no gate'}, expected {only} alone"
+        if result.returncode == 1 and sorted(faulty) != sorted(gates):
+            verdict = f"fails on {', '.join(faulty) or 'no gate'}, expected {', '.join(gates) or 'no gate'}"
+        elif result.returncode == 1 and reason not in result.stdout:
+            verdict = f"fails for another reason, expected '{reason}'"
         print(f"gate_bad_inputs: {label}: {verdict} ({last})")
         for line in lines:
             if "FAULT" in line:

@@ -15,13 +15,16 @@ package gate_check_pkg;
   longint closed_cycles  [$];
   longint passed_edges   [$];
   longint open_edges     [$];
+  longint closings       [$];
   longint unknown_cycles [$];
 
-  function automatic void record(string name, longint closed, longint passed, longint opened, longint unknown);
+  function automatic void record(string name, longint closed, longint passed, longint opened, longint closes,
+                                 longint unknown);
     names.push_back(name);
     closed_cycles.push_back(closed);
     passed_edges.push_back(passed);
     open_edges.push_back(opened);
+    closings.push_back(closes);
     unknown_cycles.push_back(unknown);
   endfunction
 

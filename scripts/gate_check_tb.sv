@@ -363,7 +363,7 @@ module gate_check_tb #(
   task automatic report();
     int gates;
     gates = gate_check_pkg::names.size();
-    $display("gate_check: %s %10s %8s %10s", padded("gate", 34), "closed", "passed", "open");
+    $display("gate_check: %s %10s %8s %10s %8s", padded("gate", 34), "closed", "passed", "open", "closings");
     for (int gate = 0; gate < gates; gate++) begin
       string name;
       string verdict;
@@ -375,9 +375,10 @@ module gate_check_tb #(
       if (gate_check_pkg::passed_edges[gate] > 0) verdict = {verdict, ", edges passed while closed"};
       if (gate_check_pkg::closed_cycles[gate] < MIN_CLOSED) verdict = {verdict, $sformatf(", closed in fewer than %0d cycles", MIN_CLOSED)};
       if (gate_check_pkg::open_edges[gate] == 0) verdict = {verdict, ", never opens"};
+      else if (gate_check_pkg::closings[gate] == 0) verdict = {verdict, ", never closes after it opened"};
       if (gate_check_pkg::unknown_cycles[gate] > 0) verdict = {verdict, $sformatf(", enable unknown in %0d cycles", gate_check_pkg::unknown_cycles[gate])};
-      $display("gate_check: %s %10d %8d %10d%s", padded(name, 34), gate_check_pkg::closed_cycles[gate],
-               gate_check_pkg::passed_edges[gate], gate_check_pkg::open_edges[gate],
+      $display("gate_check: %s %10d %8d %10d %8d%s", padded(name, 34), gate_check_pkg::closed_cycles[gate],
+               gate_check_pkg::passed_edges[gate], gate_check_pkg::open_edges[gate], gate_check_pkg::closings[gate],
                verdict == "" ? "" : {"   FAULT", verdict.substr(1, verdict.len() - 1)});
       if (verdict != "") faults++;
     end

@@ -14,7 +14,9 @@ module gate_monitor (
   longint closed  = 0;
   longint passed  = 0;
   longint opened  = 0;
+  longint closes  = 0;
   longint unknown = 0;
+  bit     was_open = 1'b0;
 
   // The enables are held as the cell's latch holds them, open while the
   // clock is low, so each edge is judged by what the gate sampled.
@@ -25,14 +27,16 @@ module gate_monitor (
     end
   end
 
-  // Cycles by sampled enable
+  // Cycles by sampled enable, and closings after an open cycle
   always @(posedge clk) begin
     if (gate_check_pkg::counting) begin
       if ($isunknown({enable_held, test_held})) begin
         unknown++;
       end else if (!enable_held && !test_held) begin
         closed++;
+        if (was_open) closes++;
       end
+      was_open = (enable_held === 1'b1 && test_held === 1'b0);
     end
   end
 
@@ -49,7 +53,7 @@ module gate_monitor (
 
   initial begin
     wait (gate_check_pkg::finished);
-    gate_check_pkg::record($sformatf("%m"), closed, passed, opened, unknown);
+    gate_check_pkg::record($sformatf("%m"), closed, passed, opened, closes, unknown);
   end
 
 endmodule
