@@ -38,8 +38,12 @@ Patch route   markers of the patch's scratch route                             n
 Spare cells   spares by cluster, used ones wired as the patch says, the rest   every spare
               tied and on their clocks
 Views         the abstract's pins and obstructions against the base layout's   equal
-Proofs        three invariants of the update engine and the dealer that the    proved, and each
+Proofs        four invariants of the update engine and the dealer that the     proved, and each
               reasons of mutant survivors rest on                              false twin fails
+Clock gates   edges that each clock gate of the RTL passes while its sampled   none, at least 100
+              enable is low, in a simulation with idle periods, keys and       closed cycles, one
+              table commands (section 6)                                       opening and one
+                                                                               closing per gate
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
@@ -55,6 +59,7 @@ SLVT cells    ``python3 scripts/slvt_share.py RESULTS/6_final.def``
 Equivalence   ``make equiv``
 Router DRC    ``make route-drc``
 Routed slack  ``make route-slack``
+Clock gates   ``make gate-check``
 ============  ========================================================
 
 2. Clock table
@@ -167,7 +172,78 @@ A pin that stops 0.072 um or more short of it gets none, and
 ``scripts/check_floorplan.py`` fails it because it no longer reaches the
 edge.
 
-6. Checks seen to fail
+6. Clock gates
+==============
+
+Every clock gate of the slice is an instance of the ``clock_gate`` wrapper,
+whose ICG cell takes ``enable`` and ``test_enable`` (``scan_en``) and drives
+``gated_clk``. ``make gate-check`` (``scripts/gate_check.py``) simulates the
+RTL with the kit's model of the cell and binds a monitor
+(``scripts/gate_monitor.sv``) to the wrapper module. Every instance is found
+this way, so a gate added to the RTL later is checked with no edit to the
+check. The monitor holds both enables while the clock is low, as the cell's
+latch does, and judges each rising edge by the values held. Edges with
+``test_enable`` high are not judged.
+
+The harness (``scripts/gate_check_tb.sv``) drives the ports of the slice
+alone, and its bus master models the interconnect's HREADY. It runs the
+steps below after both resets, with 400 idle core cycles after each.
+
+======  =============================================================================
+Step    Traffic
+======  =============================================================================
+1       no keys and no commands
+2       keys on both lanes in every cycle for 200 cycles
+3       keys on 30% of lanes for 300 cycles
+4       TABLE_CLEAR (256 forced slots)
+5       NODE_WRITE of four L1 leaves and of a root that cuts dst port bits 15:14,
+        then ACTION_WRITE
+6       RULE_INSERT of a wildcard rule into the four buckets
+7       READ, DEFAULT_WRITE, RULE_DELETE and RULE_INSERT while keys come on 50% of
+        lanes for 12,000 cycles
+8       ``scan_en`` high for 16 cycles
+======  =============================================================================
+
+The counts kept for each gate are listed below.
+
+==========  ==================================================================
+Count       Definition
+==========  ==================================================================
+closed      core cycles whose rising edge found the held enable and test
+            enable low
+passed      rising edges of ``gated_clk`` in such cycles
+open        rising edges of ``gated_clk`` with the held enable high
+closings    closed cycles that follow an open one
+==========  ==================================================================
+
+The check fails (exit 1) if a gate passes an edge while closed, is closed
+in fewer than 100 cycles, never opens, or never closes again after it has
+opened, if an enable is unknown in a counted cycle, or if no gate is found.
+It also fails if a command ends with a code other than OK or with another
+COUNT than the table gives, or if the keys taken and the results differ in
+number. A bus transfer or command that does not end stops the run at once.
+A missing file or model, or a simulation that ends without a verdict or
+takes over 600 s, ends in 2. ``GATE_WRAPPER=FILE`` runs the check with
+another copy of the wrapper.
+
+On the RTL of release 1.2 it printed the lines below in under a second.
+
+.. code-block:: text
+
+   gate_check: gate                                   closed   passed       open closings
+   gate_check: u_update.u_clock_gate                    9599        0      12107       12
+   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4749        0      16957       16
+   gate_check: gen_pipe[1].u_pipe.u_clock_gate          4866        0      16840       19
+   gate_check: 12552 keys taken, 12552 results, 12 commands
+   gate_check: PASS, 3 gates, seed 1
+
+The simulation has no delays, so the check judges the function of each gate
+against its own enable. It does not judge glitches or the timing of the
+enable at the cell, which the timing checks of the clock gates cover, nor
+whether an enable is as low as the logic allows, beyond the closings asked
+for above.
+
+7. Checks seen to fail
 ======================
 
 Each check was run on a bad input once, with the result below.
@@ -205,12 +281,22 @@ Spare cells     the patched DEF with one input of a used spare on         exit 1
                 another net                                               patch
 Scan shift      the patched chain order with the two new flops swapped    exit 1, 2 mismatches
 Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1, the pin named
+Clock gates     a wrapper with ``ENA`` tied to 1                          exit 1, 9,592, 4,687 and 4,802 edges
+                                                                          passed while closed
+Clock gates     a wrapper that holds ``ENA`` at 1 in pipeline 1's gate    exit 1, 4,866 edges passed in pipeline
+                alone                                                     1's gate, the others clean
+Clock gates     the monitor without its ``bind``                          exit 1, no gate found
+Clock gates     the RTL with both pipelines' busy flags held at 1         exit 1, both pipeline gates never
+                                                                          close after they opened
 ==============  ========================================================  ======================================
 
-The first four of these spoiled inputs are rebuilt and judged by every
-``make patch-bad-inputs``, and the last by every ``make views-compare``.
+The spoiled inputs of the patch layers, spare cells and scan shift rows are
+rebuilt and judged by every ``make patch-bad-inputs``, the abstract with
+``ahb_hrdata[1]`` moved by every ``make views-compare``, and the four of the
+clock gates by every ``make gate-check-bad-inputs``.
 Each job of ``make formal`` carries a false property of its own, which
-must fail for the target to pass (``runs/mutants-4.rst``).
+must fail for the target to pass (``runs/mutants-4.rst`` and
+``runs/mutants-5.rst``).
 
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in ``doc/integration.rst``, and their
