@@ -8,6 +8,7 @@ module cls_ahb #(
 ) (
   input  logic                           clk_fabric,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   // AHB-Lite
   input  logic                           ahb_hsel,
@@ -209,52 +210,134 @@ module cls_ahb #(
 
   // Operands
   // No reset, so a command taken by the core before a fabric reset keeps
-  // its operands until the core has finished it.
+  // its operands until the core has finished it. Each register but CMD has
+  // a gate that opens on a write to one of its words.
+  logic addr_write;
+  logic action_write;
+  logic node_write;
+  logic rule_write;
+  logic clk_addr;
+  logic clk_action;
+  logic clk_node;
+  logic clk_rule;
+
+  assign addr_write   = write_done & (word == REG_ADDR);
+  assign action_write = write_done & (word == REG_ACTION);
+  assign node_write   = write_done & ((word == REG_NODE_LO) | (word == REG_NODE_HI));
+  assign rule_write   = write_done & ((word == REG_RULE0) | (word == REG_RULE1) | (word == REG_RULE2)
+                                    | (word == REG_RULE3) | (word == REG_RULE4));
+
+  clock_gate u_addr_gate (
+    .clk         (clk_fabric),
+    .enable      (addr_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_addr)
+  );
+
+  clock_gate u_action_gate (
+    .clk         (clk_fabric),
+    .enable      (action_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_action)
+  );
+
+  clock_gate u_node_gate (
+    .clk         (clk_fabric),
+    .enable      (node_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_node)
+  );
+
+  clock_gate u_rule_gate (
+    .clk         (clk_fabric),
+    .enable      (rule_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rule)
+  );
+
   always_ff @(posedge clk_fabric) begin
-    if (write_done) begin
-      case (word)
-        REG_CMD: begin
-          cmd_opcode_q <= ahb_hwdata[3:0];
-          cmd_target_q <= ahb_hwdata[12:8];
-        end
-        REG_ADDR: begin
-          addr_index_q <= ahb_hwdata[9:0];
-          addr_slot_q  <= ahb_hwdata[26:16];
-        end
-        REG_ACTION:  action_q          <= ahb_hwdata;
-        REG_NODE_LO: node_q[31:0]      <= ahb_hwdata;
-        REG_NODE_HI: node_q[63:32]     <= ahb_hwdata;
-        REG_RULE0:   rule_q[31:0]      <= ahb_hwdata;
-        REG_RULE1:   rule_q[63:32]     <= ahb_hwdata;
-        REG_RULE2:   rule_q[95:64]     <= ahb_hwdata;
-        REG_RULE3:   rule_q[127:96]    <= ahb_hwdata;
-        REG_RULE4:   rule_q[159:128]   <= ahb_hwdata;
-        default: ;
-      endcase
+    if (write_done && word == REG_CMD) begin
+      cmd_opcode_q <= ahb_hwdata[3:0];
+      cmd_target_q <= ahb_hwdata[12:8];
     end
+  end
+
+  always_ff @(posedge clk_addr) begin
+    addr_index_q <= ahb_hwdata[9:0];
+    addr_slot_q  <= ahb_hwdata[26:16];
+  end
+
+  always_ff @(posedge clk_action) begin
+    action_q <= ahb_hwdata;
+  end
+
+  // Node and rule words
+  // Their gates open only on their own words, so the last word takes the
+  // default arm.
+  always_ff @(posedge clk_node) begin
+    if (word == REG_NODE_LO) begin
+      node_q[31:0] <= ahb_hwdata;
+    end else begin
+      node_q[63:32] <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge clk_rule) begin
+    case (word)
+      REG_RULE0: rule_q[31:0]    <= ahb_hwdata;
+      REG_RULE1: rule_q[63:32]   <= ahb_hwdata;
+      REG_RULE2: rule_q[95:64]   <= ahb_hwdata;
+      REG_RULE3: rule_q[127:96]  <= ahb_hwdata;
+      default:   rule_q[159:128] <= ahb_hwdata;
+    endcase
   end
 
   // Limits taken at the command write
   // The copies keep the crossing word stable while BUBBLE_LIMIT and PACING
   // stay writable during a command.
-  always_ff @(posedge clk_fabric) begin
-    if (command_start) begin
-      bubble_limit_taken_q <= bubble_limit_q;
-      pacing_taken_q       <= pacing_q;
-    end
+  logic clk_taken;
+
+  clock_gate u_taken_gate (
+    .clk         (clk_fabric),
+    .enable      (command_start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_taken)
+  );
+
+  always_ff @(posedge clk_taken) begin
+    bubble_limit_taken_q <= bubble_limit_q;
+    pacing_taken_q       <= pacing_q;
   end
 
   // Settings
-  always_ff @(posedge clk_fabric) begin
+  logic limit_write;
+  logic clk_limit;
+
+  assign limit_write = write_done & (word == REG_BUBBLE_LIMIT);
+
+  clock_gate u_limit_gate (
+    .clk         (clk_fabric),
+    .enable      (rst | limit_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_limit)
+  );
+
+  always_ff @(posedge clk_limit) begin
     if (rst) begin
       bubble_limit_q <= 16'd256;
-      pacing_q       <= 8'd16;
-      irq_enable_q   <= 1'b0;
+    end else begin
+      bubble_limit_q <= ahb_hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst) begin
+      pacing_q     <= 8'd16;
+      irq_enable_q <= 1'b0;
     end else if (write_done) begin
       case (word)
-        REG_BUBBLE_LIMIT: bubble_limit_q <= ahb_hwdata[15:0];
-        REG_PACING:       pacing_q       <= ahb_hwdata[7:0];
-        REG_IRQ_ENABLE:   irq_enable_q   <= ahb_hwdata[0];
+        REG_PACING:     pacing_q     <= ahb_hwdata[7:0];
+        REG_IRQ_ENABLE: irq_enable_q <= ahb_hwdata[0];
         default: ;
       endcase
     end
@@ -292,7 +375,28 @@ module cls_ahb #(
   end
 
   // Results
-  always_ff @(posedge clk_fabric) begin
+  // The acknowledge and the abort exclude each other.
+  logic rdata_load;
+  logic clk_result;
+  logic clk_rdata;
+
+  assign rdata_load = command_ack & (cmd_opcode_q == OP_READ) & (cmd_target_q[3:0] <= 4'd8);
+
+  clock_gate u_result_gate (
+    .clk         (clk_fabric),
+    .enable      (rst | command_ack | command_abort),
+    .test_enable (scan_en),
+    .gated_clk   (clk_result)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk         (clk_fabric),
+    .enable      (rst | rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_result) begin
     if (rst) begin
       code_q   <= ST_OK;
       detail_q <= '0;
@@ -301,17 +405,17 @@ module cls_ahb #(
       code_q   <= cmd_result[3:0];
       detail_q <= cmd_result[4 +: DETAIL_W];
       count_q  <= cmd_result[4 + DETAIL_W +: COUNT_W];
-    end else if (command_abort) begin
+    end else begin
       code_q   <= ST_ABORTED;
       detail_q <= '0;
       count_q  <= '0;
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_rdata) begin
     if (rst) begin
       rdata_q <= '0;
-    end else if (command_ack && cmd_opcode_q == OP_READ && cmd_target_q[3:0] <= 4'd8) begin
+    end else begin
       rdata_q <= cmd_result[4 + DETAIL_W + COUNT_W +: RULE_W];
     end
   end

@@ -7,6 +7,7 @@ module cls_dealer #(
 ) (
   input  logic                  clk_core,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Key stream
   input  logic [PIPES-1:0]      key_valid,
@@ -30,6 +31,7 @@ module cls_dealer #(
 
   // Pipeline entries
   output logic [PIPES-1:0]      gate_hint,
+  output logic [PIPES-1:0]      slot_hint,
   output logic [PIPES-1:0]      in_key_valid,
   output logic [104*PIPES-1:0]  in_key,
   output logic [16*PIPES-1:0]   in_tag,
@@ -147,18 +149,25 @@ module cls_dealer #(
   end
 
   // Request fields
-  always_ff @(posedge clk_core) begin
-    if (forced_accept) begin
-      pair_q     <= upd_pair;
-      write_q    <= upd_write;
-      copy_any_q <= upd_copy_any;
-      copy_q     <= upd_copy;
-      op_q       <= upd_op;
-      level_q    <= upd_level;
-      addr_q     <= upd_addr;
-      bucket_q   <= upd_bucket;
-      slot_q     <= upd_slot;
-    end
+  logic clk_request;
+
+  clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (forced_accept),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    pair_q     <= upd_pair;
+    write_q    <= upd_write;
+    copy_any_q <= upd_copy_any;
+    copy_q     <= upd_copy;
+    op_q       <= upd_op;
+    level_q    <= upd_level;
+    addr_q     <= upd_addr;
+    bucket_q   <= upd_bucket;
+    slot_q     <= upd_slot;
   end
 
   assign key_ready = key_ready_q;
@@ -239,6 +248,9 @@ module cls_dealer #(
   assign upd_grant = (|bubble_pick) | (forced_first_q & ~pair_q) | forced_second_q;
 
   // Clock gate hints
+  // A slot enters only on a bubble read, which needs upd_req, or in a
+  // forced slot, so slot_hint comes from flops alone.
   assign gate_hint = {PIPES{(|key_valid) | upd_req}};
+  assign slot_hint = {PIPES{upd_req | forced_first_q | forced_second_q}};
 
 endmodule

@@ -9,6 +9,7 @@ module cls_pipe
   input  logic                rst,
   input  logic                scan_en,
   input  logic                gate_hint,
+  input  logic                slot_hint,
   input  logic                in_key_valid,
   input  logic [KEY_W-1:0]    in_key,
   input  logic [TAG_W-1:0]    in_tag,
@@ -39,6 +40,7 @@ module cls_pipe
   // Stage k holds what was registered at edge Ek.
   localparam int LAST_STAGE = 16;
   localparam int KEY_STAGE  = 13;
+  localparam int SLOT_STAGE = 14;
 
   // ===========================================================================
   // Clock gate
@@ -66,7 +68,7 @@ module cls_pipe
   logic [2:0]          level_q  [0:10];
   logic [BUCKET_W-1:0] bucket_q [0:10];
   logic [2:0]          index_q  [0:13];
-  logic [9:0]          addr_q   [0:14];
+  logic [9:0]          addr_q   [0:SLOT_STAGE];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,10 +90,6 @@ module cls_pipe
     lane_q[0] <= in_lane;
     tag_q[0] <= in_tag;
     key_q[0] <= in_key;
-    level_q[0] <= in_slot_level;
-    bucket_q[0] <= in_slot_bucket;
-    index_q[0] <= in_slot_index;
-    addr_q[0] <= in_slot_addr;
     for (int stage = 1; stage <= LAST_STAGE; stage++) begin
       lane_q[stage] <= lane_q[stage-1];
       tag_q[stage] <= tag_q[stage-1];
@@ -99,6 +97,44 @@ module cls_pipe
     for (int stage = 1; stage <= KEY_STAGE; stage++) begin
       key_q[stage] <= key_q[stage-1];
     end
+  end
+
+  // Slot fields
+  // Every read of a slot field is qualified by the slot code of its stage,
+  // so the fields shift only while some stage up to SLOT_STAGE - 1 holds a
+  // slot or one may enter, and hold otherwise. slot_busy is the registered
+  // OR of the next slot codes, as busy is for the whole pipeline.
+  logic slot_busy;
+  logic slot_next;
+  logic clk_slot;
+
+  always_comb begin
+    slot_next = in_slot_valid;
+    for (int stage = 0; stage < SLOT_STAGE - 1; stage++) begin
+      slot_next = slot_next | (op_q[stage] != SLOT_NONE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_busy <= 1'b0;
+    end else begin
+      slot_busy <= slot_next;
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_hint | slot_busy),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot) begin
+    level_q[0] <= in_slot_level;
+    bucket_q[0] <= in_slot_bucket;
+    index_q[0] <= in_slot_index;
+    addr_q[0] <= in_slot_addr;
     for (int stage = 1; stage <= 10; stage++) begin
       level_q[stage] <= level_q[stage-1];
       bucket_q[stage] <= bucket_q[stage-1];
@@ -106,7 +142,7 @@ module cls_pipe
     for (int stage = 1; stage <= 13; stage++) begin
       index_q[stage] <= index_q[stage-1];
     end
-    for (int stage = 1; stage <= 14; stage++) begin
+    for (int stage = 1; stage <= SLOT_STAGE; stage++) begin
       addr_q[stage] <= addr_q[stage-1];
     end
   end
@@ -143,6 +179,7 @@ module cls_pipe
   cls_root u_root (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .key          (key_q[0]),
     .key_valid    (valid_q[0]),
     .root_write   ((op_q[0] == SLOT_NODE_WR) & (level_q[0] == 3'd0)),
@@ -329,15 +366,29 @@ module cls_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_return;
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      ((|node_return) | bucket_return | action_return),
+    .test_enable (scan_en),
+    .gated_clk   (clk_return)
+  );
+
+  always_ff @(posedge clk_return) begin
     if (|node_return) begin
       ret_data <= {{(RULE_W-NODE_W){1'b0}}, return_node};
     end else if (bucket_return) begin
       ret_data <= bucket_rule;
+    end else begin
+      ret_data <= {{(RULE_W-ACTION_W){1'b0}}, out_action};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bucket_return) begin
       ret_full <= bucket_full;
       ret_found <= bucket_found;
-    end else if (action_return) begin
-      ret_data <= {{(RULE_W-ACTION_W){1'b0}}, out_action};
     end
   end
 

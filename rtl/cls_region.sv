@@ -4,6 +4,7 @@
 
 module cls_region (
   input  logic         clk,
+  input  logic         clk_cut,
   input  logic [159:0] rule,
   input  logic [10:0]  cut,
   output logic [6:0]   low,
@@ -104,7 +105,7 @@ module cls_region (
   logic signed [6:0] spare_q;
   logic [5:0]        top_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cut) begin
     value_q     <= value;
     port_high_q <= port_high;
     kind_q      <= kind;
@@ -151,7 +152,7 @@ module cls_region (
   logic [2:0] width_shifted_q;
   logic [1:0] mode_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cut) begin
     low_shifted_q   <= value_shifted;
     high_shifted_q  <= high_shifted;
     clear_q         <= clear;
@@ -196,7 +197,7 @@ module cls_region (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cut) begin
     low  <= low_d;
     high <= high_d;
     none <= none_d;

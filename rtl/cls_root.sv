@@ -7,6 +7,7 @@ module cls_root
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [KEY_W-1:0]  key,
   input  logic              key_valid,
   input  logic              root_write,
@@ -34,10 +35,19 @@ module cls_root
   // Root flops
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic clk_root;
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (rst | root_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_root)
+  );
+
+  always_ff @(posedge clk_root) begin
     if (rst) begin
       root_node <= EMPTY_LEAF;
-    end else if (root_write) begin
+    end else begin
       root_node <= upd_node;
     end
   end

@@ -75,6 +75,7 @@ module cls_slice #(
   ) u_ahb (
     .clk_fabric       (clk_fabric),
     .rst              (rst_fabric),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -159,6 +160,7 @@ module cls_slice #(
 
   // Key dealer
   logic [PIPES-1:0]        gate_hint;
+  logic [PIPES-1:0]        slot_hint;
   logic [PIPES-1:0]        in_key_valid;
   logic [104*PIPES-1:0]    in_key;
   logic [16*PIPES-1:0]     in_tag;
@@ -175,6 +177,7 @@ module cls_slice #(
   ) u_dealer (
     .clk_core       (clk_core),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .key_valid      (key_valid),
     .key_tuple      (key_tuple),
     .key_tag        (key_tag),
@@ -192,6 +195,7 @@ module cls_slice #(
     .upd_slot       (upd_slot),
     .upd_grant      (upd_grant),
     .gate_hint      (gate_hint),
+    .slot_hint      (slot_hint),
     .in_key_valid   (in_key_valid),
     .in_key         (in_key),
     .in_tag         (in_tag),
@@ -218,6 +222,7 @@ module cls_slice #(
       .rst            (rst_core),
       .scan_en        (scan_en),
       .gate_hint      (gate_hint[pipe]),
+      .slot_hint      (slot_hint[pipe]),
       .in_key_valid   (in_key_valid[pipe]),
       .in_key         (in_key[104*pipe +: 104]),
       .in_tag         (in_tag[16*pipe +: 16]),

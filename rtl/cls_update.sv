@@ -122,33 +122,40 @@ module cls_update #(
   assign operand_pacing       = cmd_operands[319:312];
   assign unused_operand_bits  = ^{cmd_operands[7:4], cmd_operands[28:23]};
 
+  logic clk_operand;
+
+  clock_gate u_operand_gate (
+    .clk         (clk_engine),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
   // The pacing gap is kept one below the spacing because the request flop
   // adds a cycle between the decision and the request.
-  always_ff @(posedge clk_engine) begin
-    if (start) begin
-      opcode_q       <= operand_opcode;
-      target_q       <= operand_target;
-      read_copy_q    <= (PIPES > 1) ? operand_copy : 1'b0;
-      address_q      <= operand_address;
-      rule_bucket_q  <= operand_bucket;
-      rule_slot_q    <= operand_slot;
-      action_q       <= operand_action;
-      node_q         <= operand_node;
-      rule_q         <= operand_rule;
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        pipe_rule_q[pipe] <= operand_rule;
-      end
-      bubble_limit_q <= operand_bubble_limit;
-      if (operand_pacing < 8'd3) begin
-        pace_gap_q <= 8'd2;
-      end else begin
-        pace_gap_q <= operand_pacing - 8'd1;
-      end
-      if (operand_opcode == OP_RULE_DELETE) begin
-        index_q <= operand_address;
-      end else begin
-        index_q <= operand_rule[RULE_INDEX_LSB +: INDEX_W];
-      end
+  always_ff @(posedge clk_operand) begin
+    opcode_q       <= operand_opcode;
+    target_q       <= operand_target;
+    read_copy_q    <= (PIPES > 1) ? operand_copy : 1'b0;
+    address_q      <= operand_address;
+    rule_bucket_q  <= operand_bucket;
+    rule_slot_q    <= operand_slot;
+    action_q       <= operand_action;
+    node_q         <= operand_node;
+    rule_q         <= operand_rule;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipe_rule_q[pipe] <= operand_rule;
+    end
+    bubble_limit_q <= operand_bubble_limit;
+    if (operand_pacing < 8'd3) begin
+      pace_gap_q <= 8'd2;
+    end else begin
+      pace_gap_q <= operand_pacing - 8'd1;
+    end
+    if (operand_opcode == OP_RULE_DELETE) begin
+      index_q <= operand_address;
+    end else begin
+      index_q <= operand_rule[RULE_INDEX_LSB +: INDEX_W];
     end
   end
 
@@ -182,7 +189,18 @@ module cls_update #(
     end
   end
 
-  always_ff @(posedge clk_engine) begin
+  // The data is read only beside its ret_valid_q bit, so it loads only with
+  // a return and holds otherwise.
+  logic clk_return;
+
+  clock_gate u_return_gate (
+    .clk         (clk_engine),
+    .enable      (|ret_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_return)
+  );
+
+  always_ff @(posedge clk_return) begin
     ret_data_q  <= ret_data;
     ret_full_q  <= ret_full;
     ret_found_q <= ret_found;
@@ -280,13 +298,15 @@ module cls_update #(
 
   // Walk
   logic [63:0]   walk_node_q;
-  logic [63:0]   walk_node_d;
+  logic [63:0]   walk_node_next;
+  logic          walk_load;
   logic [2:0]    level_q;
   logic [2:0]    level_d;
   logic [8:0]    node_address_q;
   logic [8:0]    node_address_d;
   logic [255:0]  map_q;
-  logic [255:0]  map_d;
+  logic [255:0]  map_next;
+  logic          map_load;
   logic [7:0]    bucket_q;
   logic [7:0]    bucket_d;
   logic          found_q;
@@ -312,13 +332,14 @@ module cls_update #(
   logic [3:0]    code_q;
   logic [3:0]    code_d;
   logic [24:0]   detail_q;
-  logic [24:0]   detail_d;
+  logic [24:0]   detail_next;
+  logic          detail_load;
   logic [8:0]    count_q;
   logic [8:0]    count_d;
   logic [159:0]  rdata_q;
-  logic [159:0]  rdata_d;
+  logic [159:0]  rdata_next;
+  logic          rdata_load;
   logic [31:0]   default_q;
-  logic [31:0]   default_d;
 
   assign done = (state_q == S_DONE);
 
@@ -338,23 +359,39 @@ module cls_update #(
   logic [6:0] low1;
   logic [6:0] high1;
   logic       none1;
+  logic       cut_enable;
+  logic       clk_cut;
+
+  // The range stages run from the node state through the two cut states,
+  // with the node and the rule held still. Only the push state reads their
+  // result, and it always follows the second cut state.
+  assign cut_enable = (state_q == S_WALK_NODE) | (state_q == S_WALK_CUT1) | (state_q == S_WALK_CUT2);
+
+  clock_gate u_cut_gate (
+    .clk         (clk_engine),
+    .enable      (cut_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cut)
+  );
 
   cls_region u_region0 (
-    .clk  (clk_engine),
-    .rule (rule_q),
-    .cut  (walk_node_q[NODE_CUT0_LSB +: 11]),
-    .low  (low0),
-    .high (high0),
-    .none (none0)
+    .clk     (clk_engine),
+    .clk_cut (clk_cut),
+    .rule    (rule_q),
+    .cut     (walk_node_q[NODE_CUT0_LSB +: 11]),
+    .low     (low0),
+    .high    (high0),
+    .none    (none0)
   );
 
   cls_region u_region1 (
-    .clk  (clk_engine),
-    .rule (rule_q),
-    .cut  (walk_node_q[NODE_CUT1_LSB +: 11]),
-    .low  (low1),
-    .high (high1),
-    .none (none1)
+    .clk     (clk_engine),
+    .clk_cut (clk_cut),
+    .rule    (rule_q),
+    .cut     (walk_node_q[NODE_CUT1_LSB +: 11]),
+    .low     (low1),
+    .high    (high1),
+    .none    (none1)
   );
 
   // ---------------------------------------------------------------------------
@@ -396,16 +433,26 @@ module cls_update #(
   end
 
   // The offset is registered ahead of the add, which takes a cycle more
-  // for each child and keeps the stack select out of the adder's path.
+  // for each child and keeps the stack select out of the adder's path. The
+  // two registers load in the child state alone, because the address state
+  // that reads them always follows it.
   logic [2:0] child_level;
   logic [8:0] child_offset;
   logic [8:0] child_offset_q;
   logic [8:0] child_base_q;
   logic [8:0] child_address;
+  logic       clk_child;
 
   assign child_offset = ({2'b00, top_index0} << top_width1) | {2'b00, top_index1};
 
-  always_ff @(posedge clk_engine) begin
+  clock_gate u_child_gate (
+    .clk         (clk_engine),
+    .enable      (state_q == S_WALK_CHILD),
+    .test_enable (scan_en),
+    .gated_clk   (clk_child)
+  );
+
+  always_ff @(posedge clk_child) begin
     child_offset_q <= child_offset;
     child_base_q   <= top_base;
   end
@@ -438,10 +485,12 @@ module cls_update #(
     slot_field_d   = slot_field_q;
     pace_count_d   = (pace_count_q == 8'hff) ? pace_count_q : pace_count_q + 8'd1;
     wait_left_d    = wait_left_q;
-    walk_node_d    = walk_node_q;
+    walk_load      = 1'b0;
+    walk_node_next = returned[63:0];
     level_d        = level_q;
     node_address_d = node_address_q;
-    map_d          = map_q;
+    map_load       = 1'b0;
+    map_next       = {map_q[0], map_q[255:1]};
     bucket_d       = bucket_q;
     found_d        = found_q;
     full_d         = full_q;
@@ -453,21 +502,24 @@ module cls_update #(
     index0_d       = index0_q;
     index1_d       = index1_q;
     code_d         = code_q;
-    detail_d       = detail_q;
+    detail_load    = 1'b0;
+    detail_next    = 25'd0;
     count_d        = count_q;
-    rdata_d        = rdata_q;
-    default_d      = default_q;
+    rdata_load     = 1'b0;
+    rdata_next     = 160'd0;
 
     case (state_q)
 
       S_IDLE: begin
         if (start) begin
-          code_d   = ST_OK;
-          detail_d = 25'd0;
-          count_d  = 9'd0;
-          rdata_d  = 160'd0;
-          bucket_d = 8'd0;
-          state_d  = S_DECODE;
+          code_d      = ST_OK;
+          detail_load = 1'b1;
+          detail_next = 25'd0;
+          count_d     = 9'd0;
+          rdata_load  = 1'b1;
+          rdata_next  = 160'd0;
+          bucket_d    = 8'd0;
+          state_d     = S_DECODE;
         end
       end
 
@@ -504,8 +556,10 @@ module cls_update #(
             state_d = S_ISSUE;
           end
           OP_RULE_INSERT: begin
-            map_d          = 256'd0;
-            walk_node_d    = root_walk;
+            map_load       = 1'b1;
+            map_next       = 256'd0;
+            walk_load      = 1'b1;
+            walk_node_next = root_walk;
             level_d        = 3'd0;
             node_address_d = 9'd0;
             state_d        = S_WALK_NODE;
@@ -521,8 +575,9 @@ module cls_update #(
             copy_any_d = 1'b0;
             case (target_q)
               4'd0: begin
-                rdata_d = {96'd0, root_copy};
-                state_d = S_DONE;
+                rdata_load = 1'b1;
+                rdata_next = {96'd0, root_copy};
+                state_d    = S_DONE;
               end
               4'd1, 4'd2, 4'd3, 4'd4, 4'd5: begin
                 op_d          = SLOT_NODE_RD;
@@ -539,8 +594,9 @@ module cls_update #(
                 state_d = S_ISSUE;
               end
               4'd8: begin
-                rdata_d = {128'd0, default_q};
-                state_d = S_DONE;
+                rdata_load = 1'b1;
+                rdata_next = {128'd0, default_q};
+                state_d    = S_DONE;
               end
               default: begin
                 code_d  = ST_BAD_COMMAND;
@@ -549,8 +605,7 @@ module cls_update #(
             endcase
           end
           OP_DEFAULT_WRITE: begin
-            default_d = action_q;
-            state_d   = S_DONE;
+            state_d = S_DONE;
           end
           default: begin
             code_d  = ST_BAD_COMMAND;
@@ -596,14 +651,16 @@ module cls_update #(
 
       S_RETURN: begin
         if (returned_valid) begin
-          walk_node_d = returned[63:0];
-          found_d     = returned_found;
-          full_d      = returned_full;
+          walk_load      = 1'b1;
+          walk_node_next = returned[63:0];
+          found_d        = returned_found;
+          full_d         = returned_full;
           if (opcode_q == OP_READ) begin
+            rdata_load = 1'b1;
             case (target_q)
-              4'd6:    rdata_d = returned;
-              4'd7:    rdata_d = {128'd0, returned[31:0]};
-              default: rdata_d = {96'd0, returned[63:0]};
+              4'd6:    rdata_next = returned;
+              4'd7:    rdata_next = {128'd0, returned[31:0]};
+              default: rdata_next = {96'd0, returned[63:0]};
             endcase
           end
           state_d = resume_q;
@@ -614,12 +671,15 @@ module cls_update #(
       S_WALK_NODE: begin
         if (walk_node_q[NODE_LEAF] || level_q == 3'd5) begin
           if (walk_node_q[NODE_EMPTY]) begin
-            code_d   = ST_EMPTY_LEAF;
-            detail_d = {node_address_q, 5'd0, level_q, 8'd0};
-            state_d  = S_DONE;
+            code_d      = ST_EMPTY_LEAF;
+            detail_load = 1'b1;
+            detail_next = {node_address_q, 5'd0, level_q, 8'd0};
+            state_d     = S_DONE;
           end else begin
-            map_d[walk_node_q[NODE_LEAFPTR_LSB +: 8]] = 1'b1;
-            state_d = S_WALK_UP;
+            map_load = 1'b1;
+            map_next = map_q;
+            map_next[walk_node_q[NODE_LEAFPTR_LSB +: 8]] = 1'b1;
+            state_d  = S_WALK_UP;
           end
         end else begin
           state_d = S_WALK_CUT1;
@@ -707,13 +767,15 @@ module cls_update #(
 
       S_CHECK_TEST: begin
         if (found_q) begin
-          code_d   = ST_DUPLICATE;
-          detail_d = {17'd0, bucket_q};
-          state_d  = S_DONE;
+          code_d      = ST_DUPLICATE;
+          detail_load = 1'b1;
+          detail_next = {17'd0, bucket_q};
+          state_d     = S_DONE;
         end else if (full_q) begin
-          code_d   = ST_FULL;
-          detail_d = {17'd0, bucket_q};
-          state_d  = S_DONE;
+          code_d      = ST_FULL;
+          detail_load = 1'b1;
+          detail_next = {17'd0, bucket_q};
+          state_d     = S_DONE;
         end else begin
           state_d = S_CHECK_NEXT;
         end
@@ -723,7 +785,8 @@ module cls_update #(
       // bucket, and after 256 steps it is back in place for the writes.
       S_CHECK_NEXT: begin
         bucket_d = bucket_q + 8'd1;
-        map_d    = {map_q[0], map_q[255:1]};
+        map_load = 1'b1;
+        map_next = {map_q[0], map_q[255:1]};
         state_d  = (bucket_q == 8'hff) ? S_WRITE_SCAN : S_CHECK_SCAN;
       end
 
@@ -744,7 +807,8 @@ module cls_update #(
 
       S_WRITE_NEXT: begin
         bucket_d = bucket_q + 8'd1;
-        map_d    = {map_q[0], map_q[255:1]};
+        map_load = 1'b1;
+        map_next = {map_q[0], map_q[255:1]};
         state_d  = (bucket_q == 8'hff) ? S_DONE : S_WRITE_SCAN;
       end
 
@@ -822,21 +886,19 @@ module cls_update #(
       req_q        <= 1'b0;
       force_q      <= 1'b0;
       pace_count_q <= 8'hff;
-      default_q    <= 32'd0;
     end else begin
       state_q      <= state_d;
       req_q        <= req_d;
       force_q      <= force_d;
       pace_count_q <= pace_count_d;
-      default_q    <= default_d;
     end
   end
 
-  // Data, no reset. The result is left out of the reset too, so that a core
-  // reset just after the ack cannot change what the fabric side captures.
+  // Data, no reset. The result is left out of the reset too, here and in
+  // the gated registers below, so that a core reset just after the ack
+  // cannot change what the fabric side captures.
   always_ff @(posedge clk_engine) begin
     code_q         <= code_d;
-    detail_q       <= detail_d;
     count_q        <= count_d;
     resume_q       <= resume_d;
     pair_q         <= pair_d;
@@ -849,21 +911,91 @@ module cls_update #(
     bucket_field_q <= bucket_field_d;
     slot_field_q   <= slot_field_d;
     wait_left_q    <= wait_left_d;
-    walk_node_q    <= walk_node_d;
     level_q        <= level_d;
     node_address_q <= node_address_d;
-    map_q          <= map_d;
     bucket_q       <= bucket_d;
     found_q        <= found_d;
     full_q         <= full_d;
-    base_q         <= base_d;
-    width1_q       <= width1_d;
-    low1_q         <= low1_d;
-    high0_q        <= high0_d;
-    high1_q        <= high1_d;
-    index0_q       <= index0_d;
-    index1_q       <= index1_d;
-    rdata_q        <= rdata_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gated registers
+  // ---------------------------------------------------------------------------
+
+  // Walk node, bucket map, detail and read data each load only where the
+  // command sequence raises their load flag.
+  logic clk_walk;
+  logic clk_map;
+  logic clk_detail;
+  logic clk_rdata;
+
+  clock_gate u_walk_gate (
+    .clk         (clk_engine),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_walk)
+  );
+
+  clock_gate u_map_gate (
+    .clk         (clk_engine),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_map)
+  );
+
+  clock_gate u_detail_gate (
+    .clk         (clk_engine),
+    .enable      (detail_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_detail)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk         (clk_engine),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_walk) begin
+    walk_node_q <= walk_node_next;
+  end
+
+  always_ff @(posedge clk_map) begin
+    map_q <= map_next;
+  end
+
+  always_ff @(posedge clk_detail) begin
+    detail_q <= detail_next;
+  end
+
+  always_ff @(posedge clk_rdata) begin
+    rdata_q <= rdata_next;
+  end
+
+  // Walk stack
+  // One gate serves every level, so the level select stays in front of the
+  // flops. The stack changes only in the push and next states.
+  logic stack_enable;
+  logic clk_stack;
+
+  assign stack_enable = (state_q == S_WALK_PUSH) | (state_q == S_WALK_NEXT);
+
+  clock_gate u_stack_gate (
+    .clk         (clk_engine),
+    .enable      (stack_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stack)
+  );
+
+  always_ff @(posedge clk_stack) begin
+    base_q   <= base_d;
+    width1_q <= width1_d;
+    low1_q   <= low1_d;
+    high0_q  <= high0_d;
+    high1_q  <= high1_d;
+    index0_q <= index0_d;
+    index1_q <= index1_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -876,22 +1008,52 @@ module cls_update #(
   // DEFAULT_WRITE still return the old one. The delay runs on the ungated
   // clock, because the engine clock stops at the acknowledge.
   logic        default_load;
+  logic        default_merge_load;
   logic [4:0]  default_delay_q;
   logic [31:0] default_merge_q;
+  logic        clk_default;
+  logic        clk_default_merge;
 
-  assign default_load = (state_q == S_DECODE) && (opcode_q == OP_DEFAULT_WRITE);
+  assign default_load       = (state_q == S_DECODE) && (opcode_q == OP_DEFAULT_WRITE);
+  assign default_merge_load = rst | (~default_load & (default_delay_q == 5'd1));
+
+  clock_gate u_default_gate (
+    .clk         (clk_engine),
+    .enable      (rst | default_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_default)
+  );
+
+  clock_gate u_default_merge_gate (
+    .clk         (clk_core),
+    .enable      (default_merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_default_merge)
+  );
+
+  always_ff @(posedge clk_default) begin
+    if (rst) begin
+      default_q <= 32'd0;
+    end else begin
+      default_q <= action_q;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       default_delay_q <= 5'd0;
-      default_merge_q <= 32'd0;
     end else if (default_load) begin
       default_delay_q <= 5'(LATENCY - 1);
     end else if (default_delay_q != 5'd0) begin
       default_delay_q <= default_delay_q - 5'd1;
-      if (default_delay_q == 5'd1) begin
-        default_merge_q <= default_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_default_merge) begin
+    if (rst) begin
+      default_merge_q <= 32'd0;
+    end else begin
+      default_merge_q <= default_q;
     end
   end
 
