@@ -76,6 +76,7 @@ module update_dealer (
   ) u_dealer (
     .clk_core       (clk_core),
     .rst            (rst),
+    .scan_en        (scan_en),
     .key_valid      (key_valid),
     .key_tuple      (key_tuple),
     .key_tag        (key_tag),
@@ -93,6 +94,7 @@ module update_dealer (
     .upd_slot       (upd_slot),
     .upd_grant      (upd_grant),
     .gate_hint      (),
+    .slot_hint      (),
     .in_key_valid   (),
     .in_key         (),
     .in_tag         (),
