@@ -69,6 +69,55 @@ Gate                                   Net                    Offset (um)   Bran
 ``u_update.u_clock_gate``              ``clk_core_update``    -6, -4        update engine
 =====================================  =====================  ============  ===================
 
+Registers that hold their value on most cycles have gates of their own
+(specification, section 7). The gates in ``gen_pipe[*].u_pipe`` stand behind
+their pipeline's gate, those in ``u_update`` behind the engine gate except
+``u_default_merge_gate``, and the dealer's, the merge delay's and the AHB
+slave's hang on the ungated trees of ``clk_core`` and ``clk_fabric``.
+Synthesis gives each an ICGx1 RVT, and the tree builder treats it as a node
+of the register tree, so a flop behind two gates has both in its clock path
+and is balanced against the other flops. Every enable comes from flops
+through a few gates of decode. At synthesis, with ideal clocks and no
+wires, the latest enable reaches its gate 363 ps after the edge
+(``u_update.u_rdata_gate``), so at SS a gate may stand up to 265 ps ahead
+of its flops before its enable check fails. The gates are listed below,
+with the flops behind each in the synthesized netlist.
+
+==========================================  ==============================================  ===============
+Gate                                        Enable                                          Flops
+==========================================  ==============================================  ===============
+``gen_pipe[*].u_pipe.u_slot_gate``          a slot may enter (``slot_hint``), or a stage    310 in each
+                                            of E0 to E13 holds one (``slot_busy``)
+``gen_pipe[*].u_pipe.u_return_gate``        a node, bucket or action return flag            160 in each
+``gen_pipe[*].u_pipe.u_root.u_root_gate``   reset, or a root write at E0                    64 in each
+``u_update.u_operand_gate``                 a command taken (``start``)                     629
+``u_update.u_return_gate``                  a ``ret_valid`` bit                             324
+``u_update.u_map_gate``                     ``map_load``                                    256
+``u_update.u_stack_gate``                   the push or next state of the walk              235
+``u_update.u_cut_gate``                     the node state or either cut state              216
+``u_update.u_rdata_gate``                   ``rdata_load``                                  160
+``u_update.u_walk_gate``                    ``walk_load``                                   41
+``u_update.u_default_gate``                 reset, or DEFAULT_WRITE decoded                 32
+``u_update.u_detail_gate``                  ``detail_load``                                 25
+``u_update.u_child_gate``                   the child state of the walk                     18
+``u_update.u_default_merge_gate``           reset, or the last cycle of the default delay   32
+``u_dealer.u_request_gate``                 a forced slot accepted                          32
+``u_ahb.u_rule_gate``                       a write to RULE0 to RULE4                       160
+``u_ahb.u_rdata_gate``                      reset, or a READ acknowledged                   160
+``u_ahb.u_node_gate``                       a write to NODE_LO or NODE_HI                   64
+``u_ahb.u_result_gate``                     reset, an acknowledge or an abort               38
+``u_ahb.u_action_gate``                     a write to ACTION                               32
+``u_ahb.u_taken_gate``                      a CMD write that starts a command               24
+``u_ahb.u_addr_gate``                       a write to ADDR                                 21
+``u_ahb.u_limit_gate``                      reset, or a write to BUBBLE_LIMIT               16
+==========================================  ==============================================  ===============
+
+Registers under about 16 flops stay as they were, because a gate costs
+about as much as two flops' clock pins. So do the result merge's output
+flops, whose load condition holds in every cycle of a full workload, the
+AHB address phase, which loads whenever the bus is ready, and the bubble
+wait counter, whose load depends on ``key_valid`` in the same cycle.
+
 4. Register trees
 =================
 

@@ -58,9 +58,9 @@ testbench run (``+test=NAME``), flow run or script that covers it.
        old root through a reset, so the first key after it could hit, and a
        root cleared to a miss had no encoding.
      - high
-     - The synchronized reset is ORed into every gate enable of its domain.
-       The node word has an empty bit, and a core reset clears the root to
-       an empty leaf.
+     - The synchronized reset is ORed into the enable of every gate of its
+       domain that stands above a register with a reset. The node word has
+       an empty bit, and a core reset clears the root to an empty leaf.
      - ``+test=core_reset`` (first key after reset misses), four-state
        reset simulation
    * - 5

@@ -70,9 +70,10 @@ with ``scan_en`` high.
 Each domain has a two-flop reset synchronizer. Both of its edges are taken
 synchronously, so the synchronizer flops can be scan flops, and every other
 register of the domain is reset synchronously from its output. The
-synchronized reset is ORed into the enable of every clock gate of its
-domain, so that it reaches the flops of an idle pipeline. The behaviour of
-each reset alone is given in section 7 of the interface document.
+synchronized reset is ORed into the enable of the pipeline and engine gates
+and of every other gate that stands above a register with a reset, so that
+it reaches the flops of an idle pipeline. The behaviour of each reset alone
+is given in section 7 of the interface document.
 
 3.3 Crossings
 -------------
@@ -201,8 +202,21 @@ Each pipeline has one clock gate (the ASAP7 ICG behind the ``clock_gate``
 wrapper) above all of its flops and SRAMs. Its enable is high while a key or
 slot is in the pipeline or may enter in the current cycle, and during the
 synchronized core reset. The update engine has its own gate, enabled while a
-command is pending or running. The dealer, the crossing, the result merge
-and the AHB slave run ungated. In ``shift`` the test enable of every gate is
+command is pending or running.
+
+Registers that hold their value on most cycles have gates of their own,
+below the pipeline and engine gates or on the ungated clocks of the dealer
+and the AHB slave. Such a gate opens only in the cycles in which its
+registers load, so the registers need no hold multiplexer, except where
+one gate serves several words of a register or several levels of the walk
+stack. The operands, the root node, the engine's walk state, the read data
+and the results are gated on their load conditions. The slot fields of each pipeline, the engine's return
+registers and its range stages are gated on their use instead. Each is read
+only beside a slot code or a return flag, or in a state that always follows
+the cycles in which its gate is open, so it may hold in every other cycle.
+The gates, their enables and their flop counts are listed in section 3 of
+the clocking document. The key path of the dealer, the synchronizers and
+the result merge run ungated. In ``shift`` the test enable of every gate is
 ``scan_en``.
 
 Scan is full. Muxed-D scan flops are swapped in after the floorplan, and the
