@@ -261,7 +261,10 @@ def main():
             key = "SRAMs (Liberty tables)"
         else:
             key = unit.get(name, "fill and decap (layout only)")
-        for table, row_key in ((by_unit, key), (by_vt, threshold(cell))):
+        tables = [(by_unit, key)]
+        if key != "fill and decap (layout only)":
+            tables.append((by_vt, threshold(cell)))
+        for table, row_key in tables:
             row = table[row_key]
             row[0] += 1
             row[1] += internal * 1e3
@@ -289,7 +292,7 @@ def main():
         print("====================================  ======  ========  ========  ========  ========\n")
 
     table("Power by unit, mW (instances of the power check's table)", by_unit)
-    table("Power by threshold voltage, mW", by_vt)
+    table("Power by threshold voltage, mW (cells of the netlist)", by_vt)
 
     # Wire share of switching power: each driver's switching power split by
     # the wire and pin capacitance of the nets that it drives
