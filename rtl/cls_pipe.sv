@@ -48,13 +48,21 @@ module cls_pipe
 
   logic clk;
   logic busy;
+  logic pipe_enable;
+
+  assign pipe_enable = gate_hint | busy | rst;
 
   clock_gate u_clock_gate (
     .clk         (clk_core),
-    .enable      (gate_hint | busy | rst),
+    .enable      (pipe_enable),
     .test_enable (scan_en),
     .gated_clk   (clk)
   );
+
+  // The register gates below take clk_core and the pipeline gate's enable
+  // as well as their own. That gives the clock of a gate behind the
+  // pipeline gate with one gate less between the root and the flops, so
+  // that their branches need no more insertion delay than the others.
 
   // ===========================================================================
   // Stage registers
@@ -124,8 +132,8 @@ module cls_pipe
   end
 
   clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (slot_hint | slot_busy),
+    .clk         (clk_core),
+    .enable      (pipe_enable & (slot_hint | slot_busy)),
     .test_enable (scan_en),
     .gated_clk   (clk_slot)
   );
@@ -178,6 +186,8 @@ module cls_pipe
   // Root
   cls_root u_root (
     .clk          (clk),
+    .clk_core     (clk_core),
+    .pipe_enable  (pipe_enable),
     .rst          (rst),
     .scan_en      (scan_en),
     .key          (key_q[0]),
@@ -369,8 +379,8 @@ module cls_pipe
   logic clk_return;
 
   clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      ((|node_return) | bucket_return | action_return),
+    .clk         (clk_core),
+    .enable      (pipe_enable & ((|node_return) | bucket_return | action_return)),
     .test_enable (scan_en),
     .gated_clk   (clk_return)
   );

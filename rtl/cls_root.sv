@@ -6,6 +6,8 @@ module cls_root
   import cls_pkg::*;
 (
   input  logic              clk,
+  input  logic              clk_core,
+  input  logic              pipe_enable,
   input  logic              rst,
   input  logic              scan_en,
   input  logic [KEY_W-1:0]  key,
@@ -37,9 +39,11 @@ module cls_root
 
   logic clk_root;
 
+  // The gate takes clk_core and the pipeline gate's enable with its own,
+  // as the pipeline's register gates do.
   clock_gate u_root_gate (
-    .clk         (clk),
-    .enable      (rst | root_write),
+    .clk         (clk_core),
+    .enable      (pipe_enable & (rst | root_write)),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );

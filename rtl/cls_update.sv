@@ -78,6 +78,11 @@ module cls_update #(
     .gated_clk   (clk_engine)
   );
 
+  // The register gates of the engine take clk_core and engine_enable as
+  // well as their own enable. That gives the clock of a gate behind the
+  // engine gate with one gate less between the root and the flops, so that
+  // their branches need no more insertion delay than the others.
+
   // ---------------------------------------------------------------------------
   // Operand registers
   // ---------------------------------------------------------------------------
@@ -125,8 +130,8 @@ module cls_update #(
   logic clk_operand;
 
   clock_gate u_operand_gate (
-    .clk         (clk_engine),
-    .enable      (start),
+    .clk         (clk_core),
+    .enable      (engine_enable & start),
     .test_enable (scan_en),
     .gated_clk   (clk_operand)
   );
@@ -194,8 +199,8 @@ module cls_update #(
   logic clk_return;
 
   clock_gate u_return_gate (
-    .clk         (clk_engine),
-    .enable      (|ret_valid),
+    .clk         (clk_core),
+    .enable      (engine_enable & (|ret_valid)),
     .test_enable (scan_en),
     .gated_clk   (clk_return)
   );
@@ -368,8 +373,8 @@ module cls_update #(
   assign cut_enable = (state_q == S_WALK_NODE) | (state_q == S_WALK_CUT1) | (state_q == S_WALK_CUT2);
 
   clock_gate u_cut_gate (
-    .clk         (clk_engine),
-    .enable      (cut_enable),
+    .clk         (clk_core),
+    .enable      (engine_enable & cut_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_cut)
   );
@@ -446,8 +451,8 @@ module cls_update #(
   assign child_offset = ({2'b00, top_index0} << top_width1) | {2'b00, top_index1};
 
   clock_gate u_child_gate (
-    .clk         (clk_engine),
-    .enable      (state_q == S_WALK_CHILD),
+    .clk         (clk_core),
+    .enable      (engine_enable & (state_q == S_WALK_CHILD)),
     .test_enable (scan_en),
     .gated_clk   (clk_child)
   );
@@ -930,29 +935,29 @@ module cls_update #(
   logic clk_rdata;
 
   clock_gate u_walk_gate (
-    .clk         (clk_engine),
-    .enable      (walk_load),
+    .clk         (clk_core),
+    .enable      (engine_enable & walk_load),
     .test_enable (scan_en),
     .gated_clk   (clk_walk)
   );
 
   clock_gate u_map_gate (
-    .clk         (clk_engine),
-    .enable      (map_load),
+    .clk         (clk_core),
+    .enable      (engine_enable & map_load),
     .test_enable (scan_en),
     .gated_clk   (clk_map)
   );
 
   clock_gate u_detail_gate (
-    .clk         (clk_engine),
-    .enable      (detail_load),
+    .clk         (clk_core),
+    .enable      (engine_enable & detail_load),
     .test_enable (scan_en),
     .gated_clk   (clk_detail)
   );
 
   clock_gate u_rdata_gate (
-    .clk         (clk_engine),
-    .enable      (rdata_load),
+    .clk         (clk_core),
+    .enable      (engine_enable & rdata_load),
     .test_enable (scan_en),
     .gated_clk   (clk_rdata)
   );
@@ -982,8 +987,8 @@ module cls_update #(
   assign stack_enable = (state_q == S_WALK_PUSH) | (state_q == S_WALK_NEXT);
 
   clock_gate u_stack_gate (
-    .clk         (clk_engine),
-    .enable      (stack_enable),
+    .clk         (clk_core),
+    .enable      (engine_enable & stack_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_stack)
   );
@@ -1018,8 +1023,8 @@ module cls_update #(
   assign default_merge_load = rst | (~default_load & (default_delay_q == 5'd1));
 
   clock_gate u_default_gate (
-    .clk         (clk_engine),
-    .enable      (rst | default_load),
+    .clk         (clk_core),
+    .enable      (engine_enable & (rst | default_load)),
     .test_enable (scan_en),
     .gated_clk   (clk_default)
   );
