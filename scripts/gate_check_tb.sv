@@ -25,6 +25,7 @@ module gate_check_tb #(
   localparam logic [11:0] REG_NODE_LO = 12'h028;
   localparam logic [11:0] REG_NODE_HI = 12'h02C;
   localparam logic [11:0] REG_RULE0   = 12'h030;
+  localparam logic [11:0] REG_BUBBLE  = 12'h044;
 
   localparam logic [3:0] OP_NODE_WRITE    = 4'd1;
   localparam logic [3:0] OP_ACTION_WRITE  = 4'd2;
@@ -314,6 +315,7 @@ module gate_check_tb #(
       node_write(1, address, leaf_node(10 + address));
     end
     node_write(0, 0, ROOT_NODE);
+    write_word(REG_BUBBLE, 32'd256);
     write_word(REG_ADDR, 32'd5);
     write_word(REG_ACTION, 32'h00C0FFEE);
     command("ACTION_WRITE", OP_ACTION_WRITE, 0, 1'b0);
