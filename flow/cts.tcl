@@ -65,6 +65,18 @@ dict for {name place} $gate_places {
     puts [format "cts.tcl: gate %-45s at %7.2f %7.2f drives clk_core_%s" $name $x $y $branch]
 }
 
+# The register gates of the RTL stand where placement put them, beside
+# their flops, and take the same SLVT gate, so that their branches need no
+# more insertion delay than the ungated ones.
+set register_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $gate_places [$inst getName]]} {
+        $inst swapMaster $gate_master
+        incr register_gates
+    }
+}
+puts "cts.tcl: $register_gates register gates made [$gate_master getName]"
+
 # ===========================================================================
 # SRAM clock pins
 # ===========================================================================
