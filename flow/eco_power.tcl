@@ -30,9 +30,12 @@ proc report_slack {label} {
 
 report_slack before
 
-# The stage keeps 15 ps of setup slack in hand at WC, as the threshold
-# repair before it does, or the slack it found where that is less.
-set setup_floor [expr {min(15.0, [worst_slack -corner WC -max])}]
+# No path through a swapped cell may end under 15 ps of setup slack at WC,
+# the margin of the threshold repair before it, and the worst slack and
+# the total negative slack may not get worse.
+set setup_floor 15.0
+set wns_before [worst_slack -corner WC -max]
+set tns_before [total_negative_slack -corner WC -max]
 set slews_before [sta::max_slew_violation_count]
 
 # ===========================================================================
@@ -117,11 +120,12 @@ foreach {from to threshold} {SL L 25.0 L R 25.0} {
             dict unset swapped $name
         }
     }
-    if {[worst_slack -corner WC -max] < $setup_floor} {
+    if {[worst_slack -corner WC -max] < min($setup_floor, $wns_before)
+        || [total_negative_slack -corner WC -max] < $tns_before - 0.1} {
         dict for {name master} $swapped {
             [$block findInst $name] swapMaster $master
         }
-        puts "5_6_power: $from to $to missed the setup floor after 12 rounds, every swap undone"
+        puts "5_6_power: $from to $to lost setup slack after 12 rounds, every swap undone"
         set swapped [dict create]
     }
     puts "5_6_power: $from to $to, [dict size $swapped] of $tried cells kept the slower flavour"
@@ -158,7 +162,8 @@ if {[sta::max_slew_violation_count] > $slews_before} {
 }
 
 report_slack after
-if {[worst_slack -corner BC -min] < 0 || [worst_slack -corner WC -max] < $setup_floor
+if {[worst_slack -corner BC -min] < 0 || [worst_slack -corner WC -max] < min($setup_floor, $wns_before)
+    || [total_negative_slack -corner WC -max] < $tns_before - 0.1
     || [sta::max_slew_violation_count] > $slews_before} {
     dict for {name master} $swaps {
         [$block findInst $name] swapMaster $master
