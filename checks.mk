@@ -53,8 +53,8 @@ gate-check:
 	python3 scripts/gate_check.py $(if $(GATE_WRAPPER),--gate $(GATE_WRAPPER))
 
 # The gate check must fail with every gate held open, with pipeline 1's
-# gate alone held open, with no gate found and with both pipelines' busy
-# flags held at 1.
+# gate alone held open, with no gate found, with both pipelines' busy
+# flags held at 1 and with pipeline 1's slot busy flag held at 1.
 gate-check-bad-inputs:
 	python3 scripts/gate_check_bad_inputs.py --work build/checks/gate_bad_inputs
 

@@ -199,8 +199,9 @@ Step    Traffic
 5       NODE_WRITE of four L1 leaves and of a root that cuts dst port bits 15:14,
         then ACTION_WRITE
 6       RULE_INSERT of a wildcard rule into the four buckets
-7       READ, DEFAULT_WRITE, RULE_DELETE and RULE_INSERT while keys come on 50% of
-        lanes for 12,000 cycles
+7       BUBBLE_LIMIT written with its reset value, then READ, DEFAULT_WRITE,
+        RULE_DELETE and RULE_INSERT while keys come on 50% of lanes for 12,000
+        cycles
 8       ``scan_en`` high for 16 cycles
 ======  =============================================================================
 
@@ -226,16 +227,25 @@ A missing file or model, or a simulation that ends without a verdict or
 takes over 600 s, ends in 2. ``GATE_WRAPPER=FILE`` runs the check with
 another copy of the wrapper.
 
-On the RTL of release 1.2 it printed the lines below in under a second.
+The BUBBLE_LIMIT write of step 7 is there for the limit gate of the slave,
+whose enable is otherwise high only in reset. Without it the check failed
+on the RTL of release 1.3 with that gate as never opening. On that RTL it
+printed the lines below in under a second (21 rows of the register gates
+left out).
 
 .. code-block:: text
 
    gate_check: gate                                   closed   passed       open closings
-   gate_check: u_update.u_clock_gate                    9599        0      12107       12
-   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4749        0      16957       16
-   gate_check: gen_pipe[1].u_pipe.u_clock_gate          4866        0      16840       19
-   gate_check: 12552 keys taken, 12552 results, 12 commands
-   gate_check: PASS, 3 gates, seed 1
+   gate_check: u_ahb.u_limit_gate                       6164        0          1        1
+   gate_check: u_update.u_clock_gate                    9591        0      12115       12
+   gate_check: u_dealer.u_request_gate                 21432        0        274      274
+   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4750        0      16956       16
+   gate_check: gen_pipe[0].u_pipe.u_slot_gate           9659        0       7297      278
+   gate_check: gen_pipe[1].u_pipe.u_clock_gate          4869        0      16837       19
+   gate_check: gen_pipe[1].u_pipe.u_slot_gate          10833        0       6004      272
+   gate_check: gen_pipe[1].u_pipe.u_root.u_root_gate      16836        0          1        1
+   gate_check: 12547 keys taken, 12547 results, 12 commands
+   gate_check: PASS, 29 gates, seed 1
 
 The simulation has no delays, so the check judges the function of each gate
 against its own enable. It does not judge glitches or the timing of the
@@ -281,18 +291,21 @@ Spare cells     the patched DEF with one input of a used spare on         exit 1
                 another net                                               patch
 Scan shift      the patched chain order with the two new flops swapped    exit 1, 2 mismatches
 Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1, the pin named
-Clock gates     a wrapper with ``ENA`` tied to 1                          exit 1, 9,592, 4,687 and 4,802 edges
-                                                                          passed while closed
-Clock gates     a wrapper that holds ``ENA`` at 1 in pipeline 1's gate    exit 1, 4,866 edges passed in pipeline
+Clock gates     a wrapper with ``ENA`` tied to 1                          exit 1, edges passed while closed in
+                                                                          all 29 gates, and every command
+                                                                          ABORTED
+Clock gates     a wrapper that holds ``ENA`` at 1 in pipeline 1's gate    exit 1, 4,869 edges passed in pipeline
                 alone                                                     1's gate, the others clean
 Clock gates     the monitor without its ``bind``                          exit 1, no gate found
 Clock gates     the RTL with both pipelines' busy flags held at 1         exit 1, both pipeline gates never
                                                                           close after they opened
+Clock gates     the RTL with pipeline 1's slot busy flag held at 1        exit 1, its slot gate closed in one
+                                                                          cycle and never after it opened
 ==============  ========================================================  ======================================
 
 The spoiled inputs of the patch layers, spare cells and scan shift rows are
 rebuilt and judged by every ``make patch-bad-inputs``, the abstract with
-``ahb_hrdata[1]`` moved by every ``make views-compare``, and the four of the
+``ahb_hrdata[1]`` moved by every ``make views-compare``, and the five of the
 clock gates by every ``make gate-check-bad-inputs``.
 Each job of ``make formal`` carries a false property of its own, which
 must fail for the target to pass (``runs/mutants-4.rst`` and

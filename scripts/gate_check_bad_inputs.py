@@ -14,6 +14,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, "gate_check.py")
 MONITOR = os.path.join(HERE, "gate_monitor.sv")
 PIPE1_GATE = "gen_pipe[1].u_pipe.u_clock_gate"
+PIPE1_SLOT_GATE = "gen_pipe[1].u_pipe.u_slot_gate"
+EVERY_GATE = None
 
 
 def spoil(text, pattern, replacement, label):
@@ -35,10 +37,9 @@ def main():
     monitor = open(MONITOR).read()
     cases = []
 
-    # Every gate held open
+    # Every gate held open, so every gate that the check lists must fail
     held = spoil(wrapper, r"^(\s*\.ENA\s*)\(enable\)", r"\1(1'b1)", "enable pin")
-    cases.append(("every gate held open", "--gate", "clock_gate.sv", held,
-                  ["u_update.u_clock_gate", "gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "edges passed while closed"))
+    cases.append(("every gate held open", "--gate", "clock_gate.sv", held, EVERY_GATE, "edges passed while closed"))
 
     # Pipeline 1's gate alone held open, as mutant 18 of seed 5 does
     alone = spoil(wrapper, r"^(\s*)(ICGx1_\S+ u_icg \()",
@@ -59,9 +60,18 @@ def main():
     cases.append(("pipeline busy flags held at 1", "--rtl", "cls_pipe.sv", busy,
                   ["gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "never closes after it opened"))
 
+    # Pipeline 1's slot busy flag held at 1, as mutants 106 of seed 2 and 96
+    # of seed 4 of release 1.3 hold it
+    slot = spoil(pipe, r"^(\s*)(logic slot_busy;)",
+                 r"""\1\2\n\1logic hold_slot;\n\n\1initial hold_slot = ($sformatf("%m") == "gate_check_tb.u_slice.gen_pipe[1].u_pipe");""",
+                 "slot flag")
+    slot = spoil(slot, r"^(\s*slot_next = in_slot_valid);", r"\1 | hold_slot;", "slot flag")
+    cases.append(("pipeline 1's slot busy flag held at 1", "--rtl", "cls_pipe.sv", slot, [PIPE1_SLOT_GATE],
+                  "never closes after it opened"))
+
     failures = []
     for label, option, name, text, gates, reason in cases:
-        case_work = os.path.join(arguments.work, os.path.splitext(name)[0])
+        case_work = os.path.join(arguments.work, re.sub(r"\W+", "_", label).strip("_"))
         os.makedirs(case_work, exist_ok=True)
         rtl = arguments.rtl
         if option == "--rtl":
@@ -80,6 +90,10 @@ def main():
         last = lines[-1] if lines else ""
         faulty = [line.split()[1] for line in lines if re.match(r"gate_check: \S+ .*FAULT", line)
                   and not line.startswith("gate_check: FAULT")]
+        if gates is EVERY_GATE:
+            gates = [line.split()[1] for line in lines if re.match(r"gate_check: \S+ +\d+ +\d+ +\d+ +\d+", line)]
+            if not gates:
+                gates = ["every gate"]
         verdict = "fails as it must" if result.returncode == 1 else f"exit {result.returncode}, expected 1"
         if result.returncode == 1 and sorted(faulty) != sorted(gates):
             verdict = f"fails on {', '.join(faulty) or 'no gate'}, expected {', '.join(gates) or 'no gate'}"

@@ -25,6 +25,7 @@ module gate_check_tb #(
   localparam logic [11:0] REG_NODE_LO = 12'h028;
   localparam logic [11:0] REG_NODE_HI = 12'h02C;
   localparam logic [11:0] REG_RULE0   = 12'h030;
+  localparam logic [11:0] REG_LIMIT   = 12'h044;
 
   localparam logic [3:0] OP_NODE_WRITE    = 4'd1;
   localparam logic [3:0] OP_ACTION_WRITE  = 4'd2;
@@ -323,9 +324,12 @@ module gate_check_tb #(
     idle(IDLE_CYCLES);
 
     // Commands among keys
+    // BUBBLE_LIMIT is written with its reset value, so that its gate opens
+    // and the reads wait as before.
     fork
       keys(50, 12000);
       begin
+        write_word(REG_LIMIT, 32'd256);
         write_word(REG_ADDR, 32'(12 << 16));
         command("READ", OP_READ, 6, 1'b1);
         write_word(REG_ACTION, 32'h0000DEF0);
