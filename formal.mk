@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# formal.mk : k-induction proofs of the update engine
+# formal.mk : k-induction proofs of the update path
 # ---------------------------------------------------------------------------
 
 FORMAL_BUILD := build/formal
-FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold
+FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket
 
 # Each job runs twice. The prove task must end PASS. The negative task adds
 # a false property named false_* and must end FAIL on such properties alone,

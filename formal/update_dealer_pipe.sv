@@ -1,0 +1,160 @@
+// ---------------------------------------------------------------------------
+// update_dealer_pipe.sv : engine, dealer and pipeline 1 joined for proofs
+// ---------------------------------------------------------------------------
+
+module update_dealer_pipe (
+  input  logic                          clk_core,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          cmd_req_async,
+  input  logic [cls_pkg::OPERAND_W-1:0] cmd_operands,
+  input  logic                          seen_down_async,
+  input  logic [1:0]                    ret_valid,
+  input  logic [319:0]                  ret_data,
+  input  logic [1:0]                    ret_full,
+  input  logic [1:0]                    ret_found,
+  input  logic [127:0]                  root_node,
+  input  logic [1:0]                    key_valid,
+  input  logic [207:0]                  key_tuple,
+  input  logic [31:0]                   key_tag
+);
+
+  logic         upd_req;
+  logic         upd_force;
+  logic         upd_pair;
+  logic         upd_write;
+  logic         upd_copy_any;
+  logic         upd_copy;
+  logic [3:0]   upd_op;
+  logic [2:0]   upd_level;
+  logic [9:0]   upd_addr;
+  logic [7:0]   upd_bucket;
+  logic [2:0]   upd_slot;
+  logic         upd_grant;
+  logic [63:0]  upd_node;
+  logic [319:0] upd_rule;
+  logic [31:0]  upd_action;
+  logic [9:0]   upd_index;
+
+  cls_update #(
+    .PIPES (2)
+  ) u_update (
+    .clk_core        (clk_core),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .cmd_req_async   (cmd_req_async),
+    .cmd_operands    (cmd_operands),
+    .seen_down_async (seen_down_async),
+    .cmd_ack         (),
+    .core_ready      (),
+    .core_busy       (),
+    .cmd_result      (),
+    .upd_req         (upd_req),
+    .upd_force       (upd_force),
+    .upd_pair        (upd_pair),
+    .upd_write       (upd_write),
+    .upd_copy_any    (upd_copy_any),
+    .upd_copy        (upd_copy),
+    .upd_op          (upd_op),
+    .upd_level       (upd_level),
+    .upd_addr        (upd_addr),
+    .upd_bucket      (upd_bucket),
+    .upd_slot        (upd_slot),
+    .upd_grant       (upd_grant),
+    .ret_valid       (ret_valid),
+    .ret_data        (ret_data),
+    .ret_full        (ret_full),
+    .ret_found       (ret_found),
+    .root_node       (root_node),
+    .upd_node        (upd_node),
+    .upd_rule        (upd_rule),
+    .upd_action      (upd_action),
+    .upd_index       (upd_index),
+    .default_action  ()
+  );
+
+  logic [1:0]   gate_hint;
+  logic [1:0]   slot_hint;
+  logic [1:0]   in_key_valid;
+  logic [207:0] in_key;
+  logic [31:0]  in_tag;
+  logic [1:0]   in_lane;
+  logic [1:0]   in_slot_valid;
+  logic [7:0]   in_slot_op;
+  logic [5:0]   in_slot_level;
+  logic [19:0]  in_slot_addr;
+  logic [15:0]  in_slot_bucket;
+  logic [5:0]   in_slot_index;
+
+  cls_dealer #(
+    .PIPES (2)
+  ) u_dealer (
+    .clk_core       (clk_core),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .key_valid      (key_valid),
+    .key_tuple      (key_tuple),
+    .key_tag        (key_tag),
+    .key_ready      (),
+    .upd_req        (upd_req),
+    .upd_force      (upd_force),
+    .upd_pair       (upd_pair),
+    .upd_write      (upd_write),
+    .upd_copy_any   (upd_copy_any),
+    .upd_copy       (upd_copy),
+    .upd_op         (upd_op),
+    .upd_level      (upd_level),
+    .upd_addr       (upd_addr),
+    .upd_bucket     (upd_bucket),
+    .upd_slot       (upd_slot),
+    .upd_grant      (upd_grant),
+    .gate_hint      (gate_hint),
+    .slot_hint      (slot_hint),
+    .in_key_valid   (in_key_valid),
+    .in_key         (in_key),
+    .in_tag         (in_tag),
+    .in_lane        (in_lane),
+    .in_slot_valid  (in_slot_valid),
+    .in_slot_op     (in_slot_op),
+    .in_slot_level  (in_slot_level),
+    .in_slot_addr   (in_slot_addr),
+    .in_slot_bucket (in_slot_bucket),
+    .in_slot_index  (in_slot_index)
+  );
+
+  // Pipeline 1 alone. Its returns and root node do not reach the engine,
+  // whose return and root inputs stay free.
+  cls_pipe u_pipe (
+    .clk_core       (clk_core),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .gate_hint      (gate_hint[1]),
+    .slot_hint      (slot_hint[1]),
+    .in_key_valid   (in_key_valid[1]),
+    .in_key         (in_key[104 +: 104]),
+    .in_tag         (in_tag[16 +: 16]),
+    .in_lane        (in_lane[1]),
+    .in_slot_valid  (in_slot_valid[1]),
+    .in_slot_op     (in_slot_op[4 +: 4]),
+    .in_slot_level  (in_slot_level[3 +: 3]),
+    .in_slot_addr   (in_slot_addr[10 +: 10]),
+    .in_slot_bucket (in_slot_bucket[8 +: 8]),
+    .in_slot_index  (in_slot_index[3 +: 3]),
+    .upd_node       (upd_node),
+    .upd_rule       (upd_rule[160 +: 160]),
+    .upd_action     (upd_action),
+    .upd_index      (upd_index),
+    .root_node      (),
+    .ret_valid      (),
+    .ret_data       (),
+    .ret_full       (),
+    .ret_found      (),
+    .out_valid      (),
+    .out_lane       (),
+    .out_tag        (),
+    .out_hit        (),
+    .out_index      (),
+    .out_action     ()
+  );
+
+endmodule
