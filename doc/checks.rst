@@ -38,8 +38,8 @@ Patch route   markers of the patch's scratch route                             n
 Spare cells   spares by cluster, used ones wired as the patch says, the rest   every spare
               tied and on their clocks
 Views         the abstract's pins and obstructions against the base layout's   equal
-Proofs        four invariants of the update engine and the dealer that the     proved, and each
-              reasons of mutant survivors rest on                              false twin fails
+Proofs        five invariants of the update engine, the dealer and pipeline    proved, and each
+              1 that the reasons of mutant survivors rest on                   false twin fails
 Clock gates   edges that each clock gate of the RTL passes while its sampled   none, at least 100
               enable is low, in a simulation with idle periods, keys and       closed cycles, one
               table commands (section 6)                                       opening and one
@@ -308,8 +308,8 @@ rebuilt and judged by every ``make patch-bad-inputs``, the abstract with
 ``ahb_hrdata[1]`` moved by every ``make views-compare``, and the five of the
 clock gates by every ``make gate-check-bad-inputs``.
 Each job of ``make formal`` carries a false property of its own, which
-must fail for the target to pass (``runs/mutants-4.rst`` and
-``runs/mutants-5.rst``).
+must fail for the target to pass (``runs/mutants-4.rst``,
+``runs/mutants-5.rst`` and ``runs/mutants-6.rst``).
 
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in ``doc/integration.rst``, and their
