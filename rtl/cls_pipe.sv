@@ -59,10 +59,14 @@ module cls_pipe
     .gated_clk   (clk)
   );
 
-  // The register gates below take clk_core and the pipeline gate's enable
-  // as well as their own. That gives the clock of a gate behind the
-  // pipeline gate with one gate less between the root and the flops, so
-  // that their branches need no more insertion delay than the others.
+  // The register gates below take clk_core, so that no flop has two gates
+  // on its clock path. The slot gate ANDs the pipeline gate's enable with
+  // its own, which gives the clock of a gate behind the pipeline gate. The
+  // return and root gates need no AND: their enables are set only when
+  // busy or rst is, since every stage that sets a return flag or holds a
+  // root write is part of occupied the cycle before, and busy holds 0
+  // while the pipeline gate is closed. That keeps the late key_valid term
+  // of the pipeline enable off their gates.
 
   // ===========================================================================
   // Stage registers
@@ -187,7 +191,6 @@ module cls_pipe
   cls_root u_root (
     .clk          (clk),
     .clk_core     (clk_core),
-    .pipe_enable  (pipe_enable),
     .rst          (rst),
     .scan_en      (scan_en),
     .key          (key_q[0]),
@@ -380,7 +383,7 @@ module cls_pipe
 
   clock_gate u_return_gate (
     .clk         (clk_core),
-    .enable      (pipe_enable & ((|node_return) | bucket_return | action_return)),
+    .enable      ((|node_return) | bucket_return | action_return),
     .test_enable (scan_en),
     .gated_clk   (clk_return)
   );

@@ -7,7 +7,6 @@ module cls_root
 (
   input  logic              clk,
   input  logic              clk_core,
-  input  logic              pipe_enable,
   input  logic              rst,
   input  logic              scan_en,
   input  logic [KEY_W-1:0]  key,
@@ -39,11 +38,11 @@ module cls_root
 
   logic clk_root;
 
-  // The gate takes clk_core and the pipeline gate's enable with its own,
-  // as the pipeline's register gates do.
+  // The gate takes clk_core. A root write is set only while the pipeline
+  // gate is open (cls_pipe), so it needs no AND with that gate's enable.
   clock_gate u_root_gate (
     .clk         (clk_core),
-    .enable      (pipe_enable & (rst | root_write)),
+    .enable      (rst | root_write),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );
