@@ -70,27 +70,35 @@ Gate                                   Net                    Offset (um)   Bran
 =====================================  =====================  ============  ===================
 
 Registers that hold their value on most cycles have gates of their own
-(specification, section 7). The gates in ``gen_pipe[*].u_pipe`` stand behind
-their pipeline's gate, those in ``u_update`` behind the engine gate except
-``u_default_merge_gate``, and the dealer's, the merge delay's and the AHB
-slave's hang on the ungated trees of ``clk_core`` and ``clk_fabric``.
-Synthesis gives each an ICGx1 RVT, and the tree builder treats it as a node
-of the register tree, so a flop behind two gates has both in its clock path
-and is balanced against the other flops. Every enable comes from flops
-through a few gates of decode. At synthesis, with ideal clocks and no
-wires, the latest enable reaches its gate 363 ps after the edge
-(``u_update.u_rdata_gate``), so at SS a gate may stand up to 265 ps ahead
-of its flops before its enable check fails. The gates are listed below,
-with the flops behind each in the synthesized netlist.
+(specification, section 7). Every register gate takes the root clock of
+its domain, so that no flop has more than one gate in its clock path. A
+gate in ``gen_pipe[*].u_pipe`` ANDs its pipeline gate's enable with its
+own, and one in ``u_update`` the engine gate's enable, except
+``u_default_merge_gate``. Since each gate's latch holds its enable from the
+low phase before the edge, that gives exactly the clock of the two gates in
+series. With the gates in series the tree builder raised every branch to
+the gated ones, and the routed insertion delay reached 425 ps (run
+power-1d). The layout swaps each gate to the SLVT ICGx2 of the pipeline
+gates and leaves it where placement put it, beside its flops, and the tree
+builder treats it as a node of the register tree. Every enable comes from
+flops through a few gates of decode, and the parent enables of the
+pipeline gates also depend on ``key_valid``. At synthesis, with ideal
+clocks and no wires, the latest enable reaches its gate 363 ps after the
+edge (``u_update.u_rdata_gate``), so at SS a gate may stand up to 265 ps
+ahead of its flops before its enable check fails. The gates are listed
+below, with the flops behind each in the synthesized netlist.
 
 ==========================================  ==============================================  ===============
 Gate                                        Enable                                          Flops
 ==========================================  ==============================================  ===============
-``gen_pipe[*].u_pipe.u_slot_gate``          a slot may enter (``slot_hint``), or a stage    310 in each
-                                            of E0 to E13 holds one (``slot_busy``)
-``gen_pipe[*].u_pipe.u_return_gate``        a node, bucket or action return flag            160 in each
-``gen_pipe[*].u_pipe.u_root.u_root_gate``   reset, or a root write at E0                    64 in each
-``u_update.u_operand_gate``                 a command taken (``start``)                     629
+``gen_pipe[*].u_pipe.u_slot_gate``          pipeline enable, and a slot may enter           310 in each
+                                            (``slot_hint``) or a stage of E0 to E13 holds
+                                            one (``slot_busy``)
+``gen_pipe[*].u_pipe.u_return_gate``        pipeline enable, and a node, bucket or action   160 in each
+                                            return flag
+``gen_pipe[*].u_pipe.u_root.u_root_gate``   pipeline enable, and reset or a root write at   64 in each
+                                            E0
+``u_update.u_operand_gate``                 engine enable, and a command taken (``start``)  629
 ``u_update.u_return_gate``                  a ``ret_valid`` bit                             324
 ``u_update.u_map_gate``                     ``map_load``                                    256
 ``u_update.u_stack_gate``                   the push or next state of the walk              235
