@@ -215,11 +215,21 @@ closed      core cycles whose rising edge found the held enable and test
 passed      rising edges of ``gated_clk`` in such cycles
 open        rising edges of ``gated_clk`` with the held enable high
 closings    closed cycles that follow an open one
+in unit     closed cycles in which the unit gate was open, for a gate that
+            has one
 ==========  ==================================================================
 
+The unit gate of a gate is the one named ``u_clock_gate`` in the nearest
+enclosing instance that has one (a pipeline or the update engine). A
+register gate takes ``clk_core`` and its unit gate's enable ANDed with its
+own, so an own enable stuck high leaves it closing whenever the unit gate
+closes. The ``in unit`` count judges it by the cycles in which the unit
+gate is open, as the closed count did while it stood behind that gate.
+
 The check fails (exit 1) if a gate passes an edge while closed, is closed
-in fewer than 100 cycles, never opens, or never closes again after it has
-opened, if an enable is unknown in a counted cycle, or if no gate is found.
+in fewer than 100 cycles, or in fewer than 100 while its unit gate is open,
+never opens, or never closes again after it has opened, if an enable is
+unknown in a counted cycle, or if no gate is found.
 It also fails if a command ends with a code other than OK or with another
 COUNT than the table gives, or if the keys taken and the results differ in
 number. A bus transfer or command that does not end stops the run at once.
@@ -229,21 +239,21 @@ another copy of the wrapper.
 
 The BUBBLE_LIMIT write of step 7 is there for the limit gate of the slave,
 whose enable is otherwise high only in reset. Without it the check failed
-on the RTL of release 1.3 with that gate as never opening. On that RTL it
-printed the lines below in under a second (21 rows of the register gates
-left out).
+on the RTL of release 1.3 with that gate as never opening. On the release
+RTL (commit 633d2f0) it printed the lines below in about a second (21 rows
+of the register gates left out).
 
 .. code-block:: text
 
-   gate_check: gate                                   closed   passed       open closings
-   gate_check: u_ahb.u_limit_gate                       6164        0          1        1
-   gate_check: u_update.u_clock_gate                    9591        0      12115       12
-   gate_check: u_dealer.u_request_gate                 21432        0        274      274
-   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4750        0      16956       16
-   gate_check: gen_pipe[0].u_pipe.u_slot_gate           9659        0       7297      278
-   gate_check: gen_pipe[1].u_pipe.u_clock_gate          4869        0      16837       19
-   gate_check: gen_pipe[1].u_pipe.u_slot_gate          10833        0       6004      272
-   gate_check: gen_pipe[1].u_pipe.u_root.u_root_gate      16836        0          1        1
+   gate_check: gate                                   closed   passed       open closings  in unit
+   gate_check: u_ahb.u_limit_gate                       6164        0          1        1        .
+   gate_check: u_update.u_clock_gate                    9591        0      12115       12        .
+   gate_check: u_dealer.u_request_gate                 21432        0        274      274        .
+   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4750        0      16956       16        .
+   gate_check: gen_pipe[0].u_pipe.u_slot_gate          14409        0       7297      278     9659
+   gate_check: gen_pipe[1].u_pipe.u_clock_gate          4869        0      16837       19        .
+   gate_check: gen_pipe[1].u_pipe.u_slot_gate          15702        0       6004      280    10833
+   gate_check: gen_pipe[1].u_pipe.u_root.u_root_gate      21705        0          1        1    16836
    gate_check: 12547 keys taken, 12547 results, 12 commands
    gate_check: PASS, 29 gates, seed 1
 
@@ -300,7 +310,8 @@ Clock gates     the monitor without its ``bind``                          exit 1
 Clock gates     the RTL with both pipelines' busy flags held at 1         exit 1, both pipeline gates never
                                                                           close after they opened
 Clock gates     the RTL with pipeline 1's slot busy flag held at 1        exit 1, its slot gate closed in one
-                                                                          cycle and never after it opened
+                                                                          cycle while the pipeline gate was
+                                                                          open
 ==============  ========================================================  ======================================
 
 The spoiled inputs of the patch layers, spare cells and scan shift rows are

@@ -60,14 +60,15 @@ def main():
     cases.append(("pipeline busy flags held at 1", "--rtl", "cls_pipe.sv", busy,
                   ["gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "never closes after it opened"))
 
-    # Pipeline 1's slot busy flag held at 1, as mutants 106 of seed 2 and 96
-    # of seed 4 of release 1.3 hold it
+    # Pipeline 1's slot busy flag held at 1, as mutants 108 of seed 2 and 97
+    # of seed 4 of release 1.3 hold it. Its gate then opens with the
+    # pipeline's gate, and is judged against it.
     slot = spoil(pipe, r"^(\s*)(logic slot_busy;)",
                  r"""\1\2\n\1logic hold_slot;\n\n\1initial hold_slot = ($sformatf("%m") == "gate_check_tb.u_slice.gen_pipe[1].u_pipe");""",
                  "slot flag")
     slot = spoil(slot, r"^(\s*slot_next = in_slot_valid);", r"\1 | hold_slot;", "slot flag")
     cases.append(("pipeline 1's slot busy flag held at 1", "--rtl", "cls_pipe.sv", slot, [PIPE1_SLOT_GATE],
-                  "never closes after it opened"))
+                  "closed in fewer than 100 cycles while its unit gate is open"))
 
     failures = []
     for label, option, name, text, gates, reason in cases:

@@ -367,10 +367,12 @@ module gate_check_tb #(
   task automatic report();
     int gates;
     gates = gate_check_pkg::names.size();
-    $display("gate_check: %s %10s %8s %10s %8s", padded("gate", 34), "closed", "passed", "open", "closings");
+    $display("gate_check: %s %10s %8s %10s %8s %8s", padded("gate", 34), "closed", "passed", "open", "closings",
+             "in unit");
     for (int gate = 0; gate < gates; gate++) begin
       string name;
       string verdict;
+      string in_unit;
       name = gate_check_pkg::names[gate];
       if (name.len() > prefix.len() + suffix.len() && name.substr(0, prefix.len() - 1) == prefix) begin
         name = name.substr(prefix.len(), name.len() - suffix.len() - 1);
@@ -380,10 +382,14 @@ module gate_check_tb #(
       if (gate_check_pkg::closed_cycles[gate] < MIN_CLOSED) verdict = {verdict, $sformatf(", closed in fewer than %0d cycles", MIN_CLOSED)};
       if (gate_check_pkg::open_edges[gate] == 0) verdict = {verdict, ", never opens"};
       else if (gate_check_pkg::closings[gate] == 0) verdict = {verdict, ", never closes after it opened"};
+      if (gate_check_pkg::unit_gates[gate] != "" && gate_check_pkg::unit_closed[gate] < MIN_CLOSED) begin
+        verdict = {verdict, $sformatf(", closed in fewer than %0d cycles while its unit gate is open", MIN_CLOSED)};
+      end
       if (gate_check_pkg::unknown_cycles[gate] > 0) verdict = {verdict, $sformatf(", enable unknown in %0d cycles", gate_check_pkg::unknown_cycles[gate])};
-      $display("gate_check: %s %10d %8d %10d %8d%s", padded(name, 34), gate_check_pkg::closed_cycles[gate],
+      in_unit = gate_check_pkg::unit_gates[gate] == "" ? "." : $sformatf("%0d", gate_check_pkg::unit_closed[gate]);
+      $display("gate_check: %s %10d %8d %10d %8d %8s%s", padded(name, 34), gate_check_pkg::closed_cycles[gate],
                gate_check_pkg::passed_edges[gate], gate_check_pkg::open_edges[gate], gate_check_pkg::closings[gate],
-               verdict == "" ? "" : {"   FAULT", verdict.substr(1, verdict.len() - 1)});
+               in_unit, verdict == "" ? "" : {"   FAULT", verdict.substr(1, verdict.len() - 1)});
       if (verdict != "") faults++;
     end
 
