@@ -71,12 +71,14 @@ Gate                                   Net                    Offset (um)   Bran
 
 Registers that hold their value on most cycles have gates of their own
 (specification, section 7). Every register gate takes the root clock of
-its domain, so that no flop has more than one gate in its clock path. A
-gate in ``gen_pipe[*].u_pipe`` ANDs its pipeline gate's enable with its
-own, and one in ``u_update`` the engine gate's enable, except
+its domain, so that no flop has more than one gate in its clock path. The
+slot gate of each pipeline ANDs its pipeline gate's enable with its own,
+and the gates in ``u_update`` the engine gate's enable, except
 ``u_default_merge_gate``. Since each gate's latch holds its enable from the
 low phase before the edge, that gives exactly the clock of the two gates in
-series. With the gates in series the tree builder raised every branch to
+series. The return and root gates of a pipeline take their own enables
+alone, which are set only while the pipeline's ``busy`` or reset is, so
+the late ``key_valid`` term of the pipeline enable stays off them. With the gates in series the tree builder raised every branch to
 the gated ones, and the routed insertion delay reached 425 ps (run
 power-1d). The layout swaps each gate to the SLVT ICGx2 of the pipeline
 gates and leaves it where placement put it, beside its flops, and the tree
@@ -94,10 +96,8 @@ Gate                                        Enable                              
 ``gen_pipe[*].u_pipe.u_slot_gate``          pipeline enable, and a slot may enter           310 in each
                                             (``slot_hint``) or a stage of E0 to E13 holds
                                             one (``slot_busy``)
-``gen_pipe[*].u_pipe.u_return_gate``        pipeline enable, and a node, bucket or action   160 in each
-                                            return flag
-``gen_pipe[*].u_pipe.u_root.u_root_gate``   pipeline enable, and reset or a root write at   64 in each
-                                            E0
+``gen_pipe[*].u_pipe.u_return_gate``        a node, bucket or action return flag            160 in each
+``gen_pipe[*].u_pipe.u_root.u_root_gate``   reset, or a root write at E0                    64 in each
 ``u_update.u_operand_gate``                 engine enable, and a command taken (``start``)  629
 ``u_update.u_return_gate``                  a ``ret_valid`` bit                             324
 ``u_update.u_map_gate``                     ``map_load``                                    256
