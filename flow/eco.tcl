@@ -160,7 +160,7 @@ if {$timing_clean && $markers == 0 && $bare == 0 && [llength $resized_nets] == 0
 # ===========================================================================
 
 # A round repairs on the extracted layout, legalizes the new and resized
-# cells and routes what changed. Up to two more rounds follow while timing
+# cells and routes what changed. Up to four more rounds follow while timing
 # or slew misses are left, because the new buffers' own wires are only
 # estimated while they are placed.
 proc eco_round {timing_clean bare violating resized_nets} {
@@ -274,9 +274,12 @@ set ::env(SETUP_SLACK_MARGIN)  $setup_margin
 # Each round that routes clean and beats the best so far is written out,
 # and the best one is the stage's result. Its worst setup slack, less 1 ps
 # for each pin over its slew limit, ranks it.
+# Up to five rounds: on the gated RTL of release 1.3 the third round still
+# gained 40 ps (run power-1j).
+set ::eco_rounds 5
 set best_score ""
 set result $::env(RESULTS_DIR)/5_route
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::eco_rounds} {incr round} {
     set markers [eco_round $timing_clean $bare $violating $resized_nets]
     set resized_nets [list]
     set slews [sta::max_slew_violation_count]

@@ -75,11 +75,13 @@ proc cell_slack {inst} {
     return $slack
 }
 
-# Cells on the setup paths that miss the floor, among the given swaps.
+# Cells on the setup paths that miss the floor, among the given swaps. The
+# worst path of every endpoint under the floor is read, so that endpoints
+# that missed before the swaps cannot crowd out the others (run power-1j).
 proc cells_on_misses {swapped floor} {
     set found [dict create]
-    foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 2000 \
-                      -endpoint_path_count 4 -slack_max $floor] {
+    foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $floor] {
         foreach point [get_property $path points] {
             set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
             if {[dict exists $swapped $name]} {
