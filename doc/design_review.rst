@@ -418,3 +418,100 @@ each.
        section 12, and the integration check passes at SS and FF in func
        and shift.
      - ``make views-compare``, ``make integration``, run release-1.2
+
+5. Release 1.2 findings and risks of the power measures
+========================================================
+
+The findings of the release 1.2 review and the risks of the power measures
+of release 1.3 are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding or risk
+     - Response
+     - Covered by
+   * - R10
+     - Mutant 105 of the seed 5 draw inverts ``forced_accept`` as the
+       load condition of the dealer's ``level_q`` alone, and survives.
+     - Harmless. The update engine holds ``upd_level`` from the cycle
+       before its request to the last slot of a forced unit, so the
+       mutated register equals the real one in every cycle that reads
+       it. Proved by k-induction, with a false property that fails at
+       step 7.
+     - ``make formal`` (job ``level_hold``), run mutants-5
+   * - R11
+     - Mutant 4 of the seed 5 draw holds bit 0 of ``position`` at 1 in
+       region 0's top sum, and survives.
+     - A real fault: for a port cut at an even bit position it moves the
+       wrap test up one bit, and an insert whose port range wraps there
+       loses children. None of the bench's 956 inserts has such a range.
+       The testbench is locked in this release, so the test (a root that
+       cuts dst port bits 13:12 and an insert of 0x3F00 to 0x4100) is
+       listed as open for the next.
+     - run mutants-5, ``scripts/region_top_sweep.py``; open
+   * - R12
+     - Mutant 18 of the seed 5 draw holds pipeline 1's clock-gate enable
+       at 1. The bench cannot tell a gate held open from a working one,
+       and this release saves power by gating.
+     - An own check simulates the RTL with idle periods and counts, for
+       every instance of the clock-gate wrapper, the edges passed while
+       its enable was low, and requires every gate to open and to close
+       again. It fails on a gate held open.
+     - ``make gate-check``, ``make gate-check-bad-inputs``
+   * - R13
+     - ``CTS_ARGS`` in the flow settings held ``-max_skew``, an option of
+       the installed router alone.
+     - The option moves to ``tools/tools.mk`` as ``CTS_TOOL_ARGS``, which
+       the flow settings add to ``CTS_ARGS``.
+     - ``flow/config.mk``, ``tools/tools.mk``
+   * - R14
+     - The clocking document's budget and measured table described an
+       earlier layout.
+     - Sections 7 and 8 are derived again from the layout of release
+       1.3, with its run.
+     - clocking document, sections 7 and 8
+   * - R15
+     - Release 1.2's metal-only patch was judged only by the ``[frozen]``
+       table of the main sign-off configuration, which now judges the
+       new layout.
+     - ``make release-1.2`` builds release 1.2 from its own commit, the
+       base layout and the patch included, and ``make
+       release-1.2-signoff`` runs its own sign-off, ``[frozen]`` check
+       included, in that tree.
+     - ``releases.mk``
+   * - P1
+     - A new clock gate stops scan shift, or breaks hold on the chains.
+     - Every gate's test enable is ``scan_en``. The scan-shift
+       simulation runs every chain through the routed netlist, and
+       sign-off times the shift mode at SS and FF.
+     - ``make scan-shift``, run release-1.3
+   * - P2
+     - A gated branch arrives later than the free ones, raising the
+       insertion delay, the skew or the SRAM windows.
+     - Each register gate takes the root clock with its parent's enable
+       ANDed in, so no flop has two gates on its clock path, and the
+       gates are SLVT ICGx2. Gates in series raised the insertion delay
+       to 425 ps (run power-1d).
+     - ``make clock-table``, run release-1.3
+   * - P3
+     - A gate's enable arrives after the gate's clock, which leads its
+       flops by the depth of the branch.
+     - Sign-off times every gate's enable at SS in func and shift.
+     - run release-1.3
+   * - P4
+     - A threshold swap on the routed layout breaks setup at SS, a slew
+       limit or hold at FF.
+     - The recovery step keeps every path through a swapped cell above
+       15 ps of setup slack, keeps the worst and total negative slack,
+       takes back the drivers of nets over their slew limit, and undoes
+       every swap if hold at FF fails. Sign-off times the result.
+     - ``flow/eco_power.tcl``, run release-1.3
+   * - P5
+     - Flops behind different gates next to each other on a chain need
+       hold buffers on their scan inputs.
+     - The chains keep the flops of one gate together within each tile of
+       12 um along the curve.
+     - ``flow/scan_stitch.tcl``, ``make hold-share``
