@@ -31,14 +31,14 @@ Hold buffers  area of the cells of hold repair over the standard-cell area     u
 SLVT cells    SLVT cells over all standard cells                               at most 25%
 Equivalence   the last layout netlist against the RTL, in functional mode      exit 0
 Router DRC    markers in the router's last report on the routed layout         none
-Routed slack  setup at WC and hold at BC after the ECO stage                   0 ps
-Patch layers  cells, pins, grid and clock nets against the base layout, and    no change, none on
-              shapes by layer                                                  M8, V8 and M9
-Patch route   markers of the patch's scratch route                             none but the notch's
-Spare cells   spares by cluster, used ones wired as the patch says, the rest   every spare
-              tied and on their clocks
-Views         the abstract's pins and obstructions against the base layout's   equal
-Proofs        five invariants of the update engine, the dealer and pipeline    proved, and each
+Wiring        opens and dead ends of the routed wires, after every routing     none
+              of the ECO stage and after its threshold repair (section 5.2)
+Routed slack  setup at WC and hold at BC after the threshold repair of the     0 ps
+              ECO stage
+Spare cells   spares by cluster, each with its inputs tied and each flop on    every spare
+              its clock tree
+Views         the abstract's pins and obstructions against release 1.2's       equal
+Proofs        six invariants of the update engine, the dealer and pipeline     proved, and each
               1 that the reasons of mutant survivors rest on                   false twin fails
 Clock gates   edges that each clock gate of the RTL passes while its sampled   none, at least 100
               enable is low, in a simulation with idle periods, keys and       closed cycles, one
@@ -47,8 +47,8 @@ Clock gates   edges that each clock gate of the RTL passes while its sampled   n
 ============  ===============================================================  ====================
 
 The checks run from the root of the checkout with the commands below, where
-``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/eco``, the
-patched layout of release 1.2.
+``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/base``, the
+flow's own final layout.
 
 ============  ========================================================
 Check         Command
@@ -59,8 +59,15 @@ SLVT cells    ``python3 scripts/slvt_share.py RESULTS/6_final.def``
 Equivalence   ``make equiv``
 Router DRC    ``make route-drc``
 Routed slack  ``make route-slack``
+Wiring        ``make eco``, as part of the stage
 Clock gates   ``make gate-check``
 ============  ========================================================
+
+Release 1.2 was a metal-only patch of the release 1.1 layout. Its checks
+of the patch (the layers that it changed, its scratch route and their
+spoiled inputs) and the renaming of its spare flops in the equivalence
+check stay in that release's tree, where ``make release-1.2-signoff`` runs
+them with the rest of its sign-off (floorplan document, section 8).
 
 2. Clock table
 ==============
@@ -121,24 +128,30 @@ the specification states it. The share by area is printed beside it.
 ==============
 
 ``make equiv`` (``tools/eqcheck.mk``) proves the last netlist of the layout
-equal to the RTL. The netlist is ``6_final.v`` once the layout is routed,
-and before that a netlist that ``scripts/write_netlist.tcl`` writes from
-``3_place.def`` without fill, tap and decap cells. ``EQ_NETLIST=FILE``
-checks another netlist. The reference is written from the RTL files of
-``design.json`` with ``PIPES`` and ``SCAN_CHAINS``, and the synthesis stages
-serve as hints. Both clocks are listed, with no check of glitches on clocks
-and resets, because the two clocks are asynchronous. Scan is compared in
-functional mode with ``scan_en`` held at 0, and ``scan_out`` is taken off
-the reference and off a copy of the netlist (``scripts/drop_outputs.py``).
-The SRAMs are compared at their pins. Only exit 0 passes, and 2 means that
-no answer was found in the time budget of one hour. The copy of a patched
-netlist names the patch's spare flops after the RTL registers that the
-patch's ``register`` attributes give, so that the proof pairs them by
-name. Without the names the proof of release 1.2 stayed undecided after
-9 minutes.
+equal to the RTL. The netlist is ``6_final.v`` of the final stage. Before
+that stage has run, ``scripts/write_netlist.tcl`` writes one without fill,
+tap and decap cells from the ECO stage's ``5_route.def``, or else from
+``3_place.def``. ``EQ_NETLIST=FILE`` checks another netlist. The reference
+is written from the RTL files of ``design.json`` with ``PIPES`` and
+``SCAN_CHAINS``, and the synthesis stages serve as hints. Both clocks are
+listed, with no check of glitches on clocks and resets, because the two
+clocks are asynchronous. Scan is compared in functional mode with
+``scan_en`` held at 0, and ``scan_out`` is taken off the reference and off
+a copy of the netlist (``scripts/drop_outputs.py``). The SRAMs are compared
+at their pins. Only exit 0 passes, and 2 means that no answer was found in
+the time budget of one hour.
 
 5. Routed layout
 ================
+
+The ECO stage takes the routed layout through three steps: rounds of
+repair and incremental routing (``flow/eco.tcl``), a threshold repair
+(``flow/eco_vt.tcl``) and a threshold recovery (``flow/eco_power.tcl``).
+The last two change only the threshold voltage of cells, and the final
+stage reads what the third one writes.
+
+5.1 Router markers and slack
+----------------------------
 
 ``scripts/route_check.py`` judges the layout that the ECO stage leaves for
 the final stage, and CI runs it. With ``--drc`` it reads the router's last
@@ -146,11 +159,12 @@ report (``5_4_eco_drc.rpt``) with the die and pins of the stage's DEF
 (``5_route.def``), and fails on any marker. The router counts the notch of
 the L as an obstruction, so each pin that ends on the notch edge carries
 two markers against it, which no wire can mend and which the sign-off
-router check does not report (run record ``notch-1.rst``). These are
-counted and printed but not judged. With ``--slack`` it reads the last
-slack line of the log of the ECO stage's last step (``5_5_vt.log``, the
-threshold-voltage step), taken with that step's extraction, and fails on
-negative setup or hold slack.
+router check does not report (run notch-1). These are counted and printed
+but not judged. With ``--slack`` it reads the last slack line of the
+threshold repair's log (``5_5_vt.log``), taken with that step's
+extraction, and fails on negative setup or hold slack. It does not read
+the threshold recovery that follows, whose own guards are given in
+section 5.3.
 
 A marker is left out only if its sources are exactly the net of one pin
 and ``obstruction:``, the pin is placed in orientation N on M4 or M6 with
@@ -171,6 +185,68 @@ A pin that stops short of the edge gets other markers, which are judged.
 A pin that stops 0.072 um or more short of it gets none, and
 ``scripts/check_floorplan.py`` fails it because it no longer reaches the
 edge.
+
+5.2 Wiring
+----------
+
+The router's report does not list every fault of the wiring. The detailed
+route of run power-1b left 308 opens and dead ends on 40 nets that its
+report did not show, and only the ECO stage's rerouting of those nets
+mended them. The ECO stage therefore runs the layout tool's wiring
+check (``tools/wiring_check.tcl``) on the routed layout before its first
+round and after every routing of each round. Each fault counts as a
+router violation, and its net joins those whose wires are removed and
+routed again. A round with a fault left is never taken as the stage's
+result.
+
+The threshold repair runs the check before and after its swaps, and stops
+the stage with an error that names the nets if any fault is left after
+them, so a layout with an open never reaches the final stage. The repair
+also takes back every change of cell size that it made, because the
+routed wires may miss the pins of a cell of another size. In power-1b it
+made a BUFx4f LVT into a BUFx5 SLVT, whose input wire then missed its pin
+and stopped the final extraction. The threshold recovery keeps every
+cell's size, so no wire changes there.
+
+5.3 Threshold recovery
+----------------------
+
+The recovery raises the threshold voltage of cells that have setup slack
+to spare, first from SLVT to LVT and then from LVT to RVT, which lowers
+their leakage and internal power. Each pass is judged on the step's own
+extraction, with setup at WC and hold at BC. Its guards are listed below.
+
+===========  ================================================  =============================================
+Guard        Rule                                              When broken
+===========  ================================================  =============================================
+Kept cells   cells with a pin on a clock net, clock gates,     never swapped
+             flops, SRAM clock buffers and dont_touch cells
+Candidates   worst setup slack through the cell's outputs of   the cell keeps its flavour
+             25 ps or more, and a slower flavour of the same
+             size in the kit
+Setup floor  no path through a swapped cell under 15 ps of     the swapped cells on such paths go back, for
+             setup slack, judged on the worst path of every    up to 12 rounds
+             endpoint under the floor
+Each pass    worst setup slack no lower than the lesser of     every swap of the pass is undone
+             15 ps and its value before the step, and total
+             negative slack no more than 0.1 ps worse
+Slew         no more pins over their slew limit than before    the swapped drivers of the nets over their
+                                                               limit go back
+Whole step   hold slack not negative, and setup and slew as    every change of the step is undone
+             above
+===========  ================================================  =============================================
+
+The floor is the 15 ps setup margin of the threshold repair before it.
+In run power-1d the floor followed a negative worst slack down, every swap
+stood, and the total negative slack grew from -1,508 to -11,813 ps. In run
+power-1j the endpoints that already missed filled the list of paths that
+the step read, and every SLVT swap was undone. The step now reads one path
+for each endpoint under the floor.
+
+The last guard leaves setup no lower than the lesser of 15 ps and its value
+after the threshold repair, and hold not negative, so a pass of the routed
+slack check carries over to the recovery's result. The recovery prints its
+figures in ``5_6_power.log``, which no script of the project reads.
 
 6. Clock gates
 ==============
@@ -287,6 +363,8 @@ Router DRC      the report of a test layout whose key pins stop 1 nm      exit 1
                 short of the notch edge
 Router DRC      final-14's report cut short inside a marker               exit 2, a marker not parsed
 Router DRC      a DEF cut short before its pins                           exit 2
+Wiring          the detailed route of run power-1b                        308 opens and dead ends on 40 nets,
+                                                                          none of them in the router's report
 Routed slack    the ECO log of run final-1                                exit 1, setup -46.6 ps
 Views           a LEF without the ``key_ready`` pin and with the notch    exit 1, the pin named as missing and
                 obstructed                                                the obstruction at 100% of the box
@@ -295,11 +373,9 @@ Integration     a key input budget of 290 ps                              exit 1
                                                                           ``key_valid[1]`` at SS
 Integration     timing models without the derate step                     exit 1, 625 figures past 2 ps
 Integration     ``key_tuple[5]`` moved 3 um into the slice in the LEF     exit 1, 3 router violations
-Patch layers    the patched DEF with a used spare moved by one site       exit 1, one cell moved
-Patch layers    the patched DEF with one M8 strap shortened               exit 1, the grid changed
-Spare cells     the patched DEF with one input of a used spare on         exit 1, the pin named against the
-                another net                                               patch
-Scan shift      the patched chain order with the two new flops swapped    exit 1, 2 mismatches
+Spare cells     a final DEF with one input of a NAND2 spare left open     exit 1
+Scan shift      release 1.2's chain order with the patch's two flops      exit 1, 2 mismatches
+                swapped
 Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1, the pin named
 Clock gates     a wrapper with ``ENA`` tied to 1                          exit 1, edges passed while closed in
                                                                           all 29 gates, and every command
@@ -314,14 +390,14 @@ Clock gates     the RTL with pipeline 1's slot busy flag held at 1        exit 1
                                                                           open
 ==============  ========================================================  ======================================
 
-The spoiled inputs of the patch layers, spare cells and scan shift rows are
-rebuilt and judged by every ``make patch-bad-inputs``, the abstract with
-``ahb_hrdata[1]`` moved by every ``make views-compare``, and the five of the
-clock gates by every ``make gate-check-bad-inputs``.
-Each job of ``make formal`` carries a false property of its own, which
-must fail for the target to pass (``runs/mutants-4.rst``,
-``runs/mutants-5.rst`` and ``runs/mutants-6.rst``).
+The scan shift row was seen on release 1.2's layout, and
+``make release-1.2-signoff`` rebuilds and judges that input again in the
+release's own tree. The abstract with ``ahb_hrdata[1]`` moved is judged by
+every ``make views-compare``, and the five spoiled inputs of the clock
+gates by every ``make gate-check-bad-inputs``. Each job of ``make formal``
+carries a false property of its own, which must fail for the target to
+pass (runs mutants-4 to mutants-6).
 
 The views check (``scripts/check_views.py``) and the integration check
-(``make integration``) are described in ``doc/integration.rst``, and their
-failing runs in ``runs/integration-1.rst``.
+(``make integration``) are described in the integration document, section
+2, and their failing runs in run integration-1.
