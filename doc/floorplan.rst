@@ -302,8 +302,9 @@ registers stand in the placed and final constraints of run final-22. Global
 placement is timing and routability driven at a target density of 0.55.
 Setup is repaired once after detailed placement, with ideal clocks, and
 hold is left to the clock tree stage. Placement sees each SRAM clock pin
-20 ps early, the advance that the clock tree will give it (section 8), so
-that the node read paths are judged as they will be clocked.
+20 ps early, the advance that the clock tree will give it (clocking
+document, section 5), so that the node read paths are judged as they will
+be clocked.
 
 Each tree level's cut selects key bits by the field and position that its
 node has just brought out of the SRAM, so the node fields arrive late
@@ -319,6 +320,10 @@ removed before legalization, because detailed placement and the clock tree
 keep every other cell out of a region. Kept, it left the key flops on long
 clock leaf wires, with 60.2 ps of skew (run final-22a). With the region,
 placement reads +23.3 ps and the clock tree keeps its skew (run final-22d).
+The gated RTL of release 1.3 keeps this one region. Without it detailed
+routing did not close over pipeline 0's action SRAMs (run power-1c), and
+regions for pipeline 1's key stages made placement worse and overflowed
+global routing in the south leg (run power-1f).
 
 The stages rebuild from ``make synth``, ``make floorplan`` and ``make place``
 when the content of their inputs changes, and ``make place`` writes the
@@ -371,6 +376,11 @@ chain figures count the spares apart.
 
 8. Metal-only patch
 ===================
+
+Release 1.3 is a new layout of the function of release 1.2, and release
+1.2 itself is rebuilt from its own commit (d8b3668) by
+``make release-1.2``. This section describes the patch of release 1.2, and
+the targets and files that it names are those of that commit's tree.
 
 Release 1.2 adds the recut interrupt (interface specification, section
 5.7) and revision 2 of the ID register (section 5.8) to the release 1.1
@@ -460,4 +470,5 @@ each layer. The spare-cells check takes the patch and requires each spare
 that it uses to carry exactly the patch's nets and every other spare to
 stay tied. The chain and scan-shift checks count the two flops as scan
 flops. Sign-off's frozen check compares the layout with the release
-database as well.
+database as well. ``make release-1.2-signoff`` runs these checks and the
+sign-off of release 1.2 in the exported tree of its commit.
