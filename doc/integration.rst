@@ -322,10 +322,10 @@ The following were not checked by the views or the integration check.
 
 Release 1.2 is the release 1.1 layout with a metal-only patch (floorplan
 document, section 8), so its views were compared with those of the base
-layout, which ``make views-base`` builds from release 1.1's own commit.
-``make views-compare`` requires the abstract's pins and obstructions to
-equal the base's, and fails on a copy with one pin moved by 0.054 um. The
-changes found in run integration-4 are listed below.
+layout, which ``make views-base`` of that release built from release 1.1's
+own commit. ``make views-compare`` requires the abstract's pins and
+obstructions to equal the base's, and fails on a copy with one pin moved
+by 0.054 um. The changes found in run integration-4 are listed below.
 
 ==================  ==========================================================
 View                Change from release 1.1
@@ -352,3 +352,26 @@ slew and load, and at the budgets of section 6 every AHB path of the
 slice meets setup by 406 ps at SS. The interface change itself (IRQ bit 1
 and the ID revision) is in the interface specification, sections 5.7 and
 5.8, and needs no new port.
+
+13. Views of release 1.3
+========================
+
+Release 1.3 is a new layout of the function of release 1.2, so its views
+are compared with those of release 1.2. ``make views-base`` builds release
+1.2's views from the layout that ``make release-1.2`` rebuilds from that
+release's own commit, and ``make views-compare`` compares the two folders.
+The abstract's pins and obstructions must equal those of release 1.2, and
+the comparison must fail on a copy with ``ahb_hrdata[1]`` moved by
+0.054 um. The changes of the timing models are listed by port and are not
+judged. The GDS, netlist, parasitics and clock table come from a new
+layout and are not compared.
+
+The comparison has not yet been run on release 1.3, so the table below
+holds no figures.
+
+==================  ==========================================================
+View                Change from release 1.2
+==================  ==========================================================
+abstract (LEF)      not yet run
+timing models       not yet run
+==================  ==========================================================
