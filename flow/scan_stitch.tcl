@@ -114,7 +114,37 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {int(([$box xCenter] - [$die xMin]) * $scale)}]
     set y [expr {int(([$box yCenter] - [$die yMin]) * $scale)}]
-    dict lappend flops $clock [list [scan_hilbert_index $x $y $bits] $inst]
+    dict lappend flops $clock [list [scan_hilbert_index $x $y $bits] $inst [[[$inst findITerm CLK] getNet] getName]]
+}
+
+# Neighbours on a chain share a clock gate where they can. Flops behind
+# different gates see the clock up to tens of ps apart, and with chains by
+# place alone 6,879 of the 8,392 hold buffers of run power-1e stood on scan
+# inputs. Whole gates in turn made the chains so long that global routing
+# overflowed (power-1g), and tiles of 12 um left detailed routing with
+# 1,782 violations (power-1i). So the curve is cut into tiles of 16 by 16
+# grid steps (6 um), and within a tile the flops of each gate follow one
+# another, in the order of the gate's first flop there. That took the hold
+# buffers to 4.2% of the cell area, and routing closed (power-1m).
+set tile_bits 8
+set rank [expr {1 << (2 * $bits)}]
+dict for {clock members} $flops {
+    set first_index [dict create]
+    foreach member $members {
+        lassign $member index inst gate
+        set key [list [expr {$index >> $tile_bits}] $gate]
+        if {![dict exists $first_index $key] || $index < [dict get $first_index $key]} {
+            dict set first_index $key $index
+        }
+    }
+    set keyed [list]
+    foreach member $members {
+        lassign $member index inst gate
+        set tile [expr {$index >> $tile_bits}]
+        set first [dict get $first_index [list $tile $gate]]
+        lappend keyed [list [expr {($tile * $rank + $first) * $rank + $index}] $inst]
+    }
+    dict set flops $clock $keyed
 }
 if {[llength $plain] > 0} {
     error "scan_stitch: [llength $plain] register(s) were not swapped, first [lindex $plain 0]"
