@@ -128,6 +128,24 @@ proc open_nets {} {
     return [list $wiring_faults $wiring_nets]
 }
 
+# Nets over their slew limit after a round lose their wires too, so that
+# the next round routes them from new guides. In run power-1m a net of
+# 41 um between two repair buffers detoured to 55 um away and kept a slew
+# of 454 ps through five rounds of repair.
+proc slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] markers violating
 lassign [open_nets] opens open_list
 set markers [expr {$markers + $opens}]
@@ -302,7 +320,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
     if {($timing_clean && $bare == 0) || $markers > 0} {
         break
     }
-    set violating [list]
+    set violating [slew_nets]
 }
 
 # A layout that still has router markers is written as it stands, for the
