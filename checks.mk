@@ -64,7 +64,7 @@ route-drc: $(FLOW_BUILD)/eco.stamp
 	python3 scripts/route_check.py --drc $(ORFS_REPORTS)/5_4_eco_drc.rpt --def $(ORFS_RESULTS)/5_route.def
 
 route-slack: $(FLOW_BUILD)/eco.stamp
-	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_5_vt.log
+	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_6_power.log
 
 # ===========================================================================
 # Continuous integration

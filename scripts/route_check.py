@@ -38,7 +38,8 @@ POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN_SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN_PLACE = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
-SLACK = re.compile(r"^5_[45]_(?:eco|vt): (before|after), setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps$")
+SLACK = re.compile(r"^5_[456]_(?:eco|vt|power): (before|after), setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps"
+                   r"(?:, \d+ pins over their slew limit)?$")
 
 
 class Unreadable(Exception):
