@@ -191,41 +191,47 @@ builder gives it a tree of its own with the same buffers and skew limit.
 7. Budget
 =========
 
-The insertion budget at SS (late, with the 5% derate) is built up below.
+The insertion budget at SS (late, with the 5% derate) is built up below
+from the routed layout of release 1.3 (run release-1.3). Every path from
+the pin to a flop passes one clock gate at most.
 
-=====================================  ===========  ==================================
+=====================================  ===========  ==========================================
 Stage                                  Delay (ps)   Note
-=====================================  ===========  ==================================
-pin and trunk to the split net         65           two BUFx16f SLVT, 127 um of trunk
-clock gate                             20           ICGx2 SLVT
-register tree                          255          five to six levels of SLVT buffers
-total to a core flop                   340          limit 380
-=====================================  ===========  ==================================
+=====================================  ===========  ==========================================
+pin and trunk to the split net         68           two BUFx16f SLVT
+clock gate                             20           ICGx2 SLVT, 15 to 22 ps each
+register tree                          271          SLVT buffers; a register gate stands 130
+                                                    to 287 ps down it, beside its flops
+total to a core flop                   359          limit 380, aim 360
+=====================================  ===========  ==========================================
 
 The skew among core flops is held by the tree builder's limit of 20 ps,
 which leaves two thirds of the 60 ps target to routing and to the
 difference between the corners. With a limit of 30 ps the routed skew came
-to 47 ps at SS (run final-3).
+to 47 ps at SS (run final-3). With register gates behind the pipeline and
+engine gates, two gates on a path raised the whole tree by some 45 ps and
+the routed insertion to 425 ps (run power-1d).
 
 8. Measured
 ===========
 
-The figures below were measured on the routed layout of run final-17, in
-the 392.04 x 261.36 um outline, by ``scripts/clock_table.py`` (``doc/clock_table.rst``), with parasitics
-extracted from its wires and read one corner at a time.
+The figures below were measured on the routed layout of run release-1.3,
+in the 392.04 x 261.36 um outline, by ``scripts/clock_table.py``
+(``doc/clock_table.rst``), with parasitics extracted from its wires and
+read one corner at a time.
 
 =====================================  ==========  ==========  ===========
 Figure                                 SS          FF          Limit
 =====================================  ==========  ==========  ===========
-latest arrival at a core flop          326.0 ps    228.3 ps    380 ps
-spread of core flop arrivals           34.1 ps     30.6 ps     60 ps
-SRAM clock to its flops, worst         53.2 ps     44.5 ps     60 ps
+latest arrival at a core flop          358.8 ps    245.9 ps    380 ps
+spread of core flop arrivals           52.7 ps     47.1 ps     60 ps
+SRAM clock to its flops, worst         60.0 ps     56.1 ps     60 ps
 =====================================  ==========  ==========  ===========
 
-In the earlier outline the same figures were 312.4, 41.4 and 58.8 ps at SS
-(run final-14), and the sign-off clock check passed on final-12 and
-final-14 (runs signoff-4 and signoff-6): mean arrival 272.8 ps at SS, skew
-33.8 ps, port register skew 11.1 ps and clock pin slew 47.2 ps. On the first routed layout eight SRAMs had ended 61 to 66
-ps from their farthest flop, and on final-4 the worst was 74.3 ps, with
-advances grown by routing to up to 53 ps. That led to the single placeholder
-and the ECO stage's retuning to 30 ps.
+The worst SRAM window is pipeline 0's bucket SRAMs against the update
+engine's rule copy, whose gated branch arrives last, and it is at the
+limit and over the aim of 50 ps. The sign-off clock check passed on the
+same layout: mean arrival 310.6 ps at SS, skew 46.4 ps, port register skew
+23.3 ps and clock pin slew 32.7 ps. Release 1.2 had 371.4 ps, 46.3 ps and
+55.7 ps at SS (run release-1.2), and release 1.0 326.0, 34.1 and 53.2 ps
+(run final-17).

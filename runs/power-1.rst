@@ -40,6 +40,13 @@ power-1i    a145fa5*   return and root gates without the pipeline enable, chains
 power-1j    a145fa5    as power-1i with the chains of power-1e; layout to final
 power-1k    a145fa5*   as power-1j with the HB delay cells free for hold repair;
                        ECO stage
+power-1l    29607d4    as power-1j with up to five ECO rounds; layout to final
+power-1m    29607d4*   as power-1l with chains ordered by gate within tiles of
+                       6 um; layout to final, sign-off timing group
+power-1n    e6840ab*   the release's files on power-1m's routed layout from the
+                       ECO stage on; sign-off timing group and power check
+release-1.3 e6840ab    ``make signoff`` on a clean checkout
+                       (``runs/release-1.3.rst``)
 ==========  =========  ===========================================================
 
 A star marks a commit with an uncommitted change of the flow settings or
@@ -268,4 +275,86 @@ paths; it now reads the worst path of every endpoint under its floor.
 Freeing the HB delay cells, which the pattern ``*xp*`` bars with the small
 cells, gave more hold buffers at global route (4,685), and detailed routing
 left 5,637 violations on 2,543 nets. It was dropped.
+
+4.8 More ECO rounds and chains by gate within 6 um tiles (power-1l to power-1n)
+-------------------------------------------------------------------------------
+
+Up to five ECO rounds left power-1l at -27.9 ps, where power-1j ended. With
+the chains ordered by gate within tiles of 6 um, routing closed and the
+ECO stage reached +0.9 ps at its third round (power-1m). The hold buffers
+fell from 8,244 (7.75%) to 4,331 (4.24%). Sign-off's timing group on that
+layout read setup +1.6 ps at SS and hold +7.7 ps at FF, and failed one pin
+over its slew limit (454 ps at ``load_slew40410/A``), a 41 um net that the
+router had taken 55 um out of its way. Its driver was a BUFx24 already.
+The ECO stage now takes the wires off nets over their slew limit after a
+round, so that the next one routes them from new guides, and the threshold
+recovery tries cells with 40 ps of slack, takes back the cells on or
+beside a path under its floor, and lets the worst and total slack move by
+1 ps at most. On power-1m's routed layout (power-1n) round 4 left no slew
+miss and setup at +1.1 ps, and the recovery turned 22,842 SLVT cells to
+LVT and 74,991 LVT cells to RVT. Sign-off's power check on power-1n gave
+127.882 mW, 15.802 mW outside the SRAMs. The release run rebuilt that
+layout from a clean checkout and gave the same figures.
+
+5. Result
+=========
+
+The power outside the SRAMs fell from 19.942 mW (power-1a) to 15.802 mW
+(release-1.3), by 4.140 mW or 20.8%, against the target of 10%. The
+sign-off figures and the breakdown are listed below, in mW.
+
+=============================  ========  ===========  =======
+Figure                         power-1a  release-1.3  Change
+=============================  ========  ===========  =======
+power_mw                        131.974      127.882   -4.092
+internal_power_mw                70.022       67.113   -2.909
+switching_power_mw                8.112        7.282   -0.830
+leakage_power_mw                  7.041        6.687   -0.354
+clock_power_mw                    5.225        4.225   -1.000
+sequential_power_mw               8.563        6.190   -2.373
+combinational_power_mw            6.154        5.386   -0.768
+macro_power_mw                  112.033      112.080   +0.047
+power outside the SRAMs          19.942       15.802   -4.140
+=============================  ========  ===========  =======
+
+==================================  ========  ===========  =======
+Unit                                power-1a  release-1.3  Change
+==================================  ========  ===========  =======
+clock buffers and gates                5.226        4.232   -0.994
+update engine                          2.356        0.334   -2.022
+pipeline 0 and 1 bucket read           3.513        3.245   -0.268
+pipeline 0 and 1 key stages            2.825        2.919   +0.094
+pipeline 0 and 1 match lanes           1.410        1.225   -0.185
+pipeline 0 and 1 node stages           1.224        1.114   -0.110
+slot fields and read return            1.315        0.861   -0.454
+hold buffers                           0.449        0.543   +0.094
+port buffers                           0.367        0.291   -0.076
+AHB slave                              0.316        0.169   -0.147
+merge, dealer and the rest             0.941        0.870   -0.071
+==================================  ========  ===========  =======
+
+By measure, the register gates gave most of it: the update engine, the
+AHB slave, the dealer and the slot and return registers fell by 2.66 mW,
+and the clock network by 0.99 mW, since the branches behind closed gates
+stand still. The threshold recovery took SLVT leakage from 1.189 to
+0.821 mW. The routed wire grew from 1,688 to 1,694 mm, so the wire gave
+nothing. The hold buffers count by instance name, so the unit table's
+hold buffer row also holds buffers of other repairs named ``hold``.
+
+6. Aims and what was not checked
+================================
+
+Insertion delay came to 358.8 ps at SS (aim 360 ps, met). The worst SRAM
+window is 60.0 ps at SS (pipeline 0's bucket SRAMs against the rule copy's
+flops), at the limit of 60 ps and over the aim of 50 ps: the rule copy's
+gated branch arrives last, and its write paths into the bucket SRAMs bound
+the advance the ECO stage could take off those SRAMs. Routed wire is
+1,694 mm against the aim of 1,550 mm: the placement region of release 1.1
+stays, since without it detailed routing of the gated RTL did not close
+(power-1c). Setup at SS has 1.6 ps of slack at sign-off.
+
+Leaf buffer sizes of the clock tree were not tried. The power breakdown
+by unit rests on the script's attribution of unnamed cells to the
+register that most of their loads lead to, which was not checked against
+another method. Each experiment ran once, with eight threads.
 

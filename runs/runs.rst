@@ -62,6 +62,20 @@ rel-1.1     03a80b4   sign-off    +16.9    0           +7.4     .         0     
 eco-1a      3e26c50   sign-off    +16.8    0           +7.4     .         0       8,938     ``eco-1.rst``
 eco-1b      f87d7db*  final       +11.3    0           +7.4     .         0       8,938     ``eco-1.rst``
 rel-1.2     f87d7db   sign-off    +16.9    0           +7.4     .         0       8,938     ``release-1.2.rst``
+power-1b    84c847a*  final       +9.0     0           +7.8     .         0       8,835     ``power-1.rst``
+power-1c    6c47414*  route       .        .           .        6         1,602   .         ``power-1.rst``
+power-1d    6c47414*  final       -123.3   -11,813     +7.8     .         0       9,146     ``power-1.rst``
+power-1e    3c564e4   final       -47.0    -209        +7.7     .         0       8,936     ``power-1.rst``
+power-1f    3c564e4*  global      .        .           .        fail      .       .         ``power-1.rst``
+power-1g    3c564e4*  global      .        .           .        fail      .       .         ``power-1.rst``
+power-1h    3c564e4*  route       .        .           .        .         .       .         ``power-1.rst``
+power-1i    a145fa5*  route       .        .           .        .         1,782   .         ``power-1.rst``
+power-1j    a145fa5   final       -27.9    -730        +7.4     .         0       8,840     ``power-1.rst``
+power-1k    a145fa5*  ECO         .        .           .        .         5,637   .         ``power-1.rst``
+power-1l    29607d4   ECO         -27.9    -748        +7.4     .         0       .         ``power-1.rst``
+power-1m    29607d4*  final       +0.9     0           +7.7     .         0       8,536     ``power-1.rst``
+power-1n    e6840ab*  final       +0.7     0           +7.7     .         0       8,536     ``power-1.rst``
+rel-1.3     e6840ab   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.3.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -92,6 +106,11 @@ Runs eco-1a, eco-1b and rel-1.2 start from the base layout, which
 metal-only patch alone. eco-1a ran on a branch whose patch files equal
 those of 3e26c50, and its electrical check failed on two slews
 (``eco-1.rst``, section 3).
+
+Runs power-1b to power-1n built new layouts for release 1.3; a star marks
+an uncommitted change of a flow setting or script, which ``power-1.rst``
+names. power-1h was stopped in detailed routing, and power-1n reran
+power-1m's layout from the ECO stage with the release's scripts.
 
 Run rc-1 compared the flow's extraction of final-14 with sign-off's and
 made no layout, so it has a record (``rc-1.rst``) and no row.
