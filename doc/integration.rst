@@ -366,12 +366,24 @@ the comparison must fail on a copy with ``ahb_hrdata[1]`` moved by
 judged. The GDS, netlist, parasitics and clock table come from a new
 layout and are not compared.
 
-The comparison has not yet been run on release 1.3, so the table below
-holds no figures.
+The comparison ran on run release-1.3 and passed. Its findings are
+listed below.
 
 ==================  ==========================================================
 View                Change from release 1.2
 ==================  ==========================================================
-abstract (LEF)      not yet run
-timing models       not yet run
+abstract (LEF)      505 pins and 42 obstructions, all equal; the copy with
+                    ``ahb_hrdata[1]`` moved fails, as it must
+timing models       every arc changed with the new layout; the largest
+                    changes at SS are ``ahb_hwdata[0]`` (414.9 ps) and
+                    ``upd_irq`` (353.4 ps), at FF ``upd_irq`` (437.6 ps),
+                    and in shift mode ``scan_en`` (1,489.4 ps at SS)
 ==================  ==========================================================
+
+The integration check passed on the same views at SS and FF in func and
+shift. In func mode the top's worst setup is 26.74 ps at SS and its worst
+hold 18.87 ps at FF, against 28.01 and 27.27 ps with release 1.2's views;
+the timing models agree with flat timing of the top within 1.02 ps, under
+the tolerance of 2 ps. One func port has no arc at each corner, as in
+release 1.2. A top that was closed against release 1.2's models must be
+timed again, since every arc of the models changed.

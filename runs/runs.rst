@@ -128,6 +128,7 @@ integration-2  67459d0*  final-17  pass         fail, pass   ``integration-2.rst
 integration-3  67459d0   rel-1.0   pass         pass         ``integration-2.rst``
 views-2        1178658*  final-21  pass         .            ``views-2.rst``
 integration-4  4373bb4   rel-1.2   pass         pass         ``release-1.2.rst``
+integration-5  22aebb7   rel-1.3   pass         pass         ``release-1.3.rst``
 =============  ========  ========  ===========  ===========  ======================
 
 Run views-2 took its layout from a rebuild of final-21's flow inputs at
