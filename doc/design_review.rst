@@ -480,8 +480,10 @@ of release 1.3 are listed below with the test or run that covers each.
      - ``make release-1.2`` builds release 1.2 from its own commit, the
        base layout and the patch included, and ``make
        release-1.2-signoff`` runs its own sign-off, ``[frozen]`` check
-       included, in that tree.
-     - ``releases.mk``
+       included, in that tree. The build ran in run release-1.3 and its
+       base hashed to release 1.1's; release 1.2's sign-off was not run
+       again, and its run of record stays release-1.2.
+     - ``releases.mk``, run release-1.3
    * - P1
      - A new clock gate stops scan shift, or breaks hold on the chains.
      - Every gate's test enable is ``scan_en``. The scan-shift
