@@ -31,8 +31,8 @@ folder with 2 cores. The RTL, testbench and test case hashes in each
 
 In every draw the design check passed 14 of 14 items, the bench check
 passed 16 of 16, and the bench printed ``FIGURE keys_per_kcycle`` 1996 and
-``FIGURE latency_cycles`` 18, as in release 1.2. The mutant check of seed 5
-ended in ERROR, because the disk filled while it wrote a proof file.
+``FIGURE latency_cycles`` 18, as in release 1.2. The first mutant check of
+seed 5 ended in ERROR, because the disk filled while it wrote a proof file.
 
 .. code-block:: text
 
@@ -42,8 +42,8 @@ ended in ERROR, because the disk filled while it wrote a proof file.
 The trace comparisons of section 3 were running beside it and had written
 1.4 GB of logs into the build folder, which took part of the last free
 space. Those logs were removed, and the comparisons of seed 4 were run
-again with their output kept in memory. Seed 5 was not run again for this
-record.
+again with their output kept in memory. Seed 5 was run again once space
+had been freed, with the same command and folder, and passed.
 
 2. Results
 ==========
@@ -59,7 +59,7 @@ default    28 of 30    19 of 20    27                    16, 106     15, 26, 105
 seed 2     29 of 30    17 of 20    none                  29          8, 91, 97, 107
 seed 3     29 of 30    20 of 20    108                   91, 107     2
 seed 4     28 of 30    18 of 20    15, 98, 104           9, 17       21, 29, 94, 96
-seed 5     ERROR       ERROR       .                     .           .
+seed 5     28 of 30    20 of 20    none                  12          0, 4
 =========  ==========  ==========  ====================  ==========  ==================
 
 The release sign-off run (``make signoff`` on a clean clone of e6840ab)
@@ -322,16 +322,27 @@ write (9) and the read half of a bucket write (10), which read as 0, 1 and
 that enters a pipeline carries a code of 10 or less (run mutants-4, section
 4.2). Commit a145fa5 changed no slot code path.
 
-3.6 Mutant 4 of seed 5
-----------------------
+3.6 Mutants 0 and 4 of seed 5
+-----------------------------
 
-Seed 5 gave no survivors on e6840ab, because its mutant check broke
-(section 1). On 633d2f0 its survivor 4 held bit 0 of the cut position at 1
-in region 0's wrap bit (``rtl/cls_region.sv``, line 97), a line that
-neither a145fa5 nor any later commit touched. It is a real fault. A port
-range whose ends differ at the bit above an even-positioned cut 0 and at
-no higher bit is read as lying inside one block, so RULE_INSERT loses the
-children that the range reaches. The locked bench has no such insert.
+The second run of seed 5 on e6840ab kept mutants 0 and 4.
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/cls_pipe.sv:303: bit 1 of a constant inverted in 'bucket_q[10]', in the logic of gen_pipe[1].u_pipe.u_bucket.slot_bucket
+   survivor 4 (all): rtl/cls_region.sv:97: u_update.u_region0.position[0] stuck at 1 in '{1'b0, position} + {3'b000, width}', in the logic of u_update.u_region0.top
+
+Mutant 0 is the change that survived seed 5 on 6c47414: pipeline 1 takes
+the bucket address from stage 8 in place of stage 10. Job slot_bucket of
+``make formal`` proves that the two fields are equal at every bucket
+access, so only an idle SRAM's address moves, and the reason carries
+over. Mutant 4 is the survivor 4 of seed 5 on 633d2f0. It holds bit 0 of
+the cut position at 1 in region 0's wrap bit (``rtl/cls_region.sv``, line
+97), a line that neither a145fa5 nor any later commit touched. It is a
+real fault. A port range whose ends differ at the bit above an
+even-positioned cut 0 and at no higher bit is read as lying inside one
+block, so RULE_INSERT loses the children that the range reaches. The
+locked bench has no such insert.
 
 The test was run on 633d2f0 in a copy of the clock gate harness, with the
 root cutting dst port bits 13:12 into four L1 leaves and the rule's dst
@@ -402,6 +413,7 @@ seed 2     24 s          161 s         809 s
 seed 3     46 s          275 s         673 s
 seed 4     39 s          278 s         846 s
 seed 5     24 s          131 s         380 s, ERROR
+seed 5     7 s           198 s         641 s (second run)
 =========  ============  ============  ==============
 
 The mutant checks took 1.5 to 2 times as long as on 633d2f0 (307 to 468 s),
@@ -411,8 +423,8 @@ about 2 s for each copy.
 6. Not checked
 ==============
 
-Seed 5 has no result on the release RTL, and its survivors there are not
-known. Each other draw ran once, and the command keeps a mutant whose
+Seed 5 ran twice on the release RTL, the first time to an ERROR on the
+full disk. Each other draw ran once, and the command keeps a mutant whose
 analysis does not finish, so a draw on a quieter machine can prove a
 survivor of this record, as 26 and 29 were proved on 633d2f0. The reason
 for 26 rests on the RTL and the traces, and that for 29 on the proof of
