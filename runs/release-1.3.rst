@@ -20,14 +20,21 @@ advanced to it, was judged by ``signoff run signoff/cls_slice.toml
 was run again. ``make release-1.2`` rebuilt release 1.2 in the same
 checkout from its commit, and ``make views``, ``make views-base``, ``make
 views-compare`` and ``make integration`` ran on the two layouts. CI ran
-``.ci/run`` on a clean clone of e6840ab; a first CI run also stopped on
-the full disk. The verdict lines are these.
+``.ci/run`` on a clean clone of e6840ab in 23 minutes; a first CI run
+also stopped on the full disk. The verdict lines are these.
 
 .. code-block:: text
 
    make signoff (e6840ab):
    SIGNOFF PASS cls_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own checks: 9 passed, 0 failed
+
+   signoff run --release (22aebb7, same checkout and layout):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   .ci/run (clean clone of e6840ab, empty HOME, beside the locked files):
+   open items: 0
+   16 passed, 0 failed
 
    make release-1.2 (e6840ab):
    base: final DEF equals release 1.1's (f26b589bacc4e7e07b2e810741e57a7b8d158665637aece956353d7fab6a0f63)
@@ -42,6 +49,25 @@ the full disk. The verdict lines are these.
    integration: ss shift top: worst setup 1095.45 ps at scan_out[14], worst hold 55.83 ps at scan_in[22], 0 ports with no arc
    integration: ff shift top: worst setup 1959.09 ps at scan_out[7], worst hold 23.25 ps at scan_in[22], 0 ports with no arc
    integration: PASS
+
+Excerpts of the sign-off report of ``make signoff`` follow (notes
+trimmed).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 478 s
+   PASS  clocks       16 of 16 items passed, 1317 s
+   PASS  power        4 of 4 items passed, 930 s
+   PASS  ir           2 of 2 items passed, 1190 s
+   PASS  drc          3 of 3 items passed, 1410 s
+           note: the deck ran on 216 of the die's 1080 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: setup_slack_ns=0.001565 hold_slack_ns=0.007677 power_mw=127.88 logic_power_mw=15.80 ir_drop_pct=1.12
+   clock_table: WC insertion 358.8 ps, core skew 52.7 ps, worst SRAM window 60.0 ps, 10704 core flops
+   clock_table: BC insertion 245.9 ps, core skew 47.1 ps, worst SRAM window 56.1 ps, 10704 core flops
+   hold_share: 4331 hold cells of 57298 standard cells, 361.7 of 8450.5 um2
+   slvt_share: PASS 11.40% of 57298 cells are SLVT, limit 25%
 
 2. Figures
 ==========
