@@ -17,37 +17,37 @@ registers, the clock tree, the wire and the cells' threshold voltages.
 Figures in this record come from ``scripts/power_breakdown.py``, which reads
 one sign-off run folder. The runs are listed below.
 
-==========  =========  ===========================================================
-Run         Commit     What ran
-==========  =========  ===========================================================
-power-1a    4373bb4    release 1.2's layout on a clean clone, ``signoff run
-                       --only power`` with its own ``--out``
-power-1b    84c847a    release 1.2's RTL, new layout without the placement region
-                       of release 1.1, threshold recovery step; power check
-power-1c    6c47414*   RTL with 26 register gates behind the pipeline and engine
-                       gates, no placement region; layout to detailed routing
-power-1d    6c47414*   as power-1c with the placement region; layout to final
-power-1e    3c564e4    register gates beside the pipeline and engine gates
-                       (one gate on every clock path); layout to final, power check
-power-1f    3c564e4*   as power-1e with placement regions for pipeline 1's key
-                       stages of levels 2 to 4; global route
-power-1g    3c564e4*   as power-1e with scan chains ordered gate by gate; global
-                       route
-power-1h    3c564e4*   as power-1g, chains ordered by gate within tiles of 12 um;
-                       stopped in detailed routing
-power-1i    a145fa5*   return and root gates without the pipeline enable, chains
-                       as power-1h; detailed routing
-power-1j    a145fa5    as power-1i with the chains of power-1e; layout to final
-power-1k    a145fa5*   as power-1j with the HB delay cells free for hold repair;
-                       ECO stage
-power-1l    29607d4    as power-1j with up to five ECO rounds; layout to final
-power-1m    29607d4*   as power-1l with chains ordered by gate within tiles of
-                       6 um; layout to final, sign-off timing group
-power-1n    e6840ab*   the release's files on power-1m's routed layout from the
-                       ECO stage on; sign-off timing group and power check
-release-1.3 e6840ab    ``make signoff`` on a clean checkout
-                       (``runs/release-1.3.rst``)
-==========  =========  ===========================================================
+===========  =========  ==============================================================
+Run          Commit     What ran
+===========  =========  ==============================================================
+power-1a     4373bb4    release 1.2's layout on a clean clone, ``signoff run
+                        --only power`` with its own ``--out``
+power-1b     84c847a    release 1.2's RTL, new layout without the placement region
+                        of release 1.1, threshold recovery step; power check
+power-1c     6c47414*   RTL with 26 register gates behind the pipeline and engine
+                        gates, no placement region; layout to detailed routing
+power-1d     6c47414*   as power-1c with the placement region; layout to final
+power-1e     3c564e4    register gates beside the pipeline and engine gates
+                        (one gate on every clock path); layout to final, power check
+power-1f     3c564e4*   as power-1e with placement regions for pipeline 1's key
+                        stages of levels 2 to 4; global route
+power-1g     3c564e4*   as power-1e with scan chains ordered gate by gate; global
+                        route
+power-1h     3c564e4*   as power-1g, chains ordered by gate within tiles of 12 um;
+                        stopped in detailed routing
+power-1i     a145fa5*   return and root gates without the pipeline enable, chains
+                        as power-1h; detailed routing
+power-1j     a145fa5    as power-1i with the chains of power-1e; layout to final
+power-1k     a145fa5*   as power-1j with the HB delay cells free for hold repair;
+                        ECO stage
+power-1l     29607d4    as power-1j with up to five ECO rounds; layout to final
+power-1m     29607d4*   as power-1l with chains ordered by gate within tiles of
+                        6 um; layout to final, sign-off timing group
+power-1n     e6840ab*   the release's files on power-1m's routed layout from the
+                        ECO stage on; sign-off timing group and power check
+release-1.3  e6840ab    ``make signoff`` on a clean checkout
+                        (``runs/release-1.3.rst``)
+===========  =========  ==============================================================
 
 A star marks a commit with an uncommitted change of the flow settings or
 scripts, as described in the row.
@@ -147,15 +147,15 @@ measured at placement or after the clock tree before it was kept.
 ====  =========================================  ==========  =============================================
 No.   Measure                                    Expected    Risk
 ====  =========================================  ==========  =============================================
-1     clock gates on the registers that hold     2.0 to     enable timing at the gate, scan shift through
+1     clock gates on the registers that hold     2.0 to      enable timing at the gate, scan shift through
       their value (about 3,000 flops)            2.6 mW      gated branches, skew and insertion delay of
                                                              gated against free branches, hold
-2     threshold voltage raised by setup slack    0.3 to     setup at SS on paths near the margin, slew
+2     threshold voltage raised by setup slack    0.3 to      setup at SS on paths near the margin, slew
       on the routed layout (SLVT to LVT, LVT     0.6 mW      limits; hold at FF can only gain
       to RVT), clock cells kept
-3     placement without release 1.1's region     0.2 to     setup after placement, the node-to-cut paths
+3     placement without release 1.1's region     0.2 to      setup after placement, the node-to-cut paths
       (wire 1,688 mm against 1,529 mm)           0.4 mW      that the region was made for
-4     clock tree leaf sizes                      not        insertion delay (371.4 ps of 380)
+4     clock tree leaf sizes                      not         insertion delay (371.4 ps of 380)
                                                  planned
 ====  =========================================  ==========  =============================================
 
