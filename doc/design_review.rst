@@ -314,7 +314,8 @@ The findings on release 1.0 and what covers each are listed below.
 
 The findings of the release 1.1 review and the risks of the metal-only
 patch of release 1.2 are listed below with the test or run that covers
-each.
+each. The patch's make targets belong to release 1.2's commit, which
+``make release-1.2`` rebuilds.
 
 .. list-table::
    :header-rows: 1
