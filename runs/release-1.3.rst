@@ -20,8 +20,9 @@ advanced to it, was judged by ``signoff run signoff/cls_slice.toml
 was run again. ``make release-1.2`` rebuilt release 1.2 in the same
 checkout from its commit, and ``make views``, ``make views-base``, ``make
 views-compare`` and ``make integration`` ran on the two layouts. CI ran
-``.ci/run`` on a clean clone of e6840ab in 23 minutes; a first CI run
-also stopped on the full disk. The verdict lines are these.
+``.ci/run`` on a clean clone of e6840ab in 23 minutes, and again on
+595c2fe, which adds records and documents only, in 14 minutes; a first
+CI run also stopped on the full disk. The verdict lines are these.
 
 .. code-block:: text
 
@@ -33,6 +34,10 @@ also stopped on the full disk. The verdict lines are these.
    SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    .ci/run (clean clone of e6840ab, empty HOME, beside the locked files):
+   open items: 0
+   16 passed, 0 failed
+
+   .ci/run (clean clone of 595c2fe, which adds records and documents only):
    open items: 0
    16 passed, 0 failed
 
