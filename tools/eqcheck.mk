@@ -8,7 +8,7 @@ EQ_THREADS  := 4
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved build folder with its inputs in in/.
-EQ_DIR      := $(shell realpath -m build)/eqcheck/last
+EQ_DIR      := $(shell realpath -m $(LEVEL_BUILD))/eqcheck/last
 EQ_INPUTS   := $(EQ_DIR)/in
 
 # The flow's last netlist: 6_final.v once the final stage has run, else a
@@ -54,7 +54,8 @@ equiv:
 
 # Reference and hints
 	@$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	  -G PIPES=$(PIPES) -G SCAN_CHAINS=$(SCAN_CHAINS) $(foreach folder,$(RTL_INCLUDES),-I $(folder)) \
+	  -G PIPES=$(PIPES) -G SCAN_CHAINS=$(SCAN_CHAINS) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  $(foreach folder,$(RTL_INCLUDES),-I $(folder)) \
 	  $(foreach port,$(EQ_REMOVED),--remove-port $(port)) \
 	  --findings $(EQ_INPUTS)/findings.txt -o $(EQ_INPUTS)/reference.v $(RTL_FILES) \
 	  > $(EQ_DIR)/reference.log 2>&1 || { tail -5 $(EQ_DIR)/reference.log; exit 2; }

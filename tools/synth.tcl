@@ -31,6 +31,9 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 foreach folder $::env(SYNTH_INCLUDES) {
     lappend rtl_options -include $folder
 }
+foreach define $::env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # ---------------------------------------------------------------------------

@@ -24,7 +24,7 @@ tool-synth:
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
 	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 	SYNTH_PARAMETERS='PIPES=$(PIPES) SCAN_CHAINS=$(SCAN_CHAINS)' \
-	SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_DEFINES='$(RTL_DEFINES)' SYNTH_FILES='$(RTL_FILES)' \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(Note|Warning): \[FLOW-04[0-2]\]" $(SYNTH_DIR)/synth.log || { echo "synthesis: no result note in log"; exit 1; }
@@ -46,7 +46,7 @@ CTS_TOOL_ARGS := -max_skew 20
 
 # The netlist and SDC are copied in by hand, so make never reruns synthesis.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) LEVEL=$(LEVEL) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
