@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 include flow/design.mk
 
-FLOW_BUILD    := build/flow
+FLOW_BUILD    := $(LEVEL_BUILD)/flow
 SYNTH_DIR     := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
@@ -20,10 +20,11 @@ all: place
 # Sources
 # ===========================================================================
 
-# The file list and its order come from design.json, which sign-off reads.
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
-SDC          ?= constraints/$(DESIGN)_func.sdc
+# The file list and its order come from the level's design JSON, which
+# sign-off reads.
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"]))')
+SDC          ?= $(CONSTRAINTS)_func.sdc
 
 # ===========================================================================
 # Physical flow: synthesis, floorplan, placement
@@ -65,7 +66,7 @@ floorplan: $(FLOW_BUILD)/floorplan.stamp
 place: $(FLOW_BUILD)/place.stamp
 
 $(FLOW_BUILD)/synth.stamp: FORCE
-	$(call stage,$(SYNTH_INPUTS),tool-synth synth-summary,$(PIPES) $(SCAN_CHAINS) $(VT_FLAVOURS) $(DONT_USE),$(SYNTH_NETLIST))
+	$(call stage,$(SYNTH_INPUTS),tool-synth synth-summary,$(PIPES) $(SCAN_CHAINS) $(RTL_DEFINES) $(VT_FLAVOURS) $(DONT_USE),$(SYNTH_NETLIST))
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
 	$(call stage,$(FLOORPLAN_INPUTS),tool-floorplan,$(LAYOUT_DONT_USE),$(ORFS_RESULTS)/2_floorplan.odb)

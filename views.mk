@@ -47,11 +47,11 @@ views-copy:
 	@mkdir -p $(VIEWS_WORK)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
+	cp $(CONSTRAINTS)_func.sdc $(CONSTRAINTS)_shift.sdc $(VIEWS_DIR)/
 
 # The timing models are written from each mode's constraints without the
 # port driver, which would otherwise be folded into the input arcs.
-$(MODEL_SDC): constraints/$(DESIGN)_func.sdc
+$(MODEL_SDC): $(CONSTRAINTS)_func.sdc
 	@mkdir -p $(@D)
 	@grep -v "^set_driving_cell" $< > $@
 	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 ] \
@@ -61,12 +61,12 @@ $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 # The shift model frees it, so that the top can time scan_en itself at the
 # shift period, and adds the exceptions that this needs. The other arcs are
 # the same either way.
-$(SHIFT_MODEL_SDC): constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_shift_model.sdc
+$(SHIFT_MODEL_SDC): $(CONSTRAINTS)_shift.sdc $(CONSTRAINTS)_shift_model.sdc
 	@mkdir -p $(@D)
 	@grep -v -e "^set_driving_cell" -e "^set_case_analysis 1 \[get_ports scan_en\]" $< > $@
 	@[ $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 ] \
 	|| { echo "views: expected one set_driving_cell and one scan_en case line in $<"; rm -f $@; exit 1; }
-	@cat constraints/$(DESIGN)_shift_model.sdc >> $@
+	@cat $(CONSTRAINTS)_shift_model.sdc >> $@
 
 # For each corner one session extracts the parasitics, measures the mean
 # register latency of each clock and writes the functional model, and a

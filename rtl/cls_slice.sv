@@ -2,10 +2,18 @@
 // cls_slice.sv : decision-tree 5-tuple classifier slice
 // ---------------------------------------------------------------------------
 
+// CLS_SLICE_P1 names the one-pipeline derivative as its own top module.
+`ifdef CLS_SLICE_P1
+module cls_slice_p1 #(
+  parameter int PIPES       = 1,
+  parameter int SCAN_CHAINS = 15
+) (
+`else
 module cls_slice #(
   parameter int PIPES       = 2,
   parameter int SCAN_CHAINS = 24
 ) (
+`endif
   // Core clock and keys
   input  logic                     clk_core,
   input  logic                     rst_core_n,
