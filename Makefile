@@ -4,6 +4,7 @@
 
 SHELL := /bin/bash
 
+FLOW_DIR := flow/
 include flow/design.mk
 
 FLOW_BUILD    := $(LEVEL_BUILD)/flow
@@ -33,7 +34,7 @@ SDC          ?= $(CONSTRAINTS)_func.sdc
 PLACED_DEF    := $(ORFS_RESULTS)/3_place.def
 PLACED_IMAGE  := $(FLOW_BUILD)/placement.png
 
-SYNTH_INPUTS     = $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/design.mk
+SYNTH_INPUTS     = $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/design.mk flow/levels/$(LEVEL).mk
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/config.mk flow/rc.tcl flow/floorplan.tcl \
                    flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
                    tools/repair_settings.tcl $(wildcard flow/scan_swap.tcl)

@@ -5,7 +5,7 @@
 # The views are built from the flow's own final results by default.
 # VIEWS_RESULTS points them at another layout's results folder.
 VIEWS_RESULTS ?= $(ORFS_RESULTS)
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= $(LEVEL_BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
@@ -77,7 +77,7 @@ views-corners: views-copy $(MODEL_SDC) $(SHIFT_MODEL_SDC)
 	  for mode in func shift; do \
 	    sdc=$(MODEL_SDC); name=$(DESIGN)_$$corner; \
 	    [ $$mode = shift ] && { sdc=$(SHIFT_MODEL_SDC); name=$(DESIGN)_shift_$$corner; }; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
+	    VIEW_CELL=$(DESIGN) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(VIEWS_RESULTS)/6_final.odb) \
 	    VIEW_RC_RULES=$(RC_RULES) VIEW_SDC=$(abspath $$sdc) \
 	    VIEW_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_$$corner.spef \
 	    VIEW_CLOCKS=$(abspath $(VIEWS_WORK))/clocks_$${mode}_$$corner.txt \
@@ -143,7 +143,7 @@ views-check-widened:
 # Integration check
 # ===========================================================================
 
-INTEGRATION_DIR ?= build/integration
+INTEGRATION_DIR ?= $(LEVEL_BUILD)/integration
 INTEGRATION_BUDGETS ?=
 INTEGRATION_SHIFT_BUDGETS ?=
 

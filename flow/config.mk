@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# config.mk : flow settings for cls_slice on ASAP7
+# config.mk : flow settings of both levels on ASAP7
 # ---------------------------------------------------------------------------
 
 FLOW_DIR := $(dir $(DESIGN_CONFIG))
@@ -46,11 +46,9 @@ export LAYOUT_SRAM_ADVANCE = 20
 # Floorplan
 # ===========================================================================
 
-# Outline from the synthesized area and the SRAM columns (doc/floorplan.rst,
-# section 2). Box 392.04 x 261.36 um, notch 196.02 x 130.68 um at the
-# north-east corner, core 1.08 um inside the die.
-export DIE_AREA        = 0 0  392.04 0  392.04 130.68  196.02 130.68  196.02 261.36  0 261.36
-export CORE_AREA       = 1.08 1.08  390.96 1.08  390.96 129.6  194.94 129.6  194.94 260.28  1.08 260.28
+# The outline is the level's (flow/levels/).
+export DIE_AREA        = $(LEVEL_DIE_AREA)
+export CORE_AREA       = $(LEVEL_CORE_AREA)
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl

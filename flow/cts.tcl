@@ -41,10 +41,24 @@ set clock_net [$clock_port getNet]
 # about 250 ps before their flops, so the enable, which also depends on
 # key_valid, has little of the cycle left. The SLVT gate takes 20 ps less
 # setup than the RVT one that synthesis chose.
-set gate_places [dict create \
-    {gen_pipe\[0\].u_pipe.u_clock_gate.u_icg} [list pipe0  -6.0  +4.0] \
-    {gen_pipe\[1\].u_pipe.u_clock_gate.u_icg} [list pipe1  +6.0  -4.0] \
-    {u_update.u_clock_gate.u_icg}             [list update -6.0  -4.0]]
+# The derivative's one pipeline spans both legs, and its gate stands where
+# the slice's pipeline 0 gate does.
+switch -- $::env(DESIGN_NAME) {
+    cls_slice {
+        set gate_places [dict create \
+            {gen_pipe\[0\].u_pipe.u_clock_gate.u_icg} [list pipe0  -6.0  +4.0] \
+            {gen_pipe\[1\].u_pipe.u_clock_gate.u_icg} [list pipe1  +6.0  -4.0] \
+            {u_update.u_clock_gate.u_icg}             [list update -6.0  -4.0]]
+    }
+    cls_slice_p1 {
+        set gate_places [dict create \
+            {gen_pipe\[0\].u_pipe.u_clock_gate.u_icg} [list pipe0  -6.0  +4.0] \
+            {u_update.u_clock_gate.u_icg}             [list update -6.0  -4.0]]
+    }
+    default {
+        error "cts.tcl: no clock gate places for $::env(DESIGN_NAME)"
+    }
+}
 
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 dict for {name place} $gate_places {

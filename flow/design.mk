@@ -4,26 +4,10 @@
 
 # LEVEL picks the slice (two pipelines) or its one-pipeline derivative.
 # Both are built from the same RTL and flow scripts, each in its own build
-# folder.
+# folder, and flow/levels/ holds what differs.
 LEVEL           ?= cls_slice
-
-ifeq ($(LEVEL),cls_slice)
-DESIGN          := cls_slice
-DESIGN_JSON     := design.json
-PIPES           := 2
-SCAN_CHAINS     := 24
-RTL_DEFINES     :=
-LEVEL_BUILD     := build
-else ifeq ($(LEVEL),cls_slice_p1)
-DESIGN          := cls_slice_p1
-DESIGN_JSON     := designs/cls_slice_p1.json
-PIPES           := 1
-SCAN_CHAINS     := 15
-RTL_DEFINES     := CLS_SLICE_P1=1
-LEVEL_BUILD     := build/p1
-else
-$(error LEVEL is $(LEVEL), expected cls_slice or cls_slice_p1)
-endif
+export LEVEL
+include $(FLOW_DIR)levels/$(LEVEL).mk
 
 # Both levels have the same ports by name, clocks and modes, and the
 # derivative keeps the slice's instance names, so one set of constraints

@@ -102,9 +102,15 @@ proc lane_bits {bus lane width} {
     return $names
 }
 
-set lane1 [concat [list "key_valid\[1\]"] [lane_bits key_tag 1 16] [lane_bits key_tuple 1 104]]
-set lane0 [concat [list "key_valid\[0\]"] [lane_bits key_tag 0 16] [lane_bits key_tuple 0 104]]
-set keys  [concat $lane1 [port_bits key_ready] $lane0]
+# The derivative has lane 0 alone, above key_ready.
+set lanes [llength [port_bits key_valid*]]
+set keys  {}
+for {set lane [expr {$lanes - 1}]} {$lane >= 0} {incr lane -1} {
+    if {$lane == 0} {
+        set keys [concat $keys [port_bits key_ready]]
+    }
+    set keys [concat $keys [list "key_valid\[$lane\]"] [lane_bits key_tag $lane 16] [lane_bits key_tuple $lane 104]]
+}
 set key_start [expr {$notch_y + 2.0}]
 if {$key_start + [llength $keys] * $key_pitch > $key_top} {
     error "pins.tcl: key pins run past the lower half of the notch edge"
@@ -123,10 +129,12 @@ place_pin -pin_name rst_core_n -layer M5 -location [list $x 0.3] -pin_size [list
 set result_pitch 0.24
 set results0 [concat [lane_bits res_valid 0 1] [lane_bits res_hit 0 1] [lane_bits res_tag 0 16] \
                      [lane_bits res_index 0 10] [lane_bits res_action 0 32]]
-set results1 [concat [lane_bits res_valid 1 1] [lane_bits res_hit 1 1] [lane_bits res_tag 1 16] \
-                     [lane_bits res_index 1 10] [lane_bits res_action 1 32]]
 pins_on_south [lreverse $results0] [expr {$middle - 3.0 - [llength $results0] * $result_pitch}] $result_pitch {M5 M7}
-pins_on_south $results1 [expr {$middle + 3.0}] $result_pitch {M5 M7}
+if {$lanes > 1} {
+    set results1 [concat [lane_bits res_valid 1 1] [lane_bits res_hit 1 1] [lane_bits res_tag 1 16] \
+                         [lane_bits res_index 1 10] [lane_bits res_action 1 32]]
+    pins_on_south $results1 [expr {$middle + 3.0}] $result_pitch {M5 M7}
+}
 
 # ---------------------------------------------------------------------------
 # Fabric clock, AHB, interrupt and scan: west edge, middle, on M6

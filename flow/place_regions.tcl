@@ -41,10 +41,20 @@ proc sram_box {block pattern} {
 }
 
 # name, pipeline, key stages, SRAMs to the west of the channel, SRAMs to its east
-set regions {
-    p0_l34 0 {6 7 8}
-        {^gen_pipe\[0\]\.u_pipe\.gen_level\[3\]\.}
-        {^gen_pipe\[0\]\.u_pipe\.gen_level\[4\]\.}
+switch -- $::env(DESIGN_NAME) {
+    cls_slice {
+        set regions {
+            p0_l34 0 {6 7 8}
+                {^gen_pipe\[0\]\.u_pipe\.gen_level\[3\]\.}
+                {^gen_pipe\[0\]\.u_pipe\.gen_level\[4\]\.}
+        }
+    }
+    cls_slice_p1 {
+        set regions {}
+    }
+    default {
+        error "place_regions.tcl: no regions for $::env(DESIGN_NAME)"
+    }
 }
 
 foreach {name pipe stages west east} $regions {

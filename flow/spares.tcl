@@ -14,14 +14,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # instance name. The walk clusters take a pipeline's control registers
 # without its datapath, the bucket clusters its bucket and match stage.
 set pipe_datapath {\.(key_q|tag_q|ret_data|u_bucket|u_match|u_root\.root_node)|\.(index0|index1|mask0|mask1|shift1|base|pointer)\[}
-set clusters [list \
-    merge   {^u_merge\.}                      {}              clk_core \
-    pipe0   {^gen_pipe\[0\]\.u_pipe\.}        $pipe_datapath  clk_core \
-    pipe1   {^gen_pipe\[1\]\.u_pipe\.}        $pipe_datapath  clk_core \
-    bucket0 {^gen_pipe\[0\]\.u_pipe\.(u_bucket|u_match)\.} {} clk_core \
-    bucket1 {^gen_pipe\[1\]\.u_pipe\.(u_bucket|u_match)\.} {} clk_core \
-    update  {^u_update\.}                     {}              clk_core \
-    ahb     {^u_ahb\.}                        {}              clk_fabric]
+set pipes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_pipe\\?\[([0-9]+)\\?\]} [$inst getName] -> pipe] && [lsearch -exact $pipes $pipe] < 0} {
+        lappend pipes $pipe
+    }
+}
+set pipes [lsort -integer $pipes]
+set clusters [list merge {^u_merge\.} {} clk_core]
+foreach pipe $pipes {
+    lappend clusters pipe$pipe "^gen_pipe\\\[$pipe\\\]\\.u_pipe\\." $pipe_datapath clk_core
+}
+foreach pipe $pipes {
+    lappend clusters bucket$pipe "^gen_pipe\\\[$pipe\\\]\\.u_pipe\\.(u_bucket|u_match)\\." {} clk_core
+}
+lappend clusters update {^u_update\.} {} clk_core ahb {^u_ahb\.} {} clk_fabric
 
 # The kit has no mux cell, so AO22 with a spare inverter on the select
 # stands in for a 2:1 mux. Widest cells go first, while the free runs near

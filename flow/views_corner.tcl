@@ -51,11 +51,11 @@ close $out
 # The tree's insertion belongs inside the arcs, which count from the clock
 # pins, so no source latency is added.
 set_clock_latency -source 0 [all_clocks]
-set library cls_slice_$::env(VIEW_CORNER)
+set library $::env(VIEW_CELL)_$::env(VIEW_CORNER)
 if {$mode eq "shift"} {
-    set library cls_slice_shift_$::env(VIEW_CORNER)
+    set library $::env(VIEW_CELL)_shift_$::env(VIEW_CORNER)
 }
-write_timing_model -library_name $library -cell_name cls_slice $::env(VIEW_LIB)
+write_timing_model -library_name $library -cell_name $::env(VIEW_CELL) $::env(VIEW_LIB)
 
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1

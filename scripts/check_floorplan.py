@@ -102,8 +102,9 @@ def expand(value, variables):
 
 def read_config(path):
     variables = {"DESIGN_CONFIG": os.path.abspath(path)}
-    if "FLOW_HOME" in os.environ:
-        variables["FLOW_HOME"] = os.environ["FLOW_HOME"]
+    for name in ("FLOW_HOME", "LEVEL"):
+        if name in os.environ:
+            variables[name] = os.environ[name]
     read_make(path, variables)
     return variables
 
