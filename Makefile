@@ -17,6 +17,11 @@ include releases.mk
 .PHONY: all
 all: place
 
+# Any target with the suffix -p1 is made at the one-pipeline derivative
+# (make signoff-p1, make place-p1).
+%-p1: FORCE
+	@$(MAKE) --no-print-directory LEVEL=cls_slice_p1 $*
+
 # ===========================================================================
 # Sources
 # ===========================================================================

@@ -70,7 +70,11 @@ route-slack: $(FLOW_BUILD)/eco.stamp
 # Continuous integration
 # ===========================================================================
 
-CI_STEPS ?= model-test bench formal gate-check gate-check-bad-inputs synth place place-slack check-floorplan \
+# Steps with the suffix -p1 run at the derivative. Its layout goes as far
+# as placement, with the checks that a placed layout allows.
+CI_STEPS ?= model-test bench bench-p1 formal gate-check gate-check-p1 gate-check-bad-inputs \
+            synth place place-slack check-floorplan early \
+            synth-p1 place-p1 place-slack-p1 check-floorplan-p1 early-p1 \
             final route-drc spare-cells check-final scan-shift equiv reset-sim
 
 # A failing step whose name stands as a row of signoff/pending is an open
