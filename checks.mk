@@ -9,6 +9,13 @@ include tools/check.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECK_LOG      := build/checks/ci.log
 
+# The level's top, sizes and defines, for the own checks' simulations. Each
+# level keeps its own check folders under its build folder.
+LEVEL_ARGS     := --top $(DESIGN) --pipes $(PIPES) --scan-chains $(SCAN_CHAINS) \
+                  $(foreach define,$(RTL_DEFINES),--define $(define))
+CHECK_BUILD    := $(LEVEL_BUILD)/checks
+SCAN_BUILD     := $(LEVEL_BUILD)/scan
+
 # ===========================================================================
 # Function
 # ===========================================================================
@@ -43,20 +50,22 @@ place-slack: $(FLOW_BUILD)/place.stamp
 	|| { echo "place-slack: negative setup slack after placement"; exit 1; }
 
 reset-sim:
-	python3 scripts/reset_4state_sim.py
+	python3 scripts/reset_4state_sim.py $(LEVEL_ARGS) --build $(SCAN_BUILD)/reset
 
 # Every clock gate of the RTL, found by a bind to the wrapper, against the
 # enable that it sampled. GATE_WRAPPER runs it with another wrapper.
 GATE_WRAPPER ?=
 
 gate-check:
-	python3 scripts/gate_check.py $(if $(GATE_WRAPPER),--gate $(GATE_WRAPPER))
+	python3 scripts/gate_check.py $(LEVEL_ARGS) --build $(CHECK_BUILD)/gate_check $(if $(GATE_WRAPPER),--gate $(GATE_WRAPPER))
 
-# The gate check must fail with every gate held open, with pipeline 1's
-# gate alone held open, with no gate found, with both pipelines' busy
-# flags held at 1 and with pipeline 1's slot busy flag held at 1.
+# The gate check must fail with every gate held open, with the last
+# pipeline's gate alone held open, with no gate found, with every
+# pipeline's busy flag held at 1 and with the last pipeline's slot busy
+# flag held at 1. The last pipeline is pipeline 1 of the slice and
+# pipeline 0 of the derivative.
 gate-check-bad-inputs:
-	python3 scripts/gate_check_bad_inputs.py --work build/checks/gate_bad_inputs
+	python3 scripts/gate_check_bad_inputs.py $(LEVEL_ARGS) --work $(CHECK_BUILD)/gate_bad_inputs
 
 # Router markers and slack of the routed layout, after the ECO stage.
 .PHONY: route-drc route-slack
@@ -120,7 +129,7 @@ scan-shift:
 	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST)
 
 reset-sim-netlist:
-	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST)
+	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST) $(LEVEL_ARGS) --build $(SCAN_BUILD)/reset
 
 # Every own check runs, and the target fails if any of them failed.
 own-checks:

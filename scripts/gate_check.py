@@ -12,7 +12,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from reset_4state_sim import CheckError, read_design_settings, rtl_files  # noqa: E402
+from reset_4state_sim import CheckError, add_level_arguments, level_lines, rtl_files  # noqa: E402
 
 PACKAGE = os.path.join(HERE, "gate_check_pkg.sv")
 MONITOR = os.path.join(HERE, "gate_monitor.sv")
@@ -30,10 +30,6 @@ def cell_folder(cells):
 
 
 def write_file_list(arguments, build):
-    settings = read_design_settings(arguments.design)
-    if settings["DESIGN"] != "cls_slice":
-        raise CheckError(f"the harness instantiates cls_slice, the design is {settings['DESIGN']}")
-
     lines = []
     cells = cell_folder(arguments.cells)
     for name in KIT_MODELS:
@@ -62,7 +58,7 @@ def write_file_list(arguments, build):
             raise CheckError(f"no file {path}")
 
     lines.append(f"+incdir+{os.path.abspath(arguments.rtl)}")
-    lines += [f"-G PIPES={settings['PIPES']}", f"-G SCAN_CHAINS={settings['SCAN_CHAINS']}"]
+    lines += level_lines(arguments, rtl=True)
     lines += [os.path.abspath(path) for path in [PACKAGE] + macros + sources + [arguments.monitor, HARNESS]]
     file_list = os.path.join(build, "files.f")
     with open(file_list, "w") as out:
@@ -76,7 +72,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="RTL folder (default rtl)")
     parser.add_argument("--gate", help="clock gate wrapper to use in place of the one in the RTL folder")
     parser.add_argument("--monitor", default=MONITOR, help="monitor and its bind (default scripts/gate_monitor.sv)")
-    parser.add_argument("--design", default="flow/design.mk", help="design settings (default flow/design.mk)")
+    add_level_arguments(parser)
     parser.add_argument("--macros", default="sim/macros", help="folder of the SRAM models")
     parser.add_argument("--cells", default=None, help="folder of the kit's cell models")
     parser.add_argument("--build", default="build/checks/gate_check", help="work folder")

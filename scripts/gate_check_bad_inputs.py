@@ -11,11 +11,16 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from reset_4state_sim import add_level_arguments  # noqa: E402
+
 CHECK = os.path.join(HERE, "gate_check.py")
 MONITOR = os.path.join(HERE, "gate_monitor.sv")
-PIPE1_GATE = "gen_pipe[1].u_pipe.u_clock_gate"
-PIPE1_SLOT_GATE = "gen_pipe[1].u_pipe.u_slot_gate"
 EVERY_GATE = None
+
+
+def pipe_scope(index):
+    return f"gen_pipe[{index}].u_pipe"
 
 
 def spoil(text, pattern, replacement, label):
@@ -29,8 +34,19 @@ def main():
     parser = argparse.ArgumentParser(description="Run the clock gate check on spoiled copies, each of which "
                                                  "it must fail.")
     parser.add_argument("--rtl", default="rtl", help="RTL folder (default rtl)")
+    add_level_arguments(parser)
     parser.add_argument("--work", default="build/checks/gate_bad_inputs", help="work folder")
     arguments = parser.parse_args()
+    level = ["--top", arguments.top, "--pipes", str(arguments.pipes), "--scan-chains", str(arguments.scan_chains)]
+    for define in arguments.define:
+        level += ["--define", define]
+
+    # The single-pipeline cases spoil the last pipeline, which is pipeline 1
+    # of the slice and pipeline 0 of the one-pipeline derivative.
+    last_pipe = arguments.pipes - 1
+    last_gate = f"{pipe_scope(last_pipe)}.u_clock_gate"
+    last_slot_gate = f"{pipe_scope(last_pipe)}.u_slot_gate"
+    pipe_gates = [f"{pipe_scope(index)}.u_clock_gate" for index in range(arguments.pipes)]
 
     os.makedirs(arguments.work, exist_ok=True)
     wrapper = open(os.path.join(arguments.rtl, "clock_gate.sv")).read()
@@ -41,33 +57,34 @@ def main():
     held = spoil(wrapper, r"^(\s*\.ENA\s*)\(enable\)", r"\1(1'b1)", "enable pin")
     cases.append(("every gate held open", "--gate", "clock_gate.sv", held, EVERY_GATE, "edges passed while closed"))
 
-    # Pipeline 1's gate alone held open, as mutant 18 of seed 5 does
+    # The last pipeline's gate alone held open, as mutant 18 of seed 5 holds
+    # pipeline 1's
     alone = spoil(wrapper, r"^(\s*)(ICGx1_\S+ u_icg \()",
-                  rf"""\1logic hold_open;\n\n\1initial hold_open = ($sformatf("%m") == "gate_check_tb.u_slice.{PIPE1_GATE}");\n\n\1\2""",
+                  rf"""\1logic hold_open;\n\n\1initial hold_open = ($sformatf("%m") == "gate_check_tb.u_slice.{last_gate}");\n\n\1\2""",
                   "cell instance")
     alone = spoil(alone, r"^(\s*\.ENA\s*)\(enable\)", r"\1(enable | hold_open)", "enable pin")
-    cases.append(("pipeline 1's gate held open", "--gate", "clock_gate_pipe1.sv", alone, [PIPE1_GATE],
+    cases.append((f"pipeline {last_pipe}'s gate held open", "--gate", f"clock_gate_pipe{last_pipe}.sv", alone, [last_gate],
                   "edges passed while closed"))
 
     # No monitor bound, so no gate is found
     unbound = spoil(monitor, r"^bind clock_gate gate_monitor u_gate_monitor \((.|\n)*?\);\n", "", "bind")
     cases.append(("no monitor bound", "--monitor", "gate_monitor_unbound.sv", unbound, [], "no clock_gate instance found"))
 
-    # Both pipelines' busy flags held at 1 once set, so their gates stay open
+    # Every pipeline's busy flag held at 1 once set, so its gate stays open
     # after the first key
     pipe = open(os.path.join(arguments.rtl, "cls_pipe.sv")).read()
     busy = spoil(pipe, r"^(\s*busy <= )occupied;", r"\g<1>1'b1;", "busy flag")
-    cases.append(("pipeline busy flags held at 1", "--rtl", "cls_pipe.sv", busy,
-                  ["gen_pipe[0].u_pipe.u_clock_gate", PIPE1_GATE], "never closes after it opened"))
+    cases.append(("pipeline busy flags held at 1", "--rtl", "cls_pipe.sv", busy, pipe_gates,
+                  "never closes after it opened"))
 
-    # Pipeline 1's slot busy flag held at 1, as mutants 108 of seed 2 and 97
-    # of seed 4 of release 1.3 hold it. Its gate then opens with the
-    # pipeline's gate, and is judged against it.
+    # The last pipeline's slot busy flag held at 1, as mutants 108 of seed 2
+    # and 97 of seed 4 of release 1.3 hold pipeline 1's. Its gate then opens
+    # with the pipeline's gate, and is judged against it.
     slot = spoil(pipe, r"^(\s*)(logic slot_busy;)",
-                 r"""\1\2\n\1logic hold_slot;\n\n\1initial hold_slot = ($sformatf("%m") == "gate_check_tb.u_slice.gen_pipe[1].u_pipe");""",
+                 rf"""\1\2\n\1logic hold_slot;\n\n\1initial hold_slot = ($sformatf("%m") == "gate_check_tb.u_slice.{pipe_scope(last_pipe)}");""",
                  "slot flag")
     slot = spoil(slot, r"^(\s*slot_next = in_slot_valid);", r"\1 | hold_slot;", "slot flag")
-    cases.append(("pipeline 1's slot busy flag held at 1", "--rtl", "cls_pipe.sv", slot, [PIPE1_SLOT_GATE],
+    cases.append((f"pipeline {last_pipe}'s slot busy flag held at 1", "--rtl", "cls_pipe.sv", slot, [last_slot_gate],
                   "closed in fewer than 100 cycles while its unit gate is open"))
 
     failures = []
@@ -85,7 +102,7 @@ def main():
             path = os.path.join(case_work, name)
             extra = [option, path]
         open(path, "w").write(text)
-        result = subprocess.run([sys.executable, CHECK, "--rtl", rtl, *extra, "--build", case_work],
+        result = subprocess.run([sys.executable, CHECK, "--rtl", rtl, *level, *extra, "--build", case_work],
                                 capture_output=True, text=True)
         lines = result.stdout.strip().splitlines()
         last = lines[-1] if lines else ""

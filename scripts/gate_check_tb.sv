@@ -80,7 +80,8 @@ module gate_check_tb #(
   logic                   upd_irq;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  cls_slice #(
+  // The check script defines DESIGN_TOP as the level's top module
+  `DESIGN_TOP #(
     .PIPES       (PIPES),
     .SCAN_CHAINS (SCAN_CHAINS)
   ) u_slice (

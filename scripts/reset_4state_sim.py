@@ -22,18 +22,25 @@ class CheckError(Exception):
     pass
 
 
-def read_design_settings(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"no file {path}")
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*([A-Z_]+)\s*:?=\s*(\S+)", line.split("#", 1)[0])
-        if match:
-            settings[match.group(1)] = match.group(2)
-    for name in ("DESIGN", "PIPES", "SCAN_CHAINS"):
-        if name not in settings:
-            raise CheckError(f"{path} sets no {name}")
-    return settings
+# The level's top, sizes and defines come from make (flow/design.mk).
+def add_level_arguments(parser):
+    parser.add_argument("--top", required=True, help="top module of the level (DESIGN)")
+    parser.add_argument("--pipes", type=int, required=True, help="lookup pipelines of the level (PIPES)")
+    parser.add_argument("--scan-chains", type=int, required=True, help="scan chains of the level (SCAN_CHAINS)")
+    parser.add_argument("--define", action="append", default=[],
+                        help="RTL define NAME=VALUE of the level, may be repeated (RTL_DEFINES)")
+
+
+# The harnesses instantiate the top by the macro DESIGN_TOP and size their
+# ports by PIPES and SCAN_CHAINS.
+def level_lines(arguments, rtl):
+    if arguments.pipes < 1 or arguments.scan_chains < 1:
+        raise CheckError(f"{arguments.pipes} pipelines and {arguments.scan_chains} scan chains")
+    lines = [f"+define+DESIGN_TOP={arguments.top}"]
+    if rtl:
+        lines += [f"+define+{define}" for define in arguments.define]
+    lines += [f"-G PIPES={arguments.pipes}", f"-G SCAN_CHAINS={arguments.scan_chains}"]
+    return lines
 
 
 # The package comes first, because the other units import it.
@@ -52,7 +59,7 @@ def main():
                                                  "control output is unknown.")
     parser.add_argument("--rtl", default="rtl", help="RTL folder (default rtl)")
     parser.add_argument("--netlist", help="gate-level netlist to run instead of the RTL")
-    parser.add_argument("--design", default="flow/design.mk", help="design settings (default flow/design.mk)")
+    add_level_arguments(parser)
     parser.add_argument("--macros", default="sim/macros", help="folder of the SRAM models")
     parser.add_argument("--cells", default=None, help="folder of the kit's cell models")
     parser.add_argument("--build", default="build/scan/reset", help="work folder")
@@ -69,10 +76,6 @@ def main():
             if "FLOW_HOME" not in os.environ:
                 raise CheckError("FLOW_HOME is not set and no --cells was given")
             cells = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
-        settings = read_design_settings(arguments.design)
-        if settings["DESIGN"] != "cls_slice":
-            raise CheckError(f"the harness instantiates cls_slice, the design is {settings['DESIGN']}")
-
         build = os.path.abspath(arguments.build)
         os.makedirs(build, exist_ok=True)
         macros = sorted(os.path.join(arguments.macros, name) for name in os.listdir(arguments.macros)
@@ -94,7 +97,7 @@ def main():
                 lines.append(f"-v {path}")
             lines.append(f"+incdir+{os.path.abspath(arguments.rtl)}")
             sources = rtl_files(arguments.rtl)
-        lines += [f"-G PIPES={settings['PIPES']}", f"-G SCAN_CHAINS={settings['SCAN_CHAINS']}"]
+        lines += level_lines(arguments, rtl=not arguments.netlist)
         lines += [os.path.abspath(path) for path in macros + sources + [HARNESS]]
         file_list = os.path.join(build, "files.f")
         with open(file_list, "w") as out:
@@ -111,7 +114,7 @@ def main():
         print(f"reset_4state: ERROR {error}")
         return 2
 
-    what = "netlist" if arguments.netlist else "RTL"
+    what = f"{arguments.top} netlist" if arguments.netlist else f"{arguments.top} RTL"
     failed = 0
     for seed, returncode, log_path, log in runs:
         for line in log.splitlines():

@@ -40,7 +40,8 @@ module reset_4state_tb #(
   logic                   upd_irq;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  cls_slice dut (
+  // The check script defines DESIGN_TOP as the level's top module
+  `DESIGN_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .key_valid     ('0),
