@@ -126,7 +126,8 @@ check-final:
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
 
 scan-shift:
-	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST)
+	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --top $(DESIGN) --scan-chains $(SCAN_CHAINS) \
+	  --build $(SCAN_BUILD)/shift
 
 reset-sim-netlist:
 	python3 scripts/reset_4state_sim.py --netlist $(FINAL_NETLIST) $(LEVEL_ARGS) --build $(SCAN_BUILD)/reset

@@ -61,14 +61,16 @@ def read_ports(path, top):
     end = text.find("endmodule", start.end())
     body = text[start.end():end]
     ports = {}
-    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);",
-                                               body, re.M):
+    widths = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", body, re.M):
         for name in names.split(","):
             ports[name.strip()] = direction
+            widths[name.strip()] = abs(int(msb) - int(lsb)) + 1 if msb else 1
     if "scan_in" not in ports or "scan_out" not in ports:
         raise CheckError(f"module {top} has no scan_in and scan_out ports")
     instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M)
-    return ports, {name.lstrip("\\"): cell for cell, name in instances}
+    return ports, widths, {name.lstrip("\\"): cell for cell, name in instances}
 
 
 # ===========================================================================
@@ -143,7 +145,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a random pattern through every scan chain of a netlist.")
     parser.add_argument("netlist", help="gate-level netlist with the chains stitched")
     parser.add_argument("--chains", help="scan chain order (default scan_chains.txt beside the netlist)")
-    parser.add_argument("--top", default="cls_slice")
+    parser.add_argument("--top", required=True, help="top module of the level (DESIGN)")
+    parser.add_argument("--scan-chains", type=int, required=True, help="scan chains of the level (SCAN_CHAINS)")
     parser.add_argument("--build", default="build/scan/shift", help="work folder")
     parser.add_argument("--macros", default="sim/macros", help="folder of the SRAM models")
     parser.add_argument("--cells", default=None, help="folder of the kit's cell models")
@@ -161,7 +164,13 @@ def main():
             cells = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
 
         chains = read_chains(arguments.chains or os.path.join(os.path.dirname(arguments.netlist), "scan_chains.txt"))
-        ports, instances = read_ports(arguments.netlist, arguments.top)
+        ports, widths, instances = read_ports(arguments.netlist, arguments.top)
+        if len(chains) != arguments.scan_chains:
+            raise CheckError(f"{len(chains)} chains in the chain file, the level has {arguments.scan_chains}")
+        for port in ("scan_in", "scan_out"):
+            if widths[port] != arguments.scan_chains:
+                raise CheckError(f"{port} of {arguments.top} is {widths[port]} bits wide, the level has"
+                                 f" {arguments.scan_chains} chains")
         missing = [inst for chain in chains for inst in chain if inst not in instances]
         if missing:
             raise CheckError(f"{len(missing)} chain flops are not in the netlist, first {missing[0]}")
