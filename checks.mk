@@ -110,8 +110,14 @@ OWN_CHECKS ?= clock-table hold-share slvt-share spare-cells check-final scan-shi
               gate-check
 
 .PHONY: clock-table hold-share slvt-share spare-cells check-final scan-shift reset-sim-netlist own-checks signoff
+
+# Each level writes its own generated table, doc/clock_table.rst for the
+# slice and doc/clock_table_p1.rst for the derivative.
+CLOCK_TABLE_RST := doc/clock_table$(DESIGN:cls_slice%=%).rst
+
 clock-table:
-	python3 scripts/clock_table.py $(FINAL_DEF)
+	python3 scripts/clock_table.py $(FINAL_DEF) --design $(DESIGN) --pipes $(PIPES) --sdc $(CONSTRAINTS)_func.sdc \
+	  --work $(CHECK_BUILD)/clock_table --rst $(CLOCK_TABLE_RST)
 
 hold-share:
 	python3 scripts/hold_share.py $(FINAL_DEF)
