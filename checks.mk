@@ -126,7 +126,7 @@ slvt-share:
 	python3 scripts/slvt_share.py $(FINAL_DEF)
 
 spare-cells:
-	python3 scripts/spare_cells.py $(FINAL_DEF)
+	python3 scripts/spare_cells.py $(FINAL_DEF) --pipes $(PIPES)
 
 check-final:
 	python3 scripts/check_floorplan.py $(FINAL_DEF)

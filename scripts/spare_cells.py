@@ -17,16 +17,16 @@ from layout_cells import CheckError as LayoutError
 # Plan
 # ===========================================================================
 
-# The same clusters and mix as flow/spares.tcl, which creates them.
-CLUSTERS = {
-    "merge":   "clk_core",
-    "pipe0":   "clk_core",
-    "pipe1":   "clk_core",
-    "bucket0": "clk_core",
-    "bucket1": "clk_core",
-    "update":  "clk_core",
-    "ahb":     "clk_fabric",
-}
+# The same clusters and mix as flow/spares.tcl, which creates them. Each
+# pipeline has a walk and a bucket cluster.
+def plan_clusters(pipes):
+    clusters = {"merge": "clk_core"}
+    clusters.update({f"pipe{index}": "clk_core" for index in range(pipes)})
+    clusters.update({f"bucket{index}": "clk_core" for index in range(pipes)})
+    clusters.update({"update": "clk_core", "ahb": "clk_fabric"})
+    return clusters
+
+
 MIX = [
     ("flop",  "SDFHx1_ASAP7_75t_R",  12),
     ("xor2",  "XOR2x1_ASAP7_75t_R",   2),
@@ -50,8 +50,8 @@ SHARE_PCT = (0.8, 1.5)
 PLACED    = ("PLACED", "FIXED", "FIRM")
 
 
-def expected_spares():
-    for cluster, clock in CLUSTERS.items():
+def expected_spares(clusters):
+    for cluster, clock in clusters.items():
         for kind, master, count in MIX:
             for number in range(count):
                 yield f"{SPARE_PREFIX}{cluster}_{kind}_{number}", cluster, kind, master, clock
@@ -123,8 +123,10 @@ def main():
     parser = argparse.ArgumentParser(description="Count the spare cells of a DEF by cluster and kind, "
                                                  "and check them against the plan.")
     parser.add_argument("def_file", help="routed (or placed) DEF")
+    parser.add_argument("--pipes", type=int, required=True, help="lookup pipelines of the level (PIPES)")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF files (default the platform's)")
     arguments = parser.parse_args()
+    clusters = plan_clusters(arguments.pipes)
 
     try:
         lefs = arguments.lef or default_lefs()
@@ -156,7 +158,7 @@ def main():
     areas = defaultdict(float)
     places = defaultdict(list)
     expected = set()
-    for name, cluster, kind, master_name, clock in expected_spares():
+    for name, cluster, kind, master_name, clock in expected_spares(clusters):
         expected.update((name, f"{name}_tie"))
         if name not in components:
             missing.append(name)
@@ -181,9 +183,9 @@ def main():
     kinds = [kind for kind, _, _ in MIX]
     print(f"spare_cells: {'cluster':<8} {'centre (um)':>16} {'span (um)':>13}  "
           + " ".join(f"{kind:>5}" for kind in kinds) + f" {'ties':>5} {'um2':>7}")
-    for cluster in CLUSTERS:
+    for cluster in clusters:
         points = places[cluster]
-        ties = sum(1 for name, _, _, _, _ in expected_spares() if name.startswith(f"{SPARE_PREFIX}{cluster}_")
+        ties = sum(1 for name, _, _, _, _ in expected_spares(clusters) if name.startswith(f"{SPARE_PREFIX}{cluster}_")
                    and f"{name}_tie" in components)
         if points:
             xs = [x for x, _ in points]
@@ -201,7 +203,7 @@ def main():
         if unknown_used:
             failures.append(f"the patch uses {len(unknown_used)} cells that are no planned spare, first {unknown_used[0]}")
         print(f"spare_cells: {'cluster':<8} {'used':>5} {'left':>5}  used by kind")
-        for cluster in CLUSTERS:
+        for cluster in clusters:
             taken = sum(used[cluster].values())
             left = sum(counts[cluster].values()) - taken
             detail = ", ".join(f"{kind} {count}" for kind, count in used[cluster].items()) or "none"
@@ -211,7 +213,7 @@ def main():
     total_area = sum(area for _, _, area in cells)
     share = 100.0 * spare_area / total_area
     spares = sum(sum(counter.values()) for counter in counts.values())
-    planned = sum(count for _, _, count in MIX) * len(CLUSTERS)
+    planned = sum(count for _, _, count in MIX) * len(clusters)
     print(f"spare_cells: {spares} of {planned} spares, {spare_area:.2f} um2 with their tie cells,"
           f" {share:.2f}% of {total_area:.1f} um2 of standard cells")
     low, high = SHARE_PCT
