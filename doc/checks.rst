@@ -9,15 +9,15 @@ cls_slice checks
 1. Design checks
 ================
 
-The sign-off command judges timing, layout and function of cls_slice, but a
-few of the specification's targets lie outside it: the clock arrivals at the
-SRAMs against their own flops, the share of hold buffers and of SLVT cells,
-and the proof that the last layout netlist still equals the RTL. Each of
-these is measured by a short script of the project on the layout that the
-flow wrote. Every script exits with 0 when all its limits hold, 1 when a
-limit is missed (and names it), and 2 when it cannot run. A missing file,
-tool or report line, an unparsed line or a time-out ends in 2, which counts
-as a failure.
+The sign-off command judges timing, layout and function of each level of
+the design, but a few of the specification's targets lie outside it: the
+clock arrivals at the SRAMs against their own flops, the share of hold
+buffers and of SLVT cells, and the proof that the last layout netlist still
+equals the RTL. Each of these is measured by a short script of the project
+on the layout that the flow wrote. Every script exits with 0 when all its
+limits hold, 1 when a limit is missed (and names it), and 2 when it cannot
+run. A missing file, tool or report line, an unparsed line or a time-out
+ends in 2, which counts as a failure.
 
 The checks and their limits are listed below.
 
@@ -37,6 +37,11 @@ Routed slack  setup at WC and hold at BC after the threshold repair of the     0
               ECO stage
 Spare cells   spares by cluster, each with its inputs tied and each flop on    every spare
               its clock tree
+Scan shift    a random pattern shifted in and out of every chain of the final  no mismatch
+              netlist, and ``scan_out`` low without ``scan_en``
+Reset         ``key_ready``, ``res_valid``, ``ahb_hreadyout``, ``ahb_hresp``   none unknown
+              and ``upd_irq`` through and after both resets, in a four-state
+              simulation of the RTL and of the final netlist
 Views         the abstract's pins and obstructions against release 1.2's       equal
 Proofs        six invariants of the update engine, the dealer and pipeline     proved, and each
               1 that the reasons of mutant survivors rest on                   false twin fails
@@ -46,22 +51,50 @@ Clock gates   edges that each clock gate of the RTL passes while its sampled   n
                                                                                closing per gate
 ============  ===============================================================  ====================
 
-The checks run from the root of the checkout with the commands below, where
-``RESULTS`` stands for ``build/flow/orfs/results/asap7/cls_slice/base``, the
-flow's own final layout.
+The checks serve both levels, the slice (``cls_slice``, two pipelines) and
+its one-pipeline derivative (``cls_slice_p1``). Make runs them for the slice
+by default and for the derivative with ``LEVEL=cls_slice_p1`` on its command
+line. The level's settings come from its file in ``flow/levels/``, and make
+passes them to the scripts that use them. The settings that the checks take
+are listed below.
 
-============  ========================================================
+===============  =======================  ==========================  ===================================
+Setting          Slice                    Derivative                  Used for
+===============  =======================  ==========================  ===================================
+``DESIGN``       ``cls_slice``            ``cls_slice_p1``            top module of every simulation, the
+                                                                      clock table's title
+``PIPES``        2                        1                           port widths of the harnesses, the
+                                                                      SRAM count, the spare clusters and
+                                                                      the spoiled inputs of section 6
+``SCAN_CHAINS``  24                       15                          scan ports of the harnesses, the
+                                                                      chain count of the scan shift
+``RTL_DEFINES``  none                     ``CLS_SLICE_P1=1``          every simulation of the RTL
+``LEVEL_BUILD``  ``build``                ``build/p1``                work folders and the final layout
+clock table      ``doc/clock_table.rst``  ``doc/clock_table_p1.rst``  generated document (section 2)
+===============  =======================  ==========================  ===================================
+
+The checks run from the root of the checkout with the commands below. The
+layout checks read the level's final layout, ``6_final.def`` and
+``6_final.v`` in ``LEVEL_BUILD/flow/orfs/results/asap7/DESIGN/base``, and
+``FINAL_DEF=FILE`` and ``FINAL_NETLIST=FILE`` point them at another. The
+derivative's work folders are the slice's with ``build/p1`` in place of
+``build`` (``build/p1/checks/gate_check``, ``build/p1/scan/shift``).
+
+============  =====================================================
 Check         Command
-============  ========================================================
-Clock table   ``python3 scripts/clock_table.py RESULTS/6_final.def``
-Hold buffers  ``python3 scripts/hold_share.py RESULTS/6_final.def``
-SLVT cells    ``python3 scripts/slvt_share.py RESULTS/6_final.def``
+============  =====================================================
+Clock table   ``make clock-table``
+Hold buffers  ``make hold-share``
+SLVT cells    ``make slvt-share``
+Spare cells   ``make spare-cells``
+Scan shift    ``make scan-shift``
+Reset         ``make reset-sim`` (RTL), ``make reset-sim-netlist``
 Equivalence   ``make equiv``
 Router DRC    ``make route-drc``
 Routed slack  ``make route-slack``
 Wiring        ``make eco``, as part of the stage
-Clock gates   ``make gate-check``
-============  ========================================================
+Clock gates   ``make gate-check``, ``make gate-check-bad-inputs``
+============  =====================================================
 
 Release 1.2 was a metal-only patch of the release 1.1 layout. Its checks
 of the patch (the layers that it changed, its scratch route and their
@@ -98,12 +131,17 @@ SRAM window           the largest distance, either way, between the SRAM's clock
                       and the arrival at any of its launch or capture flops
 ====================  ===================================================================
 
-Each of the 44 SRAMs must have a clock arrival, at least one launch and one
-capture flop, and no path to or from a port or another macro. A design whose
-core flops hang on fewer than ten clock nets has no clock tree, and the
-check stops with 2. The script writes ``build/checks/clock_table/clock_table.csv``
-and the generated ``doc/clock_table.rst``, whose header names the DEF, its
-date and the checkout it was made from. The options ``--insertion``,
+The level must have 22 SRAMs for each pipeline (44 in the slice and 22 in
+the derivative). Each of them must have a clock arrival, at least one
+launch and one capture flop, and no path to or from a port or another
+macro. A design whose core flops hang on fewer than ten clock nets has no
+clock tree, and the check stops with 2. Both levels are timed with the
+same functional SDC (``constraints/cls_slice_func.sdc``), which make
+passes. The script writes ``clock_table.csv`` in
+``LEVEL_BUILD/checks/clock_table`` and the level's generated document,
+``doc/clock_table.rst`` for the slice and ``doc/clock_table_p1.rst`` for
+the derivative. Its title names the level, and its header names the DEF,
+its date and the checkout it was made from. The options ``--insertion``,
 ``--skew`` and ``--window`` change the limits, for a trial only.
 
 3. Hold buffers and SLVT cells
@@ -132,8 +170,9 @@ equal to the RTL. The netlist is ``6_final.v`` of the final stage. Before
 that stage has run, ``scripts/write_netlist.tcl`` writes one without fill,
 tap and decap cells from the ECO stage's ``5_route.def``, or else from
 ``3_place.def``. ``EQ_NETLIST=FILE`` checks another netlist. The reference
-is written from the RTL files of ``design.json`` with ``PIPES`` and
-``SCAN_CHAINS``, and the synthesis stages serve as hints. Both clocks are
+is written from the RTL files of the level's design JSON with its
+``PIPES``, ``SCAN_CHAINS`` and defines, and the synthesis stages serve as
+hints. The check runs in ``LEVEL_BUILD/eqcheck/last``. Both clocks are
 listed, with no check of glitches on clocks and resets, because the two
 clocks are asynchronous. Scan is compared in functional mode with
 ``scan_en`` held at 0, and ``scan_out`` is taken off the reference and off
@@ -251,25 +290,27 @@ figures in ``5_6_power.log``, which no script of the project reads.
 6. Clock gates
 ==============
 
-Every clock gate of the slice is an instance of the ``clock_gate`` wrapper,
-whose ICG cell takes ``enable`` and ``test_enable`` (``scan_en``) and drives
-``gated_clk``. ``make gate-check`` (``scripts/gate_check.py``) simulates the
-RTL with the kit's model of the cell and binds a monitor
-(``scripts/gate_monitor.sv``) to the wrapper module. Every instance is found
-this way, so a gate added to the RTL later is checked with no edit to the
-check. The monitor holds both enables while the clock is low, as the cell's
-latch does, and judges each rising edge by the values held. Edges with
-``test_enable`` high are not judged.
+Every clock gate of either level is an instance of the ``clock_gate``
+wrapper, whose ICG cell takes ``enable`` and ``test_enable`` (``scan_en``)
+and drives ``gated_clk``. ``make gate-check`` (``scripts/gate_check.py``)
+simulates the RTL with the kit's model of the cell and binds a monitor
+(``scripts/gate_monitor.sv``) to the wrapper module. Every instance is
+found this way, so a gate added to the RTL later is checked with no edit to
+the check. The monitor holds both enables while the clock is low, as the
+cell's latch does, and judges each rising edge by the values held. Edges
+with ``test_enable`` high are not judged.
 
-The harness (``scripts/gate_check_tb.sv``) drives the ports of the slice
-alone, and its bus master models the interconnect's HREADY. It runs the
-steps below after both resets, with 400 idle core cycles after each.
+The harness (``scripts/gate_check_tb.sv``) instantiates the level's top
+module, which the script names by the macro ``DESIGN_TOP``, with the
+level's ``PIPES`` and ``SCAN_CHAINS``. It drives the top's ports alone, and
+its bus master models the interconnect's HREADY. It runs the steps below
+after both resets, with 400 idle core cycles after each.
 
 ======  =============================================================================
 Step    Traffic
 ======  =============================================================================
 1       no keys and no commands
-2       keys on both lanes in every cycle for 200 cycles
+2       keys on every lane in every cycle for 200 cycles
 3       keys on 30% of lanes for 300 cycles
 4       TABLE_CLEAR (256 forced slots)
 5       NODE_WRITE of four L1 leaves and of a root that cuts dst port bits 15:14,
@@ -333,6 +374,44 @@ of the register gates left out).
    gate_check: 12547 keys taken, 12547 results, 12 commands
    gate_check: PASS, 29 gates, seed 1
 
+The derivative has 25 gates, the slice's without the four of pipeline 1.
+With ``LEVEL=cls_slice_p1``, on the same RTL and the checks of commit
+866e1f0, it printed the lines below in under a second (19 rows of the
+register gates left out). Its single lane takes about half the keys of the
+slice's two.
+
+.. code-block:: text
+
+   gate_check: gate                                   closed   passed       open closings  in unit
+   gate_check: u_ahb.u_limit_gate                       6164        0          1        1        .
+   gate_check: u_update.u_clock_gate                    9420        0      12286       12        .
+   gate_check: u_dealer.u_request_gate                 21432        0        274      274        .
+   gate_check: gen_pipe[0].u_pipe.u_clock_gate          4752        0      16954       16        .
+   gate_check: gen_pipe[0].u_pipe.u_slot_gate          13003        0       8703      276     8251
+   gate_check: gen_pipe[0].u_pipe.u_root.u_root_gate      21705        0          1        1    16953
+   gate_check: 6258 keys taken, 6258 results, 12 commands
+   gate_check: PASS, 25 gates, seed 1
+
+``make gate-check-bad-inputs`` (``scripts/gate_check_bad_inputs.py``) runs
+the check on five spoiled copies of the wrapper, the monitor or the
+pipeline, and fails unless the check fails on each with exit 1, on the
+gates and for the reason that the case expects. The cases that spoil one
+pipeline take the level's last one, which is pipeline 1 of the slice and
+pipeline 0 of the derivative. The cases are listed below.
+
+=====================================  ==========================================  ======================================
+Spoiled input                          Gates expected to fail                      Reason
+=====================================  ==========================================  ======================================
+``ENA`` of the wrapper tied to 1       every gate listed                           edges passed while closed
+``ENA`` held at 1 in the last          the last pipeline's ``u_clock_gate``        edges passed while closed
+pipeline's gate alone
+the monitor without its ``bind``       none                                        no ``clock_gate`` instance found
+every pipeline's busy flag held at 1   every pipeline's ``u_clock_gate``           never closes after it opened
+once set
+the last pipeline's slot busy flag     the last pipeline's ``u_slot_gate``         closed in fewer than 100 cycles while
+held at 1                                                                          its unit gate is open
+=====================================  ==========================================  ======================================
+
 The simulation has no delays, so the check judges the function of each gate
 against its own enable. It does not judge glitches or the timing of the
 enable at the cell, which the timing checks of the clock gates cover, nor
@@ -378,23 +457,34 @@ Scan shift      release 1.2's chain order with the patch's two flops      exit 1
                 swapped
 Views           the abstract with ``ahb_hrdata[1]`` moved by 0.054 um     exit 1, the pin named
 Clock gates     a wrapper with ``ENA`` tied to 1                          exit 1, edges passed while closed in
-                                                                          all 29 gates, and every command
+                                                                          all 29 gates of the slice and all 25
+                                                                          of the derivative, and every command
                                                                           ABORTED
-Clock gates     a wrapper that holds ``ENA`` at 1 in pipeline 1's gate    exit 1, 4,869 edges passed in pipeline
-                alone                                                     1's gate, the others clean
+Clock gates     a wrapper that holds ``ENA`` at 1 in the last pipeline's  exit 1, 4,869 edges passed in pipeline
+                gate alone                                                1's gate of the slice and 4,752 in
+                                                                          pipeline 0's of the derivative, the
+                                                                          others clean
 Clock gates     the monitor without its ``bind``                          exit 1, no gate found
-Clock gates     the RTL with both pipelines' busy flags held at 1         exit 1, both pipeline gates never
-                                                                          close after they opened
-Clock gates     the RTL with pipeline 1's slot busy flag held at 1        exit 1, its slot gate closed in one
+Clock gates     the RTL with every pipeline's busy flag held at 1         exit 1, every pipeline gate never
+                                                                          closes after it opened, at both levels
+Clock gates     the RTL with the last pipeline's slot busy flag at 1      exit 1, its slot gate closed in one
                                                                           cycle while the pipeline gate was
-                                                                          open
+                                                                          open, at both levels
+Clock table     the derivative's first final DEF judged with the slice's  exit 1, 22 SRAMs found, 44 expected
+                two pipelines
+Spare cells     the same DEF judged with the slice's two pipelines        exit 1, the 120 spares of pipeline 1's
+                                                                          clusters missing
+Scan shift      release 1.3's final netlist judged with the derivative's  exit 2, 24 chains in the chain file
+                15 chains
+Scan shift      release 1.3's final netlist with its chain file cut to    exit 2, ``scan_in`` 24 bits wide
+                15 chains, judged with 15
 ==============  ========================================================  ======================================
 
-The scan shift row was seen on release 1.2's layout, and
+The first scan shift row was seen on release 1.2's layout, and
 ``make release-1.2-signoff`` rebuilds and judges that input again in the
 release's own tree. The abstract with ``ahb_hrdata[1]`` moved is judged by
 every ``make views-compare``, and the five spoiled inputs of the clock
-gates by every ``make gate-check-bad-inputs``. Each job of ``make formal``
+gates by every ``make gate-check-bad-inputs``, at the level that it runs. Each job of ``make formal``
 carries a false property of its own, which must fail for the target to
 pass (runs mutants-4 to mutants-6).
 
