@@ -474,6 +474,8 @@ Clock table     the derivative's first final DEF judged with the slice's  exit 1
                 two pipelines
 Spare cells     the same DEF judged with the slice's two pipelines        exit 1, the 120 spares of pipeline 1's
                                                                           clusters missing
+Reset           the RTL with the dealer's ``key_ready`` flop holding its  exit 1, ``key_ready`` unknown in 24
+                value in reset                                            samples, at both levels
 Scan shift      release 1.3's final netlist judged with the derivative's  exit 2, 24 chains in the chain file
                 15 chains
 Scan shift      release 1.3's final netlist with its chain file cut to    exit 2, ``scan_in`` 24 bits wide
