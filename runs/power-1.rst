@@ -345,13 +345,44 @@ hold buffer row also holds buffers of other repairs named ``hold``.
 ================================
 
 Insertion delay came to 358.8 ps at SS (aim 360 ps, met). The worst SRAM
-window is 60.0 ps at SS (pipeline 0's bucket SRAMs against the rule copy's
-flops), at the limit of 60 ps and over the aim of 50 ps: the rule copy's
-gated branch arrives last, and its write paths into the bucket SRAMs bound
-the advance the ECO stage could take off those SRAMs. Routed wire is
-1,694 mm against the aim of 1,550 mm: the placement region of release 1.1
-stays, since without it detailed routing of the gated RTL did not close
-(power-1c). Setup at SS has 1.6 ps of slack at sign-off.
+window is 60.0 ps at SS, at the limit of 60 ps and over the aim of 50 ps.
+It is pipeline 0's level 3 bank 0 node SRAM, clocked at 298.8 ps, against
+``gen_pipe[0].u_pipe.ret_data[35]`` at 358.8 ps, which is also the latest
+flop of the layout and so sets the insertion delay. That flop is bit 35 of
+the pipeline's read return register behind ``u_return_gate``, whose input
+multiplexer takes the read data of every node SRAM of the pipeline, so it
+is a capture flop of all eight. Pipeline 0's bucket SRAMs have windows of
+38.5 to 52.1 ps. The flop was found among the capture flops of the clock
+table and its clock path was read with OpenROAD on the release's routed
+DEF and SPEF at SS, with the functional constraints. The late arrival at
+each cell's output along that path is listed below.
+
+=====================================  ============  =============  ============
+Cell                                   Place (um)    Master         Arrival (ps)
+=====================================  ============  =============  ============
+``clkbuf_leaf_0_clk_core_split``       177.4, 96.7   BUFx16f SLVT   133.7
+``u_return_gate``                      143.3, 89.9   ICGx2 SLVT     165.7
+``clkbuf_0__15057_``                   144.6, 90.2   BUFx12f SLVT   194.5
+``clkbuf_2_0_0__15057_``               97.5, 90.2    BUFx12f SLVT   234.1
+``clkbuf_3_1_0__15057_``               112.8, 120.2  BUFx12f SLVT   265.4
+``clkbuf_4_2__f__15057_``              164.1, 79.4   BUFx12f SLVT   315.2
+``clkbuf_leaf_7__15057_``              150.1, 89.9   BUFx8 SLVT     352.9
+``ret_data[35]`` (clock pin)           162.9, 81.8   SDFHx2 RVT     358.8
+=====================================  ============  =============  ============
+
+The flop stands 20 um east and 8 um south of its gate, but the register's
+160 flops are spread over 310 x 258 um, and the gate's own tree of 38
+buffers takes 193.1 ps from the gate's output to this flop. The wires of
+that path add 47.8 ps, 22.0 ps of it between ``clkbuf_3_1_0__15057_`` and
+``clkbuf_4_2__f__15057_``, which stand 92 um apart. The last stage hangs
+the flop on a leaf buffer 13 um west and 8 um north of it, while the
+buffer before that one stands 3 um from the flop. The gate itself hangs
+on a leaf buffer of the ungated tree, whose output reaches its clock pin
+at 144.3 ps.
+
+Routed wire is 1,694 mm against the aim of 1,550 mm: the placement region
+of release 1.1 stays, since without it detailed routing of the gated RTL
+did not close (power-1c). Setup at SS has 1.6 ps of slack at sign-off.
 
 Leaf buffer sizes of the clock tree were not tried. The power breakdown
 by unit rests on the script's attribution of unnamed cells to the
