@@ -44,7 +44,7 @@ Parameter       Value   Use
 ``PIPES`` = 2 is the planned size. With two pipelines the slice takes two
 keys per cycle, 2.82 Gkeys/s at 1.41 GHz against the 2.38 Gpps required.
 One pipeline gives 1.41 Gkeys/s, which does not meet the rate, so ``PIPES``
-= 1 would serve only a reduced port count.
+= 1 serves only two 400G ports. That is the derivative of section 8.
 
 3. Clocks, resets and modes
 ===========================
@@ -223,3 +223,89 @@ Scan is full. Muxed-D scan flops are swapped in after the floorplan, and the
 chains are stitched by location after global placement. No chain holds more
 than 500 flops or mixes the two clock domains, and no chain ends on a
 synchronizer's first stage.
+
+8. Derivative cls_slice_p1
+==========================
+
+8.1 Build
+---------
+
+``cls_slice_p1`` is the slice with one lookup pipeline, for a part that
+serves two 400G ports (1.19 Gpps). It is built from the slice's RTL. When
+the define ``CLS_SLICE_P1`` is set, ``rtl/cls_slice.sv`` declares the top
+module ``cls_slice_p1`` with ``PIPES`` = 1 and ``SCAN_CHAINS`` = 15 in
+place of ``cls_slice``, and no other line of the RTL depends on the
+define. Every instance keeps its name in the slice (``gen_pipe[0].u_pipe``,
+``u_update``, ``u_ahb`` and so on), and only ``gen_pipe[1]`` is absent, so
+the slice's constraints serve both levels.
+
+The level has its own design JSON, ``designs/cls_slice_p1.json``, which
+sets the design define ``CLS_SLICE_P1`` and the bench define ``TB_LANES``
+= 1, and its own sign-off configuration, ``signoff/cls_slice_p1.toml``,
+which includes the derivative's locked limits. Make picks the level with
+``LEVEL=cls_slice_p1`` (for example ``make synth LEVEL=cls_slice_p1``) and
+builds it in ``build/p1``, while the slice keeps ``build/``. Its ports,
+registers, rate and latency are given in section 8 of the interface
+document, and its outline and clock figures in the floorplan document.
+
+8.2 Size
+--------
+
+The size of the derivative is listed below against its plan.
+
+==============================  ===========  ===================================
+Figure                          Value        Source
+==============================  ===========  ===================================
+standard cells, estimate        45,000       40% under the slice's 75,000
+standard cells, ceiling         90,000       ``cells`` of the locked limits
+standard cells, synthesized     21,992       run p1-synth-1
+SRAMs                           22           run p1-synth-1
+flops                           6,610        run p1-synth-1, 566 on ``clk_fabric``
+==============================  ===========  ===================================
+
+The ceiling is twice the estimate, as for the slice, because synthesis
+settings alone move the count by half. The sign-off size check passes a
+synthesis of up to 1.5 times the ceiling, 135,000 cells. The first
+synthesis (run p1-synth-1) gave 21,992 cells, 49% of the estimate and
+41.5% fewer than the slice's 37,585 (run release-1.3). The derivative's
+planned size is therefore corrected to the measured 21,992 cells, as the
+slice's 75,000 was corrected to its synthesized count.
+
+8.3 Memories
+------------
+
+The one pipeline holds the 22 SRAMs of section 5 under pipeline 0's
+wrapper names: eight 256x64 node SRAMs, ten 256x128 bucket SRAMs and four
+256x32 action SRAMs.
+
+8.4 Clock gates
+---------------
+
+The synthesized netlist of run p1-synth-1 holds 25 ICG cells against the
+slice's 29. They are every gate of section 7 and of section 3 of the
+clocking document except the four of pipeline 1 (``u_clock_gate``,
+``u_slot_gate``, ``u_return_gate`` and ``u_root.u_root_gate`` of
+``gen_pipe[1].u_pipe``), with the same enables. The gates whose flop count
+differs from the slice's are listed below, with the flops on each gated
+clock in the synthesized netlists of runs p1-synth-1 and release-1.3. The
+other 20 gates hold the same flops as in the slice.
+
+=====================================  ============  =========  ==========================================
+Clock                                  cls_slice_p1  cls_slice  Flops left out at one pipeline
+=====================================  ============  =========  ==========================================
+``gen_pipe[0].u_pipe.u_clock_gate``    3,631         3,648      the lane bit of 17 stages
+``u_update.u_clock_gate``              126           129        the copy fields and pipeline 1's return flag
+``u_update.u_operand_gate``            468           629        pipeline 1's rule copy and the READ copy bit
+``u_update.u_return_gate``             162           324        pipeline 1's return data, full and found
+``u_dealer.u_request_gate``            29            32         the copy and write fields of a forced slot
+``clk_core``, ungated                  79            139        the result flops of lane 1
+``clk_fabric``, ungated                51            51
+=====================================  ============  =========  ==========================================
+
+8.5 Scan
+--------
+
+The derivative has 15 chains, chains 0 to 12 on ``clk_core`` and 13 and
+14 on ``clk_fabric``. Of its 6,610 flops (run p1-synth-1), 6,044 are on
+``clk_core``, about 465 for each of 13 chains, where 12 chains would need
+504. The 566 on ``clk_fabric`` take two chains of 283.
