@@ -14,8 +14,8 @@ tables. Every accepted key returns a result on its own lane exactly
 a 32-bit AHB-Lite slave on the fabric clock. An update engine in the core
 clock domain carries out each command in both copies.
 
-Everything here holds for ``PIPES`` = 2, the built size. With ``PIPES`` = 1
-the lane buses are one lane wide and the copy field of READ is ignored.
+Everything here holds for ``cls_slice``, built with ``PIPES`` = 2. The
+one-pipeline derivative ``cls_slice_p1`` differs only as section 8 gives.
 This is release 1.2 of the interface, whose ID register reads 0x434C5302
 (section 5.8).
 
@@ -435,6 +435,8 @@ Release ID         Revision Change at the registers
 1.0     0x434C5301 1        first release
 1.1     0x434C5301 1        none
 1.2     0x434C5302 2        IRQ.attention and IRQ_ENABLE.attention added
+1.3     0x434C5302 2        none
+1.4     0x434C5302 2        none, and ``cls_slice_p1`` added (section 8)
 ======= ========== ======== ===================================================
 
 6. Update commands
@@ -581,3 +583,68 @@ idle. Lookups go on untouched.
 
 With both resets active together, each side behaves as above. The handshake
 is idle once both are released.
+
+8. Derivative cls_slice_p1
+==========================
+
+``cls_slice_p1`` is the slice with one lane and one lookup pipeline
+(``PIPES`` = 1), for a part that serves two 400G ports (1.19 Gpps).
+Sections 1 to 7 hold for it with ``PIPES`` = 1, and this section gives
+what that means where the two differ.
+
+8.1 Ports
+---------
+
+The ports of ``cls_slice_p1`` are listed below with their bits. Clock and
+use are those of section 2.
+
+========================================================  =====  ==============
+Port                                                      Dir    Bits
+========================================================  =====  ==============
+``clk_core``, ``rst_core_n``                              in     1 each
+``key_valid``                                             in     [0:0]
+``key_tuple``                                             in     [103:0]
+``key_tag``                                               in     [15:0]
+``key_ready``                                             out    1
+``res_valid``, ``res_hit``                                out    [0:0] each
+``res_tag``                                               out    [15:0]
+``res_index``                                             out    [9:0]
+``res_action``                                            out    [31:0]
+``clk_fabric``, ``rst_fabric_n``                          in     1 each
+``ahb_*`` and ``upd_irq``                                 both   as section 2
+``scan_en``                                               in     1
+``scan_in``                                               in     [14:0]
+``scan_out``                                              out    [14:0]
+========================================================  =====  ==============
+
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i, whose clock
+domain is given in section 8.5 of the specification.
+
+8.2 Registers
+-------------
+
+CONFIG reads 0x0000_1201, which is ``PIPES`` = 1 in bits 1:0 and
+``LATENCY`` = 18 in bits 12:8. ID and every other register read as in
+section 5. CMD[12] is stored and read back, but READ returns the entry of
+the one copy whatever its value.
+
+8.3 Keys, results and updates
+-----------------------------
+
+Every key transfers on lane 0 and goes to pipeline 0, and its result is
+presented on lane 0 in cycle n + 18 for a key that transferred in cycle
+n, within the 20-cycle limit of the parser's header FIFO. ``key_ready``
+is high in every cycle except those of section 3.4, so the derivative
+takes one key per cycle, 1.41 Gkeys/s at 1.41 GHz, less one key for each
+forced slot.
+
+Writes are forced as section 6.4 gives and reach the one copy. A bubble
+is a cycle in which no key transfers, so a read is forced only after
+BUBBLE_LIMIT cycles with a key in each. The resets of section 7 are
+unchanged.
+
+The throughput goal of the sign-off configuration is at least 1,380 Mpps
+on the testbench's workload, taken as the bench's keys per 1,000 cycles
+over the period, above the 1.19 Gpps of two 400G ports. At 709 ps it
+needs at least 979 keys in 1,000 cycles (978 give 1,379.4 Mpps), so no
+more than 21 slots in 1,000 may be forced.
