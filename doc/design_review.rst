@@ -518,3 +518,134 @@ of release 1.3 are listed below with the test or run that covers each.
      - The chains keep the flops of one gate together within each tile of
        12 um along the curve.
      - ``flow/scan_stitch.tcl``, ``make hold-share``
+
+6. Derivative cls_slice_p1
+==========================
+
+The derivative of the specification, section 8, was reviewed in one pass
+that had the requirements, the plan, the derivative's limits and the
+released slice's documents and RTL, and that looked for what fails when
+the design is built and run with ``PIPES`` = 1. Each finding was checked
+against the files that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The slice's bench fails every run at ``PIPES`` = 1. It expects
+       CONFIG 0x0000_1202 where the RTL returns 0x0000_1201, drives and
+       scores two lanes of ``key_valid``, so lane 1's keys are counted but
+       never reach the design, and counts two keys for each full cycle,
+       which doubles ``FIGURE keys_per_kcycle``.
+     - high
+     - The bench takes its lane count from the bench define ``TB_LANES``
+       of the derivative's design JSON, and its port widths, expected
+       CONFIG, full-cycle tests and key count follow from it.
+     - every bench run at both levels, and the workload's key count
+       checked against the keys that reached the results (run bench-p1,
+       ``runs/bench-p1.rst``)
+   * - D2
+     - The slice's planned SRAM clock advance of 30 to 50 ps, with about
+       22 ps of spread among the launch and capture flops and routing,
+       leaves the 60 ps window. The slice measured 74 ps with a 53 ps
+       advance (run final-4).
+     - high
+     - Each SRAM clock of the derivative is planned 20 to 30 ps ahead of
+       its flops at SS, with the windows aimed at 50 ps.
+     - the derivative's clock table at SS and FF (run release-1.4,
+       ``runs/release-1.4.rst``)
+   * - D3
+     - A throughput goal of 1,190 Mpps would pass a design that loses
+       15.6% of its slots, while requirement 3 allows only the slots that
+       update writes take.
+     - medium
+     - The goal is at least 1,380 Mpps on the workload, above the
+       1.19 Gpps of two 400G ports. At 709 ps that needs 979 keys per
+       1,000 cycles, so at most 2.1% of the slots may be forced (interface
+       specification, section 8.3).
+     - the derivative's workload run and its throughput goal (runs
+       bench-p1 and release-1.4)
+   * - D4
+     - The outline fits only just in width. The south leg's channels of
+       14.5 um do not fit east of the window with two action and four
+       node columns, and five bucket columns with 13 um channels take
+       about 110 of the 120 um west of it.
+     - medium
+     - Channel widths are fixed first by the floorplan check. If the 22
+       SRAMs and their channels can't stand in the 63% L, the box grows
+       by whole rows to the smallest L of the same shape, and the
+       utilization is recorded.
+     - the floorplan check on the derivative's first floorplan (run
+       release-1.4)
+   * - D5
+     - The setting ``cells`` lets synthesis pass up to 1.5 times its
+       value, so the ceiling of 90,000 lets through 135,000 cells.
+     - low
+     - Kept. ``cells`` is a ceiling of twice the level's estimate of
+       45,000, as for the slice, because synthesis settings alone move the
+       count by half. The measured size is recorded against the estimate
+       (specification, section 8.2).
+     - the sign-off size check, and the synthesis record (run
+       p1-synth-1, ``runs/release-1.4.rst``)
+
+7. Release 1.3 findings
+=======================
+
+The findings on release 1.3 and what covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R16
+     - The README and run record power-1 named pipeline 0's bucket SRAMs
+       against the update engine's rule copy as the 60.0 ps SRAM window at
+       SS. The clock table of release 1.3 shows it at pipeline 0's level
+       3 bank 0 node SRAM, clocked at 298.8 ps, against a capture flop at
+       358.8 ps that every node SRAM of the pipeline shares, while the
+       bucket SRAMs' windows are 38.5 to 52.1 ps.
+     - The flop is ``gen_pipe[0].u_pipe.ret_data[35]``, bit 35 of the
+       pipeline's read return register behind ``u_return_gate``, whose
+       input takes the read data of every node SRAM, and it is the latest
+       flop of the layout. Both records name it, with its clock path in
+       the routed layout and what would pull it in on a next layout of
+       the slice. The slice's layout stays as released, so the window
+       stays at 60.0 ps. The clocking document, section 8, still gives
+       the earlier reading. The derivative has the same register behind
+       the same gate, and its clock table judges its node SRAMs against
+       it (D2).
+     - the clock table of run release-1.3 (``make clock-table``), run
+       power-1 section 6
+   * - R17
+     - Mutant 4 of the seed 5 draw is a real RULE_INSERT fault (R11),
+       and no test of the locked bench reached it.
+     - The bench is not locked in this release. A test inserts a rule
+       with a dst port range of 0x3F00 to 0x4100 under a root that cuts
+       dst port bits 13:12, and checks keys in each of the four leaves,
+       in the bench of both levels.
+     - that test at both levels, and the mutant check at seed 5 (run
+       release-1.4)
+   * - R18
+     - The README's open list carried the mutant figures of release 1.2
+       (runs mutants-4 and mutants-5) beside those of release 1.3.
+     - The open list names the current release's items only, and the
+       history stays in the run records.
+     - the README, section 1
+   * - R19
+     - Setup at SS has 1.6 ps of slack on the slice at sign-off, against
+       16.9 ps in release 1.2, on pipeline 1's level 4 node read into its
+       cut index registers.
+     - Kept open for the slice's next layout. The slice's layout,
+       synthesized netlist and workload power stay as in release 1.3 in
+       this release.
+     - sign-off setup at SS (run release-1.3); open
