@@ -562,8 +562,8 @@ against the files that it names.
        ``runs/release-1.4.rst``)
    * - D3
      - A throughput goal of 1,190 Mpps would pass a design that loses
-       15.6% of its slots, while requirement 3 allows only the slots that
-       update writes take.
+       15.6% of its slots, while the rate may fall short of one key per
+       cycle only by the slots that update writes take.
      - medium
      - The goal is at least 1,380 Mpps on the workload, above the
        1.19 Gpps of two 400G ports. At 709 ps that needs 979 keys per

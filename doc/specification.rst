@@ -306,6 +306,7 @@ Clock                                  cls_slice_p1  cls_slice  Flops left out a
 --------
 
 The derivative has 15 chains, chains 0 to 12 on ``clk_core`` and 13 and
-14 on ``clk_fabric``. Of its 6,610 flops (run p1-synth-1), 6,044 are on
+14 on ``clk_fabric``, each within the limit of 500 flops and one clock
+domain of section 7. Of its 6,610 flops (run p1-synth-1), 6,044 are on
 ``clk_core``, about 465 for each of 13 chains, where 12 chains would need
 504. The 566 on ``clk_fabric`` take two chains of 283.
