@@ -276,6 +276,23 @@ def region_examples():
 
 
 @test
+def range_wrapping_just_above_cut():
+    """Ends that differ only at the bit above an even cut reach every child."""
+    rule = Rule(dst_port_low=0x3F00, dst_port_high=0x4100, index=150)
+    check(cut_region(rule, Cut(4, 12, 2)) == (0, 3), f"{cut_region(rule, Cut(4, 12, 2))}")
+    device = Slice()
+    device.table_clear()
+    for leaf in range(4):
+        device.node_write(1, leaf, leaf_node(12 + leaf).encode())
+    device.node_write(0, 0, inner_node(Cut(4, 12, 2), Cut(), 0).encode())
+    status = device.rule_insert(rule.encode())
+    check((status.code, status.count) == (OK, 4), f"got {status}, expected OK in 4 buckets")
+    for port in (0x3F00, 0x3FFF, 0x4000, 0x4100):
+        result = classify(device.tables, Key(dst_port=port))
+        check(result.hit and result.index == 150, f"dst port {port:#x}: {result}")
+
+
+@test
 def region_covers_every_match():
     rng = random.Random(3)
     for _ in range(3000):
