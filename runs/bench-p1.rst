@@ -138,7 +138,8 @@ memories                1.27 s          0.91 s
 
 At one lane the workload printed the lines below (so-p1-bench). The
 figure gives 998 / 0.709 = 1,407.6 Mpps at the specification's period,
-against the goal of 1,380 (978 keys per 1,000 cycles).
+against the goal of 1,380 Mpps, which needs 979 keys per 1,000 cycles
+(978 give 1,379.4 Mpps).
 
 .. code-block:: text
 
