@@ -47,7 +47,8 @@ views-copy:
 	@mkdir -p $(VIEWS_WORK)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(CONSTRAINTS)_func.sdc $(CONSTRAINTS)_shift.sdc $(VIEWS_DIR)/
+	cp $(CONSTRAINTS)_func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp $(CONSTRAINTS)_shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
 # The timing models are written from each mode's constraints without the
 # port driver, which would otherwise be folded into the input arcs.
@@ -99,12 +100,12 @@ views-abstract: views-copy
 	@grep -E "^views_abstract:" $(VIEWS_WORK)/abstract.log
 
 # The pin windows are checked against the routed DEF, read by OpenROAD
-PIN_WINDOW_CHECK = openroad -python -no_splash -threads 2 scripts/check_pin_windows.py \
+PIN_WINDOW_CHECK = openroad -python -no_splash -threads 2 scripts/check_pin_windows.py --design $(DESIGN) \
   --tech-lef $(firstword $(VIEW_LEFS)) $(foreach lef,$(wordlist 2,$(words $(VIEW_LEFS)),$(VIEW_LEFS)),--lef $(lef)) \
   --def $(VIEWS_RESULTS)/6_final.def
 
 views-check:
-	python3 scripts/check_views.py $(VIEWS_DIR)
+	python3 scripts/check_views.py $(VIEWS_DIR) --design $(DESIGN) --pipes $(PIPES) --scan-chains $(SCAN_CHAINS)
 	@$(PIN_WINDOW_CHECK) --abstract $(VIEWS_DIR)/$(DESIGN).lef \
 	  --report $(VIEWS_WORK)/pin_windows.rpt > $(VIEWS_WORK)/pin_windows.log 2>&1; \
 	status=$$?; grep -E "^check_pin_windows:" $(VIEWS_WORK)/pin_windows.log || tail -20 $(VIEWS_WORK)/pin_windows.log; \
@@ -127,7 +128,7 @@ METAL_FINDING  := ^FAIL M[0-9]+ [^ ]+: (wire|via|special wire|special via|cell p
 # may name the neighbours of a widened pin.
 views-check-widened:
 	@rm -f $(WIDENED_LEF) $(WIDENED_LOG) $(WIDENED_REPORT)
-	@python3 scripts/widen_pin_windows.py --window $(WIDENED_WINDOW) $(VIEWS_DIR)/$(DESIGN).lef $(WIDENED_LEF)
+	@python3 scripts/widen_pin_windows.py --design $(DESIGN) --window $(WIDENED_WINDOW) $(VIEWS_DIR)/$(DESIGN).lef $(WIDENED_LEF)
 	@$(PIN_WINDOW_CHECK) --abstract $(WIDENED_LEF) \
 	  --report $(WIDENED_REPORT) > $(WIDENED_LOG) 2>&1; \
 	status=$$?; grep -E "^check_pin_windows:" $(WIDENED_LOG) || tail -20 $(WIDENED_LOG); \
@@ -153,7 +154,7 @@ integration: integration-top integration-route integration-timing integration-ar
 
 integration-top:
 	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
-	python3 scripts/integration_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
+	python3 scripts/integration_top.py --design $(DESIGN) --lef $(VIEWS_DIR)/$(DESIGN).lef --limits signoff/$(DESIGN).limits.toml \
 	  --shift-model $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib \
 	  $(foreach budget,$(INTEGRATION_BUDGETS),--budget '$(budget)') \
 	  $(foreach budget,$(INTEGRATION_SHIFT_BUDGETS),--shift-budget '$(budget)') --out $(INTEGRATION_DIR)
@@ -201,13 +202,13 @@ integration-timing: integration-top
 # each corner, each in its own session
 integration-arcs: integration-top
 	@$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
-	  ARCS_SOURCE=block ARCS_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
+	  ARCS_DESIGN=$(DESIGN) ARCS_SOURCE=block ARCS_LIBS='$(call corner_libs,$(CORNER_NAME_$(corner)))' \
 	  ARCS_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN).v) ARCS_SDC=$(abspath $(MODE_SDC_$(mode))) \
 	  ARCS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
 	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
 	    SCRIPT_LOG=$(INTEGRATION_DIR)/arcs_block_$(MODE_SUFFIX_$(mode))$(corner).log || exit 1; \
-	  ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
+	  ARCS_DESIGN=$(DESIGN) ARCS_SOURCE=model ARCS_LIBS=$(abspath $(VIEWS_DIR)/$(call MODE_MODEL_$(mode),$(corner)).lib) \
 	  ARCS_NETLIST=$(abspath $(INTEGRATION_DIR)/wrapper.v) ARCS_PORTS=$(abspath $(MODE_PORTS_$(mode))) \
 	  ARCS_OUT=$(abspath $(INTEGRATION_DIR)/arcs_model_$(MODE_SUFFIX_$(mode))$(corner).txt) \
 	  $(MAKE) --no-print-directory tool-script SCRIPT=scripts/port_arcs.tcl SCRIPT_NAME=port_arcs \
@@ -217,7 +218,8 @@ integration-arcs: integration-top
 # It is written beside the views, and doc/clock_table.rst is left as it is.
 .PHONY: views-clock-table
 views-clock-table:
-	python3 scripts/clock_table.py $(VIEWS_RESULTS)/6_final.def \
+	python3 scripts/clock_table.py $(VIEWS_RESULTS)/6_final.def --design $(DESIGN) --pipes $(PIPES) \
+	  --sdc $(CONSTRAINTS)_func.sdc \
 	  --spef WC=$(VIEWS_DIR)/$(DESIGN)_ss.spef --spef BC=$(VIEWS_DIR)/$(DESIGN)_ff.spef \
 	  --work $(VIEWS_WORK)/clock_table --csv $(VIEWS_DIR)/$(DESIGN)_clock_table.csv \
 	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst
@@ -239,12 +241,12 @@ views-base: $(FLOW_BUILD)/release-1.2.stamp
 	  VIEWS_RESULTS=$(RELEASE_12_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
 
 views-compare:
-	python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(VIEWS_DIR)
+	python3 scripts/compare_views.py --design $(DESIGN) $(BASE_VIEWS_DIR) $(VIEWS_DIR)
 	@mkdir -p $(dir $(MOVED_PIN_LEF))
 	@cp $(VIEWS_DIR)/*.lib $(dir $(MOVED_PIN_LEF))
 	@awk '/^ *PIN ahb_hrdata\[1\]/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 = sprintf("%.3f", $$2 + 0.054); \
 	  $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1} {print}' $(VIEWS_DIR)/$(DESIGN).lef > $(MOVED_PIN_LEF)
-	@python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(dir $(MOVED_PIN_LEF)) > $(VIEWS_WORK)/moved_pin.log; \
+	@python3 scripts/compare_views.py --design $(DESIGN) $(BASE_VIEWS_DIR) $(dir $(MOVED_PIN_LEF)) > $(VIEWS_WORK)/moved_pin.log; \
 	status=$$?; grep -E "FAIL|pins with" $(VIEWS_WORK)/moved_pin.log; \
 	[ $$status -eq 1 ] && echo "views: the comparison fails on an abstract with ahb_hrdata[1] moved, as it must" \
 	|| { echo "views: the comparison did not fail on the moved pin (status $$status)"; exit 1; }

@@ -12,7 +12,6 @@ import os
 import re
 import sys
 
-DESIGN  = "cls_slice"
 SUPPLY  = ("VDD", "VSS")
 BUCKET  = 10.0
 
@@ -178,11 +177,11 @@ def spacing_rules(path, layers):
 # Abstract
 # ===========================================================================
 
-def read_abstract(path):
+def read_abstract(path, design):
     text = open(path).read()
-    macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.M | re.S)
+    macro = re.search(rf"^MACRO {design}\s*$(.*?)^END {design}\s*$", text, re.M | re.S)
     if not macro:
-        raise CheckError(f"{path} has no macro {DESIGN}")
+        raise CheckError(f"{path} has no macro {design}")
     body = macro.group(1)
     pins = []
     for name, pin in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.M | re.S):
@@ -419,6 +418,7 @@ def largest_window(pin, piece, spacing):
 def main():
     parser = argparse.ArgumentParser(description="Checks that no block metal of another net lies in or within "
                                                  "spacing of a pin window of the LEF abstract.")
+    parser.add_argument("--design", required=True, help="top module of the level (DESIGN)")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and SRAM LEF (repeat)")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
@@ -430,7 +430,7 @@ def main():
     findings = []
     lines = []
     try:
-        pins, obstructions = read_abstract(arguments.abstract)
+        pins, obstructions = read_abstract(arguments.abstract, arguments.design)
         layers = sorted({layer for _, layer, _ in pins})
         rules = spacing_rules(arguments.tech_lef, layers)
 

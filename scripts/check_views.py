@@ -8,23 +8,26 @@ import os
 import re
 import sys
 
-DESIGN  = "cls_slice"
 CORNERS = ("ss", "ff")
 CLOCKS  = ("clk_core", "clk_fabric")
 SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 SCAN    = re.compile(r"scan_(en|in\[\d+\]|out\[\d+\])$")
 
+# Bits of each lane of the key and result buses
+LANE_BITS = {"key_valid": 1, "key_tuple": 104, "key_tag": 16,
+             "res_valid": 1, "res_tag": 16, "res_hit": 1, "res_index": 10, "res_action": 32}
+
 
 class ViewError(Exception):
     pass
 
 
-def view_files(folder):
-    names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc",
-             f"{DESIGN}_clocks.txt", f"{DESIGN}_shift_clocks.txt"]
-    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"{DESIGN}_shift_{corner}.lib" for corner in CORNERS]
+def view_files(folder, design):
+    names = [f"{design}.gds", f"{design}.v", f"{design}.lef", f"{design}_func.sdc", f"{design}_shift.sdc",
+             f"{design}_clocks.txt", f"{design}_shift_clocks.txt"]
+    names += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{design}_shift_{corner}.lib" for corner in CORNERS]
     paths = {name: os.path.join(folder, name) for name in names}
     missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
@@ -43,11 +46,12 @@ def bits(name, msb, lsb):
     return [f"{name}[{bit}]" for bit in range(low, high + 1)]
 
 
-def netlist_ports(path):
+def netlist_ports(path, design):
     text = open(path).read()
-    start = text.find(f"module {DESIGN}")
-    if start < 0:
-        raise ViewError(f"{path} has no module {DESIGN}")
+    module = re.search(rf"^module {design}\s*\(", text, re.M)
+    if not module:
+        raise ViewError(f"{path} has no module {design}")
+    start = module.start()
     end = text.find("endmodule", start)
     ports = {}
     for direction, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
@@ -56,15 +60,15 @@ def netlist_ports(path):
             for bit in bits(name.strip(), msb or None, lsb or None):
                 ports[bit] = direction
     if not ports:
-        raise ViewError(f"{path}: no port declarations in module {DESIGN}")
+        raise ViewError(f"{path}: no port declarations in module {design}")
     return ports
 
 
-def lef_view(path):
+def lef_view(path, design):
     text = open(path).read()
-    macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.M | re.S)
+    macro = re.search(rf"^MACRO {design}\s*$(.*?)^END {design}\s*$", text, re.M | re.S)
     if not macro:
-        raise ViewError(f"{path} has no macro {DESIGN}")
+        raise ViewError(f"{path} has no macro {design}")
     body = macro.group(1)
     size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", body)
     if not size:
@@ -96,10 +100,10 @@ def lef_view(path):
     return (float(size.group(1)), float(size.group(2))), pins, obstructions
 
 
-def liberty_ports(path):
+def liberty_ports(path, design):
     text = open(path).read()
-    if not re.search(rf'cell\s*\(\s*"?{DESIGN}"?\s*\)', text):
-        raise ViewError(f"{path} has no cell {DESIGN}")
+    if not re.search(rf'cell\s*\(\s*"?{design}"?\s*\)', text):
+        raise ViewError(f"{path} has no cell {design}")
     ports = {}
     for name, body in re.findall(r'pin\s*\(\s*"([^"]+)"\s*\)\s*{\s*direction\s*:\s*(\w+)', text):
         ports[name] = body
@@ -124,6 +128,16 @@ def liberty_clocks(path):
     return found
 
 
+# Widths of the lane and scan buses at the level's PIPES and SCAN_CHAINS
+def check_widths(ports, pipes, scan_chains, problems):
+    expected = {name: bits * pipes for name, bits in LANE_BITS.items()}
+    expected.update({"scan_in": scan_chains, "scan_out": scan_chains})
+    for name, width in expected.items():
+        found = [port for port in ports if port.startswith(name + "[")]
+        if sorted(found) != sorted(f"{name}[{bit}]" for bit in range(width)):
+            problems.append(f"netlist: {name} has {len(found)} bits, {width} expected")
+
+
 def compare(name, expected, found, problems):
     missing = sorted(set(expected) - set(found))
     extra = sorted(set(found) - set(expected))
@@ -140,14 +154,19 @@ def compare(name, expected, found, problems):
 def main():
     parser = argparse.ArgumentParser(description="Checks that the hand-off views are complete and agree.")
     parser.add_argument("folder", help="views folder (build/views)")
+    parser.add_argument("--design", required=True, help="top module of the level (DESIGN)")
+    parser.add_argument("--pipes", type=int, required=True, help="lookup pipelines of the level (PIPES)")
+    parser.add_argument("--scan-chains", type=int, required=True, help="scan chains of the level (SCAN_CHAINS)")
     arguments = parser.parse_args()
+    design = arguments.design
 
     problems = []
     try:
-        paths = view_files(arguments.folder)
-        ports = netlist_ports(paths[f"{DESIGN}.v"])
+        paths = view_files(arguments.folder, design)
+        ports = netlist_ports(paths[f"{design}.v"], design)
+        check_widths(ports, arguments.pipes, arguments.scan_chains, problems)
 
-        (width, height), pins, obstructions = lef_view(paths[f"{DESIGN}.lef"])
+        (width, height), pins, obstructions = lef_view(paths[f"{design}.lef"], design)
         signals = {name: pin["direction"] for name, pin in pins.items() if name not in SUPPLY}
         compare("LEF", ports, signals, problems)
         for name, use in SUPPLY.items():
@@ -167,20 +186,20 @@ def main():
                 problems.append(f"LEF: obstruction on {layer} covers {100 * area / box:.1f}% of the box, 75% expected")
 
         for corner in CORNERS:
-            compare(f"Liberty {corner}", ports, liberty_ports(paths[f"{DESIGN}_{corner}.lib"]), problems)
+            compare(f"Liberty {corner}", ports, liberty_ports(paths[f"{design}_{corner}.lib"], design), problems)
 
             # Every scan port needs an arc against a clock in shift
-            shift = paths[f"{DESIGN}_shift_{corner}.lib"]
-            compare(f"Liberty shift {corner}", ports, liberty_ports(shift), problems)
+            shift = paths[f"{design}_shift_{corner}.lib"]
+            compare(f"Liberty shift {corner}", ports, liberty_ports(shift, design), problems)
             clocks = liberty_clocks(shift)
             bare = sorted(port for port in ports if SCAN.match(port) and not clocks.get(port))
             if bare:
                 problems.append(f"Liberty shift {corner}: {len(bare)} scan ports without a clock arc, first {bare[0]}")
-            head = open(paths[f"{DESIGN}_{corner}.spef"]).read(4096)
-            if f'*DESIGN "{DESIGN}"' not in head:
-                problems.append(f"SPEF {corner}: no *DESIGN \"{DESIGN}\" in its header")
+            head = open(paths[f"{design}_{corner}.spef"]).read(4096)
+            if f'*DESIGN "{design}"' not in head:
+                problems.append(f"SPEF {corner}: no *DESIGN \"{design}\" in its header")
 
-        for name in (f"{DESIGN}_clocks.txt", f"{DESIGN}_shift_clocks.txt"):
+        for name in (f"{design}_clocks.txt", f"{design}_shift_clocks.txt"):
             latencies = {}
             for number, line in enumerate(open(paths[name]), 1):
                 words = line.split()

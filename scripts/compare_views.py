@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-LIBERTY_FILES = ("cls_slice_ss.lib", "cls_slice_ff.lib", "cls_slice_shift_ss.lib", "cls_slice_shift_ff.lib")
+LIBERTY_FILES = ("{}_ss.lib", "{}_ff.lib", "{}_shift_ss.lib", "{}_shift_ff.lib")
 
 
 class ViewError(Exception):
@@ -102,7 +102,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="views folder of the release")
     parser.add_argument("views", help="views folder to compare")
-    parser.add_argument("--design", default="cls_slice")
+    parser.add_argument("--design", required=True, help="top module of the level (DESIGN)")
     parser.add_argument("--show", type=int, default=8, help="ports with the largest timing change to list")
     arguments = parser.parse_args()
 
@@ -126,7 +126,7 @@ def main():
             failures.append("obstructions differ")
 
         # Timing models
-        for name in LIBERTY_FILES:
+        for name in (pattern.format(arguments.design) for pattern in LIBERTY_FILES):
             base_arcs = read_arcs(os.path.join(arguments.base, name))
             arcs = read_arcs(os.path.join(arguments.views, name))
             if set(base_arcs) != set(arcs):

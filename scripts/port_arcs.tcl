@@ -11,11 +11,11 @@ read_verilog $::env(ARCS_NETLIST)
 # extracted parasitics with its own constraints. The model is timed alone
 # in a wrapper, with nothing but clocks, since it carries the rest.
 if {$::env(ARCS_SOURCE) eq "block"} {
-    link_design cls_slice
+    link_design $::env(ARCS_DESIGN)
     set ::clock_tree_built 1
     read_sdc $::env(ARCS_SDC)
 } else {
-    link_design cls_slice_wrapper
+    link_design $::env(ARCS_DESIGN)_wrapper
     create_clock -name clk_core   -period 10000 [get_ports clk_core]
     create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
 

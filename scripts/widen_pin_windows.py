@@ -7,7 +7,6 @@ import argparse
 import re
 import sys
 
-DESIGN = "cls_slice"
 SUPPLY = ("VDD", "VSS")
 
 
@@ -47,7 +46,7 @@ def subtract(rects, hole):
 # Abstract
 # ===========================================================================
 
-def read_abstract(lines):
+def read_abstract(lines, design):
     units = None
     size = None
     pins = []
@@ -59,7 +58,7 @@ def read_abstract(lines):
         words = line.split()
         if words[:2] == ["DATABASE", "MICRONS"]:
             units = int(words[2])
-        elif words[:2] == ["MACRO", DESIGN]:
+        elif words[:2] == ["MACRO", design]:
             macro = number
         elif macro is None:
             continue
@@ -105,11 +104,12 @@ def main():
     parser.add_argument("abstract", help="LEF abstract of the block")
     parser.add_argument("out", help="widened abstract")
     parser.add_argument("--window", type=float, required=True, help="new window past the pin, um")
+    parser.add_argument("--design", required=True, help="top module of the level (DESIGN)")
     arguments = parser.parse_args()
 
     try:
         lines = open(arguments.abstract).read().split("\n")
-        units, size, pins, (start, end) = read_abstract(lines)
+        units, size, pins, (start, end) = read_abstract(lines, arguments.design)
         order, obstructions = read_obstructions(lines[start + 1:end], units)
         box = (0, 0, round(size[0] * units), round(size[1] * units))
         window = round(arguments.window * units)
