@@ -236,6 +236,13 @@ BASE_VIEWS_DIR := build/views-release-1.2
 MOVED_PIN_LEF  := $(VIEWS_WORK)/moved_pin/$(DESIGN).lef
 
 .PHONY: views-base views-compare
+
+# The derivative first appears in release 1.4, so it has no earlier views.
+# Both targets stop there rather than pass without a comparison.
+ifneq ($(LEVEL),cls_slice)
+views-base views-compare:
+	@echo "$@: no release before 1.4 has $(DESIGN), so there are no earlier views to compare at this level"; exit 1
+else
 views-base: $(FLOW_BUILD)/release-1.2.stamp
 	$(MAKE) --no-print-directory views-copy views-corners views-abstract \
 	  VIEWS_RESULTS=$(RELEASE_12_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
@@ -250,3 +257,4 @@ views-compare:
 	status=$$?; grep -E "FAIL|pins with" $(VIEWS_WORK)/moved_pin.log; \
 	[ $$status -eq 1 ] && echo "views: the comparison fails on an abstract with ahb_hrdata[1] moved, as it must" \
 	|| { echo "views: the comparison did not fail on the moved pin (status $$status)"; exit 1; }
+endif
