@@ -28,7 +28,9 @@ and are recorded in ``runs/integration-2.rst`` (run integration-3).
 ``make views`` builds the views into ``build/views`` from the flow's own
 final results. ``VIEWS_RESULTS`` points it at another results folder, for
 example a copy of an earlier layout's results. The views are build outputs and are not committed. They take about
-six minutes on two threads, most of it for the clock table.
+six minutes on two threads, most of it for the clock table. The
+derivative's views are made by ``make views-p1`` into ``build/p1/views``,
+named after ``cls_slice_p1`` (section 14).
 
 The views are listed below.
 
@@ -387,3 +389,153 @@ the timing models agree with flat timing of the top within 1.02 ps, under
 the tolerance of 2 ps. One func port has no arc at each corner, as in
 release 1.2. A top that was closed against release 1.2's models must be
 timed again, since every arc of the models changed.
+
+The same views and integration check were made again after the scripts
+learned the level's settings (section 14), with release 1.3's layout as
+``VIEWS_RESULTS`` (runs views-3 and integration-6). The GDS, abstract,
+netlist, both parasitics files, the four timing models, the clock files,
+the constraints and the clock table's ``.csv`` are byte-equal to those of
+release 1.3, and so are the small top, its routing reports and every
+table of the integration check. Only the comment lines at the head of the
+clock table's ``.rst`` differ, which name the file, its layout path and
+the checkout.
+
+14. Derivative cls_slice_p1
+===========================
+
+14.1 Views and check
+--------------------
+
+The one-pipeline derivative ``cls_slice_p1`` is handed off with the same
+views, made by the same scripts. ``make views-p1`` and ``make
+integration-p1`` run them at ``LEVEL=cls_slice_p1``, which gives the
+level's name, ``PIPES`` = 1 and ``SCAN_CHAINS`` = 15, the derivative's
+limits for the port budgets, and ``build/p1/views`` and
+``build/p1/integration`` as work folders. Every view file is named after
+``cls_slice_p1``, and the derivative keeps the slice's constraints, whose
+copies in the views are renamed to match. The views check holds the lane
+buses to ``PIPES`` and the scan buses to ``SCAN_CHAINS``, and it fails on
+the derivative's views when given the slice's 2 and 24 (ten buses
+reported, exit 1).
+
+The figures below come from the derivative's first routed layout (runs
+p1-views-1 and p1-integration-1). The views took 85 s and the
+integration check 12 s, each session on two threads.
+
+``make views-base`` and ``make views-compare`` stop with an error at the
+derivative, because no release before 1.4 has it and there are no earlier
+views to compare with.
+
+14.2 Ports and pins
+-------------------
+
+The ports have the slice's names with one lane. The pins of layout
+p1-views-1 are listed below by edge, with x and y in um from the
+south-west corner of the box at the pins' centres.
+
+==================================================  ====  ==========================  ========  ====================
+Ports                                               Bits  Edge                        Layers    Range (um)
+==================================================  ====  ==========================  ========  ====================
+``key_valid[0:0]``, ``key_tuple[103:0]``,           122   notch, west-facing          M4, M6    x 140.94,
+``key_tag[15:0]``, ``key_ready``                          (x = 140.94)                          y 95.96 to 127.44
+``res_valid[0:0]``, ``res_tag[15:0]``,              60    south                       M5, M7    x 123.52 to 137.68
+``res_hit[0:0]``, ``res_index[9:0]``,
+``res_action[31:0]``
+``clk_core``                                        1     south                       M7        x 140.94
+``rst_core_n``                                      1     south                       M5        x 142.14
+``clk_fabric``, ``rst_fabric_n``                    2     west                        M6        y 70.93 to 71.31
+``ahb_*``, ``upd_irq``                              87    west                        M6        y 71.70 to 104.72
+``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``  31    west                        M6        y 105.10 to 116.62
+``VDD``, ``VSS``                                    2     straps over the die         M9        x 2.08 to 280.88
+==================================================  ====  ==========================  ========  ====================
+
+The one result lane lies west of the middle of the south edge. Chains 0 to
+12 shift on ``clk_core`` and chains 13 and 14 on ``clk_fabric``.
+
+14.3 Abstract
+-------------
+
+The abstract's size is 281.88 x 187.92 um with a notch of 140.94 x
+93.96 um at the north-east corner, and it has 306 pins, 304 of them
+signals. Its obstructions cover the L on 19 layers, from the implant and
+well layers to M9, as 42 rectangles. Two pins lie where the outline's
+inner edges, carried across the die, pass (``ahb_hrdata[3]`` on M6 and
+``clk_core`` on M7), and each has a window of 0.12 um in the obstructions
+of its layer, as in section 4. The supply pins are 39 M9 straps of each
+net, 1.6 um wide at a pitch of 7.2 um per net.
+
+The pin window check gave no finding on the abstract. On the copy with
+0.6 um windows it failed, as it must, with 4 findings, all wire and via of
+``ahb_hrdata[3]`` in the widened windows of ``ahb_hrdata[2]`` and
+``ahb_hrdata[4]`` on M6.
+
+14.4 Clocks and timing models
+-----------------------------
+
+The clock figures of the views' clock table and the timing models of
+layout p1-views-1 are listed below. Figures that touch an SRAM rest on
+its typical view and are estimates.
+
+===============================================  ===============  ===============
+Figure                                           SS               FF
+===============================================  ===============  ===============
+``clk_core`` insertion (ps)                      266.9            178.5
+skew among core flops (ps)                       27.8             21.5
+worst SRAM window (ps)                           47.3             35.2
+``clk_core`` mean register latency (ps)          224.17           149.82
+``clk_fabric`` mean register latency (ps)        165.49           112.59
+model clock-tree insertion of ``clk_core``,      181.0 to 243.9   119.1 to 165.3
+rising, at zero input slew (ps)
+model minimum period of ``clk_core`` (ps)        693.7            498.2
+model minimum period of ``clk_fabric`` (ps)      997.2            513.1
+===============================================  ===============  ===============
+
+The mean latency in shift is the same as in ``func``. The midpoint of the
+model's clock-tree insertion lies 11.7 ps below the mean register latency
+at SS and 7.6 ps below it at FF, so a top balanced to the model alone
+takes that much from hold at the inputs and from setup at the outputs, as
+section 5.1 describes for the slice.
+
+14.5 Integration
+----------------
+
+The small top of the derivative is 316.44 x 213.84 um, with 243 stand-in
+cells in the notch (121 launching registers with their drivers and the
+register that captures ``key_ready``). Its routing had no router
+violation, no slice net without wire and no wiring fault. The worst slack
+of each interface at the derivative's budgets, which equal the slice's,
+is listed below (run p1-integration-1).
+
+==================  ==========  ==========  ===========  ==============  ============
+Ports               Clock       Input (ps)  Output (ps)  Setup SS / FF   Hold SS / FF
+                                min, max    min, max     (ps)            (ps)
+==================  ==========  ==========  ===========  ==============  ============
+``key_valid``,      clk_core    0, 250      .            44.2 / 219.6    74.7 / 31.4
+``key_tuple``,
+``key_tag``
+``key_ready``       clk_core    .           0, 355       120.1 / 232.2   123.4 / 47.9
+``res_*``           clk_core    .           0, 355       99.6 / 220.7    96.0 / 35.0
+``ahb_*`` inputs    clk_fabric  0, 1100     .            855.6 / 1078.0  84.7 / 29.1
+``ahb_*`` outputs,  clk_fabric  .           0, 1100      497.4 / 898.9   211.4 / 104.1
+``upd_irq``
+==================  ==========  ==========  ===========  ==============  ============
+
+As at the slice, ``ahb_htrans[0]`` has no arc. In shift the worst setup is
+2,163.6 ps at SS and the worst hold 26.5 ps at FF (``scan_in[5]``), with
+every scan port timed. The model agreed with the block within 0.83 ps at
+SS and 0.54 ps at FF over 536 figures in ``func``, and within 0.95 ps and
+0.40 ps over 62 figures in shift, against the tolerance of 2 ps. The
+check passed.
+
+With the key input budget raised to 300 ps
+(``INTEGRATION_BUDGETS='key_*:input=0,0.3'``) the same check failed at SS
+with a setup slack of -5.79 ps at ``key_valid[0]``, as it must.
+
+14.6 Not checked at the derivative
+----------------------------------
+
+The views and the check cover layout p1-views-1 only, which has not been
+signed off, and must be made again on each new layout. The power and IR
+figures of section 7 are the slice's, and none were measured for the
+derivative here. The items of section 11 are unchecked at the derivative
+as well, and its views have no earlier release to be compared with.
