@@ -480,6 +480,10 @@ Scan shift      release 1.3's final netlist judged with the derivative's  exit 2
                 15 chains
 Scan shift      release 1.3's final netlist with its chain file cut to    exit 2, ``scan_in`` 24 bits wide
                 15 chains, judged with 15
+Views           the derivative's first views judged with the slice's two  exit 1, the eight lane buses and both
+                pipelines and 24 chains                                   scan buses of the wrong width
+Integration     the derivative's first views with a key input budget of   exit 1, setup -5.79 ps at
+                300 ps                                                    ``key_valid[0]`` at SS
 ==============  ========================================================  ======================================
 
 The first scan shift row was seen on release 1.2's layout, and
