@@ -111,7 +111,7 @@ proc sram_path_slack {sram} {
 # among those within the aim, in place of the one nearest the advance.
 # Returns the master's name, the advance, the window, the SRAM and, when
 # scored by it, the slack.
-proc tune_sram_buffer {buffer masters advance window_aim advance_floor {score advance}} {
+proc tune_sram_buffer {buffer masters advance window_aim advance_floor {score advance} {advance_ceiling {}}} {
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -142,6 +142,9 @@ proc tune_sram_buffer {buffer masters advance window_aim advance_floor {score ad
     foreach option $options {
         lassign $option master this_advance window slack
         if {$window > $window_aim || $this_advance < $advance_floor} {
+            continue
+        }
+        if {$advance_ceiling ne "" && $this_advance > $advance_ceiling} {
             continue
         }
         if {$best eq ""} {

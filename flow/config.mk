@@ -42,6 +42,11 @@ export LAYOUT_SCAN_FREE = 1
 # clocks (flow/cts_post.tcl aims at 30 ps with a floor of 15).
 export LAYOUT_SRAM_ADVANCE = 20
 
+# The level may aim the tree's SRAM advance elsewhere and bound it from
+# above after routing (flow/levels/).
+export LAYOUT_SRAM_ADVANCE_AIM = $(LEVEL_SRAM_ADVANCE_AIM)
+export LAYOUT_SRAM_ADVANCE_MAX = $(LEVEL_SRAM_ADVANCE_MAX)
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================
@@ -91,7 +96,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = $(CTS_TOOL_ARGS) \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = $(LEVEL_HOLD_SLACK_MARGIN)
+export LAYOUT_ECO_HOLD_MARGIN = $(LEVEL_ECO_HOLD_MARGIN)
 
 # ===========================================================================
 # Global routing

@@ -63,6 +63,9 @@ estimate_parasitics -placement
 # Routing adds about 10 ps to both, which the aim of 40 ps and the floor of
 # 15 ps allow for.
 set sram_advance 30.0
+if {[info exists ::env(LAYOUT_SRAM_ADVANCE_AIM)] && $::env(LAYOUT_SRAM_ADVANCE_AIM) ne ""} {
+    set sram_advance $::env(LAYOUT_SRAM_ADVANCE_AIM)
+}
 set sram_window_aim 40.0
 set sram_advance_floor 15.0
 set choices [lmap name {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L

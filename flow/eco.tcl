@@ -60,6 +60,10 @@ foreach inst [$block getInsts] {
     dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 set sram_window_aim 48.0
+set sram_advance_ceiling {}
+if {[info exists ::env(LAYOUT_SRAM_ADVANCE_MAX)]} {
+    set sram_advance_ceiling $::env(LAYOUT_SRAM_ADVANCE_MAX)
+}
 set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set resized_nets [list]
 foreach buffer [$block getInsts] {
@@ -70,15 +74,18 @@ foreach buffer [$block getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} $original {} size
     set flavours [lmap vt {L R SL} {[ord::get_db] findMaster ${size}_ASAP7_75t_$vt}]
     unset_dont_touch [get_cells [$buffer getName]]
-    lassign [tune_sram_buffer $buffer $flavours 30.0 $sram_window_aim 20.0 slack] master advance window sram slack
-    if {$window > $sram_window_aim || $slack < 10.0} {
+    lassign [tune_sram_buffer $buffer $flavours 30.0 $sram_window_aim 20.0 slack $sram_advance_ceiling] \
+        master advance window sram slack
+    if {$window > $sram_window_aim || $slack < 10.0
+        || ($sram_advance_ceiling ne "" && $advance > $sram_advance_ceiling)} {
         set choices [list]
         foreach name $sizes {
             foreach vt {L R SL} {
                 lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
             }
         }
-        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0 slack] master advance window sram slack
+        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0 slack $sram_advance_ceiling] \
+            master advance window sram slack
     }
     set_dont_touch [get_cells [$buffer getName]]
     regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_size
@@ -161,7 +168,13 @@ puts "5_4_eco: $slews pins over their slew limit, $bare ports without a buffer"
 # sign-off's on endpoints near zero (run rc-1), so setup counts as clean
 # from 10 ps on, and repair aims there.
 set setup_margin 10
-set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+
+# The level may ask for hold slack in hand at FF as well (flow/levels/).
+set hold_margin 0
+if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)] && $::env(LAYOUT_ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
+}
+set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= $hold_margin && $slews == 0}]
 if {$timing_clean && $markers == 0 && $bare == 0 && [llength $resized_nets] == 0} {
     puts "5_4_eco: no violation, the routed layout keeps its wires"
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -302,7 +315,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
     set resized_nets [list]
     set slews [sta::max_slew_violation_count]
     set bare  [llength [bare_ports]]
-    set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= 0 && $slews == 0}]
+    set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= $hold_margin && $slews == 0}]
     report_slack "round $round"
     puts "5_4_eco: round $round, $slews pins over their slew limit, $bare ports without a buffer"
 

@@ -14,3 +14,11 @@ LEVEL_BUILD     := build
 # north-east corner, core 1.08 um inside the die.
 LEVEL_DIE_AREA  := 0 0  392.04 0  392.04 130.68  196.02 130.68  196.02 261.36  0 261.36
 LEVEL_CORE_AREA := 1.08 1.08  390.96 1.08  390.96 129.6  194.94 129.6  194.94 260.28  1.08 260.28
+
+# The SRAM clocks keep the flow's own aim and have no ceiling.
+LEVEL_SRAM_ADVANCE_AIM :=
+LEVEL_SRAM_ADVANCE_MAX :=
+
+# Hold repair margin of the clock tree and global routing stages, in ps
+LEVEL_HOLD_SLACK_MARGIN := 5
+LEVEL_ECO_HOLD_MARGIN   :=

@@ -14,3 +14,21 @@ LEVEL_BUILD     := build/p1
 # north-east corner, core 1.08 um inside the die.
 LEVEL_DIE_AREA  := 0 0  281.88 0  281.88 93.96  140.94 93.96  140.94 187.92  0 187.92
 LEVEL_CORE_AREA := 1.08 1.08  280.8 1.08  280.8 92.88  139.86 92.88  139.86 186.84  1.08 186.84
+
+# SRAM clocks 20 to 30 ps ahead of their launch flops at SS once routed
+# (clocking document, section 9). The tree aims lower, because routing
+# lengthens the flops' leaf wires more than the SRAMs' own.
+LEVEL_SRAM_ADVANCE_AIM := 22
+LEVEL_SRAM_ADVANCE_MAX := 30
+
+# Hold repair margin of the clock tree and global routing stages, in ps.
+# With the SRAM clocks held to 30 ps ahead, 5 ps left a scan hop from the
+# root cut to the root node 0.8 ps over its hold at SS once routed (run
+# p1-layout-2).
+LEVEL_HOLD_SLACK_MARGIN := 10
+
+# Hold slack at FF that the ECO stage keeps in hand on the routed layout.
+# Routing took up to 8 ps from the hold margin of global routing (run
+# p1-layout-3), and hold across the block's boundary reads some ps worse
+# at the top.
+LEVEL_ECO_HOLD_MARGIN   := 6
