@@ -228,10 +228,58 @@ spread of core flop arrivals           52.7 ps     47.1 ps     60 ps
 SRAM clock to its flops, worst         60.0 ps     56.1 ps     60 ps
 =====================================  ==========  ==========  ===========
 
-The worst SRAM window is pipeline 0's bucket SRAMs against the update
-engine's rule copy, whose gated branch arrives last, and it is at the
-limit and over the aim of 50 ps. The sign-off clock check passed on the
+The worst SRAM window is pipeline 0's level 3 bank 0 node SRAM, clocked
+at 298.8 ps, against bit 35 of pipeline 0's read return register
+(``gen_pipe[0].u_pipe.ret_data[35]``) at 358.8 ps, the latest flop of the
+layout, which captures the read data of every node SRAM of the pipeline
+(``runs/power-1.rst``, section 6). It is at the limit and over the aim of
+50 ps. The sign-off clock check passed on the
 same layout: mean arrival 310.6 ps at SS, skew 46.4 ps, port register skew
 23.3 ps and clock pin slew 32.7 ps. Release 1.2 had 371.4 ps, 46.3 ps and
 55.7 ps at SS (run release-1.2), and release 1.0 326.0, 34.1 and 53.2 ps
 (run final-17).
+
+9. Derivative cls_slice_p1
+==========================
+
+The derivative's tree is built by the same scripts from the same places.
+The trunk runs up the middle of its south window to its inner corner, and
+the pipeline gate and the engine gate stand 6 um west of the trunk top,
+4 um north and 4 um south of it. The one pipeline spans both legs, so its
+gate's branch feeds the buckets of the west leg and the actions and node
+levels of the south leg. The register gates take the root clock as in the
+slice. The derivative has 25 clock gates against the slice's 29, because
+pipeline 1's four gates are gone.
+
+The SRAM clocks are planned 20 to 30 ps ahead of the mean of their launch
+flops at SS, so that the windows stay near 50 ps, where the slice's 30 ps
+aim left 60.0 ps (review finding D2). The level settings
+(``flow/levels/cls_slice_p1.mk``) aim the tree at 22 ps, because routing
+adds about 10 ps, and the ECO stage tunes each SRAM buffer on the routed
+layout within a ceiling of 30 ps as well as the floor of 20 ps. With the
+slice's aim alone (run p1-layout-1) the routed advances came to 20.3 to
+45.6 ps at SS, the action SRAMs' over 42 ps, because the ECO stage chose
+for each SRAM the buffer that gave its read paths the most slack.
+
+Holding the advance down costs the SRAM inputs hold. In run p1-layout-2
+a scan hop from the root cut to the root node met hold by only 0.8 ps at
+SS, so the derivative repairs hold with a margin of 10 ps at the clock
+tree and global route (5 ps in the slice), and its ECO stage keeps 6 ps of
+hold slack at FF on the routed layout. The layout then has 1,787 hold
+buffers, 3.19% of cell area, against 1,544 (2.66%) in run p1-layout-1.
+
+The figures measured on the routed layout of run p1-layout-4 by
+``scripts/clock_table.py`` (``doc/clock_table_p1.rst``) are listed below.
+
+======================================  ===============  ===============  =======
+Figure                                  SS               FF               Limit
+======================================  ===============  ===============  =======
+latest arrival at a core flop           264.9 ps         177.5 ps         380 ps
+spread of core flop arrivals            26.0 ps          21.5 ps          60 ps
+SRAM clock to its flops, worst          36.2 ps          32.7 ps          60 ps
+SRAM clock ahead of its launch flops    20.3 to 30.0 ps  12.1 to 25.6 ps  .
+======================================  ===============  ===============  =======
+
+The latest flop of the derivative is a bucket register flop at 264.8 ps at
+SS. Pipeline 0's read return register, whose bit 35 is the slice's latest
+flop, arrives at 257.0 ps at the most.

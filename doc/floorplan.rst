@@ -472,3 +472,102 @@ stay tied. The chain and scan-shift checks count the two flops as scan
 flops. Sign-off's frozen check compares the layout with the release
 database as well. ``make release-1.2-signoff`` runs these checks and the
 sign-off of release 1.2 in the exported tree of its commit.
+
+9. Derivative cls_slice_p1
+==========================
+
+9.1 Outline
+-----------
+
+The derivative has one pipeline with its 22 SRAMs and the same L. Its
+outline comes from its first synthesis (run p1-synth-1) by the box formula
+of section 2.2 at 63%, and is fixed in ``flow/levels/cls_slice_p1.mk``.
+The figures are listed below.
+
+=======================  =======================================
+Item                     Value
+=======================  =======================================
+standard cells           21,992 cells, 3,445.8 um2 by LEF footprint
+SRAMs                    22, 21,067.2 um2
+height H                 185.97 um, rounded up to 187.92 um (87 rows of 2.16 um)
+box (W x H)              281.88 x 187.92 um (52,970.9 um2)
+notch (W x H)            140.94 x 93.96 um
+area of the L            39,728.2 um2
+core inset               1.08 um
+utilization, synthesis   61.7%
+=======================  =======================================
+
+The plan estimated a box of about 280 x 187 um from 3,600 um2 of cells.
+The SRAMs and their channels stand in this L at the pin edges of section 4
+(section 9.2), so the box did not grow.
+
+9.2 SRAM columns
+----------------
+
+The channel widths were fixed first, from the core's widths. The west leg
+is 138.78 um wide, and west of the south window (x 120.94 to 160.94 um)
+five bucket columns with two 13 um channels end at x 110.68 um, which
+leaves 10.26 um to the window for the last column's pin edge. East of the
+window, 119.86 um hold two action columns, four node columns, two 13 um
+channels and 10.26 um at the east edge. Every pin edge therefore faces at
+least 10 um of standard cells, which the floorplan check requires.
+
+The west leg holds the ten buckets in five columns (MY, then R0 and MY
+pairs), one hanging from the north edge and one standing on the south edge,
+with a band of rows 17.7 um deep between them across the whole leg. The
+buckets follow the write shift in a serpentine (down W1, along the foot to
+W2, up W2, across to W3 and so on), so that every pair of neighbouring
+bucket SRAMs stands in one column or across one channel. The last column
+faces its pins east, to the match lanes and the key logic beside the window
+and the notch.
+
+East of the window stand the four action SRAMs in two columns back to
+back, the first facing the window and the second the first south channel.
+The node levels follow in data-flow order from the key pins eastwards, two
+SRAMs a column: levels 1 and 2, then the banks of levels 3, 4 and 5. In
+every south column one SRAM hangs from the notch and one stands on the
+south edge, which leaves a band of rows 7.75 um deep through the leg. Its
+rails join the south channels to one another and to the window, as the two
+rows of section 5 do in the slice.
+
+The placed positions (lower left corner, in um) are listed below.
+
+=======  ========  ======================  ======================  ======
+Column   x         Upper slot (y 102.82)   Lower slot (y 1.10)     Orient
+=======  ========  ======================  ======================  ======
+W1       1.08      bucket 0                bucket 1                MY
+W2       30.80     bucket 3                bucket 2                R0
+W3       47.52     bucket 4                bucket 5                MY
+W4       77.24     bucket 7                bucket 6                R0
+W5       93.96     bucket 8                bucket 9                MY
+A1       160.94    action 0 (y 50.83)      action 1                R0
+A2       169.30    action 2 (y 50.83)      action 3                MY
+S1       190.66    level 1 (y 50.83)       level 2                 R0
+S2       207.38    level 3 bank 0          level 3 bank 1          MY
+S3       237.10    level 4 bank 0          level 4 bank 1          R0
+S4       253.82    level 5 bank 0          level 5 bank 1          MY
+=======  ========  ======================  ======================  ======
+
+The placed derivative is shown below (run p1-layout-4).
+
+.. image:: images/placement_p1.png
+   :width: 500
+
+9.3 Pins, grid and placement
+----------------------------
+
+Pins follow section 4 by port name. The key pins of lane 0 stand on the
+notch's west edge above ``key_ready``, from y 95.96 um, and the result pins
+of lane 0 on the south edge just west of ``clk_core`` at the middle
+(x 140.94 um). The AHB, fabric and scan pins sit on M6 over column W1,
+centred on the west edge. The grid is that of section 5, with its M9 straps
+every 7.2 um, and the rows, taps and spare clusters follow sections 6 and 7.
+The derivative has five spare clusters (pipe0, bucket0, merge, update and
+ahb), 300 spares in all. Placement uses no region, because the key stages
+of the node levels were placed beside their SRAMs without one.
+
+Placement reads +23.6 ps with ideal clocks at 64.2% of the L, and the
+routed layout holds 28,948 cells in 4,741.9 um2, 64.9% of the L (run
+p1-layout-4). The floorplan check passes on the placed and the final DEF
+(pins on their edges, 10 um at every pin edge, the south window free,
+15 chains of at most 465 flops, each on one clock).
