@@ -558,8 +558,9 @@ against the files that it names.
      - high
      - Each SRAM clock of the derivative is planned 20 to 30 ps ahead of
        its flops at SS, with the windows aimed at 50 ps.
-     - the derivative's clock table at SS and FF (run release-1.4,
-       ``runs/release-1.4.rst``)
+     - the derivative's clock table at SS and FF, with the advance of each
+       SRAM at SS (runs p1-layout-1 to p1-layout-4,
+       ``runs/derivative-1.rst``, and release-1.4)
    * - D3
      - A throughput goal of 1,190 Mpps would pass a design that loses
        15.6% of its slots, while the rate may fall short of one key per
@@ -582,7 +583,8 @@ against the files that it names.
        by whole rows to the smallest L of the same shape, and the
        utilization is recorded.
      - the floorplan check on the derivative's first floorplan (run
-       release-1.4)
+       p1-layout-1, ``runs/derivative-1.rst``), on every later one in CI,
+       and on its final layout (run release-1.4)
    * - D5
      - The setting ``cells`` lets synthesis pass up to 1.5 times its
        value, so the ceiling of 90,000 lets through 135,000 cells.
@@ -592,7 +594,7 @@ against the files that it names.
        count by half. The measured size is recorded against the estimate
        (specification, section 8.2).
      - the sign-off size check, and the synthesis record (run
-       p1-synth-1, ``runs/release-1.4.rst``)
+       p1-synth-1, ``runs/derivative-1.rst``)
 
 7. Release 1.3 findings
 =======================
@@ -619,11 +621,11 @@ The findings on release 1.3 and what covers each are listed below.
        input takes the read data of every node SRAM, and it is the latest
        flop of the layout. Both records name it, with its clock path in
        the routed layout and what would pull it in on a next layout of
-       the slice. The slice's layout stays as released, so the window
-       stays at 60.0 ps. The clocking document, section 8, still gives
-       the earlier reading. The derivative has the same register behind
-       the same gate, and its clock table judges its node SRAMs against
-       it (D2).
+       the slice, and so does the clocking document, section 8. The
+       slice's layout stays as released, so the window stays at 60.0 ps.
+       The derivative has the same register behind the same gate. There
+       it arrives at 257.0 ps at SS at the most, 7.9 ps before the latest
+       flop, a bucket register flop (run p1-layout-4).
      - the clock table of run release-1.3 (``make clock-table``), run
        power-1 section 6
    * - R17
@@ -633,8 +635,9 @@ The findings on release 1.3 and what covers each are listed below.
        with a dst port range of 0x3F00 to 0x4100 under a root that cuts
        dst port bits 13:12, and checks keys in each of the four leaves,
        in the bench of both levels.
-     - that test at both levels, and the mutant check at seed 5 (run
-       release-1.4)
+     - that test in run tree_updates at both levels (run bench-p1,
+       ``runs/bench-p1.rst``), and the mutant check at seed 5, which
+       catches mutant 4 (runs bench-p1 and mutants-7)
    * - R18
      - The README's open list carried the mutant figures of release 1.2
        (runs mutants-4 and mutants-5) beside those of release 1.3.
