@@ -290,7 +290,8 @@ step 31, after a node READ that followed a bucket READ whose found flag was
 The reader (yosys-slang) hands one flattened module to the proof script,
 so the ``cutpoint t:cls_region`` lines and the like in the earlier jobs
 cut nothing. Their proofs hold for the real logic of the units named
-there, which is stronger than the comments say. Job found_return cuts
+there, which is stronger than the comments said. Commit 8b97b8a removes
+those lines, and ``make formal`` passes 16 of 16 runs after it. Job found_return cuts
 nets by name for this reason, and drops the top's outputs, which would
 otherwise keep the SRAMs in the model (704,613 cells against 744).
 
