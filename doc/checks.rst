@@ -492,7 +492,7 @@ release's own tree. The abstract with ``ahb_hrdata[1]`` moved is judged by
 every ``make views-compare``, and the five spoiled inputs of the clock
 gates by every ``make gate-check-bad-inputs``, at the level that it runs. Each job of ``make formal``
 carries a false property of its own, which must fail for the target to
-pass (runs mutants-4 to mutants-6).
+pass (runs mutants-4 to mutants-7).
 
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in the integration document, section

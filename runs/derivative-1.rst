@@ -30,9 +30,9 @@ p1-layout-3      53722ec*   as p1-layout-2 with hold repaired to 10 ps at the tr
 p1-layout-4      e60f4a7    as p1-layout-3 with 6 ps of hold kept at FF by the ECO
                             stage; sign-off slack, clocks, electrical and routing
                             (p1-signoff-d)
-slice-final-14   8cdb083    ``make final`` of the slice with the scripts that serve both
+final-23         8cdb083    ``make final`` of the slice with the scripts that serve both
                             levels
-slice-signoff-a  a6f8d5d    sign-off of slice-final-14 with the one-lane bench merged
+signoff-10       a6f8d5d    sign-off of final-23 with the one-lane bench merged
 ===============  =========  ==============================================================
 
 A star marks a commit with an uncommitted change of the flow settings, as
@@ -118,14 +118,14 @@ give the node cut paths still less time, and was not tried.
 ====================================
 
 The scripts that now serve both levels were run on the slice in run
-slice-final-14. Its synthesized netlist (SHA-256 4369d1b5...) and final
+final-23. Its synthesized netlist (SHA-256 4369d1b5...) and final
 DEF (94dfdabe...) are byte-equal to those of release 1.3's release run.
 The GDS has the same size and differs in 1,920 bytes, all of them in the
 date fields of its library and cell header records (BGNLIB and BGNSTR),
 which the merge writes anew on every run. The equivalence check of release 1.3's final netlist
 against the RTL with the derivative's define ended EQUIVALENT (exit 0, in
 8 s), so the top module's define leaves the slice's netlist as it was.
-Sign-off of the same layout with the one-lane bench (run slice-signoff-a)
+Sign-off of the same layout with the one-lane bench (run signoff-10)
 passed 29 checks, and the power check gave 127.882 mW and 15.802 mW outside
 the SRAMs, equal to release 1.3's.
 

@@ -76,6 +76,9 @@ power-1l    29607d4   ECO         -27.9    -748        +7.4     .         0     
 power-1m    29607d4*  final       +0.9     0           +7.7     .         0       8,536     ``power-1.rst``
 power-1n    e6840ab*  final       +0.7     0           +7.7     .         0       8,536     ``power-1.rst``
 rel-1.3     e6840ab   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.3.rst``
+final-23    8cdb083   final       +0.7     0           +7.7     .         0       8,536     ``derivative-1.rst``
+signoff-10  a6f8d5d   sign-off    +1.6     0           +7.7     .         0       8,536     ``derivative-1.rst``
+rel-1.4     4b5d431   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.4.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -115,6 +118,10 @@ power-1m's layout from the ECO stage with the release's scripts.
 Run rc-1 compared the flow's extraction of final-14 with sign-off's and
 made no layout, so it has a record (``rc-1.rst``) and no row.
 
+Run final-23 rebuilt the slice with the flow scripts that serve both levels,
+and its final DEF is byte-equal to that of rel-1.3. Runs signoff-10 and
+rel-1.4 judged that layout with the testbench of release 1.4.
+
 2. Hand-off runs
 ================
 
@@ -129,9 +136,40 @@ integration-3  67459d0   rel-1.0   pass         pass         ``integration-2.rst
 views-2        1178658*  final-21  pass         .            ``views-2.rst``
 integration-4  4373bb4   rel-1.2   pass         pass         ``release-1.2.rst``
 integration-5  22aebb7   rel-1.3   pass         pass         ``release-1.3.rst``
+integration-6  4b5d431   rel-1.4   pass         pass         ``release-1.4.rst``
 =============  ========  ========  ===========  ===========  ======================
 
 Run views-2 took its layout from a rebuild of final-21's flow inputs at
 commit ad03ff1, and its views check includes the check on the widened
 abstract. Run integration-4 also built the views of the base layout and
 compared the two (``make views-base``, ``make views-compare``).
+
+Runs p1-views-1 and p1-integration-1 built the derivative's views and ran
+its integration check on p1-layout-1, and both passed (integration
+document, section 14). On the release layout of the derivative ``make
+views-p1`` and ``make integration-p1`` passed in run release-1.4-p1
+(``release-1.4.rst``).
+
+3. Derivative runs
+==================
+
+Each layout run of the derivative ``cls_slice_p1`` is listed below in the
+columns of section 1. Sign-off rows give the command's figures, and final
+rows the flow's own.
+
+=============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+Run            Commit    Stage       WNS      TNS         Hold     Overflow  DRC     Area      Record
+=============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+p1-layout-1    8cdb083   final       +15.3    0           +7.0     0         0       4,696     ``derivative-1.rst``
+p1-signoff-b   a6f8d5d   sign-off    +20.2    0           +7.0     .         0       4,696     ``derivative-1.rst``
+p1-layout-2    53722ec*  final       +15.4    0           +0.9     0         0       4,700     ``derivative-1.rst``
+p1-signoff-c   53722ec*  sign-off    +17.6    0           +0.8     .         .       4,700     ``derivative-1.rst``
+p1-layout-3    53722ec*  final       +15.1    0           +2.2     0         0       4,713     ``derivative-1.rst``
+p1-layout-4    e60f4a7   final       +15.1    0           +11.8    0         0       4,742     ``derivative-1.rst``
+p1-signoff-d   e60f4a7   sign-off    +11.0    0           +11.7    .         .       4,742     ``derivative-1.rst``
+rel-1.4-p1     4b5d431   sign-off    +11.0    0           +11.7    .         0       4,742     ``release-1.4.rst``
+=============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
+
+The hold figure of p1-signoff-c is at SS, where that layout was worst, and
+the others are at FF. Run p1-signoff-c ran the slack and clock groups
+alone, and p1-signoff-d those and the electrical and routing groups.

@@ -18,17 +18,17 @@ cls_slice,timed_endpoints,53712
 cls_slice,wire_length_um,1.6938e+06
 cls_slice_p1,bench_keys_per_kcycle,998
 cls_slice_p1,bench_latency_cycles,18
-cls_slice_p1,cell_area_um2,4696.38
+cls_slice_p1,cell_area_um2,4741.94
 cls_slice_p1,core_area_um2,51960.8
 cls_slice_p1,die_area_um2,52970.9
 cls_slice_p1,excepted_endpoints,2692
 cls_slice_p1,exceptions,27
-cls_slice_p1,hold_slack_ns,0.007008
+cls_slice_p1,hold_slack_ns,0.011673
 cls_slice_p1,max_delays_ns,3.209
 cls_slice_p1,period_ns,0.709
-cls_slice_p1,power_mw,66.5147
-cls_slice_p1,setup_slack_ns,0.020159
+cls_slice_p1,power_mw,66.4428
+cls_slice_p1,setup_slack_ns,0.010984
 cls_slice_p1,synth_cells,21992
 cls_slice_p1,throughput_mpps,1407.62
 cls_slice_p1,timed_endpoints,30952
-cls_slice_p1,wire_length_um,538447
+cls_slice_p1,wire_length_um,540930
