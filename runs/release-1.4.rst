@@ -18,7 +18,8 @@ minutes. ``make views``, ``make integration``, ``make views-p1`` and
 ``make integration-p1`` then ran in the same checkout. The checkout,
 advanced to the commit that adds the runs' generated records
 (``runs/signoff.csv``, ``doc/clock_table.rst``, ``doc/clock_table_p1.rst``)
-and the documents, is judged by ``signoff run --release`` at both levels. CI ran ``.ci/run`` on a clean clone of fde92d1, whose layout
+and the documents (commit 96882ec), was judged by ``signoff run
+--release`` at both levels, in 20 and 14 minutes. CI ran ``.ci/run`` on a clean clone of fde92d1, whose layout
 and bench inputs are those of 4b5d431, in 23 minutes. The verdict lines are
 these.
 
@@ -31,6 +32,10 @@ these.
    make signoff-p1 (4b5d431, same checkout):
    SIGNOFF PASS cls_slice_p1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own checks: 9 passed, 0 failed
+
+   signoff run --release (96882ec, same checkout and layouts):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cls_slice_p1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    .ci/run (clean clone of fde92d1, empty HOME, beside the locked files):
    open items: 0
