@@ -19,8 +19,9 @@ minutes. ``make views``, ``make integration``, ``make views-p1`` and
 advanced to the commit that adds the runs' generated records
 (``runs/signoff.csv``, ``doc/clock_table.rst``, ``doc/clock_table_p1.rst``)
 and the documents (commit 96882ec), was judged by ``signoff run
---release`` at both levels, in 20 and 14 minutes. CI ran ``.ci/run`` on a clean clone of fde92d1, whose layout
-and bench inputs are those of 4b5d431, in 23 minutes. The verdict lines are
+--release`` at both levels, in 20 and 14 minutes. CI ran ``.ci/run`` on a clean clone of fde92d1, whose layout and
+bench inputs are those of 4b5d431, in 23 minutes, and on a clean clone of
+96882ec in 25 minutes, beside the two release runs. The verdict lines are
 these.
 
 .. code-block:: text
@@ -38,6 +39,10 @@ these.
    SIGNOFF PASS cls_slice_p1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    .ci/run (clean clone of fde92d1, empty HOME, beside the locked files):
+   open items: 0
+   24 passed, 0 failed
+
+   .ci/run (clean clone of 96882ec):
    open items: 0
    24 passed, 0 failed
 
