@@ -96,14 +96,3 @@ reason = "asynchronous resets, each into its own domain's two-flop reset synchro
 
 [power]
 workload = "test=workload"
-
-# ===========================================================================
-# Goals
-# ===========================================================================
-
-# Outline, fixed from the derivative's first synthesis at 63% (floorplan
-# document, section 9): a box of 281.88 x 187.92 um, until the locked limits
-# take it.
-[[goal]]
-figure = "die_area_um2"
-max    = 52971
