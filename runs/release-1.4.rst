@@ -164,6 +164,22 @@ reset synchronizers                          7     0.006      0.000    0.001   0
 total                                    92797    37.336      2.600    3.107  43.043
 ======================================  ======  ========  =========  =======  ======
 
+Note of 2026-12-23: the ``total`` row counts 92,797 cells, while the rows
+above it add up to 28,965. The script printed only the groups with some
+power. It left out two groups without power, 5 tap, fill and tie cells of
+the netlist and the 63,827 fill and decap cells that only the layout holds,
+while its total counted them.
+The figures above are kept as they were measured. ``scripts/power_breakdown.py``
+now lists every group with cells, and run again on this release's sign-off
+folder of the derivative it adds the two rows below and changes no figure.
+
+======================================  ======  ========  =========  =======  ======
+Group                                   Cells   Internal  Switching  Leakage  Total
+======================================  ======  ========  =========  =======  ======
+taps, fill and ties                          5     0.000      0.000    0.000   0.000
+fill and decap (layout only)             63827     0.000      0.000    0.000   0.000
+======================================  ======  ========  =========  =======  ======
+
 The workload keeps the one pipeline full (998 keys per 1,000 cycles), so
 the pipeline gate stays open and the bucket read, the key stages and the
 clock tree take most of the power outside the SRAMs, as in the slice.

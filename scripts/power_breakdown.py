@@ -284,8 +284,10 @@ def main():
         print("====================================  ======  ========  ========  ========  ========")
         print("Group                                 Cells   Internal  Switching Leakage   Total")
         print("====================================  ======  ========  ========  ========  ========")
-        for key, row in sorted(rows.items(), key=lambda item: -item[1][4]):
-            if row[0] and row[4] > 0.0005:
+        # Every group with cells is listed, those without power too (fill
+        # and decap), so that the rows add up to the total
+        for key, row in sorted(rows.items(), key=lambda item: (-item[1][4], item[0])):
+            if row[0]:
                 print(f"{key:<36}  {row[0]:6d}  {row[1]:8.3f}  {row[2]:8.3f}  {row[3]:8.3f}  {row[4]:8.3f}")
         total = [sum(row[i] for row in rows.values()) for i in range(5)]
         print(f"{'total':<36}  {total[0]:6d}  {total[1]:8.3f}  {total[2]:8.3f}  {total[3]:8.3f}  {total[4]:8.3f}")
