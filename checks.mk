@@ -75,6 +75,19 @@ route-drc: $(FLOW_BUILD)/eco.stamp
 route-slack: $(FLOW_BUILD)/eco.stamp
 	python3 scripts/route_check.py --slack $(ORFS_LOGS)/5_6_power.log
 
+# Worst paths of the walk's last leg, from the level 5 banks to the bucket
+# SRAMs, on the final layout with the SS parasitics of the level's sign-off
+# run (make signoff first).
+.PHONY: return-paths
+return-paths:
+	@for file in $(ORFS_RESULTS)/6_final.def build/signoff/$(DESIGN)/parasitics/SS.spef; do \
+	  [ -f $$file ] || { echo "return-paths: missing $$file"; exit 1; }; done
+	PATH_CORNER=SS PATH_SPEF=$(abspath build/signoff/$(DESIGN)/parasitics/SS.spef) \
+	PATH_DEF=$(abspath $(ORFS_RESULTS)/6_final.def) PATH_OUT=$(abspath $(CHECK_BUILD)/return_paths_SS.txt) \
+	FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory tool-script SCRIPT=scripts/return_paths.tcl \
+	  SCRIPT_NAME=return_paths SCRIPT_LOG=$(CHECK_BUILD)/return_paths_SS.log
+	@grep "^return_paths: SS" $(CHECK_BUILD)/return_paths_SS.log
+
 # ===========================================================================
 # Continuous integration
 # ===========================================================================

@@ -571,3 +571,33 @@ routed layout holds 28,948 cells in 4,741.9 um2, 64.9% of the L (run
 p1-layout-4). The floorplan check passes on the placed and the final DEF
 (pins on their edges, 10 um at every pin edge, the south window free,
 15 chains of at most 465 flops, each on one clock).
+
+9.4 Walk to the buckets
+-----------------------
+
+The walk runs east from the key pins through the node columns and ends at
+the level 5 banks in column S4, by the east edge. From there it turns back
+west to the buckets in the west leg, in two pipeline stages. The level 5
+read drives the bucket unit's enable and address registers, which the
+placer put between the window and the buckets, and those registers drive
+the bucket SRAMs. The worst path of each leg at SS is listed below, with
+the centres of the cells at its ends. The figures come from
+``make return-paths-p1`` (``scripts/return_paths.tcl``) on the layout of
+run release-1.4-p1 with the SS parasitics of its sign-off run. The layout
+of release 1.4.1 is the same (run release-1.4.1-p1).
+
+==========================  ======================================  ======================================  =======
+Leg                         Start                                   End                                     Slack
+==========================  ======================================  ======================================  =======
+level 5 to bucket registers level 5 bank 0 ``rd_out[62]``           ``u_bucket.enable_q`` (138.5, 37.9)     139.6 ps
+                            (262.2, 71.8)
+bucket address to SRAMs     ``u_bucket.address_q[5]`` (114.9,       bucket SRAM 7 ``addr_in[5]``            118.6 ps
+                            31.5)                                   (85.6, 144.8)
+==========================  ======================================  ======================================  =======
+
+Both legs cover about 150 um each and keep over 118 ps of slack, so the
+return does not limit the derivative. The same script reads its worst
+setup path at 10.7 ps (sign-off gives +11.0 ps), from the update engine's
+rule copy ``u_update.pipe_rule_q[0][9]`` at (117.0, 6.3) um to the write
+data of bucket SRAM 3 at (39.2, 144.8) um. That is the rule write into the
+west leg, not the walk.
