@@ -583,17 +583,14 @@ placer put between the window and the buckets, and those registers drive
 the bucket SRAMs. The worst path of each leg at SS is listed below, with
 the centres of the cells at its ends. The figures come from
 ``make return-paths-p1`` (``scripts/return_paths.tcl``) on the layout of
-run release-1.4-p1 with the SS parasitics of its sign-off run. The layout
-of release 1.4.1 is the same (run release-1.4.1-p1).
+run release-1.4-p1 with the SS parasitics of its sign-off run.
 
-==========================  ======================================  ======================================  =======
-Leg                         Start                                   End                                     Slack
-==========================  ======================================  ======================================  =======
-level 5 to bucket registers level 5 bank 0 ``rd_out[62]``           ``u_bucket.enable_q`` (138.5, 37.9)     139.6 ps
-                            (262.2, 71.8)
-bucket address to SRAMs     ``u_bucket.address_q[5]`` (114.9,       bucket SRAM 7 ``addr_in[5]``            118.6 ps
-                            31.5)                                   (85.6, 144.8)
-==========================  ======================================  ======================================  =======
+===========================  ============================================  ===========================================  ========
+Leg                          Start, centre in um                           End, centre in um                            Slack
+===========================  ============================================  ===========================================  ========
+level 5 to bucket registers  level 5 bank 0 ``rd_out[62]``, (262.2, 71.8)  ``u_bucket.enable_q``, (138.5, 37.9)         139.6 ps
+bucket address to SRAMs      ``u_bucket.address_q[5]``, (114.9, 31.5)      bucket SRAM 7 ``addr_in[5]``, (85.6, 144.8)  118.6 ps
+===========================  ============================================  ===========================================  ========
 
 Both legs cover about 150 um each and keep over 118 ps of slack, so the
 return does not limit the derivative. The same script reads its worst
