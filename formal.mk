@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 FORMAL_BUILD := build/formal
-FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address
+FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address action_address_p1
 
 # Each job runs twice. The prove task must end PASS. The negative task adds
 # a false property named false_* and must end FAIL on such properties alone,
@@ -23,7 +23,7 @@ formal:
 	    status=$${status:-ERROR}; \
 	    if [ $$task = prove ]; then \
 	      [ "$$status" = PASS ] || failed=$$((failed + 1)); \
-	      line="$$(printf '%-14s  prove %-7s %5.1f s' $$job $$status $$seconds)"; \
+	      line="$$(printf '%-17s  prove %-7s %5.1f s' $$job $$status $$seconds)"; \
 	    else \
 	      failures=$$(grep -o 'failed assertion .*' $$work/logfile.txt 2>/dev/null); \
 	      failure=$$(echo "$$failures" | grep -m1 '\.false_'); \

@@ -1,43 +1,47 @@
 // ---------------------------------------------------------------------------
-// update_dealer_pipe.sv : engine, dealer and pipeline 1 joined for proofs
+// update_dealer_pipe.sv : engine, dealer and last pipeline joined for proofs
 // ---------------------------------------------------------------------------
 
-module update_dealer_pipe (
+module update_dealer_pipe #(
+  parameter int PIPES = 2
+) (
   input  logic                          clk_core,
   input  logic                          rst,
   input  logic                          scan_en,
   input  logic                          cmd_req_async,
   input  logic [cls_pkg::OPERAND_W-1:0] cmd_operands,
   input  logic                          seen_down_async,
-  input  logic [1:0]                    ret_valid,
-  input  logic [319:0]                  ret_data,
-  input  logic [1:0]                    ret_full,
-  input  logic [1:0]                    ret_found,
-  input  logic [127:0]                  root_node,
-  input  logic [1:0]                    key_valid,
-  input  logic [207:0]                  key_tuple,
-  input  logic [31:0]                   key_tag
+  input  logic [PIPES-1:0]              ret_valid,
+  input  logic [160*PIPES-1:0]          ret_data,
+  input  logic [PIPES-1:0]              ret_full,
+  input  logic [PIPES-1:0]              ret_found,
+  input  logic [64*PIPES-1:0]           root_node,
+  input  logic [PIPES-1:0]              key_valid,
+  input  logic [104*PIPES-1:0]          key_tuple,
+  input  logic [16*PIPES-1:0]           key_tag
 );
 
-  logic         upd_req;
-  logic         upd_force;
-  logic         upd_pair;
-  logic         upd_write;
-  logic         upd_copy_any;
-  logic         upd_copy;
-  logic [3:0]   upd_op;
-  logic [2:0]   upd_level;
-  logic [9:0]   upd_addr;
-  logic [7:0]   upd_bucket;
-  logic [2:0]   upd_slot;
-  logic         upd_grant;
-  logic [63:0]  upd_node;
-  logic [319:0] upd_rule;
-  logic [31:0]  upd_action;
-  logic [9:0]   upd_index;
+  localparam int LAST = PIPES - 1;
+
+  logic                   upd_req;
+  logic                   upd_force;
+  logic                   upd_pair;
+  logic                   upd_write;
+  logic                   upd_copy_any;
+  logic                   upd_copy;
+  logic [3:0]             upd_op;
+  logic [2:0]             upd_level;
+  logic [9:0]             upd_addr;
+  logic [7:0]             upd_bucket;
+  logic [2:0]             upd_slot;
+  logic                   upd_grant;
+  logic [63:0]            upd_node;
+  logic [160*PIPES-1:0]   upd_rule;
+  logic [31:0]            upd_action;
+  logic [9:0]             upd_index;
 
   cls_update #(
-    .PIPES (2)
+    .PIPES (PIPES)
   ) u_update (
     .clk_core        (clk_core),
     .rst             (rst),
@@ -73,21 +77,21 @@ module update_dealer_pipe (
     .default_action  ()
   );
 
-  logic [1:0]   gate_hint;
-  logic [1:0]   slot_hint;
-  logic [1:0]   in_key_valid;
-  logic [207:0] in_key;
-  logic [31:0]  in_tag;
-  logic [1:0]   in_lane;
-  logic [1:0]   in_slot_valid;
-  logic [7:0]   in_slot_op;
-  logic [5:0]   in_slot_level;
-  logic [19:0]  in_slot_addr;
-  logic [15:0]  in_slot_bucket;
-  logic [5:0]   in_slot_index;
+  logic [PIPES-1:0]       gate_hint;
+  logic [PIPES-1:0]       slot_hint;
+  logic [PIPES-1:0]       in_key_valid;
+  logic [104*PIPES-1:0]   in_key;
+  logic [16*PIPES-1:0]    in_tag;
+  logic [PIPES-1:0]       in_lane;
+  logic [PIPES-1:0]       in_slot_valid;
+  logic [4*PIPES-1:0]     in_slot_op;
+  logic [3*PIPES-1:0]     in_slot_level;
+  logic [10*PIPES-1:0]    in_slot_addr;
+  logic [8*PIPES-1:0]     in_slot_bucket;
+  logic [3*PIPES-1:0]     in_slot_index;
 
   cls_dealer #(
-    .PIPES (2)
+    .PIPES (PIPES)
   ) u_dealer (
     .clk_core       (clk_core),
     .rst            (rst),
@@ -122,26 +126,27 @@ module update_dealer_pipe (
     .in_slot_index  (in_slot_index)
   );
 
-  // Pipeline 1 alone. Its returns and root node do not reach the engine,
-  // whose return and root inputs stay free.
+  // The last pipeline alone (pipeline 1, or pipeline 0 at one pipeline).
+  // Its returns and root node do not reach the engine, whose return and
+  // root inputs stay free.
   cls_pipe u_pipe (
     .clk_core       (clk_core),
     .rst            (rst),
     .scan_en        (scan_en),
-    .gate_hint      (gate_hint[1]),
-    .slot_hint      (slot_hint[1]),
-    .in_key_valid   (in_key_valid[1]),
-    .in_key         (in_key[104 +: 104]),
-    .in_tag         (in_tag[16 +: 16]),
-    .in_lane        (in_lane[1]),
-    .in_slot_valid  (in_slot_valid[1]),
-    .in_slot_op     (in_slot_op[4 +: 4]),
-    .in_slot_level  (in_slot_level[3 +: 3]),
-    .in_slot_addr   (in_slot_addr[10 +: 10]),
-    .in_slot_bucket (in_slot_bucket[8 +: 8]),
-    .in_slot_index  (in_slot_index[3 +: 3]),
+    .gate_hint      (gate_hint[LAST]),
+    .slot_hint      (slot_hint[LAST]),
+    .in_key_valid   (in_key_valid[LAST]),
+    .in_key         (in_key[104*LAST +: 104]),
+    .in_tag         (in_tag[16*LAST +: 16]),
+    .in_lane        (in_lane[LAST]),
+    .in_slot_valid  (in_slot_valid[LAST]),
+    .in_slot_op     (in_slot_op[4*LAST +: 4]),
+    .in_slot_level  (in_slot_level[3*LAST +: 3]),
+    .in_slot_addr   (in_slot_addr[10*LAST +: 10]),
+    .in_slot_bucket (in_slot_bucket[8*LAST +: 8]),
+    .in_slot_index  (in_slot_index[3*LAST +: 3]),
     .upd_node       (upd_node),
-    .upd_rule       (upd_rule[160 +: 160]),
+    .upd_rule       (upd_rule[160*LAST +: 160]),
     .upd_action     (upd_action),
     .upd_index      (upd_index),
     .root_node      (),
