@@ -652,3 +652,98 @@ The findings on release 1.3 and what covers each are listed below.
        synthesized netlist and workload power stay as in release 1.3 in
        this release.
      - sign-off setup at SS (run release-1.3); open
+
+8. Release 1.4 findings
+=======================
+
+The findings on release 1.4, and on the mutant draws at seeds 6 to 9 that
+followed it, are listed below with what covers each. The mutant numbers
+belong to their draw (run mutants-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R20
+     - The derivative's outline stood as a goal of the project's own
+       sign-off configuration.
+     - The locked limits now hold it (``die_area_um2`` of 52,971 um2 at
+       most). The locked file is copied in unchanged and the project's
+       own goal is dropped.
+     - sign-off ``lock`` and ``goals`` at the derivative (run
+       release-1.4.1-p1)
+   * - R21
+     - Mutant 6 of seed 6, at both levels, holds bit 28 of the root's
+       next value at 0, which is bit 5 of a root leaf's bucket pointer.
+       No run wrote a root leaf whose bucket number sets bit 5.
+     - Run tree_shapes ends with root leaves to buckets whose numbers
+       set each pointer bit alone (0x01 to 0x80) and in its complement
+       (0xFE to 0x7F), and 0xA5 and 0x5A, each bucket holding a wildcard
+       rule with an index of its own, with keys checked at each.
+     - run tree_shapes at both levels; the mutant check at seed 6 catches
+       mutant 6 at both levels (run mutants-8)
+   * - R22
+     - Mutants 10 (slice) and 7 (derivative) of seed 6 feed the action
+       unit's slot address from stage 6 of the slot pipeline in place of
+       stage 14.
+     - No input can make them differ. Every action command issues one
+       slot, and the next command can change the address offered to the
+       pipeline no sooner than the cycle after the slot's address
+       reaches stage 6. Proved with an assumption on the command
+       request that the fabric side's busy synchronizer gives at these
+       clock periods.
+     - ``make formal``, jobs action_address and action_address_p1 (run
+       mutants-8, section 3.2)
+   * - R23
+     - Mutants 102 (slice) and 101 (derivative) of seed 6 hold the first
+       flop of the core's ``seen_down`` synchronizer at 1, so the core
+       leaves its down state after a reset without waiting for the
+       fabric side to see it.
+     - A real fault. After a short core reset the core could take a
+       request that the fabric side then ends as ABORTED, and run it
+       after the reset. Run core_reset_handshake now places the CMD
+       write in each core cycle from about 7 ns before to 13 ns after a
+       4-cycle core reset begins, and requires each write that completes
+       within 10 ns after it to end ABORTED with the root still the
+       empty leaf.
+     - run core_reset_handshake at both levels; the mutant check at seed
+       6 catches both mutants (run mutants-8)
+   * - R24
+     - Mutants 105 and 108 (slice) and 104 (derivative) of seed 6 change
+       the slot gate's hint and its busy flag.
+     - Each holds a clock gate open and moves no slot and no result (the
+       traces of all 12 runs are equal with and without). The gate check
+       fails on a copy of the RTL with each change.
+     - ``make gate-check`` and ``make gate-check-p1`` on the copies, and
+       the trace comparison (run mutants-8, section 3.3)
+   * - R25
+     - The draws at seeds 7 to 9 left survivors at both levels, among
+       them real faults: a key bit stuck at one level's cut, the restart
+       of cut 1 in the insert walk, the bus HREADY in the slave's address
+       phase and the same-cycle IRQ_ENABLE write.
+     - Each survivor has a test that catches it, a proof, or a reason.
+       New tests: every key bit at every level's cut (tree_shapes), the
+       cut 1 restart at every level from a low index with each bit set
+       (tree_updates), and the AHB tests of run ahb_errors. New proof:
+       job copy_request.
+     - run mutants-8, with both bars held at every draw
+   * - R26
+     - The derivative's power breakdown counted 92,797 cells in its total
+       row, while its rows add up to 28,965.
+     - The script left out groups without power, fill and decap among
+       them. It now lists every group with cells. Release 1.4's table
+       keeps its figures, with a dated note and the missing rows.
+     - ``scripts/power_breakdown.py``; run release-1.4, section 3
+   * - R27
+     - The derivative's walk runs east through the node levels and back
+       west to the buckets, 150 to 250 um, at +11.0 ps of setup.
+     - The worst path of each leg is named in the floorplan document,
+       section 9.4: 139.6 ps from level 5 to the bucket registers and
+       118.6 ps from the bucket address to the SRAMs at SS. The worst
+       setup path is the rule write into the west leg. The layout does
+       not change.
+     - ``make return-paths-p1`` on the layout of run release-1.4-p1
