@@ -583,7 +583,9 @@ placer put between the window and the buckets, and those registers drive
 the bucket SRAMs. The worst path of each leg at SS is listed below, with
 the centres of the cells at its ends. The figures come from
 ``make return-paths-p1`` (``scripts/return_paths.tcl``) on the layout of
-run release-1.4-p1 with the SS parasitics of its sign-off run.
+run release-1.4-p1 with the SS parasitics of its sign-off run, and the
+release 1.4.1 checkout (run release-1.4.1-p1), whose layout is the same,
+printed the same lines.
 
 ===========================  ============================================  ===========================================  ========
 Leg                          Start, centre in um                           End, centre in um                            Slack

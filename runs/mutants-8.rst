@@ -47,18 +47,18 @@ The counts of the d draws are listed below. Mutant numbers belong to their
 run. The bars are 85% over all modules (26 of 30) and 70% in control logic
 (14 of 20), and every draw passes both.
 
-==========  ============  =======  ==========  ==========  ============  ==========  ==============
-Run         Level         Draw     all         control     proved equal  set aside   survivors
-==========  ============  =======  ==========  ==========  ============  ==========  ==============
-d-6         cls_slice     seed 6   29 of 30    18 of 20    2, 93         13, 20, 110 10, 105, 108
-d-7         cls_slice     seed 7   28 of 30    19 of 20    25            11, 13      1, 12, 93
-d-8         cls_slice     seed 8   28 of 30    19 of 20    none          91          3, 28, 98
-d-9         cls_slice     seed 9   30 of 30    19 of 20    14, 25, 102   18          95
-d-p1-6      cls_slice_p1  seed 6   29 of 30    19 of 20    2, 92         10, 19, 20  7, 104
-d-p1-7      cls_slice_p1  seed 7   29 of 30    20 of 20    15            11          10
-d-p1-8      cls_slice_p1  seed 8   29 of 30    20 of 20    none          91          21
-d-p1-9      cls_slice_p1  seed 9   29 of 30    19 of 20    13, 22, 102   17          31, 92
-==========  ============  =======  ==========  ==========  ============  ==========  ==============
+======  ============  ======  ========  ========  ============  ===========  ============
+Run     Level         Draw    all       control   proved equal  set aside    survivors
+======  ============  ======  ========  ========  ============  ===========  ============
+d-6     cls_slice     seed 6  29 of 30  18 of 20  2, 93         13, 20, 110  10, 105, 108
+d-7     cls_slice     seed 7  28 of 30  19 of 20  25            11, 13       1, 12, 93
+d-8     cls_slice     seed 8  28 of 30  19 of 20  none          91           3, 28, 98
+d-9     cls_slice     seed 9  30 of 30  19 of 20  14, 25, 102   18           95
+d-p1-6  cls_slice_p1  seed 6  29 of 30  19 of 20  2, 92         10, 19, 20   7, 104
+d-p1-7  cls_slice_p1  seed 7  29 of 30  20 of 20  15            11           10
+d-p1-8  cls_slice_p1  seed 8  29 of 30  20 of 20  none          91           21
+d-p1-9  cls_slice_p1  seed 9  29 of 30  19 of 20  13, 22, 102   17           31, 92
+======  ============  ======  ========  ========  ============  ===========  ============
 
 The survivors of the earlier draws that a new test catches are listed
 below, with the run of the d draws that caught each.

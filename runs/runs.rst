@@ -79,6 +79,7 @@ rel-1.3     e6840ab   sign-off    +1.6     0           +7.7     .         0     
 final-23    8cdb083   final       +0.7     0           +7.7     .         0       8,536     ``derivative-1.rst``
 signoff-10  a6f8d5d   sign-off    +1.6     0           +7.7     .         0       8,536     ``derivative-1.rst``
 rel-1.4     4b5d431   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.4.rst``
+rel-1.4.1   efbffda   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.4.1.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -120,7 +121,9 @@ made no layout, so it has a record (``rc-1.rst``) and no row.
 
 Run final-23 rebuilt the slice with the flow scripts that serve both levels,
 and its final DEF is byte-equal to that of rel-1.3. Runs signoff-10 and
-rel-1.4 judged that layout with the testbench of release 1.4.
+rel-1.4 judged that layout with the testbench of release 1.4, and rel-1.4.1
+rebuilt it byte-equal and judged it with the testbench of release 1.4.1,
+as rel-1.4.1-p1 did with the derivative's layout of rel-1.4-p1.
 
 2. Hand-off runs
 ================
@@ -168,6 +171,7 @@ p1-layout-3    53722ec*  final       +15.1    0           +2.2     0         0  
 p1-layout-4    e60f4a7   final       +15.1    0           +11.8    0         0       4,742     ``derivative-1.rst``
 p1-signoff-d   e60f4a7   sign-off    +11.0    0           +11.7    .         .       4,742     ``derivative-1.rst``
 rel-1.4-p1     4b5d431   sign-off    +11.0    0           +11.7    .         0       4,742     ``release-1.4.rst``
+rel-1.4.1-p1   efbffda   sign-off    +11.0    0           +11.7    .         0       4,742     ``release-1.4.1.rst``
 =============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 The hold figure of p1-signoff-c is at SS, where that layout was worst, and
