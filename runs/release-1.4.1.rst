@@ -30,6 +30,23 @@ ran in the same checkout. The verdict lines are these.
    SIGNOFF PASS cls_slice_p1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own checks: 9 passed, 0 failed
 
+The checkout, advanced to commit 057d439, which adds the runs' generated
+clock tables, the records and the documents (and a comment of the bench),
+was judged by ``signoff run --release`` at both levels, in 21 and 15
+minutes. CI ran ``.ci/run`` on a clean clone of 057d439, beside the locked
+files and with an empty ``HOME``, in 28 minutes, beside the two release
+runs.
+
+.. code-block:: text
+
+   signoff run --release (057d439, same checkout and layouts):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cls_slice_p1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   .ci/run (clean clone of 057d439):
+   open items: 0
+   24 passed, 0 failed
+
 ``lock`` passed at both levels (2 of 2 items), with
 ``signoff/cls_slice_p1.limits.toml`` now holding the outline goal of
 52,971 um2, and ``goals`` passed at both levels. ``signoff/pending`` is
