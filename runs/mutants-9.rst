@@ -158,7 +158,7 @@ interface specification, section 3.1, gives ``res_tag``, ``res_hit``,
 ``res_index`` and ``res_action`` a meaning only while ``res_valid`` is
 high, so no test written from it can see the mutant, and the traces agree.
 Holding the whole load enable of the result registers at 1 would be
-equally invisible.
+equally invisible, and costs power, which section 4 measures.
 
 3.3 Gates held open
 -------------------
@@ -213,7 +213,93 @@ Mutant 31 of the derivative's seed 10 feeds the slot address of level 4's
 cut from ``addr_q[0]`` in place of ``addr_q[8]``. Its proof or refutation
 is job <name>.
 
-4. Run times
+4. Cost of the result registers' load enable
+============================================
+
+4.1 Clocking of the result registers
+------------------------------------
+
+The result registers have no clock gate of their own. In the routed
+netlist of release 1.4.1 (``6_final.v``) the 118 flops of ``res_tag``,
+``res_hit``, ``res_index`` and ``res_action`` (117 SDFHx1 and 1 SDFHx2,
+with the two ``res_valid`` flops 120 in all) hang on 19 leaf buffers of
+the ungated branch ``clk_core_split``, which leaves the trunk behind
+``clk_core_trunk_1``, and each clock path from the port holds buffers
+alone. Synthesis folded the load enable into the data logic in front of
+each D pin (AO332, AO222, AO21 and similar cells that take the flop's own
+output back). So every result flop is already clocked in every cycle, and
+holding the enable at 1 removes no gate and adds no clock edge. What it
+adds is data toggles in cycles without a result, in which the registers
+load the idle lane value (tag, hit and index 0, action the default
+action).
+
+4.2 Method
+----------
+
+The toggle counts were measured on the workload run. A copy of
+``cls_merge.sv`` with the condition of line 63 set to 1, and an unchanged
+copy, were each run in the workload test of the bench (seed 1, 0.709 ns)
+with a counter bound to ``cls_merge`` that counts the toggles of each
+result bit at every core edge. Without the change the counts equal the
+sign-off activity of release 1.4.1 for the same flops, which came from the
+routed netlist (9,798 toggles of ``res_action[0]`` and 630 of
+``res_tag[5]`` over the 60.194 us of the run, as the sign-off's rates
+give). The run spans 84,901 core cycles, and lane 0 carries no result in
+64,734 of them, because keys are offered in only 20,754 cycles of the run.
+
+The power was then computed in OpenROAD as the sign-off computes it, on
+the routed database of the release with the SS Liberty of the cells, the
+SS parasitics, the port loads and the workload activity of the release
+sign-off. For each result flop, the activity of its D and QN nets and of
+the buffers and inverters that carry its output to the port was set to the
+toggle count with the enable at 1, and the power of every cell on those
+nets was summed before and after. The data logic in front of each D pin is kept
+as routed, with the mutant's toggles, where synthesis would drop the hold
+term of the enable, so the figure leans high.
+
+4.3 Figures
+-----------
+
+The toggle counts of the workload run are listed below, with the toggle
+rate per flop and cycle when the enable is held at 1.
+
+=================  ======  ==========  ============  =========
+Registers          flops   RTL         enable at 1   rate at 1
+=================  ======  ==========  ============  =========
+``res_tag``        32      80,705      96,522        0.036
+``res_hit``        2       14,636      15,930        0.094
+``res_index``      20      187,524     191,006       0.113
+``res_action``     64      585,079     594,912       0.110
+all                118     867,944     898,370       0.090
+lane 0 index       10      94,268      95,968        0.113
+=================  ======  ==========  ============  =========
+
+The power at SS is listed below beside the slice's 15.80 mW outside the
+SRAMs (sign-off of release 1.4.1, workload).
+
+==========================================  ==========  ======
+Item                                        power (uW)  share
+==========================================  ==========  ======
+result flops (118), release                 176.04      1.1%
+result flops, data held still               155.05      1.0%
+added by the enable at 1 (118 flops)        2.27        0.014%
+of which internal power                     1.00
+of which switching power                    1.27
+added by mutant 12 of seed 10 (10 flops)    0.13        0.001%
+==========================================  ==========  ======
+
+The figure is a measurement on the workload, not a bound. With their data
+held still the result flops draw only clock pin power and leakage, 1.31 uW
+per flop at 1.41 GHz and the routed slews, and that is paid in the release
+already, because the flops are clocked in every cycle. No leaf clock net
+changes, since no gate is removed. The enable at 1 adds 30,426 toggles
+(1,700 for mutant 12 alone), about 4.5 fJ each. A flop toggles at most once
+a cycle, so on any traffic the enable at 1 adds no more than one toggle per
+bit and cycle, which at 4.5 fJ a toggle bounds its cost at 0.75 mW (4.7% of
+15.80 mW). The bound is approached only where results and idle cycles
+alternate and every result bit differs from its idle value.
+
+5. Run times
 ============
 
 The mutants check reported the times below, with three runs at a time and
@@ -230,18 +316,26 @@ s-5         335 s   p1-5        183 s
 s-10        342 s   p1-10       308 s
 ==========  ======  ==========  ======
 
-5. Open and not checked
+6. Open and not checked
 =======================
 
 Mutant 31 of the derivative's seed 10 waits for job <name>. No test was
 added, and these draws ask for no bench change, because every other
 survivor has a proof or a reason. The reasons carried over from runs
 mutants-3, mutants-6 and mutants-7 were not argued again, and only their
-traces and gate checks were repeated. Those for 8, 15, 91 and 97 at the
+traces, gate checks and proofs were run again. Those for 8, 15, 91 and 97 at the
 slice, and for 14, 28, 91 and 97 at the derivative, rest on the RTL and the
 traces, not on a proof. The traces cover key transfers and results, not
 bus read data or the result fields while ``res_valid`` is low. The gate
 check judges each gate against its own enable with no delays.
 
-Each draw ran once at each level. The copies of the RTL and the trace
-comparison are in the build folder, not in the checkout.
+The power figure rests on the release layout and its workload activity,
+changed only on the nets of the result bits, and not on a netlist
+synthesized with the enable at 1. The duty of each changed pin was kept at
+the release's value, which leaves the leakage as it was. The figure covers
+the slice at SS alone, and the derivative's cost was not measured. The worst-pattern bound takes the
+mean energy of a toggle from the workload, and no such pattern was run.
+
+Each draw ran once at each level. The copies of the RTL, the toggle
+counter, the trace comparison and the power script are in the build
+folder, not in the checkout.
