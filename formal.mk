@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 FORMAL_BUILD := build/formal
-FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address action_address_p1 copy_request
+FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address action_address_p1 copy_request node_address node_address_p1
 
 # Each job runs twice. The prove task must end PASS. The negative task adds
 # a false property named false_* and must end FAIL on such properties alone,

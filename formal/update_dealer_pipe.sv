@@ -1,9 +1,10 @@
 // ---------------------------------------------------------------------------
-// update_dealer_pipe.sv : engine, dealer and last pipeline joined for proofs
+// update_dealer_pipe.sv : engine, dealer and pipelines joined for proofs
 // ---------------------------------------------------------------------------
 
 module update_dealer_pipe #(
-  parameter int PIPES = 2
+  parameter int PIPES     = 2,
+  parameter bit ALL_PIPES = 1'b0
 ) (
   input  logic                          clk_core,
   input  logic                          rst,
@@ -22,6 +23,9 @@ module update_dealer_pipe #(
 );
 
   localparam int LAST = PIPES - 1;
+
+  // Engine return flags, free or from every pipeline
+  logic [PIPES-1:0]       engine_ret_valid;
 
   logic                   upd_req;
   logic                   upd_force;
@@ -65,7 +69,7 @@ module update_dealer_pipe #(
     .upd_bucket      (upd_bucket),
     .upd_slot        (upd_slot),
     .upd_grant       (upd_grant),
-    .ret_valid       (ret_valid),
+    .ret_valid       (engine_ret_valid),
     .ret_data        (ret_data),
     .ret_full        (ret_full),
     .ret_found       (ret_found),
@@ -126,40 +130,82 @@ module update_dealer_pipe #(
     .in_slot_index  (in_slot_index)
   );
 
-  // The last pipeline alone (pipeline 1, or pipeline 0 at one pipeline).
-  // Its returns and root node do not reach the engine, whose return and
-  // root inputs stay free.
-  cls_pipe u_pipe (
-    .clk_core       (clk_core),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .gate_hint      (gate_hint[LAST]),
-    .slot_hint      (slot_hint[LAST]),
-    .in_key_valid   (in_key_valid[LAST]),
-    .in_key         (in_key[104*LAST +: 104]),
-    .in_tag         (in_tag[16*LAST +: 16]),
-    .in_lane        (in_lane[LAST]),
-    .in_slot_valid  (in_slot_valid[LAST]),
-    .in_slot_op     (in_slot_op[4*LAST +: 4]),
-    .in_slot_level  (in_slot_level[3*LAST +: 3]),
-    .in_slot_addr   (in_slot_addr[10*LAST +: 10]),
-    .in_slot_bucket (in_slot_bucket[8*LAST +: 8]),
-    .in_slot_index  (in_slot_index[3*LAST +: 3]),
-    .upd_node       (upd_node),
-    .upd_rule       (upd_rule[160*LAST +: 160]),
-    .upd_action     (upd_action),
-    .upd_index      (upd_index),
-    .root_node      (),
-    .ret_valid      (),
-    .ret_data       (),
-    .ret_full       (),
-    .ret_found      (),
-    .out_valid      (),
-    .out_lane       (),
-    .out_tag        (),
-    .out_hit        (),
-    .out_index      (),
-    .out_action     ()
-  );
+  if (ALL_PIPES) begin : gen_all
+    // Every pipeline, with its return flag into the engine as in the slice.
+    // The return data and root nodes stay free inputs of the engine, which
+    // keeps the SRAM contents out of the model.
+    for (genvar pipe = 0; pipe < PIPES; pipe++) begin : gen_pipe
+      cls_pipe u_pipe (
+        .clk_core       (clk_core),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .gate_hint      (gate_hint[pipe]),
+        .slot_hint      (slot_hint[pipe]),
+        .in_key_valid   (in_key_valid[pipe]),
+        .in_key         (in_key[104*pipe +: 104]),
+        .in_tag         (in_tag[16*pipe +: 16]),
+        .in_lane        (in_lane[pipe]),
+        .in_slot_valid  (in_slot_valid[pipe]),
+        .in_slot_op     (in_slot_op[4*pipe +: 4]),
+        .in_slot_level  (in_slot_level[3*pipe +: 3]),
+        .in_slot_addr   (in_slot_addr[10*pipe +: 10]),
+        .in_slot_bucket (in_slot_bucket[8*pipe +: 8]),
+        .in_slot_index  (in_slot_index[3*pipe +: 3]),
+        .upd_node       (upd_node),
+        .upd_rule       (upd_rule[160*pipe +: 160]),
+        .upd_action     (upd_action),
+        .upd_index      (upd_index),
+        .root_node      (),
+        .ret_valid      (engine_ret_valid[pipe]),
+        .ret_data       (),
+        .ret_full       (),
+        .ret_found      (),
+        .out_valid      (),
+        .out_lane       (),
+        .out_tag        (),
+        .out_hit        (),
+        .out_index      (),
+        .out_action     ()
+      );
+    end
+  end else begin : gen_last
+    // The last pipeline alone (pipeline 1, or pipeline 0 at one pipeline).
+    // Its returns and root node do not reach the engine, whose return and
+    // root inputs stay free.
+    assign engine_ret_valid = ret_valid;
+
+    cls_pipe u_pipe (
+      .clk_core       (clk_core),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .gate_hint      (gate_hint[LAST]),
+      .slot_hint      (slot_hint[LAST]),
+      .in_key_valid   (in_key_valid[LAST]),
+      .in_key         (in_key[104*LAST +: 104]),
+      .in_tag         (in_tag[16*LAST +: 16]),
+      .in_lane        (in_lane[LAST]),
+      .in_slot_valid  (in_slot_valid[LAST]),
+      .in_slot_op     (in_slot_op[4*LAST +: 4]),
+      .in_slot_level  (in_slot_level[3*LAST +: 3]),
+      .in_slot_addr   (in_slot_addr[10*LAST +: 10]),
+      .in_slot_bucket (in_slot_bucket[8*LAST +: 8]),
+      .in_slot_index  (in_slot_index[3*LAST +: 3]),
+      .upd_node       (upd_node),
+      .upd_rule       (upd_rule[160*LAST +: 160]),
+      .upd_action     (upd_action),
+      .upd_index      (upd_index),
+      .root_node      (),
+      .ret_valid      (),
+      .ret_data       (),
+      .ret_full       (),
+      .ret_found      (),
+      .out_valid      (),
+      .out_lane       (),
+      .out_tag        (),
+      .out_hit        (),
+      .out_index      (),
+      .out_action     ()
+    );
+  end
 
 endmodule
