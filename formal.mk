@@ -3,7 +3,11 @@
 # ---------------------------------------------------------------------------
 
 FORMAL_BUILD := build/formal
-FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address action_address_p1 copy_request node_address node_address_p1
+FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_codes state_codes_p1 found_return action_address action_address_p1 copy_request node_address node_address_p1 request_gap
+
+# Tasks that must end FAIL on the named property alone, as job:task:property.
+# They show that a proved property fails once its input is out of range.
+FORMAL_FAILS := request_gap:fast:request_rise_idle request_gap:resets:request_rise_idle
 
 # Each job runs twice. The prove task must end PASS. The negative task adds
 # a false property named false_* and must end FAIL on such properties alone,
@@ -40,5 +44,23 @@ formal:
 	  done; \
 	  echo "formal: $$line"; \
 	done; \
-	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) )) runs failed, logs in $(FORMAL_BUILD)"; \
+	for entry in $(FORMAL_FAILS); do \
+	  job=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; property=$${rest#*:}; \
+	  work=$(abspath $(FORMAL_BUILD))/$${job}_$$task; \
+	  start=$$(date +%s.%N); \
+	  ( cd formal && sby -f -d $$work $$job.sby $$task ) > $(FORMAL_BUILD)/$${job}_$$task.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  status=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
+	  status=$${status:-ERROR}; \
+	  failures=$$(grep -o 'failed assertion .*' $$work/logfile.txt 2>/dev/null); \
+	  others=$$(echo "$$failures" | grep -v "\.$$property at " | grep -c .); \
+	  step=$$(echo "$$failures" | grep -m1 "\.$$property at " | sed -n 's/.* step \([0-9]*\)$$/\1/p'); \
+	  if [ "$$status" = FAIL ] && [ -n "$$step" ] && [ $$others -eq 0 ]; then \
+	    echo "formal: $$(printf '%-17s  %-8s FAIL %5.1f s  %s at step %s' $$job $$task $$seconds $$property $$step)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "formal: $$(printf '%-17s  %-8s %s %5.1f s  expected FAIL on %s alone' $$job $$task $$status $$seconds $$property)"; \
+	  fi; \
+	done; \
+	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) + $(words $(FORMAL_FAILS)) )) runs failed, logs in $(FORMAL_BUILD)"; \
 	[ $$failed -eq 0 ]
