@@ -157,6 +157,16 @@ proc tune_sram_buffer {buffer masters advance window_aim advance_floor {score ad
             set best $option
         }
     }
+    # Where the level puts the window first, a buffer that keeps it gives
+    # up advance, and hold repair pays for the SRAM's inputs.
+    if {$best eq "" && [info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_FIRST) eq "1"} {
+        foreach option $options {
+            lassign $option master this_advance window
+            if {$window <= $window_aim && ($best eq "" || $this_advance > [lindex $best 1])} {
+                set best $option
+            }
+        }
+    }
     if {$best eq ""} {
         foreach option $options {
             lassign $option master this_advance window

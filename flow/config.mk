@@ -78,7 +78,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_SLACK_MARGIN)
 export TIE_SEPARATION         = 5
 
 # ===========================================================================
@@ -98,6 +98,11 @@ export CTS_ARGS = $(CTS_TOOL_ARGS) \
 
 export HOLD_SLACK_MARGIN = $(LEVEL_HOLD_SLACK_MARGIN)
 export LAYOUT_ECO_HOLD_MARGIN = $(LEVEL_ECO_HOLD_MARGIN)
+export LAYOUT_ECO_SETUP_MARGIN = $(LEVEL_ECO_SETUP_MARGIN)
+export LAYOUT_ECO_READ_SDC = $(LEVEL_ECO_READ_SDC)
+export LAYOUT_SRAM_WINDOW_FIRST = $(LEVEL_SRAM_WINDOW_FIRST)
+export LAYOUT_SRAM_WINDOW_AIM = $(LEVEL_SRAM_WINDOW_AIM)
+export LAYOUT_GATE_ENABLE_DEPTH = $(LEVEL_GATE_ENABLE_DEPTH)
 
 # ===========================================================================
 # Global routing

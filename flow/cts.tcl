@@ -79,6 +79,49 @@ dict for {name place} $gate_places {
     puts [format "cts.tcl: gate %-45s at %7.2f %7.2f drives clk_core_%s" $name $x $y $branch]
 }
 
+# Where the level asks for it, the last gates of each pipeline gate's
+# enable stand beside the gate. key_valid comes late, and placement had put
+# the enable's OR gates some 70 um south of the gate (run paths-1).
+if {[info exists ::env(LAYOUT_GATE_ENABLE_DEPTH)] && $::env(LAYOUT_GATE_ENABLE_DEPTH) ne ""} {
+    set pulled 0
+    dict for {name place} $gate_places {
+        if {[string first u_pipe $name] < 0} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set box  [$gate getBBox]
+        set sinks [list [$gate findITerm ENA]]
+        for {set level 0} {$level < $::env(LAYOUT_GATE_ENABLE_DEPTH)} {incr level} {
+            set next [list]
+            foreach sink $sinks {
+                set net [$sink getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set cell [$driver getInst]
+                set master [[$cell getMaster] getName]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [$cell isDoNotTouch] || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                $cell setLocation [expr {[$box xMin] - [[$cell getMaster] getWidth]}] [$box yMin]
+                $cell setPlacementStatus PLACED
+                incr pulled
+                foreach iterm [$cell getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend next $iterm
+                    }
+                }
+            }
+            set sinks $next
+        }
+    }
+    puts "cts.tcl: $pulled enable cells moved beside the pipeline gates"
+}
+
 # The register gates of the RTL stand where placement put them, beside
 # their flops, and take the same SLVT gate, so that their branches need no
 # more insertion delay than the ungated ones.

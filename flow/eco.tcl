@@ -37,6 +37,21 @@ proc report_slack {label} {
 }
 
 read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the clock tree stage chose on estimated wires. On the routed layout of run
+# margin-7 that register was clocked 11.3 ps before sign-off's, so the key
+# inputs read that much better here than at sign-off. Where the level asks
+# for it, the constraints are read again on the extracted layout, and the
+# stage writes them out with its result.
+if {[info exists ::env(LAYOUT_ECO_READ_SDC)] && $::env(LAYOUT_ECO_READ_SDC) eq "1"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner {WC BC} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+}
 report_slack before
 
 # ===========================================================================
@@ -60,6 +75,9 @@ foreach inst [$block getInsts] {
     dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 set sram_window_aim 48.0
+if {[info exists ::env(LAYOUT_SRAM_WINDOW_AIM)] && $::env(LAYOUT_SRAM_WINDOW_AIM) ne ""} {
+    set sram_window_aim $::env(LAYOUT_SRAM_WINDOW_AIM)
+}
 set sram_advance_ceiling {}
 if {[info exists ::env(LAYOUT_SRAM_ADVANCE_MAX)]} {
     set sram_advance_ceiling $::env(LAYOUT_SRAM_ADVANCE_MAX)
@@ -166,8 +184,12 @@ puts "5_4_eco: $slews pins over their slew limit, $bare ports without a buffer"
 
 # The layout tool's extraction read up to 10 ps more setup slack than
 # sign-off's on endpoints near zero (run rc-1), so setup counts as clean
-# from 10 ps on, and repair aims there.
+# from 10 ps on, and repair aims there. The level may aim higher
+# (flow/levels/).
 set setup_margin 10
+if {[info exists ::env(LAYOUT_ECO_SETUP_MARGIN)] && $::env(LAYOUT_ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(LAYOUT_ECO_SETUP_MARGIN)
+}
 
 # The level may ask for hold slack in hand at FF as well (flow/levels/).
 set hold_margin 0
@@ -330,10 +352,77 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
         write_sdc -no_timestamp $result.sdc
         file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_best_drc.rpt
     }
+    set last_round $round
     if {($timing_clean && $bare == 0) || $markers > 0} {
         break
     }
     set violating [slew_nets]
+}
+
+# The rounds move the register tree's arrivals by some ps after the SRAM
+# buffers were set, and in run margin-8 pipeline 1's bucket SRAM 7 came to
+# 50.1 ps with the slowest flavour of its size. Where the level puts the
+# window first, an SRAM whose window is now over 46 ps takes its buffer
+# again from every size, and one more round routes the resized buffers. The
+# round counts only if it routes clean and keeps setup and hold.
+if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_FIRST) eq "1"
+    && $best_score ne "" && $best_round == $last_round} {
+    set resized_nets [list]
+    set before_setup [worst_slack -corner WC -max]
+    set before_hold  [worst_slack -corner BC -min]
+    foreach buffer [$block getInsts] {
+        if {![string match sram_clock_buffer_* [$buffer getName]]} {
+            continue
+        }
+        set sram ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set sram [[$iterm getInst] getName]
+            }
+        }
+        lassign [sram_flops $sram] launch capture
+        set times [lsort -real [lmap pin [concat $launch $capture] {clock_arrival $pin WC}]]
+        set clock [clock_arrival [get_pins $sram/clk] WC]
+        set window [expr {max([lindex $times end] - $clock, $clock - [lindex $times 0])}]
+        if {$window <= 46.0} {
+            continue
+        }
+        set original [[$buffer getMaster] getName]
+        regsub {_ASAP7_75t_(L|R|SL)$} $original {} size
+        set choices [list]
+        foreach name $sizes {
+            foreach vt {L R SL} {
+                lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
+            }
+        }
+        unset_dont_touch [get_cells [$buffer getName]]
+        lassign [tune_sram_buffer $buffer $choices 30.0 $sram_window_aim 20.0 slack $sram_advance_ceiling] \
+            master advance window_after sram slack
+        set_dont_touch [get_cells [$buffer getName]]
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_size
+        if {$new_size ne $size} {
+            lappend resized_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+        }
+        puts [format "sram_clock: after the rounds %-22s %-22s window %5.1f to %5.1f ps  %s" \
+            [$buffer getName] $master $window $window_after $sram]
+    }
+    if {[llength $resized_nets] > 0} {
+        set markers [eco_round 1 0 {} $resized_nets]
+        report_slack "window round"
+        if {$markers == 0 && [sta::max_slew_violation_count] == 0
+            && [worst_slack -corner WC -max] >= min($setup_margin, $before_setup) - 1.0
+            && [worst_slack -corner BC -min] >= min($hold_margin, $before_hold)} {
+            set best_line [format "5_4_eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+                [worst_slack -corner WC -max] [total_negative_slack -corner WC -max] [worst_slack -corner BC -min]]
+            write_db  $result.odb
+            write_def $result.def
+            write_sdc -no_timestamp $result.sdc
+            file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_best_drc.rpt
+            set best_round "window"
+        } else {
+            puts "5_4_eco: the window round is not kept"
+        }
+    }
 }
 
 # A layout that still has router markers is written as it stands, for the

@@ -30,13 +30,17 @@ proc report_slack {label} {
 
 report_slack before
 
-# No path through a swapped cell may end under 15 ps of setup slack at WC,
-# the margin of the threshold repair before it, and the worst slack and
+# No path through a swapped cell may end under 15 ps of setup slack at WC
+# (the level's ECO aim where that is higher), the margin of the threshold
+# repair before it, and the worst slack and
 # the total negative slack may not get worse by more than 1 ps. A swap also
 # changes pin loads and slews beside the paths, and after the rounds the
 # worst slack of run power-1m read 0.2 ps less with no swapped cell left on
 # or beside a path under the floor.
 set setup_floor 15.0
+if {[info exists ::env(LAYOUT_ECO_SETUP_MARGIN)] && $::env(LAYOUT_ECO_SETUP_MARGIN) ne ""} {
+    set setup_floor [expr {max($setup_floor, double($::env(LAYOUT_ECO_SETUP_MARGIN)))}]
+}
 set tolerance   1.0
 set wns_before [worst_slack -corner WC -max]
 set tns_before [total_negative_slack -corner WC -max]

@@ -36,13 +36,75 @@ foreach inst [$block getInsts] {
 }
 
 # ===========================================================================
+# SRAM clocks
+# ===========================================================================
+
+# The rounds resize and buffer around the register tree after the ECO stage
+# has set the SRAM buffers, and in run margin-5 the windows of pipeline 1's
+# bucket SRAMs 6 to 9 came to 52 to 55 ps after them. Where the level puts
+# the window first, an SRAM whose window is now over 48 ps takes the flavour
+# of its buffer that gives the smallest window. A flavour change touches no
+# wire. The hold check below takes back any change that breaks hold.
+if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_FIRST) eq "1"} {
+    source [file join [file dirname [info script]] clock_table.tcl]
+    set changed 0
+    foreach buffer [$block getInsts] {
+        if {![string match sram_clock_buffer_* [$buffer getName]]} {
+            continue
+        }
+        set sram ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set sram [[$iterm getInst] getName]
+            }
+        }
+        lassign [sram_flops $sram] launch capture
+        set times [lsort -real [lmap pin [concat $launch $capture] {clock_arrival $pin WC}]]
+        set earliest [lindex $times 0]
+        set latest   [lindex $times end]
+        set original [$buffer getMaster]
+        set best     $original
+        set clock    [clock_arrival [get_pins $sram/clk] WC]
+        set best_window [expr {max($latest - $clock, $clock - $earliest)}]
+        set before $best_window
+        if {$best_window <= 48.0} {
+            continue
+        }
+        regsub {_ASAP7_75t_(L|R|SL)$} [$original getName] {} size
+        unset_dont_touch [get_cells [$buffer getName]]
+        foreach vt {L R SL} {
+            set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+            $buffer swapMaster $master
+            set clock  [clock_arrival [get_pins $sram/clk] WC]
+            set window [expr {max($latest - $clock, $clock - $earliest)}]
+            if {$window < $best_window} {
+                set best $master
+                set best_window $window
+            }
+        }
+        $buffer swapMaster $best
+        set_dont_touch [get_cells [$buffer getName]]
+        if {$best ne $original} {
+            incr changed
+        }
+        puts [format "5_5_vt: %-22s %-22s window %5.1f to %5.1f ps  %s" [$buffer getName] [$best getName] \
+            $before $best_window [string map {\\ {}} $sram]]
+    }
+    puts "5_5_vt: $changed SRAM clock buffers took another flavour"
+}
+
+# ===========================================================================
 # Setup
 # ===========================================================================
 
 # Sign-off, with its own extraction, read up to 6.6 ps less slack on the
 # paths that this step had brought to +0.1 ps (runs final-13, signoff-5),
-# so the step aims 15 ps above zero.
-repair_timing -setup -sequence vt_swap -setup_margin 15 -repair_tns 100 -verbose
+# so the step aims 15 ps above zero, or at the level's ECO aim if higher.
+set vt_margin 15
+if {[info exists ::env(LAYOUT_ECO_SETUP_MARGIN)] && $::env(LAYOUT_ECO_SETUP_MARGIN) ne ""} {
+    set vt_margin [expr {max($vt_margin, $::env(LAYOUT_ECO_SETUP_MARGIN))}]
+}
+repair_timing -setup -sequence vt_swap -setup_margin $vt_margin -repair_tns 100 -verbose
 
 # The repair can also take another size with the faster flavour (BUFx4f
 # LVT to BUFx5 SLVT in run power-1b), whose pins the routed wires may miss.

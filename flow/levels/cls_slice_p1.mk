@@ -32,3 +32,14 @@ LEVEL_HOLD_SLACK_MARGIN := 10
 # p1-layout-3), and hold across the block's boundary reads some ps worse
 # at the top.
 LEVEL_ECO_HOLD_MARGIN   := 6
+
+# Repair aims of the flow's defaults, and the SRAM advance floor first
+LEVEL_SETUP_SLACK_MARGIN := 0
+LEVEL_ECO_SETUP_MARGIN   :=
+LEVEL_SRAM_WINDOW_FIRST  :=
+
+# The clock table judges the specification's limits.
+LEVEL_CLOCK_AIMS :=
+LEVEL_GATE_ENABLE_DEPTH :=
+LEVEL_SRAM_WINDOW_AIM   :=
+LEVEL_ECO_READ_SDC      :=
