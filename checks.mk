@@ -134,7 +134,7 @@ CLOCK_TABLE_RST := doc/clock_table$(DESIGN:cls_slice%=%).rst
 
 clock-table:
 	python3 scripts/clock_table.py $(FINAL_DEF) --design $(DESIGN) --pipes $(PIPES) --sdc $(CONSTRAINTS)_func.sdc \
-	  --work $(CHECK_BUILD)/clock_table --rst $(CLOCK_TABLE_RST)
+	  --work $(CHECK_BUILD)/clock_table --rst $(CLOCK_TABLE_RST) $(LEVEL_CLOCK_AIMS)
 
 hold-share:
 	python3 scripts/hold_share.py $(FINAL_DEF)

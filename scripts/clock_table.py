@@ -284,10 +284,15 @@ def write_rst(path, tables, arguments, source, verdict):
         parasitics = "placement estimate" if table["parasitics"] == "placement" else os.path.basename(table["parasitics"])
         rows.append([f"{table['corner']} ({CORNERS[table['corner']]})", f"{table['insertion']:.1f}", f"{table['skew']:.1f}",
                      f"{table['window']:.1f}", str(table["flops"]), parasitics])
-    rows.append(["limit", f"{arguments.insertion:g}", f"{arguments.skew:g}", f"{arguments.window:g}", "", ""])
+    tighter = (arguments.insertion, arguments.skew, arguments.window) != (INSERTION_PS, SKEW_PS, WINDOW_PS)
+    rows.append(["aim" if tighter else "limit", f"{arguments.insertion:g}", f"{arguments.skew:g}", f"{arguments.window:g}", "", ""])
     lines += rst_table(["Corner", "Insertion (ps)", "Core skew (ps)", "SRAM window (ps)", "Core flops",
                         "Parasitics"], rows)
-    lines += ["", f"The result against the specification's limits is {verdict}.", ""]
+    if tighter:
+        lines += ["", f"The level's aims in the last row are tighter than the specification's limits of",
+                  f"{INSERTION_PS:g}, {SKEW_PS:g} and {WINDOW_PS:g} ps. The result against these aims is {verdict}.", ""]
+    else:
+        lines += ["", f"The result against the specification's limits is {verdict}.", ""]
 
     for index, table in enumerate(tables, 2):
         title = f"{index}. SRAMs at {table['corner']}"
