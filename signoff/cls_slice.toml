@@ -107,3 +107,19 @@ workload = "test=workload"
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 17.94
+
+# Aims of the slice's second layout, against release 1.4.1's figures of
+# +1.6 ps setup at SS, 15.80 mW outside the SRAMs and 1,693.8 mm of wire.
+# The power ceiling is release 1.3's figure plus 5%.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
+
+[[goal]]
+figure = "logic_power_ceiling_mw"
+value  = "power_mw - macro_power_mw"
+max    = 16.6
+
+[[goal]]
+figure = "wire_length_um"
+max    = 1693801.655
