@@ -36,3 +36,27 @@ release-1.2-tree:
 release-1.2-signoff: $(FLOW_BUILD)/release-1.2.stamp
 	GIT_DIR=$(RELEASE_12_GIT) $(MAKE) --no-print-directory -C $(RELEASE_12_TREE) signoff THREADS=$(THREADS) \
 	  SIGNOFF_ARGS= 2>&1 | tee $(FLOW_BUILD)/release-1.2-signoff.log; exit $${PIPESTATUS[0]}
+
+# Release 1.4.1 holds release 1.4's layouts byte for byte. Its commit builds
+# them with its own makefile in an exported tree, so that this release's
+# views can be compared with release 1.4's abstract.
+RELEASE_14_COMMIT  := 1485ee6
+RELEASE_14_TREE    := build/release-1.4/tree
+RELEASE_14_RESULTS := $(RELEASE_14_TREE)/build/flow/orfs/results/asap7/$(DESIGN)/base
+
+.PHONY: release-1.4 release-1.4-tree
+
+release-1.4: $(FLOW_BUILD)/release-1.4.stamp
+
+$(FLOW_BUILD)/release-1.4.stamp: FORCE
+	$(call stage,,release-1.4-tree,$(RELEASE_14_COMMIT) $(THREADS),$(RELEASE_14_RESULTS)/6_final.def)
+
+release-1.4-tree:
+	@git cat-file -e $(RELEASE_14_COMMIT)^{commit} 2>/dev/null \
+	|| { echo "release-1.4: commit $(RELEASE_14_COMMIT) is not in this repository's history"; exit 1; }
+	rm -rf $(RELEASE_14_TREE)
+	mkdir -p $(RELEASE_14_TREE)/build
+	git archive $(RELEASE_14_COMMIT) | tar -x -C $(RELEASE_14_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_14_TREE) final THREADS=$(THREADS) LEVEL=$(LEVEL) \
+	  > $(FLOW_BUILD)/release-1.4.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/release-1.4.log; echo "release-1.4: did not build, see $(FLOW_BUILD)/release-1.4.log"; exit 1; }

@@ -225,27 +225,29 @@ views-clock-table:
 	  --rst $(VIEWS_DIR)/$(DESIGN)_clock_table.rst
 
 # ===========================================================================
-# Views against release 1.2
+# Views against release 1.4
 # ===========================================================================
 
-# The views of release 1.2's layout, built from its own commit
-# (releases.mk), are made the same way into their own folder, and the
-# abstract's pins and obstructions must equal them. The comparison must
-# also fail against a copy of the abstract with one pin moved by a track.
-BASE_VIEWS_DIR := build/views-release-1.2
+# The views of release 1.4's layout, built from the commit of release
+# 1.4.1, which holds it unchanged (releases.mk), are made the same way into
+# their own folder, and the abstract's pins and obstructions must equal
+# them. The comparison must also fail against a copy of the abstract with
+# one pin moved by a track.
+BASE_VIEWS_DIR := build/views-release-1.4
 MOVED_PIN_LEF  := $(VIEWS_WORK)/moved_pin/$(DESIGN).lef
 
 .PHONY: views-base views-compare
 
-# The derivative first appears in release 1.4, so it has no earlier views.
-# Both targets stop there rather than pass without a comparison.
+# The derivative keeps release 1.4's layout, so only the slice has views to
+# compare. Both targets stop at the derivative rather than pass without a
+# comparison.
 ifneq ($(LEVEL),cls_slice)
 views-base views-compare:
-	@echo "$@: no release before 1.4 has $(DESIGN), so there are no earlier views to compare at this level"; exit 1
+	@echo "$@: $(DESIGN) keeps release 1.4's layout, and only the slice's views are compared"; exit 1
 else
-views-base: $(FLOW_BUILD)/release-1.2.stamp
+views-base: $(FLOW_BUILD)/release-1.4.stamp
 	$(MAKE) --no-print-directory views-copy views-corners views-abstract \
-	  VIEWS_RESULTS=$(RELEASE_12_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
+	  VIEWS_RESULTS=$(RELEASE_14_RESULTS) VIEWS_DIR=$(BASE_VIEWS_DIR)
 
 views-compare:
 	python3 scripts/compare_views.py --design $(DESIGN) $(BASE_VIEWS_DIR) $(VIEWS_DIR)
