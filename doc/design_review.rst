@@ -747,3 +747,63 @@ belong to their draw (run mutants-8).
        setup path is the rule write into the west leg. The layout does
        not change.
      - ``make return-paths-p1`` on the layout of run release-1.4-p1
+
+9. Release 1.4.1 findings
+=========================
+
+The findings on release 1.4.1, from the mutant check at seed 10 and from
+the review of its proofs and DRC, are listed below with what covers each.
+The mutant numbers belong to their draw (run mutants-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R28
+     - Slice survivor 12 of seed 10 (and derivative survivor 9) holds the
+       load enable of the result registers in ``rtl/cls_merge.sv`` at 1,
+       so lane 0's ``res_index`` loads 0 in cycles without a result.
+     - The interface specification, section 3.1, leaves the result
+       fields undefined while ``res_valid`` is low, so no test can see
+       it, and the traces of all 12 runs are equal with and without it.
+       The result flops have no clock gate, and the enable sits in their
+       data logic, so no clock edge is added. Measured on the release
+       layout with the workload's activity, the change costs 2.27 uW at
+       SS for all 118 result flops (0.014% of the 15.80 mW outside the
+       SRAMs).
+     - run mutants-9, sections 3.2 and 4
+   * - R29
+     - Derivative survivor 31 of seed 10 takes level 4's slot address
+       from ``addr_q[0]`` in place of ``addr_q[8]``.
+     - Proved equal: both stages hold the same address whenever stage 8
+       holds a level 5 node slot, in every pipeline of both levels. The
+       proof rests on the assumption of R30.
+     - ``make formal``, jobs node_address and node_address_p1 (run
+       formal-16, section 2)
+   * - R30
+     - The proofs action_address, action_address_p1 and those of R29
+       assume that a command request rises only 3 or more core cycles
+       after core busy falls, and nothing checked that.
+     - Job request_gap proves it on the slave, the core's command side
+       and both reset synchronizers, with a fabric period of 2.5 to 4.5
+       core periods, while the core reset comes only at the start. It
+       fails on a fabric clock faster than the core's (task fast), as it
+       must. With core resets at any time it fails too (task resets): a
+       second short core reset while ``seen_down`` is still high lets the
+       core run a command that the fabric ended ABORTED. That is open,
+       with the test that would catch it in ``signoff/pending``, and the
+       four address proofs hold only without later core resets.
+     - ``make formal``, job request_gap with its failing tasks fast and
+       resets (run formal-16, section 3); ``signoff/pending`` row
+       ``core_reset_twice``
+   * - R31
+     - The default draw and seeds 2 to 5 had not been drawn on the
+       release 1.4.1 bench, nor seed 10 at all.
+     - All 12 draws pass both bars. The five older draws give the
+       survivors of run mutants-7, and each survivor has a proof, a gate
+       check failure or a reason.
+     - run mutants-9

@@ -118,7 +118,7 @@ p1       seed 4   93      stage 5 held as holding a slot in         gate held op
 p1       seed 4   110     pipeline 0's ``slot_busy`` stuck at 1     gate held open. The gate check fails on the slot
                                                                     gate (section 3.3)
 p1       seed 10  9       ``res_index`` loaded in every cycle       as 12 of the slice's seed 10 (section 3.2)
-p1       seed 10  31      level 4 cut's slot address from           job <name> (section 3.5)
+p1       seed 10  31      level 4 cut's slot address from           job node_address_p1 (section 3.5)
                           ``addr_q[0]`` in place of ``addr_q[8]``
 =======  =======  ======  ========================================  ==================================================
 
@@ -210,8 +210,12 @@ formal`` printed the lines below.
 -----------------------
 
 Mutant 31 of the derivative's seed 10 feeds the slot address of level 4's
-cut from ``addr_q[0]`` in place of ``addr_q[8]``. Its proof or refutation
-is job <name>.
+cut from ``addr_q[0]`` in place of ``addr_q[8]``. Jobs node_address and
+node_address_p1 prove the two stages equal whenever stage 8 holds a level
+5 node slot (run formal-16, section 2). The proof rests on the same
+assumption on the command request as action_address, which job
+request_gap shows to hold only while the core reset comes at the start
+(run formal-16, section 3).
 
 4. Cost of the result registers' load enable
 ============================================
@@ -319,7 +323,9 @@ s-10        342 s   p1-10       308 s
 6. Open and not checked
 =======================
 
-Mutant 31 of the derivative's seed 10 waits for job <name>. No test was
+Mutant 31 of the derivative's seed 10 is proved equal under the
+assumption of run formal-16, which holds only without later core resets.
+No test was
 added, and these draws ask for no bench change, because every other
 survivor has a proof or a reason. The reasons carried over from runs
 mutants-3, mutants-6 and mutants-7 were not argued again, and only their
