@@ -125,7 +125,8 @@ ROUTED_IMAGE := $(FLOW_BUILD)/routed.png
 CTS_INPUTS   = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/cts_post.tcl flow/clock_table.tcl
 GRT_INPUTS   = $(FLOW_BUILD)/cts.stamp flow/route_global.tcl flow/route_global_post.tcl tools/trunk_layers.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp
-ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl tools/wiring_check.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/port_buffers.tcl flow/route_global.tcl flow/clock_table.tcl
+ECO_INPUTS   = $(FLOW_BUILD)/route.stamp flow/eco.tcl tools/wiring_check.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/port_buffers.tcl flow/route_global.tcl flow/clock_table.tcl \
+               $(if $(filter $(LEVEL),$(PIN_KEEPOUT_LEVELS)),flow/eco_pins.tcl)
 FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/final_post.tcl flow/clock_table.tcl
 
 .PHONY: cts grt route eco final routed-image doc-routed-image
@@ -145,7 +146,17 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.stamp FORCE
 	$(call stage,$(ROUTE_INPUTS),tool-route route-summary,,$(ORFS_RESULTS)/5_3_fillcell.odb)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
-	$(call stage,$(ECO_INPUTS),tool-eco stage-summary STAGE_LOG=5_4_eco STAGE_KEY=5_4_eco,,$(ORFS_LOGS)/5_4_eco.log)
+	$(call stage,$(ECO_INPUTS),tool-eco $(if $(filter $(LEVEL),$(PIN_KEEPOUT_LEVELS)),eco-pins) stage-summary STAGE_LOG=5_4_eco STAGE_KEY=5_4_eco,,$(ORFS_LOGS)/5_4_eco.log)
+
+# Wires of other nets are kept clear of the clock pins' windows by one more
+# routing of the nets in them (flow/eco_pins.tcl). The derivative keeps
+# release 1.4's layout, whose views passed the pin window check.
+PIN_KEEPOUT_LEVELS := cls_slice
+
+.PHONY: eco-pins
+eco-pins:
+	$(MAKE) --no-print-directory tool-run RUN_SCRIPT=flow/eco_pins.tcl RUN_NAME=eco_pins
+	@grep -E "^eco_pins:" $(ORFS_LOGS)/eco_pins.log
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
 	$(call stage,$(FINAL_INPUTS),tool-final final-summary routed-image,,$(ORFS_RESULTS)/6_final.gds)
