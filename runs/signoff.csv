@@ -1,21 +1,22 @@
 name,figure,value
 cls_slice,bench_keys_per_kcycle,1996
 cls_slice,bench_latency_cycles,18
-cls_slice,cell_area_um2,8536.42
+cls_slice,cell_area_um2,8448.44
 cls_slice,core_area_um2,101057
 cls_slice,die_area_um2,102464
 cls_slice,excepted_endpoints,3336
 cls_slice,exceptions,27
-cls_slice,hold_slack_ns,0.007677
-cls_slice,logic_power_mw,15.802
+cls_slice,hold_slack_ns,0.007348
+cls_slice,logic_power_ceiling_mw,15.3127
+cls_slice,logic_power_mw,15.3127
 cls_slice,max_delays_ns,3.209
 cls_slice,period_ns,0.709
-cls_slice,power_mw,127.882
-cls_slice,setup_slack_ns,0.001565
+cls_slice,power_mw,127.369
+cls_slice,setup_slack_ns,0.01529
 cls_slice,synth_cells,37585
 cls_slice,throughput_mpps,2815.23
 cls_slice,timed_endpoints,53712
-cls_slice,wire_length_um,1.6938e+06
+cls_slice,wire_length_um,1.67799e+06
 cls_slice_p1,bench_keys_per_kcycle,998
 cls_slice_p1,bench_latency_cycles,18
 cls_slice_p1,cell_area_um2,4741.94
