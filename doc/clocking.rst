@@ -69,6 +69,13 @@ Gate                                   Net                    Offset (um)   Bran
 ``u_update.u_clock_gate``              ``clk_core_update``    -6, -4        update engine
 =====================================  =====================  ============  ===================
 
+At the slice, the last two logic levels of each pipeline gate's enable are
+placed beside the gate in the same step (``LEVEL_GATE_ENABLE_DEPTH``). In
+release 1.4.1 placement had put them some 70 um south of the gate, and the
+path from ``key_valid[0]`` to pipeline 0's gate was the worst input path
+(run paths-1). With them beside the gate the ECO rounds reached their aim,
+and the tree came out 12 ps earlier (run margin-4).
+
 Registers that hold their value on most cycles have gates of their own
 (specification, section 7). Every register gate takes the root clock of
 its domain, so that no flop has more than one gate in its clock path. The
@@ -168,6 +175,17 @@ ahead of a late write-data flop, and that write path missed by 21.9 ps
 (run final-22c). Tuned by slack, the same layout met setup with 11.4 ps to
 spare (run final-22d).
 
+At the slice the ECO stage aims at windows of 40 ps
+(``LEVEL_SRAM_WINDOW_AIM``), and a buffer that cannot keep both the window
+and the advance of 20 ps keeps the window (``LEVEL_SRAM_WINDOW_FIRST``).
+The later rounds move the register tree's arrivals, by up to 15 ps at
+pipeline 1's bucket SRAMs, so after the rounds an SRAM whose window is
+over 46 ps takes its buffer again from every size and flavour, and one
+more round routes the resized buffers. The threshold step then gives an
+SRAM still over 48 ps the flavour with the smallest window. With the ECO
+stage's aim of 48 ps alone the windows came to 54.9 ps (run margin-5),
+and with the later steps to 44.2 ps at SS (run margin-9).
+
 The advance is derived as follows. The SRAM inputs need 50 ps of hold in
 Liberty, 55 ps with the 10% derate of a typical-only view, and the hold
 uncertainty adds 8 ps. An advance of 30 ps pays about half of that, and the
@@ -215,29 +233,27 @@ the routed insertion to 425 ps (run power-1d).
 8. Measured
 ===========
 
-The figures below were measured on the routed layout of run release-1.3,
+The figures below were measured on the routed layout of run release-1.5,
 in the 392.04 x 261.36 um outline, by ``scripts/clock_table.py``
 (``doc/clock_table.rst``), with parasitics extracted from its wires and
 read one corner at a time.
 
-=====================================  ==========  ==========  ===========
-Figure                                 SS          FF          Limit
-=====================================  ==========  ==========  ===========
-latest arrival at a core flop          358.8 ps    245.9 ps    380 ps
-spread of core flop arrivals           52.7 ps     47.1 ps     60 ps
-SRAM clock to its flops, worst         60.0 ps     56.1 ps     60 ps
-=====================================  ==========  ==========  ===========
+=====================================  ==========  ==========  ============
+Figure                                 SS          FF          Limit (aim)
+=====================================  ==========  ==========  ============
+latest arrival at a core flop          336.4 ps    230.9 ps    380 (360) ps
+spread of core flop arrivals           43.0 ps     42.1 ps     60 ps
+SRAM clock to its flops, worst         44.2 ps     47.5 ps     60 (50) ps
+=====================================  ==========  ==========  ============
 
-The worst SRAM window is pipeline 0's level 3 bank 0 node SRAM, clocked
-at 298.8 ps, against bit 35 of pipeline 0's read return register
-(``gen_pipe[0].u_pipe.ret_data[35]``) at 358.8 ps, the latest flop of the
-layout, which captures the read data of every node SRAM of the pipeline
-(``runs/power-1.rst``, section 6). It is at the limit and over the aim of
-50 ps. The sign-off clock check passed on the
-same layout: mean arrival 310.6 ps at SS, skew 46.4 ps, port register skew
-23.3 ps and clock pin slew 32.7 ps. Release 1.2 had 371.4 ps, 46.3 ps and
-55.7 ps at SS (run release-1.2), and release 1.0 326.0, 34.1 and 53.2 ps
-(run final-17).
+Release 1.4.1 had 358.8, 52.7 and 60.0 ps at SS and a worst window of
+56.1 ps at FF, set by pipeline 0's read return register
+(``gen_pipe[0].u_pipe.ret_data[35]``), the latest flop of that layout at
+358.8 ps (run paths-1, section 3). With the pipeline gates' enables
+beside the gates the whole tree came out 12 ps earlier, and the ECO
+stage's window rules of section 5 hold every SRAM within 50 ps at both
+corners. The sign-off clock check passed on the same layout with a mean
+arrival of 294.6 ps at SS, against 310.6 ps for release 1.4.1.
 
 9. Derivative cls_slice_p1
 ==========================

@@ -80,6 +80,16 @@ final-23    8cdb083   final       +0.7     0           +7.7     .         0     
 signoff-10  a6f8d5d   sign-off    +1.6     0           +7.7     .         0       8,536     ``derivative-1.rst``
 rel-1.4     4b5d431   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.4.rst``
 rel-1.4.1   efbffda   sign-off    +1.6     0           +7.7     .         0       8,536     ``release-1.4.1.rst``
+margin-1a   wt        placement   -73.6    -1,977.4    +9.9     .         .       7,870     ``margin-1.rst``
+margin-1    wt        final       +11.8    0           +7.7     .         0       8,534     ``margin-1.rst``
+margin-2    wt        ECO         -4.0     -6.8        +7.1     .         .       .         ``margin-2.rst``
+margin-3    wt        final       +0.3     0           +7.7     .         0       8,538     ``margin-3.rst``
+margin-4    wt        final       +15.0    0           +7.5     .         0       8,449     ``margin-4.rst``
+margin-5    wt        final       +21.7    0           +7.5     .         0       8,450     ``margin-5.rst``
+margin-6    wt        final       +21.4    0           +7.5     .         0       8,451     ``margin-6.rst``
+margin-7    wt        final       +21.7    0           +7.5     .         0       8,451     ``margin-7.rst``
+margin-8    wt        final       +21.4    0           +7.5     .         0       8,449     ``margin-8.rst``
+margin-9    a2c4e17*  final       +21.4    0           +7.5     .         0       8,448     ``margin-9.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -124,6 +134,13 @@ and its final DEF is byte-equal to that of rel-1.3. Runs signoff-10 and
 rel-1.4 judged that layout with the testbench of release 1.4, and rel-1.4.1
 rebuilt it byte-equal and judged it with the testbench of release 1.4.1,
 as rel-1.4.1-p1 did with the derivative's layout of rel-1.4-p1.
+
+Runs margin-1a to margin-9 built the slice's second layout for release
+1.5 from release 1.4.1's RTL and outline. Their flow figures are the
+final stage's, read with the layout tool's extraction, which reads high
+against sign-off (run rc-1). Each record gives the sign-off figures that
+decided the next run. margin-2 ran on 4 threads and stopped after the ECO
+stage.
 
 2. Hand-off runs
 ================
