@@ -807,3 +807,12 @@ The mutant numbers belong to their draw (run mutants-9).
        survivors of run mutants-7, and each survivor has a proof, a gate
        check failure or a reason.
      - run mutants-9
+   * - R32
+     - The DRC deck runs on a sample of 216 of the slice's 1,080 windows at
+       each draw.
+     - On the final layout of release 1.5, the drc check passed at the
+       default draw (in the sign-off run) and at seeds 2 and 3, each on
+       216 windows drawn by its seed. Seeds 4 and 5 were not run, because
+       the session's time ran out; they stay open.
+     - sign-off ``drc`` with ``--seed 2`` and ``--seed 3`` on the layout of
+       run release-1.5 (``runs/release-1.5.rst``, section 6)

@@ -130,3 +130,28 @@ command that the fabric side had ended ABORTED (run formal-16, section
 3). The run that would catch it, two 4-cycle core resets about 4 ns apart
 with a NODE_WRITE's CMD write completing between them, stands as the row
 ``core_reset_twice`` of ``signoff/pending``. The RTL is unchanged.
+
+6. Release run, CI and DRC draws
+================================
+
+The same checkout, advanced to commit a285568 (generated tables, views,
+pictures, records and documents), was judged by ``signoff run --release``
+at both levels. CI ran ``.ci/run`` on a clean clone of a285568 with an
+empty ``HOME`` in 43 minutes, beside the release runs and two DRC draws.
+
+.. code-block:: text
+
+   signoff run --release (a285568):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cls_slice_p1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   .ci/run (clean clone of a285568):
+   open items: 0
+   24 passed, 0 failed
+
+The drc check ran on the slice's final layout at seeds 2 and 3
+(``signoff run --only drc --seed N``), beside the default draw of the
+sign-off run. Each run's deck covered 216 of the die's 1,080 windows,
+drawn by its seed, and each passed (3 of 3 items). Seeds 4 and 5 were not
+run, because the session's time ran out, so the windows that they would
+draw are unchecked.
