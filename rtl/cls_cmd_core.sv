@@ -2,7 +2,9 @@
 // cls_cmd_core.sv : core side of the command handshake
 // ---------------------------------------------------------------------------
 
-module cls_cmd_core (
+module cls_cmd_core #(
+  parameter int READY_WAIT = 11
+) (
   input  logic clk,
   input  logic rst,
   input  logic cmd_req_async,
@@ -43,6 +45,25 @@ module cls_cmd_core (
 
   assign start = ready_q & ~busy_q & request;
 
+  // Confirmation wait
+  // seen_down can still be high from the handshake of an earlier reset,
+  // until the fabric has seen that ready and clears it. The core reads it
+  // only READY_WAIT cycles after its reset, by which time any ready from
+  // before the reset has reached the fabric's flag, for fabric periods up
+  // to (READY_WAIT + 3) / 3 core periods.
+  logic [3:0] down_wait_q;
+  logic       confirmed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      down_wait_q <= 4'd0;
+    end else if (down_wait_q != 4'(READY_WAIT)) begin
+      down_wait_q <= down_wait_q + 4'd1;
+    end
+  end
+
+  assign confirmed = seen_down & (down_wait_q == 4'(READY_WAIT));
+
   // A request still high from before a reset is never taken, because the
   // core leaves the down state only once it has seen the request low.
   always_ff @(posedge clk) begin
@@ -51,7 +72,7 @@ module cls_cmd_core (
       busy_q  <= 1'b0;
       ack_q   <= 1'b0;
     end else if (!ready_q) begin
-      if (seen_down && !request) begin
+      if (confirmed && !request) begin
         ready_q <= 1'b1;
       end
     end else if (!busy_q) begin

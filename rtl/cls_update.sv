@@ -346,7 +346,18 @@ module cls_update #(
   logic          rdata_load;
   logic [31:0]   default_q;
 
-  assign done = (state_q == S_DONE);
+  // Write settling
+  logic [3:0]    settle_q;
+  logic [3:0]    settle_d;
+  logic          settled;
+
+  // A command is acknowledged only once its last write slot has reached its
+  // memory, because a core reset clears the slot codes of every stage and
+  // the write would then be lost after an OK. The action banks write last,
+  // at E16, so the count is loaded at the grant's edge E0 and done rises in
+  // the cycle that ends at E16.
+  assign settled = (settle_q == 4'd0);
+  assign done    = (state_q == S_DONE) & settled;
 
   // The pacing count goes up and saturates, so that a new command's PACING
   // is also kept from the last forced unit of the command before. The
@@ -489,6 +500,7 @@ module cls_update #(
     bucket_field_d = bucket_field_q;
     slot_field_d   = slot_field_q;
     pace_count_d   = (pace_count_q == 8'hff) ? pace_count_q : pace_count_q + 8'd1;
+    settle_d       = settled ? settle_q : settle_q - 4'd1;
     wait_left_d    = wait_left_q;
     walk_load      = 1'b0;
     walk_node_next = returned[63:0];
@@ -643,6 +655,9 @@ module cls_update #(
           req_d   = 1'b0;
           force_d = 1'b0;
           state_d = write_q ? resume_q : S_RETURN;
+          if (write_q) begin
+            settle_d = 4'd15;
+          end
         end else if (!force_q) begin
           if (wait_left_q != 16'd0) begin
             wait_left_d = wait_left_q - 16'd1;
@@ -870,7 +885,9 @@ module cls_update #(
       end
 
       S_DONE: begin
-        state_d = S_IDLE;
+        if (settled) begin
+          state_d = S_IDLE;
+        end
       end
 
       default: begin
@@ -891,11 +908,13 @@ module cls_update #(
       req_q        <= 1'b0;
       force_q      <= 1'b0;
       pace_count_q <= 8'hff;
+      settle_q     <= 4'd0;
     end else begin
       state_q      <= state_d;
       req_q        <= req_d;
       force_q      <= force_d;
       pace_count_q <= pace_count_d;
+      settle_q     <= settle_d;
     end
   end
 
