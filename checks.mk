@@ -97,7 +97,7 @@ return-paths:
 CI_STEPS ?= model-test bench bench-p1 formal gate-check gate-check-p1 gate-check-bad-inputs \
             synth place place-slack check-floorplan early \
             synth-p1 place-p1 place-slack-p1 check-floorplan-p1 early-p1 \
-            final route-drc spare-cells check-final scan-shift equiv reset-sim
+            final route-drc route-slack spare-cells check-final scan-shift equiv reset-sim
 
 # A failing step whose name stands as a row of signoff/pending is an open
 # item: it is printed and counted, and does not fail the run.
