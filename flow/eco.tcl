@@ -197,15 +197,14 @@ if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)] && $::env(LAYOUT_ECO_HOLD_MARGIN
     set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 }
 set timing_clean [expr {[worst_slack -corner WC -max] >= $setup_margin && [worst_slack -corner BC -min] >= $hold_margin && $slews == 0}]
-if {$timing_clean && $markers == 0 && $bare == 0 && [llength $resized_nets] == 0} {
+set keep_wires [expr {$timing_clean && $markers == 0 && $bare == 0 && [llength $resized_nets] == 0}]
+if {$keep_wires} {
     puts "5_4_eco: no violation, the routed layout keeps its wires"
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     report_slack after
     write_db $::env(RESULTS_DIR)/5_route.odb
     write_def $::env(RESULTS_DIR)/5_route.def
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-    puts "5_4_eco: done"
-    return
 }
 
 # ===========================================================================
@@ -328,8 +327,8 @@ set ::env(SETUP_SLACK_MARGIN)  $setup_margin
 # and the best one is the stage's result. Its worst setup slack, less 1 ps
 # for each pin over its slew limit, ranks it.
 # Up to five rounds: on the gated RTL of release 1.3 the third round still
-# gained 40 ps (run power-1j).
-set ::eco_rounds 5
+# gained 40 ps (run power-1j). A layout that keeps its wires takes none.
+set ::eco_rounds [expr {$keep_wires ? 0 : 5}]
 set best_score ""
 set result $::env(RESULTS_DIR)/5_route
 for {set round 1} {$round <= $::eco_rounds} {incr round} {
@@ -427,7 +426,9 @@ if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_F
 
 # A layout that still has router markers is written as it stands, for the
 # final stage to show them.
-if {$best_score eq ""} {
+if {$keep_wires} {
+    puts "5_4_eco: the routed layout is the result"
+} elseif {$best_score eq ""} {
     report_slack after
     write_db  $result.odb
     write_def $result.def
