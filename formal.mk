@@ -7,7 +7,10 @@ FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_code
 
 # Tasks that must end FAIL on the named property alone, as job:task:property.
 # They show that a proved property fails once its input is out of range.
-FORMAL_FAILS := request_gap:fast:request_rise_idle request_gap:resets:request_rise_idle
+FORMAL_FAILS := request_gap:fast:request_rise_idle request_gap:nowait:request_rise_idle
+
+# Bounded tasks that must end PASS, as job:task.
+FORMAL_BOUNDED := request_gap:resets
 
 # Each job runs twice. The prove task must end PASS. The negative task adds
 # a false property named false_* and must end FAIL on such properties alone,
@@ -62,5 +65,17 @@ formal:
 	    echo "formal: $$(printf '%-17s  %-8s %s %5.1f s  expected FAIL on %s alone' $$job $$task $$status $$seconds $$property)"; \
 	  fi; \
 	done; \
-	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) + $(words $(FORMAL_FAILS)) )) runs failed, logs in $(FORMAL_BUILD)"; \
+	for entry in $(FORMAL_BOUNDED); do \
+	  job=$${entry%%:*}; task=$${entry#*:}; \
+	  work=$(abspath $(FORMAL_BUILD))/$${job}_$$task; \
+	  start=$$(date +%s.%N); \
+	  ( cd formal && sby -f -d $$work $$job.sby $$task ) > $(FORMAL_BUILD)/$${job}_$$task.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  status=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
+	  status=$${status:-ERROR}; \
+	  depth=$$(sed -n 's/.*Checking assertions in step \([0-9]*\).*/\1/p' $$work/logfile.txt 2>/dev/null | tail -n 1); \
+	  [ "$$status" = PASS ] || failed=$$((failed + 1)); \
+	  echo "formal: $$(printf '%-17s  %-8s %s %5.1f s  to step %s' $$job $$task $$status $$seconds "$${depth:-none}")"; \
+	done; \
+	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) + $(words $(FORMAL_FAILS)) + $(words $(FORMAL_BOUNDED)) )) runs failed, logs in $(FORMAL_BUILD)"; \
 	[ $$failed -eq 0 ]

@@ -11,7 +11,8 @@ module request_gap_top #(
   parameter int CORE_HALF  = 1,
   parameter int FABRIC_MIN = 5,
   parameter int FABRIC_MAX  = 9,
-  parameter bit CORE_RESETS = 1'b1
+  parameter bit CORE_RESETS = 1'b1,
+  parameter int READY_WAIT  = 11
 ) (
   input  logic         clk,
   input  logic         fabric_early,
@@ -168,7 +169,9 @@ module request_gap_top #(
     .cmd_result       (cmd_result)
   );
 
-  cls_cmd_core u_cmd_core (
+  cls_cmd_core #(
+    .READY_WAIT (READY_WAIT)
+  ) u_cmd_core (
     .clk             (clk_core),
     .rst             (rst_core),
     .cmd_req_async   (cmd_req),
