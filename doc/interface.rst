@@ -550,6 +550,10 @@ While the synchronized core reset is active:
 
 A core reset does not reset IRQ or IRQ_ENABLE. A command that was pending
 completes with code ABORTED, which sets IRQ.done and never IRQ.attention.
+The core acknowledges a command only once its last write has reached its
+memory, so a command that ends with OK has made all of its writes, and a
+core reset after the acknowledge changes none of them (the root and the
+default action aside, which the reset sets).
 
 A key offered in the last two cycles before the synchronized reset takes
 hold may be accepted and is then dropped without a result.
@@ -559,8 +563,11 @@ The core tells the fabric side that it is ready through a level
 fabric side is complete. The fabric side, seeing ``core_ready`` low, ends a
 pending command with ABORTED, drops its request and then tells the core
 that it has seen the reset. Only then does the core raise ``core_ready`` and
-accept a new request. A CMD write while STATUS.core ready is 0 gets ERROR.
-A request from before the reset is never run after it.
+accept a new request. The core takes that answer no sooner than 11 core
+cycles after its synchronized reset ends, so that an answer still standing
+from an earlier reset is never taken for this one. A CMD write while
+STATUS.core ready is 0 gets ERROR. A request from before the reset is never
+run after it, also when a second core reset follows the first closely.
 
 7.2 Fabric reset alone
 ----------------------

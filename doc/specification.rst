@@ -87,6 +87,13 @@ high, and the fabric copies it once its synchronized acknowledge is high.
 ``core_ready`` and ``core_busy`` cross to the fabric, and the fabric's
 ``seen_down`` crosses to the core, each through its own synchronizer. These
 levels close the reset handshake of section 7.1 of the interface document.
+The fabric clears ``seen_down`` only once it has seen ``core_ready`` high,
+so after a second core reset close to the first the flag can still stand
+from the first handshake. The core therefore reads it only 11 cycles
+(``READY_WAIT``) after its synchronized reset ends. A ``core_ready`` from
+before the reset reaches the fabric's flag within three fabric periods of
+the reset, so the wait holds for fabric periods up to (11 + 3) / 3 = 4.67
+core periods, against 3.53 at the rated clocks.
 
 The crossing registers are constrained with ``set_max_delay`` of one core
 period, ignoring clock latency, and ``set_false_path -hold``.
@@ -188,7 +195,10 @@ action write     writes an action
 
 Write data comes from engine registers that stay unchanged for the whole
 command, so only the slot's operation and address travel down the pipeline.
-Only one read is in flight at a time.
+Only one read is in flight at a time. A core reset clears the slot codes of
+every stage, so the engine ends a command only in the cycle that ends at
+E16 after its last write slot entered the pipeline, when that slot has
+reached the action banks, the last memory of the pipeline.
 
 The dealer places a read in an entry slot in which some pipeline takes no
 key (a bubble). A forced slot is announced one cycle ahead, since
