@@ -46,6 +46,22 @@ set wns_before [worst_slack -corner WC -max]
 set tns_before [total_negative_slack -corner WC -max]
 set slews_before [sta::max_slew_violation_count]
 
+# Output pins with loads whose slew is over 90% of the limit, with their
+# slews in ps.
+proc high_slew_pins {limit} {
+    set pins [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "INF" && $slew > 0.9 * $limit
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] > 0} {
+            dict set pins [get_full_name $pin] $slew
+        }
+    }
+    return $pins
+}
+set slew_limit  [sta::max_slew_check_limit]
+set high_before [high_slew_pins $slew_limit]
+
 # ===========================================================================
 # Cells that keep their flavour
 # ===========================================================================
@@ -185,6 +201,40 @@ if {[sta::max_slew_violation_count] > $slews_before} {
         }
     }
     puts "5_6_power: $back drivers of nets over their slew limit went back"
+}
+
+# Sign-off's extraction can read a net's load some percent higher than the
+# flow's. In the derivative's first layout of release 1.6 this step left
+# rebuffer7181/Y, which drives 155 um of M7 to an SRAM data pin, at 318.7
+# ps against its 320 ps limit, and sign-off read 337.9 ps. A pin that the
+# swaps take over 90% of the limit, or further over it than before, has
+# its changed driver and the changed drivers of that driver's inputs go
+# back, for up to three passes.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set back 0
+    dict for {pin slew} [high_slew_pins $slew_limit] {
+        if {[dict exists $high_before $pin] && $slew <= [dict get $high_before $pin]} {
+            continue
+        }
+        set cell [get_cells -of_objects [get_pins $pin]]
+        set names [list [get_full_name $cell]]
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                lappend names [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
+        foreach name $names {
+            if {[dict exists $swaps $name]} {
+                [$block findInst $name] swapMaster [dict get $swaps $name]
+                dict unset swaps $name
+                incr back
+            }
+        }
+    }
+    puts "5_6_power: slew margin, pass $pass, $back cells go back"
+    if {$back == 0} {
+        break
+    }
 }
 
 report_slack after
