@@ -200,10 +200,9 @@ the L as an obstruction, so each pin that ends on the notch edge carries
 two markers against it, which no wire can mend and which the sign-off
 router check does not report (run notch-1). These are counted and printed
 but not judged. With ``--slack`` it reads the last slack line of the
-threshold repair's log (``5_5_vt.log``), taken with that step's
-extraction, and fails on negative setup or hold slack. It does not read
-the threshold recovery that follows, whose own guards are given in
-section 5.3.
+threshold recovery's log (``5_6_power.log``), the stage's last step, taken
+with that step's extraction, and fails on negative setup or hold slack, or
+on a log without such a line.
 
 A marker is left out only if its sources are exactly the net of one pin
 and ``obstruction:``, the pin is placed in orientation N on M4 or M6 with
@@ -283,9 +282,8 @@ the step read, and every SLVT swap was undone. The step now reads one path
 for each endpoint under the floor.
 
 The last guard leaves setup no lower than the lesser of 15 ps and its value
-after the threshold repair, and hold not negative, so a pass of the routed
-slack check carries over to the recovery's result. The recovery prints its
-figures in ``5_6_power.log``, which no script of the project reads.
+after the threshold repair, and hold not negative. The recovery prints its
+figures in ``5_6_power.log``, which the routed slack check reads.
 
 6. Clock gates
 ==============

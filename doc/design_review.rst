@@ -160,8 +160,11 @@ A second reading of the plan found the cases below.
      - The handshake synchronizers have no reset. The core keeps
        ``core_ready`` low and takes no request until the fabric has
        confirmed, through a synchronizer, that it saw ``core_ready`` low
-       and dropped its request.
-     - ``+test=core_reset_handshake`` (short reset at each handshake phase)
+       and dropped its request, and it reads that confirmation only 11
+       cycles after its reset, so that one left from an earlier reset is
+       not taken (R34).
+     - ``+test=core_reset_handshake`` (short reset at each handshake
+       phase, two close resets)
    * - 15
      - The default action had no source, crossing or reset value, so a miss
        could return any of three readings.
@@ -792,14 +795,11 @@ The mutant numbers belong to their draw (run mutants-9).
        and both reset synchronizers, with a fabric period of 2.5 to 4.5
        core periods, while the core reset comes only at the start. It
        fails on a fabric clock faster than the core's (task fast), as it
-       must. With core resets at any time it fails too (task resets): a
-       second short core reset while ``seen_down`` is still high lets the
-       core run a command that the fabric ended ABORTED. That is open,
-       with the test that would catch it in ``signoff/pending``, and the
-       four address proofs hold only without later core resets.
-     - ``make formal``, job request_gap with its failing tasks fast and
-       resets (run formal-16, section 3); ``signoff/pending`` row
-       ``core_reset_twice``
+       must. With core resets at any time (task resets) it holds to step
+       199 by bounded model checking once the core waits for its
+       confirmation (R34), and fails without the wait (task nowait).
+     - ``make formal``, job request_gap with its tasks fast, nowait and
+       resets (runs formal-16, section 3, and handshake-1, section 3.2)
    * - R31
      - The default draw and seeds 2 to 5 had not been drawn on the
        release 1.4.1 bench, nor seed 10 at all.
@@ -816,3 +816,47 @@ The mutant numbers belong to their draw (run mutants-9).
        the session's time ran out; they stay open.
      - sign-off ``drc`` with ``--seed 2`` and ``--seed 3`` on the layout of
        run release-1.5 (``runs/release-1.5.rst``, section 6)
+
+10. Release 1.5 findings
+========================
+
+The findings on release 1.5, on the core reset in the command handshake
+and on the checks of CI, are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R33
+     - A write ended OK and was lost when a core reset came 0 to 11
+       cycles after its forced slot. The engine acknowledged in the
+       cycle of the grant, while the slot was still on its way to its
+       memory, and the reset cleared the slot codes.
+     - The engine holds ``done`` until the cycle that ends at E16 of its
+       last write slot, where the action banks write and every other
+       memory has written, for every write command and the last bucket
+       write of RULE_INSERT, RULE_DELETE and TABLE_CLEAR.
+     - run core_reset_handshake (``run_reset_after_write``) at both
+       levels, failing before the change (run handshake-1)
+   * - R34
+     - After a second core reset close to the first, the core took a
+       ``seen_down`` still high from the first handshake as its
+       confirmation and ran a command that the fabric ended ABORTED.
+     - The core reads ``seen_down`` only 11 cycles after its reset, by
+       which time a ready from before the reset has cleared the flag,
+       for fabric periods up to 4.67 core periods.
+     - run core_reset_handshake (``run_close_resets``) at both levels,
+       failing with the wait set to 0; job request_gap, tasks resets and
+       nowait (run handshake-1)
+   * - R35
+     - CI judged no slack after placement. The routed slack check was not
+       among its steps, so a routed slice with negative setup or hold
+       slack passed CI.
+     - CI runs ``route-slack`` after ``route-drc``. The check reads the
+       last step of the ECO stage and fails on negative slack and on a
+       log without a slack line, which was seen on such logs.
+     - ``make ci``; ``doc/checks.rst``, section 5.1
