@@ -238,12 +238,11 @@ MOVED_PIN_LEF  := $(VIEWS_WORK)/moved_pin/$(DESIGN).lef
 
 .PHONY: views-base views-compare
 
-# The derivative keeps release 1.4's layout, so only the slice has views to
-# compare. Both targets stop at the derivative rather than pass without a
-# comparison.
+# Only the slice has views of release 1.4 to compare with. Both targets
+# stop at the derivative rather than pass without a comparison.
 ifneq ($(LEVEL),cls_slice)
 views-base views-compare:
-	@echo "$@: $(DESIGN) keeps release 1.4's layout, and only the slice's views are compared"; exit 1
+	@echo "$@: $(DESIGN) has no views of release 1.4 to compare with, and only the slice's views are compared"; exit 1
 else
 views-base: $(FLOW_BUILD)/release-1.4.stamp
 	$(MAKE) --no-print-directory views-copy views-corners views-abstract \
