@@ -126,7 +126,35 @@ engine's jobs run 16 steps deeper, since the core takes its first request
 11 cycles later, and task fast 40 steps deeper. ``make formal``: 0 of 31
 runs failed.
 
-4. Not checked
+4. A fault of the testbench
+===========================
+
+The sign-off run of the slice's first layout of this release failed
+``gatesim`` on the final netlist, run core_reset_handshake from random
+starts 2 and 3, and passed it from start 1 and from all ones and on the
+synthesized netlist. The same run on the RTL with those seeds fails the
+same way:
+
+.. code-block:: text
+
+   ERROR             25026650 bench fault: the CMD write before the core reset was not issued in time
+
+The part ``run_reset_before_command`` sets the bus traffic of the
+testbench to zero and posts its CMD write for the fourth fabric edge
+after. A copy of the testbench with a print in the AHB master (outside the
+repository) shows two transfers to the testbench's second slave issued at
+edges 10000 and 10001, before the traffic was stopped, whose random wait
+states (up to 3 each) held HREADY low at edge 10007, the edge of the
+write. The slice's design takes no part in it. Over 16 seeds of the RTL
+testbench the fault shows in 3 with this RTL and in 1 with the
+confirmation wait set to 0, because the random stream of the testbench
+depends on how long each of its polls lasts. The testbench is locked, so
+the item stands in ``signoff/pending`` as
+``cls_slice:gatesim:final/test=core_reset_handshake``, and the slice's
+sign-off is OPEN rather than PASS. The derivative passed every gatesim
+start.
+
+5. Not checked
 ==============
 
 Task resets is bounded at 199 steps (about 100 core cycles), and is not
