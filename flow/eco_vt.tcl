@@ -42,26 +42,11 @@ foreach inst [$block getInsts] {
 # The rounds resize and buffer around the register tree after the ECO stage
 # has set the SRAM buffers, and in run margin-5 the windows of pipeline 1's
 # bucket SRAMs 6 to 9 came to 52 to 55 ps after them. Where the level puts
-# the window first, an SRAM whose window is now over 48 ps at WC or BC takes
-# the flavour of its buffer that gives the smallest window of the two. In
-# the first layout of release 1.6 pipeline 1's level 3 bank 1 was at 45.2
-# ps at WC and 50.1 ps at BC against the read return's ret_data flops. A
-# flavour change touches no wire. The hold check below takes back any
-# change that breaks hold.
+# the window first, an SRAM whose window is now over 48 ps takes the flavour
+# of its buffer that gives the smallest window. A flavour change touches no
+# wire. The hold check below takes back any change that breaks hold.
 if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_FIRST) eq "1"} {
     source [file join [file dirname [info script]] clock_table.tcl]
-
-    # Worst distance at WC and BC from the SRAM's clock to its flops
-    proc sram_window {sram} {
-        upvar earliest earliest latest latest
-        set window 0.0
-        foreach corner {WC BC} {
-            set clock [clock_arrival [get_pins $sram/clk] $corner]
-            set window [expr {max($window, $latest($corner) - $clock, $clock - $earliest($corner))}]
-        }
-        return $window
-    }
-
     set changed 0
     foreach buffer [$block getInsts] {
         if {![string match sram_clock_buffer_* [$buffer getName]]} {
@@ -74,14 +59,13 @@ if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_F
             }
         }
         lassign [sram_flops $sram] launch capture
-        foreach corner {WC BC} {
-            set times [lsort -real [lmap pin [concat $launch $capture] {clock_arrival $pin $corner}]]
-            set earliest($corner) [lindex $times 0]
-            set latest($corner)   [lindex $times end]
-        }
+        set times [lsort -real [lmap pin [concat $launch $capture] {clock_arrival $pin WC}]]
+        set earliest [lindex $times 0]
+        set latest   [lindex $times end]
         set original [$buffer getMaster]
         set best     $original
-        set best_window [sram_window $sram]
+        set clock    [clock_arrival [get_pins $sram/clk] WC]
+        set best_window [expr {max($latest - $clock, $clock - $earliest)}]
         set before $best_window
         if {$best_window <= 48.0} {
             continue
@@ -91,7 +75,8 @@ if {[info exists ::env(LAYOUT_SRAM_WINDOW_FIRST)] && $::env(LAYOUT_SRAM_WINDOW_F
         foreach vt {L R SL} {
             set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
             $buffer swapMaster $master
-            set window [sram_window $sram]
+            set clock  [clock_arrival [get_pins $sram/clk] WC]
+            set window [expr {max($latest - $clock, $clock - $earliest)}]
             if {$window < $best_window} {
                 set best $master
                 set best_window $window
