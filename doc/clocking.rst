@@ -233,7 +233,7 @@ the routed insertion to 425 ps (run power-1d).
 8. Measured
 ===========
 
-The figures below were measured on the routed layout of run release-1.5,
+The figures below were measured on the routed layout of run release-1.6,
 in the 392.04 x 261.36 um outline, by ``scripts/clock_table.py``
 (``doc/clock_table.rst``), with parasitics extracted from its wires and
 read one corner at a time.
@@ -241,19 +241,17 @@ read one corner at a time.
 =====================================  ==========  ==========  ============
 Figure                                 SS          FF          Limit (aim)
 =====================================  ==========  ==========  ============
-latest arrival at a core flop          336.4 ps    230.9 ps    380 (360) ps
-spread of core flop arrivals           43.0 ps     42.1 ps     60 ps
-SRAM clock to its flops, worst         44.2 ps     47.5 ps     60 (50) ps
+latest arrival at a core flop          359.7 ps    243.6 ps    380 (360) ps
+spread of core flop arrivals           43.0 ps     39.0 ps     60 ps
+SRAM clock to its flops, worst         45.2 ps     50.1 ps     60 (50) ps
 =====================================  ==========  ==========  ============
 
-Release 1.4.1 had 358.8, 52.7 and 60.0 ps at SS and a worst window of
-56.1 ps at FF, set by pipeline 0's read return register
-(``gen_pipe[0].u_pipe.ret_data[35]``), the latest flop of that layout at
-358.8 ps (run paths-1, section 3). With the pipeline gates' enables
-beside the gates the whole tree came out 12 ps earlier, and the ECO
-stage's window rules of section 5 hold every SRAM within 50 ps at both
-corners. The sign-off clock check passed on the same layout with a mean
-arrival of 294.6 ps at SS, against 310.6 ps for release 1.4.1.
+The worst window at FF is between pipeline 1's level 3 bank 1 and the
+read return register ``gen_pipe[1].u_pipe.ret_data[29]``, 0.1 ps over the
+aim. The ECO stage's window rules of section 5 judge the windows at SS
+alone, and judging them at FF as well cost 12.6 to 16.6 ps of setup on
+this layout (run release-1.6, section 5.2). Release 1.5's layout had
+336.4, 43.0 and 44.2 ps at SS and a worst window of 47.5 ps at FF.
 
 9. Derivative cls_slice_p1
 ==========================

@@ -90,6 +90,10 @@ margin-6    wt        final       +21.4    0           +7.5     .         0     
 margin-7    wt        final       +21.7    0           +7.5     .         0       8,451     ``margin-7.rst``
 margin-8    wt        final       +21.4    0           +7.5     .         0       8,449     ``margin-8.rst``
 margin-9    a2c4e17*  final       +21.4    0           +7.5     .         0       8,448     ``margin-9.rst``
+rel-1.6a    f3c89c4   sign-off    +18.1    0           +7.4     .         0       8,613     ``release-1.6.rst``
+rel-1.6b    wt        ECO         +22.2    0           +7.3     .         0       .         ``release-1.6.rst``
+rel-1.6c    ea19cc3   ECO         +9.7     0           +7.5     .         0       .         ``release-1.6.rst``
+rel-1.6     cf647b4   sign-off    +18.1    0           +7.4     .         0       8,613     ``release-1.6.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -142,6 +146,13 @@ against sign-off (run rc-1). Each record gives the sign-off figures that
 decided the next run. margin-2 ran on 4 threads and stopped after the ECO
 stage.
 
+Runs rel-1.6a to rel-1.6 built the slice's layout of release 1.6 from the
+RTL of run handshake-1. rel-1.6b judged the SRAM windows at both corners in
+the ECO stage's window round, on a change that was not kept, and rel-1.6c
+in the threshold repair. Both were stopped before a sign-off run ended,
+and their figures are the flow's, rel-1.6b's after the threshold recovery
+and rel-1.6c's after the threshold repair.
+
 2. Hand-off runs
 ================
 
@@ -189,8 +200,14 @@ p1-layout-4    e60f4a7   final       +15.1    0           +11.8    0         0  
 p1-signoff-d   e60f4a7   sign-off    +11.0    0           +11.7    .         .       4,742     ``derivative-1.rst``
 rel-1.4-p1     4b5d431   sign-off    +11.0    0           +11.7    .         0       4,742     ``release-1.4.rst``
 rel-1.4.1-p1   efbffda   sign-off    +11.0    0           +11.7    .         0       4,742     ``release-1.4.1.rst``
+p1-layout-5    ca639ea   ECO         +55.8    0           +8.2     .         0       .         ``release-1.6.rst``
+p1-signoff-e   5112c30   sign-off    .        .           .        .         .       .         ``release-1.6.rst``
+rel-1.6-p1     cf647b4   sign-off    +18.9    0           +8.6     .         0       4,620     ``release-1.6.rst``
 =============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 The hold figure of p1-signoff-c is at SS, where that layout was worst, and
 the others are at FF. Run p1-signoff-c ran the slack and clock groups
-alone, and p1-signoff-d those and the electrical and routing groups.
+alone, and p1-signoff-d those and the electrical and routing groups. The
+ECO stage of p1-layout-5 kept the router's wires and then stopped on an
+error of the script, and p1-signoff-e failed its electrical check and was
+stopped before its mutant check, so it gave no figures.
