@@ -284,9 +284,9 @@ are in ``doc/interface.rst``, section 7.
 =================  ======================================================  ==================================================
 Reset              Effect at the ports                                      Rule for the top
 =================  ======================================================  ==================================================
-``rst_core_n``     ``key_ready`` and ``res_valid`` low, keys in flight      keys offered in the two cycles before the
-                   dropped, every key misses until the root is written      synchronized reset takes hold may be dropped
-                   again, a running command ends ABORTED                    without a result
+``rst_core_n``     ``key_ready`` and ``res_valid`` low, keys in flight      keys may still transfer in the cycle in which
+                   dropped, every key misses until the root is written      ``rst_core_n`` falls and in the two cycles after
+                   again, a running command ends ABORTED                    it, and are dropped without a result
 ``rst_fabric_n``   AHB control state reset, a transfer during the           the first access after the reset is held with
                    synchronized reset held with ``ahb_hreadyout`` low       ``ahb_hreadyout`` low and completed, never lost
                    and then completed, lookups untouched

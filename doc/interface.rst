@@ -107,10 +107,10 @@ pipeline has a free entry slot for an update read (section 6.4).
 
 For a key the result is found from the tables as they stand at the key's
 transfer (section 6.5). The rules and formats are given in section 4. On a
-hit, ``res_hit`` is 1, ``res_index`` is the index of the matching rule with
-the lowest index, and ``res_action`` is the action stored for that index. On
-a miss, ``res_hit`` is 0, ``res_index`` is 0 and ``res_action`` is the
-default action (section 5.5).
+hit, ``res_hit`` is 1, ``res_index`` is the index of the first matching rule
+of its bucket (section 4.4), and ``res_action`` is the action stored for
+that index. On a miss, ``res_hit`` is 0, ``res_index`` is 0 and
+``res_action`` is the default action (section 5.5).
 
 3.4 Throughput
 --------------
@@ -222,6 +222,8 @@ A bucket holds eight rule slots, 1,280 bits. Slot 0 is bits 159:0 and slot 7
 is bits 1279:1120. There are 256 buckets. The rules of a bucket are kept
 with the valid ones packed from slot 0 and in ascending rule index. The
 lookup takes the first slot, from slot 0 upwards, whose rule matches.
+Software must keep every bucket in this order when it uses RULE_WRITE.
+RULE_INSERT and RULE_DELETE are defined only for buckets kept so.
 
 4.5 Action
 ----------
@@ -289,8 +291,8 @@ Offset Name          Access Reset    Fields
 0x070  RDATA4        RO     0        read data bits 159:128
 ====== ============= ====== ======== =====================================================
 
-Bits not listed read as 0. Operand registers, CMD and the unused bits of
-operand fields read back what was last written. ``upd_irq`` is high while
+Bits not listed read as 0. Operand registers and CMD read back their listed
+fields as last written, and their other bits as 0. ``upd_irq`` is high while
 IRQ.done and IRQ_ENABLE.done are both 1, or IRQ.attention and
 IRQ_ENABLE.attention are both 1.
 
@@ -313,9 +315,9 @@ Opcode Name           Operands                              Forced slots
 8      DEFAULT_WRITE  ACTION                                0
 ====== ============== ===================================== ===============================
 
-Every other opcode completes at once with code BAD_COMMAND and changes
-nothing. So does NODE_WRITE with a level above 5 and READ with a target
-above 8.
+Every other opcode completes through the handshake, without a slot, with
+code BAD_COMMAND and changes nothing. So does NODE_WRITE with a level above
+5 and READ with a target above 8.
 
 - NODE_WRITE writes the node of the given level at ``ADDR[8:0]`` in every
   copy. Level 0 is the root, whose address is ignored. For L1 and L2 only
@@ -332,20 +334,23 @@ above 8.
   copy. Nodes, actions and the default action are kept.
 - READ returns a table entry from copy ``CMD[12]`` in RDATA0 to RDATA4. The
   target ``CMD[11:8]`` is 0 to 5 for the node of that level at
-  ``ADDR[8:0]`` (64 bits), 6 for the rule in slot ``ADDR[26:24]`` of bucket
-  ``ADDR[23:16]`` (160 bits), 7 for action ``ADDR[9:0]`` and 8 for the
-  default action (32 bits). Unused RDATA bits are 0.
+  ``ADDR[8:0]`` (``ADDR[7:0]`` for L1 and L2, 64 bits), 6 for the rule in
+  slot ``ADDR[26:24]`` of bucket ``ADDR[23:16]`` (160 bits), 7 for action
+  ``ADDR[9:0]`` and 8 for the default action (32 bits). Unused RDATA bits
+  are 0.
 - DEFAULT_WRITE sets the default action (section 5.5) to ACTION.
 
 5.4 Status
 ----------
 
 STATUS.busy is 1 from the CMD write that starts a command until the command
-completes, and also while the slave waits after a reset (section 7). A
-command completes when the core has finished it and the handshake is idle
-again, or when it is aborted. STATUS.code, DETAIL, COUNT and, for READ,
-RDATA hold the command's result from the cycle in which STATUS.busy falls.
-IRQ.done is set in that cycle, and IRQ.attention too if the code is FULL or
+completes, and also after a fabric reset while the core finishes a command
+that it had taken (section 7.2). A command completes when the core has
+finished it and the handshake is idle again, or when it is aborted.
+STATUS.code, DETAIL, COUNT and, for READ, RDATA hold the command's result
+from the cycle in which STATUS.busy falls. While STATUS.busy is 1 they may
+hold the previous result or the new one. IRQ.done is set in the cycle in
+which STATUS.busy falls, and IRQ.attention too if the code is FULL or
 EMPTY_LEAF (section 5.7). A command other than READ leaves RDATA unchanged.
 A completed command takes some tens of core cycles at least, because the
 handshake crosses each way through two synchronizer flops. The codes are
@@ -457,7 +462,7 @@ and PACING are also taken at the CMD write.
 
 The rule's region is the set of keys that it can match. The engine walks the
 tree from the root. At each inner node it visits every child whose cut range
-overlaps the region, in ascending child address. A cut on a prefix field
+overlaps the region, in the index order given below. A cut on a prefix field
 covers every index whose bits agree with the rule's prefix where the two
 overlap. A cut on a port field covers the indices from that of ``low`` to
 that of ``high``, taking only the bits of the cut (a range that wraps when
@@ -488,9 +493,9 @@ the bucket was full, which the check above excludes. COUNT is the number of buck
 ---------------
 
 All 256 buckets are read in ascending order. Each bucket that holds a valid
-rule with the index has the first such rule removed, the rules after it moved up one
-slot and slot 7 cleared. The command ends with OK and COUNT set, or with
-NOT_FOUND if no bucket held the index.
+rule with the index has the first such rule removed, the rules after it
+moved up one slot and slot 7 written with 0. The command ends with OK and
+COUNT set, or with NOT_FOUND if no bucket held the index.
 
 6.4 Slots and their cost
 ------------------------
@@ -499,19 +504,20 @@ An update reaches a pipeline memory in a slot that enters the pipeline like
 a key and reaches each memory at that memory's stage.
 
 A read uses a bubble, which is an entry slot in which some pipeline takes no
-key, and then costs no key. A read for READ uses the copy that CMD names.
-A read that has waited BUBBLE_LIMIT cycles for a bubble is forced. A forced
-slot holds ``key_ready`` low for one cycle, in which every pipeline takes the
-slot and no key. Reads are forced only while the parser offers ``PIPES``
-keys in every cycle.
+key, and then costs no key. A read is forced after BUBBLE_LIMIT cycles
+without a bubble in a pipeline that it may use, and a READ may use only the
+pipeline of the copy that CMD names. A forced slot holds ``key_ready`` low
+for one cycle, in which every pipeline takes the slot and no key.
 
 A write is always forced, because it needs the same slot in every pipeline.
 NODE_WRITE, ACTION_WRITE and each bucket of TABLE_CLEAR take one forced
 slot. Every other bucket write is a read-modify-write that takes two forced
 slots exactly two cycles apart, with ``key_ready`` high in the cycle between.
-The two slots are one forced unit. The starts of two forced units are at
-least PACING cycles apart (a value below 3 acts as 3), so a command running
-with the default of 16 costs at most 2 of every 16 key slots.
+The two slots are one forced unit. A forced read is a unit of one slot. The
+starts of two forced units, of one command or of two in a row, are at least
+PACING cycles apart (a value below 3 acts as 3), with the PACING of the
+later unit's command, so a command running with the default of 16 costs at
+most 2 of every 16 key slots.
 
 6.5 Ordering of keys and updates
 --------------------------------
@@ -555,8 +561,8 @@ memory, so a command that ends with OK has made all of its writes, and a
 core reset after the acknowledge changes none of them (the root and the
 default action aside, which the reset sets).
 
-A key offered in the last two cycles before the synchronized reset takes
-hold may be accepted and is then dropped without a result.
+Keys may still transfer in the cycle in which ``rst_core_n`` falls and in
+the two cycles after it, and are dropped without a result.
 
 The core tells the fabric side that it is ready through a level
 (``core_ready``) that is low from the reset until a handshake with the
@@ -581,9 +587,9 @@ with ``ahb_hreadyout`` low until the reset ends, and is then completed as
 usual, so the first access after a reset is never lost.
 
 A command that the core has already taken is completed in the core, and its
-result is discarded. After the reset STATUS.busy stays 1, and a CMD write
-gets ERROR, until the core has finished that command and the handshake is
-idle. Lookups go on untouched.
+result is discarded. Its completion sets no IRQ flag. After the reset
+STATUS.busy stays 1, and a CMD write gets ERROR, until the core has finished
+that command and the handshake is idle. Lookups go on untouched.
 
 7.3 Both resets
 ---------------
