@@ -46,9 +46,10 @@ def group_end(lines, start):
     raise LibertyError(f"group at line {start + 1} is never closed")
 
 
+# Six significant digits keep a 2 ns arc to 0.01 ps, as the model has it.
 def scale_values(text, factor):
     def scale(match):
-        numbers = [f"{float(number) * factor:.4g}" for number in match.group(1).split(",")]
+        numbers = [f"{float(number) * factor:.6g}" for number in match.group(1).split(",")]
         return '"' + ",".join(numbers) + '"'
     return re.sub(r'"([-0-9.eE,\s]+)"', scale, text)
 
