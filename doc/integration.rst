@@ -69,8 +69,9 @@ every arc, and the constraints' 5% OCV derates (10% on the SRAMs) are in
 force. The model writer carries the derates into the setup and hold arcs
 but leaves the clock-to-output arcs at nominal delay, which put the latest
 clock-to-output up to 47 ps short of the block at SS and 27 ps at FF. ``scripts/liberty_derate.py`` scales the
-late clock-to-output arcs by 1.05 and the early ones by 0.95, which matches
-the block to within the tolerance of section 6.3.
+late clock-to-output arcs by 1.05 and the early ones by 0.95, to six
+significant digits, which matches the block to within the tolerance of
+section 6.3.
 
 The abstract blocks every layer from the active layers to M9 over the L
 only. Its obstructions are cut from the outline in ``flow/views_abstract.tcl``,

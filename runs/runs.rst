@@ -168,6 +168,7 @@ views-2        1178658*  final-21  pass         .            ``views-2.rst``
 integration-4  4373bb4   rel-1.2   pass         pass         ``release-1.2.rst``
 integration-5  22aebb7   rel-1.3   pass         pass         ``release-1.3.rst``
 integration-6  4b5d431   rel-1.4   pass         pass         ``release-1.4.rst``
+integration-7  5f2c81f   rel-1.6   pass         pass         ``integration-7.rst``
 =============  ========  ========  ===========  ===========  ======================
 
 Run views-2 took its layout from a rebuild of final-21's flow inputs at
@@ -179,7 +180,11 @@ Runs p1-views-1 and p1-integration-1 built the derivative's views and ran
 its integration check on p1-layout-1, and both passed (integration
 document, section 14). On the release layout of the derivative ``make
 views-p1`` and ``make integration-p1`` passed in run release-1.4-p1
-(``release-1.4.rst``).
+(``release-1.4.rst``), and on the release 1.6 layout in run
+p1-integration-2 (``integration-7.rst``). The views and integration
+checks of the release 1.5 and 1.6 runs are in their release records; the
+slice's integration check failed in the release 1.6 run and passed in run
+integration-7 on the same layout.
 
 3. Derivative runs
 ==================
