@@ -2,7 +2,7 @@
 # checks.mk : testbench, sign-off and own checks for CI
 # ---------------------------------------------------------------------------
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sim.mk
 include tools/check.mk
 

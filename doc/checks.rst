@@ -165,14 +165,14 @@ the specification states it. The share by area is printed beside it.
 4. Equivalence
 ==============
 
-``make equiv`` (``tools/eqcheck.mk``) proves the last netlist of the layout
+``make equiv`` (``tools/equiv.mk``) proves the last netlist of the layout
 equal to the RTL. The netlist is ``6_final.v`` of the final stage. Before
 that stage has run, ``scripts/write_netlist.tcl`` writes one without fill,
 tap and decap cells from the ECO stage's ``5_route.def``, or else from
 ``3_place.def``. ``EQ_NETLIST=FILE`` checks another netlist. The reference
 is written from the RTL files of the level's design JSON with its
 ``PIPES``, ``SCAN_CHAINS`` and defines, and the synthesis stages serve as
-hints. The check runs in ``LEVEL_BUILD/eqcheck/last``. Both clocks are
+hints. The check runs in ``LEVEL_BUILD/equiv/last``. Both clocks are
 listed, with no check of glitches on clocks and resets, because the two
 clocks are asynchronous. Scan is compared in functional mode with
 ``scan_en`` held at 0, and ``scan_out`` is taken off the reference and off
