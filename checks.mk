@@ -35,7 +35,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # Layout checks
 # ===========================================================================
 
-.PHONY: check-floorplan early place-slack reset-sim gate-check gate-check-bad-inputs
+.PHONY: check-floorplan early place-slack reset-sim gate-check gate-check-bad-inputs readback readback-bad-inputs
 check-floorplan: $(FLOW_BUILD)/place.stamp
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
@@ -67,6 +67,18 @@ gate-check:
 gate-check-bad-inputs:
 	python3 scripts/gate_check_bad_inputs.py $(LEVEL_ARGS) --work $(CHECK_BUILD)/gate_bad_inputs
 
+# A pattern and its complement through every table SRAM of every copy,
+# written and read back over the bus.
+readback:
+	python3 scripts/readback_check.py $(LEVEL_ARGS) --build $(CHECK_BUILD)/readback/check
+
+# The read-back check must fail on the one entry that each fault spoils:
+# L4 bank 0 write bit 19 at 0, L2 read bit 45 at 0 and slot 4's shift on a
+# delete mark in the last pipeline, and bucket SRAM 3 write bit 40 and
+# action bank 2 write bit 13 at 1 in pipeline 0.
+readback-bad-inputs:
+	python3 scripts/readback_bad_inputs.py $(LEVEL_ARGS) --work $(CHECK_BUILD)/readback/bad_inputs
+
 # Router markers and slack of the routed layout, after the ECO stage.
 .PHONY: route-drc route-slack
 route-drc: $(FLOW_BUILD)/eco.stamp
@@ -95,6 +107,7 @@ return-paths:
 # Steps with the suffix -p1 run at the derivative. Its layout goes as far
 # as placement, with the checks that a placed layout allows.
 CI_STEPS ?= model-test bench bench-p1 formal gate-check gate-check-p1 gate-check-bad-inputs \
+            readback readback-p1 readback-bad-inputs readback-bad-inputs-p1 \
             synth place place-slack check-floorplan early \
             synth-p1 place-p1 place-slack-p1 check-floorplan-p1 early-p1 \
             final route-drc route-slack spare-cells check-final scan-shift equiv reset-sim

@@ -49,6 +49,8 @@ Clock gates   edges that each clock gate of the RTL passes while its sampled   n
               enable is low, in a simulation with idle periods, keys and       closed cycles, one
               table commands (section 6)                                       opening and one
                                                                                closing per gate
+Read-back     each data bit of each table SRAM in each copy, written and read  no mismatch
+              back at both values over the bus (section 8)
 ============  ===============================================================  ====================
 
 The checks serve both levels, the slice (``cls_slice``, two pipelines) and
@@ -94,6 +96,7 @@ Router DRC    ``make route-drc``
 Routed slack  ``make route-slack``
 Wiring        ``make eco``, as part of the stage
 Clock gates   ``make gate-check``, ``make gate-check-bad-inputs``
+Read-back     ``make readback``, ``make readback-bad-inputs``
 ============  =====================================================
 
 Release 1.2 was a metal-only patch of the release 1.1 layout. Its checks
@@ -495,3 +498,103 @@ pass (runs mutants-4 to mutants-7).
 The views check (``scripts/check_views.py``) and the integration check
 (``make integration``) are described in the integration document, section
 2, and their failing runs in run integration-1.
+
+8. Table read-back
+==================
+
+``make readback`` (``scripts/readback_check.py``) writes a pattern and its
+complement into each table SRAM of each copy over the AHB slave, reads
+each entry back from each copy with READ and compares. The harness
+(``scripts/readback_tb.sv``) instantiates the level's top with the SRAM
+models of ``sim/macros``, as the gate check does, and offers no keys. After
+both resets and a TABLE_CLEAR it writes the entries listed below. The two
+entries of each SRAM hold a random pattern from the seed and its
+complement, so each data bit is written and read at both values.
+
+========  ===============  ==================================================  ==========================
+Table     SRAMs of a copy  Entries written                                     Commands
+========  ===============  ==================================================  ==========================
+L1, L2    one each         two addresses                                       NODE_WRITE, READ target 1
+                                                                               or 2
+L3 to L5  two banks each   two addresses in each bank (bank = address bit 8)   NODE_WRITE, READ target 3
+                                                                               to 5
+buckets   ten              all eight slots of two buckets, written twice       RULE_WRITE, READ target 6
+actions   four banks       two indices in each bank (bank = index bits 9:8)    ACTION_WRITE, READ target 7
+========  ===============  ==================================================  ==========================
+
+The first bucket holds eight valid rules in ascending index, as software
+keeps a bucket, and the second their complements, which are all invalid.
+After the first read-back every rule is written again over itself, from
+slot 7 of the second bucket down, and the rules are read back once more.
+Such a rewrite reads a valid rule with the new rule's own index, so the
+bucket's delete marks are set while the other slots must keep their rules.
+That is 40 entries, read back 112 times in the slice and 56 times in the
+derivative. Each command is polled until STATUS.busy falls and must end
+with code OK. Each read compares all five RDATA words, so the bits above an
+entry's width must read 0. A mismatch names the entry, the copy, the bits
+that differ and both values, as below.
+
+.. code-block:: text
+
+   readback: MISMATCH L4 bank 0 address 52, copy 1, bits 19, wrote 0x38c1ec143c487450, read 0x38c1ec143c407450
+
+The check fails (exit 1) on a mismatch, a code other than OK, an ERROR
+response, a transfer or command that does not end, or the harness's
+watchdog of 200 us of simulated time. A missing file, a log with no verdict
+or more than one, a line of the log that is not understood, or a simulation that
+takes over 600 s ends in 2. On the RTL of release 1.6 the slice and the
+derivative printed the lines below, each in about a second, and seeds 2 to
+4 passed at the slice too.
+
+.. code-block:: text
+
+   readback: 40 entries written, 112 read back from 2 copies, 169 commands
+   readback: PASS, 40 entries in 2 copies, seed 1
+
+   readback: 40 entries written, 56 read back from 1 copy, 113 commands
+   readback: PASS, 40 entries in 1 copy, seed 1
+
+``make readback-bad-inputs`` (``scripts/readback_bad_inputs.py``) runs the
+check with each fault that the harness applies on ``+fault=NAME``, and
+fails unless the check fails on the expected entry and copy alone. A stuck
+bit must differ in that bit alone, with the written value opposite to the
+stuck one, once for a node or action entry and once or twice for a rule,
+which is read before and after the rewrite. The faults are listed below. The last pipeline is pipeline 1 of
+the slice and pipeline 0 of the derivative.
+
+===========================  ====================================  ========  ===================================
+Fault                        Stuck bit                             Pipeline  Mismatch expected
+===========================  ====================================  ========  ===================================
+``node_write_bit19_low``     ``wd_in[19]`` of L4 bank 0 at 0       last      bit 19 of the L4 bank 0 entry
+                                                                             written with 1
+``bucket_write_bit40_high``  ``wd_in[40]`` of bucket SRAM 3 at 1   0         bit 104 of slot 2 of the bucket
+                                                                             written with 0
+``action_write_bit13_high``  ``wd_in[13]`` of action bank 2 at 1   0         bit 13 of the bank 2 action
+                                                                             written with 0
+``node_read_bit45_low``      ``rdata[45]`` of L2 at 0              last      bit 45 of the L2 entry written
+                                                                             with 1
+``bucket_shift_slot4``       slot 4's ``take_next`` set by the     last      slot 4 of the first bucket, once,
+                             delete marks on every write                     with only bits of slot 5 added
+===========================  ====================================  ========  ===================================
+
+The first and the last are mutants that survive the testbench. The
+testbench's memories run fills node bits 22:0 with the level, the address
+and random bits, so bit 19 is address bit 8, which is 0 in all bank 0
+nodes of L3 to L5. The last holds ``delete_q`` at 1 in slot 4's
+``take_next``, which no write sees unless the bucket read before it holds
+the new rule's index in slots 0 to 4, as a rule written over itself does.
+Written from slot 0 up, slot 4 was repaired by its own rewrite and the
+check passed, so the rewrite runs from slot 7 down. Each fault failed as
+expected at both levels.
+
+A force on a macro's ``wd_in`` pin holds the whole net behind the port in
+the simulator, which reaches all node SRAMs of the pipeline, or all four
+action banks. Forced so, the first fault gave 8 mismatches (L1 to L5 of
+pipeline 1) and the action fault 4. The harness therefore holds each write
+fault only while its macro has ``ce_in`` and ``we_in`` high, which no other
+macro on the same write bus has in that cycle, and forces a read fault on
+the wrapper's ``rdata``.
+
+The check judges data bits only. Address bits are covered by the
+testbench's memories run, and the lookup's own reads of the SRAMs by its
+key traffic.
