@@ -74,8 +74,9 @@ readback:
 
 # The read-back check must fail on the one entry that each fault spoils:
 # L4 bank 0 write bit 19 at 0, L2 read bit 45 at 0 and slot 4's shift on a
-# delete mark in the last pipeline, and bucket SRAM 3 write bit 40 and
-# action bank 2 write bit 13 at 1 in pipeline 0.
+# delete mark in the last pipeline, bucket SRAM 3 write bit 40 and action
+# bank 2 write bit 13 at 1 in pipeline 0, and cut 1's region without the
+# open bits of a dst IP prefix.
 readback-bad-inputs:
 	python3 scripts/readback_bad_inputs.py $(LEVEL_ARGS) --work $(CHECK_BUILD)/readback/bad_inputs
 

@@ -50,7 +50,8 @@ Clock gates   edges that each clock gate of the RTL passes while its sampled   n
               table commands (section 6)                                       opening and one
                                                                                closing per gate
 Read-back     each data bit of each table SRAM in each copy, written and read  no mismatch
-              back at both values over the bus (section 8)
+              back at both values over the bus, and inserts across each cut
+              of each field (section 8)
 ============  ===============================================================  ====================
 
 The checks serve both levels, the slice (``cls_slice``, two pipelines) and
@@ -528,8 +529,14 @@ After the first read-back every rule is written again over itself, from
 slot 7 of the second bucket down, and the rules are read back once more.
 Such a rewrite reads a valid rule with the new rule's own index, so the
 bucket's delete marks are set while the other slots must keep their rules.
-That is 40 entries, read back 112 times in the slice and 56 times in the
-derivative. Each command is polled until STATUS.busy falls and must end
+Last, after a second TABLE_CLEAR, the root is written ten times to cut
+each of the five fields into four, with cut 0 and then with cut 1, on the
+field's top two bits. Its four children are L1 leaves to buckets of their
+own. A wide rule (every field open) must then insert with COUNT 4 into
+slot 0 of all four buckets, and a narrow one (the cut field's top bits at
+2) with COUNT 1 into slot 1 of child 2's bucket alone. Both slots of the
+four buckets are read back from every copy. The slice reads entries back
+272 times in 399 commands, and the derivative 136 times in 263. Each command is polled until STATUS.busy falls and must end
 with code OK. Each read compares all five RDATA words, so the bits above an
 entry's width must read 0. A mismatch names the entry, the copy, the bits
 that differ and both values, as below.
@@ -548,10 +555,10 @@ derivative printed the lines below, each in about a second, and seeds 2 to
 
 .. code-block:: text
 
-   readback: 40 entries written, 112 read back from 2 copies, 169 commands
+   readback: 40 entries written, 272 read back from 2 copies, 399 commands
    readback: PASS, 40 entries in 2 copies, seed 1
 
-   readback: 40 entries written, 56 read back from 1 copy, 113 commands
+   readback: 40 entries written, 136 read back from 1 copy, 263 commands
    readback: PASS, 40 entries in 1 copy, seed 1
 
 ``make readback-bad-inputs`` (``scripts/readback_bad_inputs.py``) runs the
@@ -575,17 +582,22 @@ Fault                        Stuck bit                             Pipeline  Mis
                                                                              with 1
 ``bucket_shift_slot4``       slot 4's ``take_next`` set by the     last      slot 4 of the first bucket, once,
                              delete marks on every write                     with only bits of slot 5 added
+``region1_dst_open``         cut 1's region takes dst IP's open    engine    the wide insert of cut 1 on dst IP
+                             bits for field 3 and none for dst IP            short of 4 buckets, and mismatches
+                                                                             in its buckets alone
 ===========================  ====================================  ========  ===================================
 
-The first and the last are mutants that survive the testbench. The
+The first and the last two are mutants that survive the testbench. The
 testbench's memories run fills node bits 22:0 with the level, the address
 and random bits, so bit 19 is address bit 8, which is 0 in all bank 0
 nodes of L3 to L5. The last holds ``delete_q`` at 1 in slot 4's
 ``take_next``, which no write sees unless the bucket read before it holds
 the new rule's index in slots 0 to 4, as a rule written over itself does.
 Written from slot 0 up, slot 4 was repaired by its own rewrite and the
-check passed, so the rewrite runs from slot 7 down. Each fault failed as
-expected at both levels.
+check passed, so the rewrite runs from slot 7 down. The last moves the
+case arm of dst IP in the open-bit select of cut 1's region to field 3,
+so a dst IP prefix under cut 1 is taken as full length. The testbench
+inserts no such rule. Each fault failed as expected at both levels.
 
 A force on a macro's ``wd_in`` pin holds the whole net behind the port in
 the simulator, which reaches all node SRAMs of the pipeline, or all four

@@ -46,7 +46,11 @@ def main():
         ("action_write_bit13_high", f"action bank 2 index {NUMBER}", 0, 13, 1),
         ("node_read_bit45_low", f"L2 address {NUMBER}", last_pipe, 45, 0),
         ("bucket_shift_slot4", f"bucket {NUMBER} slot 4", last_pipe, None, 1),
+        ("region1_dst_open", "bucket 4[0-3] slot [01]", None, "insert", None),
     ]
+
+    # Cut 1 on dst IP is case 6 of the inserts, whose buckets are 40 to 43
+    insert_fault = re.compile(r"readback: FAULT RULE_INSERT wide, cut 1 field 1 wrote \d+ buckets, expected 4 ")
 
     failures = []
     for fault, entry, copy, position, stuck in cases:
@@ -61,17 +65,22 @@ def main():
         # Each mismatch must lie on the expected entry and copy, in the one
         # bit, written opposite to the stuck value and read at it. Rules are
         # read twice, before and after they are written again.
-        expected = f"{entry.replace(NUMBER, 'N')}, copy {copy}" + ("" if position is None else f", bit {position}")
+        expected = f"{entry.replace(NUMBER, 'N')}, copy {copy}" + ("" if not isinstance(position, int) else f", bit {position}")
         verdict = "fails as it must"
         if result.returncode != 1:
             verdict = f"exit {result.returncode}, expected 1"
         elif not any(line.startswith(f"readback: fault {fault},") for line in lines):
             verdict = "the fault was not applied"
+        elif position == "insert":
+            if len(others) != 1 or not insert_fault.match(others[0]):
+                verdict = f"{len(others)} faults, expected only the wide insert of cut 1 field 1 short of 4 buckets"
+            elif not found or None in found or any(not re.fullmatch(entry, match["entry"]) for match in found):
+                verdict = f"mismatches outside {entry} or none"
         elif others:
             verdict = f"fails for another reason ({others[0]})"
         elif not 1 <= len(found) <= (2 if "bucket" in entry else 1) or None in found:
             verdict = f"{len(found)} mismatches, expected {'one or two' if 'bucket' in entry else 'one'} on {expected}"
-        for match in found if verdict == "fails as it must" else []:
+        for match in found if verdict == "fails as it must" and position != "insert" else []:
             if not re.fullmatch(entry, match["entry"]) or int(match["copy"]) != copy:
                 verdict = f"fails on {match['entry']}, copy {match['copy']}, expected {expected}"
             elif position is None:

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// readback_tb.sv : pattern and complement through every table SRAM
+// readback_tb.sv : table writes, inserts and their read-back
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -18,6 +18,7 @@ module readback_tb #(
 
   localparam logic [11:0] REG_CMD     = 12'h008;
   localparam logic [11:0] REG_STATUS  = 12'h00C;
+  localparam logic [11:0] REG_COUNT   = 12'h014;
   localparam logic [11:0] REG_ADDR    = 12'h020;
   localparam logic [11:0] REG_ACTION  = 12'h024;
   localparam logic [11:0] REG_NODE_LO = 12'h028;
@@ -28,6 +29,7 @@ module readback_tb #(
   localparam logic [3:0] OP_NODE_WRITE   = 4'd1;
   localparam logic [3:0] OP_ACTION_WRITE = 4'd2;
   localparam logic [3:0] OP_RULE_WRITE   = 4'd3;
+  localparam logic [3:0] OP_RULE_INSERT  = 4'd4;
   localparam logic [3:0] OP_TABLE_CLEAR  = 4'd6;
   localparam logic [3:0] OP_READ         = 4'd7;
 
@@ -188,6 +190,14 @@ module readback_tb #(
         $display("readback: fault %s, slot 4 of gen_pipe[%0d] takes slot 5 on every write after a delete mark",
                  fault_name, LAST_PIPE);
         force `BUCKET_LOGIC.gen_rewrite[4].take_next = `BUCKET_LOGIC.delete_run[4];
+      end
+
+      "region1_dst_open": begin
+        $display("readback: fault %s, cut 1's region takes the dst IP prefix's open bits for field 3", fault_name);
+        force u_slice.u_update.u_region1.open_bits = u_slice.u_update.u_region1.field == 3'd0
+                                                   ? u_slice.u_update.u_region1.src_open_q
+                                                   : u_slice.u_update.u_region1.field == 3'd3
+                                                   ? u_slice.u_update.u_region1.dst_open_q : 6'd0;
       end
 
       default: stop($sformatf("unknown fault %s", fault_name));
@@ -434,6 +444,93 @@ module readback_tb #(
   endtask
 
   // ===========================================================================
+  // Inserts across a cut
+  // ===========================================================================
+
+  localparam int FIELD_WIDTH [5] = '{32, 32, 8, 16, 16};
+
+  function automatic logic [63:0] root_node(int cut, int field, int base);
+    logic [63:0] node;
+    node = '0;
+    node[61:59] = 3'(field);
+    node[58:54] = 5'(FIELD_WIDTH[field] - 2);
+    node[53:51] = cut == 0 ? 3'd2 : 3'd0;
+    node[50:48] = 3'(field);
+    node[47:43] = 5'(FIELD_WIDTH[field] - 2);
+    node[42:40] = cut == 1 ? 3'd2 : 3'd0;
+    node[39:31] = 9'(base);
+    return node;
+  endfunction
+
+  function automatic logic [63:0] leaf_node(int bucket);
+    logic [63:0] node;
+    node = '0;
+    node[63] = 1'b1;
+    node[30:23] = 8'(bucket);
+    return node;
+  endfunction
+
+  // Every field open, or for the narrow rule the cut field's top two bits
+  // at 2
+  function automatic logic [159:0] insert_rule(int field, bit narrow, int index);
+    logic [159:0] rule;
+    rule = '0;
+    rule[75] = 1'b1;
+    rule[58:43] = 16'hffff;
+    rule[26:11] = 16'hffff;
+    rule[10:1] = 10'(index);
+    rule[0] = 1'b1;
+    if (narrow) begin
+      case (field)
+        0: begin rule[159:128] = 32'h8000_0000; rule[127:122] = 6'd2; end
+        1: begin rule[121:90] = 32'h8000_0000; rule[89:84] = 6'd2; end
+        2: begin rule[83:76] = 8'h80; rule[75] = 1'b0; end
+        3: begin rule[74:59] = 16'h8000; rule[58:43] = 16'h8000; end
+        default: begin rule[42:27] = 16'h8000; rule[26:11] = 16'h8000; end
+      endcase
+    end
+    return rule;
+  endfunction
+
+  task automatic insert_rule_command(string name, logic [159:0] rule, int expected);
+    logic [31:0] count;
+    for (int word = 0; word < 5; word++) write_word(REG_RULE0 + 12'(4 * word), rule[32*word +: 32]);
+    command(name, OP_RULE_INSERT, 0, 0);
+    read_word(REG_COUNT, count);
+    if (count !== 32'(expected)) fail($sformatf("%s wrote %0d buckets, expected %0d", name, count, expected));
+  endtask
+
+  task automatic insert_case(int cut, int field);
+    int           base;
+    int           bucket;
+    logic [159:0] wide;
+    logic [159:0] narrow;
+    entry_t       entry;
+
+    base = 16 + 4 * (5 * cut + field);
+    bucket = base;
+    for (int child = 0; child < 4; child++) begin
+      entry = '{kind: NODE, level: 1, bank: 0, address: base + child, slot: 0, data: leaf_node(bucket + child)};
+      write_entry(entry);
+    end
+    entry = '{kind: NODE, level: 0, bank: 0, address: 0, slot: 0, data: root_node(cut, field, base)};
+    write_entry(entry);
+
+    wide = insert_rule(field, 1'b0, 2 * base);
+    narrow = insert_rule(field, 1'b1, 2 * base + 1);
+    insert_rule_command($sformatf("RULE_INSERT wide, cut %0d field %0d", cut, field), wide, 4);
+    insert_rule_command($sformatf("RULE_INSERT narrow, cut %0d field %0d", cut, field), narrow, 1);
+    for (int child = 0; child < 4; child++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        entry = '{kind: RULE, level: 0, bank: 0, address: bucket + child, slot: slot, data: '0};
+        if (slot == 0) entry.data = wide;
+        else if (child == 2) entry.data = narrow;
+        for (int copy = 0; copy < PIPES; copy++) read_entry(entry, copy);
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -473,6 +570,15 @@ module readback_tb #(
       foreach (entries[entry]) begin
         if (entries[entry].kind == RULE) read_entry(entries[entry], copy);
       end
+    end
+
+    // A wide rule and a narrow one inserted under a root that cuts each
+    // field in four with cut 0 and then with cut 1, each child a leaf to
+    // its own bucket. The wide rule must reach all four buckets and the
+    // narrow one child 2 alone.
+    command("TABLE_CLEAR", OP_TABLE_CLEAR, 0, 0);
+    for (int cut = 0; cut < 2; cut++) begin
+      for (int field = 0; field < 5; field++) insert_case(cut, field);
     end
 
     $display("readback: %0d entries written, %0d read back from %0d cop%s, %0d commands", entries.size(), reads,
