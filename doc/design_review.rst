@@ -864,3 +864,48 @@ and on the checks of CI, are listed below with what covers each.
        last step of the ECO stage and fails on negative slack and on a
        log without a slack line, which was seen on such logs.
      - ``make ci``; ``doc/checks.rst``, section 5.1
+
+11. Release 1.6 findings
+========================
+
+The findings on release 1.6's views and on its RTL's further mutant draws
+are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Item
+     - Finding
+     - Response
+     - Covered by
+   * - R36
+     - The slice's integration check failed in shift at SS, with four
+       figures of the timing model 2.26 to 2.33 ps above the block's. The
+       scaled output arcs were written with four significant digits,
+       which rounds a 2 ns arc to 1 ps.
+     - The models are written with six digits. The largest gap is now
+       1.97 ps, 0.03 ps inside the tolerance, on arcs whose tables have
+       three load points.
+     - ``make views`` and ``make integration`` on release 1.6's layout
+       (run integration-7)
+   * - R37
+     - Three mutants of the release 1.6 RTL change the tables and survive
+       the locked testbench: node write bit 19 of pipeline 1's level 4
+       bank 0, slot 4's shift on a delete mark, and cut 1's open bits of
+       a dst IP prefix.
+     - A project check writes a pattern and its complement through every
+       table SRAM of every copy, rewrites each rule over itself from slot
+       7 down, and inserts across each cut of each field. Each of the
+       three, forced in its harness, fails it at both levels. The mutant
+       check's scores are unchanged, since it runs only the testbench.
+     - ``make readback`` and ``make readback-bad-inputs`` at both levels,
+       in CI (run mutants-10)
+   * - R38
+     - The kept views carried the generator's comment, which names the
+       tool, and a make include outside ``tools/`` named the equivalence
+       checker.
+     - ``make views-keep`` replaces the comment on copying, and the
+       include is ``tools/equiv.mk``.
+     - ``make views-keep``, which stops on a comment left over, seen on
+       a bad copy; CI's ``equiv`` step
