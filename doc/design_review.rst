@@ -814,8 +814,8 @@ The mutant numbers belong to their draw (run mutants-9).
        default draw (in the sign-off run) and at seeds 2 and 3, each on
        216 windows drawn by its seed. On release 1.6's layout it passed at
        the default draw and at seeds 2 to 5, with 0 violations at each.
-       The draws may overlap, and the number of windows judged at least
-       once was not counted; the derivative had its default draw only.
+       So did the derivative's at seeds 2 to 5. The draws may overlap,
+       and the number of windows judged at least once was not counted.
      - sign-off ``drc`` with ``--seed 2`` and ``--seed 3`` on the layout of
        run release-1.5 (``runs/release-1.5.rst``, section 6), and with
        ``--seed 2`` to ``--seed 5`` on that of run release-1.6 (run drc-1,

@@ -153,8 +153,9 @@ in the threshold repair. Both were stopped before a sign-off run ended,
 and their figures are the flow's, rel-1.6b's after the threshold recovery
 and rel-1.6c's after the threshold repair.
 
-Run drc-1 drew the sign-off DRC windows of release-1.6's slice layout at
-seeds 2 to 5, and each draw passed with 0 violations (``drc-1.rst``).
+Run drc-1 drew the sign-off DRC windows of the release 1.6 layouts of both
+levels at seeds 2 to 5, and each draw passed with 0 violations
+(``drc-1.rst``).
 
 2. Hand-off runs
 ================
