@@ -536,8 +536,8 @@ own. A wide rule (every field open) must then insert with COUNT 4 into
 slot 0 of all four buckets, and a narrow one (the cut field's top bits at
 2) with COUNT 1 into slot 1 of child 2's bucket alone. Both slots of the
 four buckets are read back from every copy. The slice reads entries back
-272 times in 399 commands, and the derivative 136 times in 263. Each command is polled until STATUS.busy falls and must end
-with code OK. Each read compares all five RDATA words, so the bits above an
+272 times in 399 commands, and the derivative 136 times in 263. Each
+command is polled until STATUS.busy falls and must end with code OK. Each read compares all five RDATA words, so the bits above an
 entry's width must read 0. A mismatch names the entry, the copy, the bits
 that differ and both values, as below.
 
@@ -547,11 +547,12 @@ that differ and both values, as below.
 
 The check fails (exit 1) on a mismatch, a code other than OK, an ERROR
 response, a transfer or command that does not end, or the harness's
-watchdog of 200 us of simulated time. A missing file, a log with no verdict
-or more than one, a line of the log that is not understood, or a simulation that
-takes over 600 s ends in 2. On the RTL of release 1.6 the slice and the
-derivative printed the lines below, each in about a second, and seeds 2 to
-4 passed at the slice too.
+watchdog of 200 us of simulated time. A missing file, a log with no
+verdict or more than one, a line of the log that is not understood, or a
+simulation that takes over 600 s ends in 2. On the RTL of release 1.6 the
+slice and the derivative printed the lines below, each in about a second.
+Seeds 2 to 4 passed at both levels too, as did the bad inputs below at
+each of them.
 
 .. code-block:: text
 
