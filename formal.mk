@@ -7,7 +7,10 @@ FORMAL_JOBS  := take_idle copy_flag slot_codes level_hold slot_bucket state_code
 
 # Tasks that must end FAIL on the named property alone, as job:task:property.
 # They show that a proved property fails once its input is out of range.
-FORMAL_FAILS := request_gap:fast:request_rise_idle request_gap:nowait:request_rise_idle
+FORMAL_FAILS := request_gap:fast:request_rise_idle request_gap:nowait:request_rise_idle request_gap:nowait_prove:running_requested
+
+# Further proofs that must end PASS, as job:task.
+FORMAL_PROOFS := request_gap:resets_prove
 
 # Bounded tasks that must end PASS, as job:task.
 FORMAL_BOUNDED := request_gap:resets
@@ -59,13 +62,13 @@ formal:
 	  others=$$(echo "$$failures" | grep -v "\.$$property at " | grep -c .); \
 	  step=$$(echo "$$failures" | grep -m1 "\.$$property at " | sed -n 's/.* step \([0-9]*\)$$/\1/p'); \
 	  if [ "$$status" = FAIL ] && [ -n "$$step" ] && [ $$others -eq 0 ]; then \
-	    echo "formal: $$(printf '%-17s  %-8s FAIL %5.1f s  %s at step %s' $$job $$task $$seconds $$property $$step)"; \
+	    echo "formal: $$(printf '%-17s  %-12s FAIL %5.1f s  %s at step %s' $$job $$task $$seconds $$property $$step)"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "formal: $$(printf '%-17s  %-8s %s %5.1f s  expected FAIL on %s alone' $$job $$task $$status $$seconds $$property)"; \
+	    echo "formal: $$(printf '%-17s  %-12s %s %5.1f s  expected FAIL on %s alone' $$job $$task $$status $$seconds $$property)"; \
 	  fi; \
 	done; \
-	for entry in $(FORMAL_BOUNDED); do \
+	for entry in $(FORMAL_PROOFS) $(FORMAL_BOUNDED); do \
 	  job=$${entry%%:*}; task=$${entry#*:}; \
 	  work=$(abspath $(FORMAL_BUILD))/$${job}_$$task; \
 	  start=$$(date +%s.%N); \
@@ -74,8 +77,10 @@ formal:
 	  status=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
 	  status=$${status:-ERROR}; \
 	  depth=$$(sed -n 's/.*Checking assertions in step \([0-9]*\).*/\1/p' $$work/logfile.txt 2>/dev/null | tail -n 1); \
+	  reach="to step $${depth:-none}"; \
+	  grep -q 'successful proof by k-induction' $$work/logfile.txt 2>/dev/null && reach="by induction"; \
 	  [ "$$status" = PASS ] || failed=$$((failed + 1)); \
-	  echo "formal: $$(printf '%-17s  %-8s %s %5.1f s  to step %s' $$job $$task $$status $$seconds "$${depth:-none}")"; \
+	  echo "formal: $$(printf '%-17s  %-12s %s %5.1f s  %s' $$job $$task $$status $$seconds "$$reach")"; \
 	done; \
-	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) + $(words $(FORMAL_FAILS)) + $(words $(FORMAL_BOUNDED)) )) runs failed, logs in $(FORMAL_BUILD)"; \
+	echo "formal: $$failed of $$(( 2 * $(words $(FORMAL_JOBS)) + $(words $(FORMAL_FAILS)) + $(words $(FORMAL_PROOFS)) + $(words $(FORMAL_BOUNDED)) )) runs failed, logs in $(FORMAL_BUILD)"; \
 	[ $$failed -eq 0 ]

@@ -197,13 +197,13 @@ module request_gap_top #(
   end
 
   // Helpers
-  // with the one core reset, the fabric sees core_ready only once it is up
-  // for good, and a command that the core runs is still requested unless a
-  // fabric reset came
+  // a command that the core runs is still requested unless a fabric reset
+  // came, and with the one core reset the fabric sees core_ready only once
+  // it is up for good
   always_comb begin
+    running_requested: assert (!(core_busy && !cmd_ack) || cmd_req || fabric_reset_seen);
     if (!CORE_RESETS) begin
       ready_for_good: assert (!(u_ahb.u_sync_ready.stage1_q || u_ahb.ready_seen) || core_ready);
-      running_requested: assert (!(core_busy && !cmd_ack) || cmd_req || fabric_reset_seen);
     end
   end
 `endif
