@@ -795,11 +795,13 @@ The mutant numbers belong to their draw (run mutants-9).
        and both reset synchronizers, with a fabric period of 2.5 to 4.5
        core periods, while the core reset comes only at the start. It
        fails on a fabric clock faster than the core's (task fast), as it
-       must. With core resets at any time (task resets) it holds to step
-       199 by bounded model checking once the core waits for its
-       confirmation (R34), and fails without the wait (task nowait).
-     - ``make formal``, job request_gap with its tasks fast, nowait and
-       resets (runs formal-16, section 3, and handshake-1, section 3.2)
+       must. With core resets at any time it is proved by induction
+       once the core waits for its confirmation (R34, task
+       resets_prove), and fails without the wait (tasks nowait and
+       nowait_prove).
+     - ``make formal``, job request_gap with its tasks fast, nowait,
+       resets, resets_prove and nowait_prove (runs formal-16, section 3,
+       handshake-1, section 3.2, and formal-17)
    * - R31
      - The default draw and seeds 2 to 5 had not been drawn on the
        release 1.4.1 bench, nor seed 10 at all.
@@ -855,7 +857,8 @@ and on the checks of CI, are listed below with what covers each.
        for fabric periods up to 4.67 core periods.
      - run core_reset_handshake (``run_close_resets``) at both levels,
        failing with the wait set to 0; job request_gap, tasks resets and
-       nowait (run handshake-1)
+       nowait (run handshake-1), and resets_prove and nowait_prove (run
+       formal-17)
    * - R35
      - CI judged no slack after placement. The routed slack check was not
        among its steps, so a routed slice with negative setup or hold
