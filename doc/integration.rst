@@ -191,7 +191,9 @@ from setup at the outputs.
 ``clk_fabric`` enters on M6 at the west edge and has a small tree of its
 own, with a mean register latency of 144.0 ps at SS and 106.4 ps at FF
 (release 1.0). It is asynchronous to ``clk_core``. Every crossing lies inside
-the slice, so the top needs no relation between the two clocks.
+the slice, so the top needs no phase relation between the two clocks, and
+the fabric period must be at most 4.67 core periods (interface
+specification, section 7.1).
 
 6. Port budgets and timing model
 ================================

@@ -571,9 +571,10 @@ pending command with ABORTED, drops its request and then tells the core
 that it has seen the reset. Only then does the core raise ``core_ready`` and
 accept a new request. The core takes that answer no sooner than 11 core
 cycles after its synchronized reset ends, so that an answer still standing
-from an earlier reset is never taken for this one. A CMD write while
-STATUS.core ready is 0 gets ERROR. A request from before the reset is never
-run after it, also when a second core reset follows the first closely.
+from an earlier reset is never taken for this one. This holds for fabric
+periods up to 4.67 core periods. A CMD write while STATUS.core ready is 0
+gets ERROR. A request from before the reset is never run after it, also
+when a second core reset follows the first closely.
 
 7.2 Fabric reset alone
 ----------------------
