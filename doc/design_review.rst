@@ -871,8 +871,8 @@ and on the checks of CI, are listed below with what covers each.
 11. Release 1.6 findings
 ========================
 
-The findings on release 1.6's views and on its RTL's further mutant draws
-are listed below with what covers each.
+The findings on release 1.6's views, on its RTL's further mutant draws
+and on the locked testbench are listed below with what covers each.
 
 .. list-table::
    :header-rows: 1
@@ -912,3 +912,18 @@ are listed below with what covers each.
        include is ``tools/equiv.mk``.
      - ``make views-keep``, which stops on a comment left over, seen on
        a bad copy; CI's ``equiv`` step
+   * - R39
+     - The locked testbench's run core_reset_handshake stopped on a bench
+       fault in the slice's gate-level simulation. Its part
+       ``run_reset_before_command`` posted the CMD write 4 fabric edges
+       after it stopped the bus traffic, while two transfers to the
+       testbench's own second slave, each with up to 3 wait states, could
+       still hold HREADY low. The design takes no part in it.
+     - The locked testbench waits ``2 * wait_max + 2`` fabric edges after
+       it stops the traffic, and the project's copy is that testbench.
+       The timing of the CMD write against the core reset is unchanged.
+     - run core_reset_handshake at RTL, failing with the old copy at
+       random seeds 2, 3, 15, 17 and 22 of 1 to 24 and passing with the
+       new one at seeds 1 to 32 of the slice and 1 to 24 of the
+       derivative; ``gatesim`` at both levels from every start (run
+       release-1.6.1)

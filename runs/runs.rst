@@ -94,6 +94,8 @@ rel-1.6a    f3c89c4   sign-off    +18.1    0           +7.4     .         0     
 rel-1.6b    wt        ECO         +22.2    0           +7.3     .         0       .         ``release-1.6.rst``
 rel-1.6c    ea19cc3   ECO         +9.7     0           +7.5     .         0       .         ``release-1.6.rst``
 rel-1.6     cf647b4   sign-off    +18.1    0           +7.4     .         0       8,613     ``release-1.6.rst``
+rel-1.6.1a  4889f63   sign-off    +18.1    0           +7.4     .         0       8,613     ``release-1.6.1.rst``
+rel-1.6.1   d47df69   sign-off    +18.1    0           +7.4     .         0       8,613     ``release-1.6.1.rst``
 ==========  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 Hold at placement is taken with ideal clocks. The figures of signoff-1 are
@@ -212,6 +214,7 @@ rel-1.4.1-p1   efbffda   sign-off    +11.0    0           +11.7    .         0  
 p1-layout-5    ca639ea   ECO         +55.8    0           +8.2     .         0       .         ``release-1.6.rst``
 p1-signoff-e   5112c30   sign-off    .        .           .        .         .       .         ``release-1.6.rst``
 rel-1.6-p1     cf647b4   sign-off    +18.9    0           +8.6     .         0       4,620     ``release-1.6.rst``
+rel-1.6.1-p1   4889f63   sign-off    +18.9    0           +8.6     .         0       4,620     ``release-1.6.1.rst``
 =============  ========  ==========  =======  ==========  =======  ========  ======  ========  ===============================
 
 The hold figure of p1-signoff-c is at SS, where that layout was worst, and
