@@ -125,8 +125,8 @@ bank 1 and ``ret_data[29]`` against the aim of 50 ps.
 The coverage figures equal release 1.6's. The derivative's mutant draw
 left survivor 14 alone, as in release 1.6. The slice's default draw left
 survivors 15 and 105, those of release 1.6 with the reasons of run
-mutants-9, section 3, and in both of this release's runs also survivor
-26, which release 1.6's run had proved equal. Mutant 26 inverts bit 1 of
+mutants-9, section 3, and in runs release-1.6.1a and release-1.6.1 also
+survivor 26, which release 1.6's run had proved equal. Mutant 26 inverts bit 1 of
 the length in a prefix compare of pipeline 0's lane 5 against bit index
 3, and a length above 3 is one with any of bits 5 to 2 set, so no input
 changes the result (run mutants-6, section 3.5). The command's two
@@ -141,9 +141,36 @@ commit e6840ab in run mutants-6:
 
 The slice's score of all mutants is therefore 93.3%, where release 1.6's
 run gave 96.7%, against the bar of 85%. Why the proofs ended without a
-verdict in these runs and not in release 1.6's run was not looked into.
+verdict in these two runs and not in release 1.6's run or in the release
+run of section 4 was not looked into.
 
-4. Not checked
+4. Release run and CI
+=====================
+
+The two checkouts, advanced to commit 2e29cf1, which adds the records,
+the documents and the runs' generated clock tables (their header lines
+alone), were judged by ``signoff run --release`` with an empty ``HOME``,
+side by side, in 22 and 17 minutes. CI ran ``.ci/run`` on a clean clone of
+d47df69, beside the locked files and with an empty ``HOME``, in 35
+minutes, beside the sign-off runs of the slice.
+
+.. code-block:: text
+
+   signoff run --release (2e29cf1, same checkouts and layouts):
+   SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cls_slice_p1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   .ci/run (clean clone of d47df69):
+   open items: 0
+   29 passed, 0 failed
+
+In the slice's release run the command proved mutant 26 equal, and its
+default draw left survivors 15 and 105 alone: 29 of 30 caught (96.7%)
+and 19 of 20 in control logic. The derivative's release run left
+survivor 14 alone. ``record`` passed at both levels, with the figures of
+``runs/signoff.csv``.
+
+5. Not checked
 ==============
 
 The views and the integration check were not run again, since both
